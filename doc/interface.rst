@@ -1,0 +1,811 @@
+RBP engine interface
+====================
+
+This document gives what is seen at the engine's ports, at the partitions'
+pins and in the registers. Widths that depend on the size parameter are given
+for Q = 64 (``QID_WIDTH`` 8, ``LQ_WIDTH`` 6, ``DIDX_WIDTH`` 4). Reserved bits
+are 0 on every output and ignored on every input. The field positions are the
+localparams of ``rtl/common/rbp_pkg.sv``.
+
+Handshakes
+----------
+
+The engine's ports use valid and ready. A transfer happens in a cycle in which
+both are 1. Once a sender raises valid it keeps valid and data stable until
+the transfer, and the engine expects the same of the ports it receives on.
+Every ready that the engine drives comes from a flop. The only exception to
+the stable-valid rule is a reset of the sender's domain, which withdraws
+valid at once.
+
+Between partitions two kinds of link are used.
+
+* A credit link (refill, fill, register ring) carries ``_valid`` and its fields
+  from flops for one cycle per item. The receiver returns a one-cycle
+  ``_credit`` pulse from a flop each time it frees a buffer entry. The sender
+  starts with as many credits as the receiver has entries and never sends
+  without one. Both ends are in one domain and return to their reset counts
+  on that domain's reset.
+* A fixed-latency link (doorbell, consume request and response, ``inv_done``,
+  ``inv_release``) carries valid and fields with no flow control, and the
+  receiver takes every item.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     -
+     - north
+   * - ``ring_clk``, ``ring_rst_n``
+     - in
+     - 1
+     -
+     - west
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     -
+     - east
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 12
+     - both
+     - east
+   * - ``db_valid``, ``db_data`` / ``db_ready``
+     - in / out
+     - 1, 32 / 1
+     - core
+     - north
+   * - ``dr_req_valid``, ``dr_req_data`` / ``dr_req_ready``
+     - out / in
+     - 1, 96 / 1
+     - core
+     - north
+   * - ``dr_rsp_valid``, ``dr_rsp_data`` / ``dr_rsp_ready``
+     - in / out
+     - 1, 256 / 1
+     - core
+     - north
+   * - ``tr_req_valid``, ``tr_req_data`` / ``tr_req_ready``
+     - out / in
+     - 1, 128 / 1
+     - core
+     - north
+   * - ``tr_cpl_valid``, ``tr_cpl_data`` / ``tr_cpl_ready``
+     - in / out
+     - 1, 128 / 1
+     - core
+     - north
+   * - ``inv_req_valid``, ``inv_req_data`` / ``inv_req_ready``
+     - in / out
+     - 1, 128 / 1
+     - core
+     - north
+   * - ``inv_cpl_valid``, ``inv_cpl_data`` / ``inv_cpl_ready``
+     - out / in
+     - 1, 64 / 1
+     - core
+     - north
+   * - ``cons_hdr_req_valid``, ``cons_hdr_req_qid`` / ``cons_hdr_req_ready``
+     - in / out
+     - 1, ``QID_WIDTH`` / 1
+     - core
+     - south
+   * - ``cons_hdr_rsp_valid``, ``cons_hdr_rsp_data`` / ``cons_hdr_rsp_ready``
+     - out / in
+     - 1, 128 / 1
+     - core
+     - south
+   * - ``cons_pay_req_valid``, ``cons_pay_req_qid`` / ``cons_pay_req_ready``
+     - in / out
+     - 1, ``QID_WIDTH`` / 1
+     - core
+     - south
+   * - ``cons_pay_rsp_valid``, ``cons_pay_rsp_data`` / ``cons_pay_rsp_ready``
+     - out / in
+     - 1, 128 / 1
+     - core
+     - south
+   * - ``rr_in_valid``, ``rr_in_data`` / ``rr_in_ready``
+     - in / out
+     - 1, 32 / 1
+     - ring
+     - west
+   * - ``rr_out_valid``, ``rr_out_data`` / ``rr_out_ready``
+     - out / in
+     - 1, 32 / 1
+     - ring
+     - west
+
+Every core-domain ready is 0 while the core reset is asserted and until XTA's
+DTC clear has ended. ``rr_in_ready`` is 0 during a ring reset. Outside reset
+the readies behave as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ready
+     - Is 0 when
+   * - ``db_ready``
+     - never
+   * - ``cons_*_req_ready``
+     - the channel's port register holds a request that has not been issued,
+       because of a channel conflict, a ``cons_req_hold`` or a full response
+       FIFO
+   * - ``dr_rsp_ready``
+     - the staging FIFO cannot take the beat's descriptors
+   * - ``tr_cpl_ready``
+     - an invalidation cut is in progress, or the completion path waits for
+       lane 1 or a fill credit
+   * - ``inv_req_ready``
+     - the 32-entry intake FIFO is full
+   * - ``rr_in_ready``
+     - the top ring node cannot take a word
+
+With its response port ready in every cycle, each consume channel takes a
+request in every cycle that it meets no channel conflict or hold.
+
+Doorbell
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``db_data`` bits
+     - Field
+   * - [7:0]
+     - queue ID (``QID_WIDTH`` bits used)
+   * - [23:8]
+     - tail index, the software producer index
+   * - [31:24]
+     - reserved
+
+A doorbell sets the queue's tail to the given index, whether the queue is
+enabled or not. Software never moves a tail backwards and keeps tail - head
+within the ring size, because the engine does not check either.
+
+Descriptor read
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dr_req_data`` bits
+     - Field
+   * - [63:0]
+     - byte address of the 32-byte beat
+   * - [83:64]
+     - PASID
+   * - [84]
+     - PASID valid
+   * - [95:85]
+     - reserved
+
+The beat address is ring base + ((index & ~3) mod ring size) x 8, from the
+queue's descriptor context. The host returns one beat for each request, in
+request order, with no tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``dr_rsp_data`` bits
+     - Field
+   * - [64j+47:64j]
+     - IOVA of descriptor j (j = 0 to 3)
+   * - [64j+63:64j+48]
+     - length of descriptor j
+
+XTA takes descriptors index[1:0] to index[1:0] + count - 1 of the beat. A
+buffer must lie within one 4 KB page (IOVA[11:0] + length at most 4,096),
+because only the page of its IOVA is translated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Descriptor context bits
+     - Field
+   * - [51:0]
+     - ring base address bits [63:12]
+   * - [55:52]
+     - log2 of the ring size in descriptors, 2 to 15
+   * - [63:56]
+     - reserved
+
+Translation
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tr_req_data`` bits
+     - Field
+   * - [6:0]
+     - tag
+   * - [15:8]
+     - queue ID
+   * - [35:16]
+     - PASID
+   * - [36]
+     - PASID valid
+   * - [75:40]
+     - IOVA page (IOVA[47:12])
+   * - others
+     - reserved
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``tr_cpl_data`` bits
+     - Field
+   * - [6:0]
+     - tag
+   * - [9:8]
+     - status, 0 success, any other value an error
+   * - [10]
+     - read permission
+   * - [11]
+     - write permission
+   * - [12]
+     - Global
+   * - [63:24]
+     - frame, PA[51:12] of the requested page
+   * - others
+     - reserved
+
+A tag is outstanding from its request until its completion. The host returns
+exactly one completion for each request, in any order. A completion that
+the engine discards (see Ordering) is followed by a new request with the same
+tag. A completion for a tag that is not outstanding is accepted and ignored.
+A completion with an error status, or without write permission, gives a FAULT
+entry.
+
+Invalidation
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``inv_req_data`` bits
+     - Field
+   * - [4:0]
+     - ITag
+   * - [27:8]
+     - PASID
+   * - [28]
+     - PASID valid
+   * - [29]
+     - Global
+   * - [30]
+     - S, size bit
+   * - [99:64]
+     - page (IOVA[47:12]) in the ATS size encoding
+   * - others
+     - reserved
+
+With S = 0 the range is the one 4 KB page. With S = 1 the mask is page ^
+(page + 1) restricted to 36 bits, that is the trailing ones of the page and
+the lowest zero above them, and the range covers every page p with
+((p ^ page) & ~mask) == 0. For example, page 0x12346 with S = 1 gives mask 1
+and the two pages 0x12346 and 0x12347, and page 0x12347 with S = 1 gives
+mask 0xF and the 16 pages 0x12340 to 0x1234F.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``inv_cpl_data`` bits
+     - Field
+   * - [31:0]
+     - ITag vector, with the completed ITag's bit set
+   * - [34:32]
+     - completion count, always 1
+   * - others
+     - reserved
+
+The engine sends one completion for each invalidation, once every record
+that could carry a revoked translation has been checked and delivered (see
+Ordering). Completions may leave in a different order from their requests.
+When two slots can complete in one cycle, the lower slot number goes first.
+
+An entry matches an invalidation in a slice when its page lies in the range
+and the queue's PASID and PASID valid bit equal the invalidation's. The base
+revision ignores the Global bit in the slices.
+
+Consume
+-------
+
+A consume request names a queue by its engine queue ID. The response carries
+a 128-bit record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cons_*_rsp_data`` bits
+     - Field
+   * - [51:0]
+     - physical address, {frame, IOVA[11:0]}
+   * - [67:52]
+     - length
+   * - [83:68]
+     - buffer ID, the software index of the descriptor
+   * - [91:84]
+     - queue ID, zero-extended
+   * - [94:92]
+     - status
+   * - [95]
+     - Global
+   * - [127:96]
+     - reserved
+
+.. list-table::
+   :header-rows: 1
+
+   * - Status
+     - Code
+     - When
+     - Record
+   * - OK
+     - 0
+     - the head entry is ready and neither revoked nor faulted
+     - every field
+   * - EMPTY
+     - 1
+     - the head entry of an enabled queue is not ready
+     - queue ID and status, all else 0
+   * - REVOKED
+     - 2
+     - the entry's revoked flag is set, or it matches a valid slot at the
+       check
+     - address 0, length, buffer ID, queue ID, status and Global
+   * - FAULT
+     - 3
+     - the entry's FAULT flag is set and it is not revoked
+     - address 0, length, buffer ID, queue ID, status and Global
+   * - DISABLED
+     - 4
+     - the queue is disabled
+     - queue ID and status, all else 0
+
+OK, REVOKED and FAULT advance the head, lower the occupancy by one and clear
+the entry's ready and revoked flags. EMPTY and DISABLED change nothing.
+REVOKED and FAULT give software what it needs to post the buffer again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - request transfer at the port
+   * - 1
+     - slice select in the top, round robin between channels that target one
+       slice
+   * - 2
+     - slice input register
+   * - 3
+     - queue lookup, head advance, bank read issued
+   * - 4
+     - SRAM read
+   * - 5
+     - check against the slots and the revoked flag
+   * - 6
+     - record build
+   * - 7
+     - channel return register
+   * - 8
+     - port output register
+   * - 9
+     - response valid at the port
+
+A consume that meets no conflict has its record valid at the port in cycle 9.
+A request that loses the channel round robin goes one cycle later (cycle 10).
+A ``cons_req_hold`` delays the requests of its slice by one cycle more. Each
+channel delivers its records in the order of its requests.
+
+Partition pins
+--------------
+
+Every partition input is registered at its pin before use, except that the
+slice's slot registers load straight from the ``fill_`` pins. Every partition
+output comes from a flop.
+
+Slice ``rqs``
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Width
+     - Notes
+   * - ``core_clk``, ``ring_clk``, ``core_rst_n``, ``ring_rst_n``,
+       ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - resets already synchronized
+   * - ``scan_in`` / ``scan_out``
+     - in / out
+     - 2
+     - chain 0 core, chain 1 ring
+   * - ``db_valid``, ``db_qid``, ``db_tail``
+     - in
+     - 1, LQ, 16
+     - fixed latency, sets the tail of local queue ``db_qid``
+   * - ``refill_valid``, ``refill_qid``, ``refill_index``, ``refill_count``,
+       ``refill_pasid``, ``refill_pasid_valid``
+     - out
+     - 1, LQ, 16, 3, 20, 1
+     - credit link, count 1 to 4 within one aligned group of four
+   * - ``refill_credit``
+     - in
+     - 1
+     - the slice starts with 2 credits
+   * - ``fill_valid``
+     - in
+     - 1
+     - an entry or a broadcast in this cycle
+   * - ``fill_inv``
+     - in
+     - 1
+     - 1 for a broadcast, 0 for an entry
+   * - ``fill_qid``, ``fill_index``
+     - in
+     - LQ, 16
+     - the entry's local queue and software index
+   * - ``fill_data``
+     - in
+     - 128
+     - ring entry or broadcast payload
+   * - ``fill_inv_global``
+     - in
+     - 1
+     - the broadcast's Global bit, unread in the base revision
+   * - ``fill_credit``
+     - out
+     - 4
+     - bit b pulses when an entry leaves bank b's write buffer
+   * - ``cons_req_valid``, ``cons_req_chan``, ``cons_req_qid``
+     - in
+     - 1, 1, LQ
+     - fixed latency, channel 0 header and 1 payload
+   * - ``cons_req_hold``
+     - out
+     - 1
+     - 1 in cycle t: the spine issues nothing to this slice in cycle t
+   * - ``cons_rsp_valid``, ``cons_rsp_chan``, ``cons_rsp_data``
+     - out
+     - 1, 1, 128
+     - fixed latency, record with queue ID {lq, 2'b00}
+   * - ``inv_done``
+     - out
+     - 8
+     - bit k pulses for one cycle when slot k retires
+   * - ``rr_in_valid``, ``rr_in_data`` / ``rr_in_credit``
+     - in / out
+     - 1, 32 / 1
+     - ring link, ``ring_clk``
+   * - ``rr_out_valid``, ``rr_out_data`` / ``rr_out_credit``
+     - out / in
+     - 1, 32 / 1
+     - ring link, ``ring_clk``
+
+Translation partition ``xta``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Dir
+     - Width
+     - Notes
+   * - clocks, resets and scan
+     -
+     -
+     - as on the slice
+   * - ``refill_valid``, ``refill_slice``, ``refill_qid``, ``refill_index``,
+       ``refill_count``, ``refill_pasid``, ``refill_pasid_valid``
+     - in
+     - 1, 2, LQ, 16, 3, 20, 1
+     - credit link from the spine
+   * - ``refill_credit``
+     - out
+     - 1
+     - 4-entry refill FIFO, the spine starts with 4 credits
+   * - ``fill_l0_valid``, ``fill_l0_inv``, ``fill_l0_slice``, ``fill_l0_qid``,
+       ``fill_l0_index``, ``fill_l0_data``
+     - out
+     - 1, 1, 2, LQ, 16, 128
+     - lane 0, hit entries and broadcasts
+   * - ``fill_inv_global``
+     - out
+     - 1
+     - with a lane 0 broadcast
+   * - ``fill_l1_valid``, ``fill_l1_slice``, ``fill_l1_qid``,
+       ``fill_l1_index``, ``fill_l1_data``
+     - out
+     - 1, 2, LQ, 16, 128
+     - lane 1, completion entries
+   * - ``fill_credit``
+     - in
+     - 16
+     - bit 4 x slice + bank, relayed by the spine through one register
+   * - ``inv_release``
+     - in
+     - 8
+     - bit k pulses when the top releases slot k
+   * - ``dtc_clear_done``
+     - out
+     - 1
+     - 0 during a core reset and the DTC clear, 1 afterwards
+   * - ``dr_*``, ``tr_*``, ``inv_*``
+     -
+     -
+     - the top's host ports, connected straight through
+   * - ``rr_in_*``, ``rr_out_*``
+     -
+     -
+     - ring link as on the slice
+
+The two lanes never carry entries for one slice in one cycle. A broadcast
+goes on lane 0 with ``fill_l0_inv`` at 1 in a cycle with lane 1 idle, and
+needs no fill credit. The top gates every core-domain ready of its own ports
+with ``dtc_clear_done``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ring entry bits (bank word, ``fill_data``)
+     - Field
+   * - [35:0]
+     - IOVA page
+   * - [75:36]
+     - frame
+   * - [87:76]
+     - page offset, IOVA[11:0]
+   * - [103:88]
+     - length
+   * - [119:104]
+     - buffer ID, the software index
+   * - [120]
+     - Global
+   * - [121]
+     - FAULT
+   * - [127:122]
+     - reserved flags, 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - Broadcast payload bits (``fill_data``)
+     - Field
+   * - [35:0]
+     - page
+   * - [71:36]
+     - range mask
+   * - [91:72]
+     - PASID
+   * - [92]
+     - PASID valid
+   * - [95:93]
+     - slot number
+   * - [127:96]
+     - 0
+
+Register ring
+-------------
+
+The ring carries 32-bit words in ``ring_clk``. Between nodes each hop is a
+credit link with 2 credits, and at the engine's ports it is valid and ready.
+A packet is two words, a header and then a data word. A read request's data
+word is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header bits
+     - Field
+   * - [31]
+     - response
+   * - [30]
+     - write
+   * - [29:28]
+     - status, 0 OK, 1 core domain in reset, 2 no such register
+   * - [27:24]
+     - hop
+   * - [23:12]
+     - reserved
+   * - [11:0]
+     - register address, in 32-bit words
+
+The ring runs from ``rr_in`` through the top node (hop 0), ``u_xta`` (1),
+``u_rqs0`` (2), ``u_rqs1`` (3), ``u_rqs2`` (4) and ``u_rqs3`` (5) to
+``rr_out``. A node takes a request whose hop is 0 and answers with a response
+packet in its place (response 1, the same write bit and address, the status,
+hop 0, and the read data or the write data). A node decrements the hop of any
+other request and forwards it, and passes responses unchanged. A request
+with a hop above 5 therefore leaves ``rr_out`` as a request, its hop reduced
+by 6. A node handles one request at a time and holds the packets behind it,
+so packets never overtake each other and responses leave in the order of
+their requests.
+
+A register access crosses into the core domain and takes effect there. If the
+core domain is in reset when a request arrives or while it is pending, the
+node answers at once with status 1, performs no write and returns 0 for a
+read. An address that a node does not decode gives status 2, and a read
+returns 0. A write to a read-only register is ignored and gives status 0.
+
+Register map
+~~~~~~~~~~~~
+
+Every register resets to 0 except ``RBP_ID``. Bits not listed are reserved
+(read 0, writes ignored).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - Address
+     - Register
+     - Access
+     - Bits
+   * - top
+     - 0x000
+     - ``RBP_ID``
+     - RO
+     - [31:0] 0x52425001, answered in the ring domain, also during a core
+       reset
+   * - top
+     - 0x001
+     - ``RBP_STATUS``
+     - RO
+     - [7:0] bit k: slot k's broadcast delivered and not yet released to XTA,
+       [8] core ports held for the DTC clear
+   * - xta
+     - 0x000
+     - ``XTA_STATUS``
+     - RO
+     - [7:0] tags in use (0 to 128), [15:8] bit k: slot k pending until its
+       completion is sent, [16] DTC clear busy
+   * - xta
+     - 0x001
+     - ``XTA_CTRL``
+     - RW
+     - [0] translation enable. While 0, XTA takes no request from its refill
+       FIFO, so no descriptor read or translation starts. Work already taken
+       and invalidations go on.
+   * - xta
+     - 0x200 + 2q
+     - ``CTX_LO``
+     - RW
+     - write: holds bits [31:0] in a register. Read: bits [31:0] of queue q's
+       context row.
+   * - xta
+     - 0x201 + 2q
+     - ``CTX_HI``
+     - RW
+     - write: writes queue q's row with these bits [63:32] and the held low
+       half. Read: bits [63:32] of the row.
+   * - slice
+     - 0x000
+     - ``SLICE_CTRL``
+     - RW
+     - [5:0] refill threshold, [8] refill enable, [31:9] reserved (bit 9 is
+       the Global enable of the ECO revision)
+   * - slice
+     - 0x001
+     - ``SLICE_STATUS``
+     - RO
+     - [7:0] valid slots, [8] walk active
+   * - slice
+     - 0x100 + 4 lq
+     - ``QCFG``
+     - RW
+     - [19:0] PASID, [20] PASID valid, [31] enable
+   * - slice
+     - 0x101 + 4 lq
+     - ``QSTART``
+     - RW
+     - write while disabled: head = tail = value[15:0], occupancy 0, the
+       queue's ready and revoked flags clear. A write while enabled is
+       ignored. Read: [15:0] head.
+   * - slice
+     - 0x102 + 4 lq
+     - ``QTAIL``
+     - RO
+     - [15:0] tail
+   * - slice
+     - 0x103 + 4 lq
+     - ``QOCC``
+     - RO
+     - [DIDX_WIDTH:0] occupancy
+
+The queue registers cover local queues 0 to Q - 1, and the context registers
+queues 0 to 4Q - 1. The held ``CTX_LO`` value is shared, so software writes
+``CTX_LO`` and then ``CTX_HI`` of the same queue. A register write takes
+effect in the core domain in one cycle, and traffic in that cycle sees the
+old value. Software changes a queue's context or PASID only while the queue
+is disabled.
+
+Ordering
+--------
+
+These are the outcomes wherever two requests can meet on one address or
+resource.
+
+Two channels on one queue
+   Each slice takes one request per cycle. When both channels target one
+   slice in a cycle, a round-robin bit in the top for that slice picks one and
+   the other goes in the next cycle. The bit gives the header channel
+   priority after reset and passes priority to the other channel after each
+   such conflict. A queue's buffers are handed out in the order in which the
+   top issues its requests to the slice, so the first request issued gets the
+   head entry and the next one the entry after it, whichever channel each
+   came on.
+
+A consume and a refill on one queue
+   A consume gets an entry only if the entry's write reached its bank in an
+   earlier cycle than the consume's queue lookup (cycle 3). Otherwise it
+   returns EMPTY and leaves the head where it was. A consume never sees a
+   partly written entry. A refill pick and a consume of one queue in one cycle
+   both take effect, since the consume moves head and occupancy by one each
+   and leaves head + occupancy unchanged.
+
+A doorbell and a refill pick on one queue
+   The pick in the doorbell's cycle uses the old tail, and the new tail
+   counts from the next cycle. Of two doorbells, the later one sets the tail.
+   A ``QSTART`` write and a doorbell to one queue in one cycle leave the tail
+   at the ``QSTART`` value.
+
+A refill write and a walk on one row
+   A bank serves one access a cycle, in this order: a consume read, a
+   requester that holds the bubble from ``cons_req_hold``, a waiting walker,
+   then a refill write. Entries that reached the slice before a broadcast are
+   written before that walk starts, so the walk covers them. An entry that
+   arrives after the broadcast was translated after the invalidation was
+   taken for processing. The walker may reach its row before or after the
+   write, so the entry may be flagged or not, and the order is free. While
+   the slot is valid the consume check reports such an entry as REVOKED in
+   either case. A fill write and a walker's flag update to one entry in one
+   cycle leave the revoked flag clear.
+
+A walk and a consume on one entry
+   A walker's flag update to an entry that a consume looked up in the same
+   cycle or the cycle before counts for that consume, which returns REVOKED.
+
+An invalidation and a hit or completion in flight
+   XTA cuts at the fill bus before the broadcast, so every entry built from a
+   DTC read or a completion accepted before the cut reaches its slice ahead
+   of the broadcast and is walked. After the cut, a DTC hit in a pending range
+   counts as a miss, the saved same-page result is cleared, and a completion
+   whose tag was outstanding at the cut and whose page lies in a pending
+   range is discarded and requested again. The engine sends ``inv_cpl``
+   only when every tag outstanding at the cut has had its completion, the
+   purge has ended and every record checked before the slot retired has been
+   delivered. After ``inv_cpl`` is transferred, no record delivered returns
+   OK for an entry in the range and PASID whose translation the engine held or
+   had requested when it took the invalidation. Before ``inv_cpl``, and for
+   entries translated after the cut, OK or REVOKED are both allowed.
+
+Two invalidations
+   Slots are given out in intake order and work independently. Overlapping
+   ranges are each handled in full, and their completions may leave in
+   either order.
+
+A ring access during a core reset
+   It completes at once with status 1 (see Register ring), and the ring keeps
+   moving. The first access after the reset ends is handled normally.
+
+A register write and traffic
+   A write to ``SLICE_CTRL``, ``QCFG`` or ``XTA_CTRL`` takes effect for
+   requests looked up in the cycles after it. A context row written through
+   ``CTX_HI`` is used by refills that XTA takes after the write.

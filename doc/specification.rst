@@ -1,0 +1,892 @@
+RBP engine specification
+========================
+
+The RBP engine posts receive buffers for one PCIe Gen6 x16 host interface of
+a SmartNIC and serves 256 receive queues. Software posts buffers by IOVA into
+descriptor rings in host memory and rings a doorbell. The engine fetches the
+descriptors ahead of packet arrival, has each buffer translated by ATS and
+keeps the translated entries in on-chip rings, so that receive DMA gets a
+physical buffer on every consume request. Host invalidations revoke entries
+while packets still land, and the engine never hands out a revoked
+translation after it has completed the invalidation.
+
+The ports, fields and registers are given in *RBP engine interface*. This
+document describes how the engine works and derives its sizes and budgets.
+
+Levels
+------
+
+The engine is built as three levels. The names are fixed because the sign-off
+limits and the flow scripts use them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells (estimate)
+     - Macros
+   * - Queue slice
+     - ``rqs``
+     - ``u_rqs0`` to ``u_rqs3``
+     - 20,000 each
+     - 4 x fakeram_256x128
+   * - Translation partition
+     - ``xta``
+     - ``u_xta``
+     - 19,000
+     - 1 x fakeram_256x64, 2 x fakeregfile_128x64, 2 x fakeram7_64x256
+   * - Top
+     - ``rbp``
+     -
+     - 10,000 of its own
+     - none of its own
+
+That is about 109,000 placed cells and 21 macros. Every SRAM, clock gate and
+synchronizer sits behind a wrapper (``rbp_sram_*``, ``rbp_rf_128x64``,
+``rbp_clock_gate``, ``rbp_sync``, ``rbp_reset_sync``).
+
+Sizes
+-----
+
+The size parameter is ``QUEUES_PER_SLICE`` (Q), 64 by default. Each slice
+holds 1,024 ring entries in four banks of 256 rows, so the ring depth per queue
+is D = 1024 / Q.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Q = 64
+     - Q = 32
+     - Rule
+   * - ``RING_DEPTH`` (D)
+     - 16
+     - 32
+     - 1024 / Q
+   * - Queues in the engine
+     - 256
+     - 128
+     - 4Q
+   * - ``QID_WIDTH``
+     - 8
+     - 7
+     - log2(4Q)
+   * - ``LQ_WIDTH``
+     - 6
+     - 5
+     - log2(Q)
+   * - ``DIDX_WIDTH``
+     - 4
+     - 5
+     - log2(D)
+   * - Rows per queue in one bank
+     - 4
+     - 8
+     - D / 4
+
+Queue ID q belongs to slice q[1:0] as local queue lq = q[QID_WIDTH-1:2].
+Software indices (head, tail, buffer ID) are 16-bit free-running counters. The
+on-chip entry of software index s is e = s mod D, which lives in bank e[1:0]
+at row {lq, e[DIDX_WIDTH-1:2]}. The row address is 8 bits for both values of
+Q, so every bank row is used, and consecutive buffers of one queue rotate over
+the four banks. For example, at Q = 64, software index 37 of local queue 5 is
+entry 5, in bank 1 at row {5, 1} = 21.
+
+Q = 128 would give 512 queues, which the 256-row descriptor context RAM cannot
+hold, so we accept Q = 32 and Q = 64 only. The first synthesis sets Q to
+whichever of the two comes nearer 20,000 cells a slice.
+
+Refill
+------
+
+A doorbell carries a queue ID and the software tail index. The top routes it
+to the owning slice, which sets that queue's tail. Each slice keeps, for each
+queue in flops, the PASID, the head (next index to hand out), the tail, the
+occupancy (entries fetched and not yet consumed), and a ready and a revoked
+flag for each of its D entries.
+
+The refill pick selects, round robin over the slice's queues, one that is
+enabled, whose occupancy is below the slice's threshold and whose tail is
+ahead of head + occupancy. It sends a refill request for index head +
+occupancy with a count of min(4 - index[1:0], tail - head - occupancy,
+D - occupancy), so a request never leaves its aligned group of four, and adds
+the count to the occupancy. A slice sends one request per credit and holds 2
+credits. The top buffers 2 requests per slice and forwards them round robin
+into XTA's 4-entry refill FIFO.
+
+XTA reads the queue's ring base and size from the descriptor context RAM
+(256x64, one row per queue), issues a descriptor read for the 32-byte beat and
+remembers queue, index, count and PASID in an in-order pending FIFO of 32
+beats. Read data returns in request order, so the beat carries no tag. The
+wanted descriptors go into an 8-entry staging FIFO and are looked up one per
+cycle in the device translation cache (DTC).
+
+The DTC has 64 sets selected by page[5:0] and 4 ways. Ways 0 and 1 sit in one
+64x256 SRAM and ways 2 and 3 in the other, so one lookup reads all four ways
+in one cycle. Each way holds 128 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - DTC way field
+   * - [0]
+     - valid
+   * - [30:1]
+     - tag, page[35:6]
+   * - [50:31]
+     - PASID
+   * - [51]
+     - PASID valid
+   * - [52]
+     - Global
+   * - [53]
+     - write permission
+   * - [93:54]
+     - frame
+   * - [127:94]
+     - zero
+
+A descriptor with the same page and PASID as the previous looked-up
+descriptor reuses that result and takes no DTC cycle. A reused hit builds its
+entry from the saved way. A reused miss takes a tag and sends a translation
+request of its own. The saved result is cleared by reset and at every
+invalidation intake.
+
+A hit builds the entry at once and sends it on lane 0 of the fill bus. A miss
+takes one of 128 tags from a free list, writes its context (slice, local
+queue, index, page, offset, length, PASID and its valid bit) into the two
+128x64 register files and sends a translation request. When no tag is free
+the lookup stage waits. A completion reads the tag's context and builds the
+entry on lane 1. A successful completion with write permission also queues a
+DTC fill in a 4-entry queue. A fill is a read-modify-write of one set half,
+runs only in cycles without a lookup and is dropped when the queue is full,
+since its entry has already been built. The fill reads both halves of the set
+and writes the way that already holds the page for that PASID, if there is
+one, or else the way that the set's round-robin replacement names. A page
+that two tags fetched is therefore cached once, and a lookup never hits two
+ways. A completion with an error status
+or without write permission fills nothing and builds an entry with its FAULT
+flag set and frame 0. The tag is freed when its entry is on the bus.
+
+The fill bus carries entries in processing order on two lanes, so a hit entry
+and a completion entry can leave in one cycle when they go to different
+slices. Each slice takes at most one entry per cycle. The top registers both
+lanes into per-slice spine flops, and each slice puts an entry into the
+2-entry write buffer of bank index[1:0]. The write goes to the bank in a cycle
+that no consume uses. The entry's ready flag sets, and its revoked flag
+clears, when the write reaches the SRAM, and the slice then returns a fill
+credit for that bank. XTA starts with 2 credits for each of the 16 (slice,
+bank) pairs.
+
+Consume
+-------
+
+Each channel (header and payload) takes one request per cycle, and each slice
+takes one request per cycle. The path has a fixed latency, so responses on a
+channel leave in request order and the top merges the slices' responses
+without tags.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Level
+     - Step
+   * - 0
+     - rbp
+     - port register captures the request
+   * - 1
+     - rbp
+     - slice select, round robin between channels that target one slice
+   * - 2
+     - rqs
+     - slice input register
+   * - 3
+     - rqs
+     - queue lookup (enable, head, PASID, ready flag), head advance, bank row
+       driven
+   * - 4
+     - rqs
+     - SRAM read, bank mux, read data register
+   * - 5
+     - rqs
+     - check against all 8 slots and the revoked flag, check register
+   * - 6
+     - rqs
+     - record build, slice output register
+   * - 7
+     - rbp
+     - channel return register
+   * - 8
+     - rbp
+     - port output register, head of the response FIFO
+   * - 9
+     -
+     - response valid at the port
+
+The record is valid at the port 9 cycles after the request, against the
+specification's limit of 10. The spare cycle covers one cycle of channel
+arbitration at a slice. The spine issues a request to a channel only when
+that channel's response FIFO will have room for its record.
+
+A bank takes one access per cycle. The consume read always has it, so a
+consume is never delayed inside the slice. A bank requester that has waited 4
+cycles (a walker, or a write-buffer entry) asks for a bubble. The slice then
+raises its registered ``cons_req_hold`` for one cycle, the spine issues
+nothing to that slice in the matching cycle 1, and the requester takes its
+bank two cycles later, in the slot that the missing consume would have used.
+When both kinds wait, the hold alternates between them. Otherwise a walker
+beats a refill write. The held request is the only bank conflict a consume
+can meet.
+
+Invalidation
+------------
+
+XTA takes each invalidation request into a 32-entry intake FIFO, which
+accepts whenever it has room, whatever the state of the slots. The head of the
+FIFO is processed when one of the 8 invalidation slots is free. XTA first cuts
+its pipeline at the fill bus. It stops new lookups and completions, lets every
+lookup past the DTC read and every accepted completion put its entry on the
+bus (or be discarded), and empties the fill queue. A miss that is still
+waiting for a free tag holds no translation, so the cut does not wait for it
+and it takes its tag after the broadcast. XTA then records which of the 128
+tags are outstanding in the slot's record, sends the broadcast (slot, page,
+range mask, PASID, Global) on lane 0 in a cycle with lane 1 idle, and resumes.
+
+After the broadcast XTA purges the DTC. It reads only the sets that the range
+can occupy (mask + 1 sets for a range under 64 pages, all 64 otherwise) and
+clears the ways in the range, in cycles that lookups leave free, with a forced
+step after 8 cycles of waiting. While a slot is pending, a DTC hit in its
+range counts as a miss. XTA matches by page range alone, in any PASID, in the
+purge, the discard and the hit check. That is a superset of the invalidation
+in the base revision, and it is what keeps the slice-only Global change safe.
+
+A posted invalidation can pass an older translation completion on PCIe. A
+completion whose tag is set in a pending slot's record and whose page lies in
+that slot's range is therefore discarded, and the translation is requested
+again with the same tag. Every completion of a tag, kept or discarded, clears
+that tag's bit in every slot's record, so the repeated request is never
+discarded for the same slot again.
+
+Each slice loads the slot from its ``fill_`` pins when the broadcast arrives
+and uses it in the consume check from then on. The walk starts once the
+write-buffer entries that arrived before the broadcast have reached their
+banks. The four bank walkers step through the rows of one queue on their
+banks' free cycles, wait for each other at the end of the queue and move on
+together, so one PASID lookup serves all four. A walker compares on the SRAM
+outputs in its read cycle. A ready entry matches a slot when the slot is
+valid, ((entry page ^ slot page) & ~mask) == 0 and the slot's PASID with its
+valid bit equals the queue's. On a match the entry's revoked flag sets. The
+slot retires, and the slice pulses ``inv_done`` for it, one cycle after the
+walk's last flag update (the cycle after its last compare, whether or not
+that set a flag), so every consume that read its entry before that
+point has been checked against the slot.
+
+A walker's flag update to an entry that a consume has already looked up (in
+the consume's cycle 3 or 4) is carried into that consume's check, and a fill
+write and a flag update to one entry in one cycle leave the flag clear,
+because the walker judged the entry that the write replaces. Without the
+first rule a consume could read the flag just before the update and meet the
+retired slot at its check.
+
+A record that passed its check before the slot retired may still wait in the
+top at a port that is not ready. When the last ``inv_done`` of a slot
+arrives, the top records how many responses each channel has issued and not
+delivered, and releases the slot to XTA once that many have been accepted at
+the ports. XTA sends the invalidation completion once the top has released
+the slot, the purge has finished and the slot's record is empty. The slot is
+then free.
+
+Throughput
+----------
+
+Each slice returns one buffer per cycle when its requests spread over its
+banks. The engine sustains one buffer per cycle, and two per cycle in bursts
+from full rings when the two channels target different slices. Consumes alone
+never limit the rate, so the sustained rate is set by the refill side, which
+must build one entry per cycle on average. We use these terms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Symbol
+     - Meaning
+   * - s
+     - share of descriptors that reuse the previous lookup (same page and
+       PASID)
+   * - m
+     - share of descriptors that need a translation request
+   * - n
+     - mean descriptors per descriptor read beat (at most 4)
+   * - Lt
+     - translation latency, from ``tr_req`` transfer to ``tr_cpl`` transfer,
+       in cycles
+   * - Ld
+     - descriptor read latency, from ``dr_req`` transfer to ``dr_rsp``
+       transfer, in cycles
+
+At one buffer per cycle the refill side must meet four conditions.
+
+1. Lookup stage. Lookups take 1 - s DTC cycles per buffer. The remaining s
+   cycles serve fills (2 cycles each), purge steps and the cycles that each
+   invalidation cut stops the lookups. A fill that finds no free cycle is
+   dropped, which costs hit rate and not throughput. A purge step that waits 8
+   cycles, and every cut, takes cycles from the lookups. With s = 0 the stage
+   runs at exactly one per cycle with no margin, so every cycle lost to a cut
+   or a forced purge step is lost for good, and the on-chip rings only delay
+   the loss. At least some buffers must therefore share pages for the lookup
+   stage to have headroom above one per cycle. The stage can run at up to
+   1 / (1 - s + 2f) descriptors per cycle, where f is the share of buffers
+   whose fill is kept.
+2. Tags. A translation holds its tag from the request until its entry is on
+   the bus, that is for Lt plus a few cycles of XTA pipeline. At one buffer per
+   cycle, m x (Lt + those cycles) must stay under 128, so Lt can be up to
+   about 128 / m cycles.
+3. Descriptor reads. One beat carries n descriptors and 32 beats can be
+   outstanding, so Ld must stay under 32 n cycles, that is 128 cycles
+   (128 ns) with full beats.
+   Beats are full when software posts buffers in groups of four and the
+   threshold is at most D - 3 (13 at Q = 64), so that a picked queue always
+   has room for four entries.
+4. Queues. A queue with occupancy at the threshold T keeps T - r x L entries
+   ready, where r is its consume rate and L the time from its refill pick to
+   the entry's write (Ld, plus Lt for a missed entry, plus the pipeline).
+   Consumes must therefore spread over at least L / T queues. With Ld = 100
+   cycles and T = 13, that is at least 8 queues for hits, and proportionally
+   more for queues whose entries miss.
+
+As an example, take 2 KB buffers, two per 4 KB page, posted in page order.
+Each beat of four descriptors covers two pages, so s = 0.5 and the lookups
+take half the DTC cycles. Suppose one page in ten misses the DTC. Both
+buffers of a missed page need a translation, so m = 0.1, and the kept fills
+take at most 0.2 DTC cycles a cycle. The lookup stage can then run at about
+1 / 0.7, or 1.4 descriptors a cycle, and has 0.3 DTC cycles a cycle to make
+up cuts and purges. A single-page invalidation purges one set in at most two
+cycles, and a 2 MB range (512 pages, all 64 sets) in at most 128 cycles,
+about 430 cycles of workload at 0.3 free cycles a cycle. The 128 tags allow a
+translation latency of up to about 1,280 cycles, less the pipeline. With
+4 KB buffers, one per page, s = 0 and condition 1 leaves no headroom, so the
+sustained rate falls below one per cycle by the cycles that cuts and forced
+purge steps take.
+
+The workload run checks these conditions with misses and an invalidation in
+flight and reports the figures below.
+
+Figures
+-------
+
+The testbench's workload run prints three figures, which the top's sign-off
+limits bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Limit
+   * - ``sustained_buffers_per_cycle``
+     - OK records delivered on both channels, divided by the cycles from the
+       phase's first to its last delivery, inclusive. The sustained phase
+       starts only after the initial ring contents are used up, so that every
+       record counted was refilled during the phase.
+     - at least 1.0
+   * - ``burst_buffers_per_cycle``
+     - OK records delivered on both channels from full rings, divided by the
+       cycles from the phase's first to its last delivery, inclusive
+     - at least 2.0
+   * - ``consume_latency_cycles``
+     - the largest port-to-port latency, from the request transfer to the
+       first cycle its record is valid at the response port, of any consume
+       without a bank conflict (no ``cons_req_hold``) and without response
+       backpressure (its record reached the head of the response FIFO on
+       arrival)
+     - at most 10
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Domain
+     - Functional
+     - Scan shift
+     - Setup and hold uncertainty
+   * - ``core_clk``
+     - every datapath, queue state, slots, XTA
+     - 1.0 ns
+     - 10 ns
+     - 30 ps and 8 ps
+   * - ``ring_clk``
+     - register ring nodes
+     - 4.0 ns, asynchronous to core
+     - 10 ns
+     - 120 ps and 8 ps
+
+The core clock is the Gen6 x16 rate over the host's 1024-bit datapath. The
+sign-off modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``scan_mode`` are held at 1 by case analysis and both clocks run at 100 MHz on
+their own ports. Chains never mix the two domains, so no lockup latches are
+needed. Every register group with a common load enable has a clock gate
+(``rbp_clock_gate``, ICGx1 with SE tied to ``scan_en``).
+
+The resets ``core_rst_n`` and ``ring_rst_n`` are active low, asserted
+asynchronously and released through a two-stage ``rbp_reset_sync`` in the
+top, one for each domain. Every other flop has a synchronous reset or none,
+because ASAP7 has no scan flop with an asynchronous reset. The partitions get
+the synchronized resets on pins of the same names. With ``scan_mode`` at 1
+the synchronizers pass the reset straight through, so the tester controls
+it.
+
+The register ring crosses into the core domain in each node through a
+four-phase request and acknowledge handshake on ``rbp_sync``, with the request
+fields held stable while the request is high. Every handshake crossing returns
+to idle on either side's reset, and the far side discards a half-done
+transfer.
+
+Reset of one domain
+-------------------
+
+A reset of one domain leaves the other domain running, and no port takes a
+transfer while the logic behind it is in reset.
+
+A core reset clears all queue state, ready and revoked flags, slots, tags,
+FIFOs, credits and transfers in flight, and every core-domain ready is 0 until
+it ends. Every queue is disabled afterwards. The SRAMs keep their contents
+through a reset and start with random contents at power-up, so the
+descriptor contexts survive a core reset and the DTC would too. After every
+core reset XTA therefore writes all 64 DTC sets invalid, one set a cycle in
+both SRAMs, before any core-domain ready rises (``XTA_STATUS`` shows the clear
+as busy). A port takes a transfer in the first cycle in which its ready is 1.
+
+Invalidations pending at a core reset, in the intake FIFO or in slots, are
+dropped without a completion, as a function-level reset does. The host
+interface discards every response to a request made before a core reset and
+presents none afterwards, so old descriptor beats and translation completions
+are never taken as answers to new requests. Consume requests in flight at a
+core reset get no response. A ring access to a core-domain register during a
+core reset completes at once with status 1 (core domain in reset), so the
+ring never stalls. A write is then not performed and a read returns 0.
+
+A ring reset clears the ring nodes only. ``rr_in_ready`` is 0 while it lasts,
+and the packets on the ring are lost. The core domain keeps running and its
+registers keep their values. A register write whose handshake had reached the
+core side before the ring reset may have taken effect, so software reads the
+register back before it relies on it.
+
+Floorplan
+---------
+
+The top outline is rectangular, about 250 x 470 um (about 118,000 um2). XTA
+spans the north end (about 240 x 62 um). Below it a 12 um spine runs north to
+south, with ``u_rqs0`` and ``u_rqs2`` to its west and ``u_rqs1`` and
+``u_rqs3`` to its east, two slices stacked on each side. The spine counts as a
+channel between partitions, so it keeps to the 12 um limit, and the other
+channels are 10 um. The stack comes to 62 + 10 + 190 + 10 + 190 = 462 um of
+height and 114 + 12 + 114 = 240 um of width, which leaves a strip along the
+south edge for the consume port logic.
+
+The host ports sit on the north edge, mostly on XTA's own north edge, with the
+doorbell over the spine's end. The consume ports sit on the south edge at the
+spine, the ring ports on the west edge at the channel between ``u_rqs0`` and
+``u_rqs2``, and the scan ports on the east edge. The top's own cells (about
+1,500 um2) fit in the spine, the channels and the south strip.
+
+About 780 wires cross the cut between the slice rows: the fill, refill and
+doorbell buses and fill credits of the two south slices (about 460), the
+consume requests, holds and responses of the two north slices (about 280),
+and the ``inv_done`` and ring links. They run on M7 over the inner halves of
+the slices, which leave M7 free, and drop to the slice pins in the spine.
+The inner halves and the spine give about 126 um, or about 1,950 M7 tracks,
+so the buses take about 40% of them. Repeaters sit in the spine and the
+channels about 200 um apart. The longest boundary wire, XTA to the south
+slices, is about 400 um, or about 145 ps buffered on M7, so no boundary path
+needs a pipeline stage for distance alone.
+
+A slice is about 114 x 190 um, taller than wide, with all pins on its east
+edge on M4 and M6. The west slices are placed R0 and the east slices MY, so
+their pins always face the spine. In the slice's own frame, banks 0 and 2
+(16.7 x 84 um each) sit flush with the west edge (MY, pins east), and banks 1
+and 3 sit 24 um further east (R0, pins west). Each pair is flush with the
+north and south edges, which leaves a 22 um gap between the bank rows
+(84 + 22 + 84 = 190). The 24 um bank channel between the columns holds the
+bank wrappers and write buffers, the read data registers and bank mux, the
+slot registers, the consume check and the four walkers. The gap joins the
+channel to the queue logic region (about 57 um wide) along the pin edge, which
+holds the queue state, refill pick, consume front end, ring node and record
+build. Signals between the channel and the logic region also cross banks 1
+and 3 on M5 and M6. A slice has about 450 signal pins, so the 190 um edge
+gives each pin about 0.8 um on each of its two layers.
+
+XTA's macros sit along its south edge at its west and east ends with their
+pins facing its centre. Its logic lies between the host pins and the spine.
+
+Partitions route on M1 to M6. The top routes on M1 to M7, and M8 and M9
+carry power. The top reserves a third of the M6 tracks over each partition,
+as horizontal bands in which the partition neither routes nor places straps,
+for the spine buses that cross (the ring, doorbell and test nets). Partition
+grids have M1 and M2 rails and M5 and M6 straps, with M6 supply pins. The top
+grid has M7 straps down to the partitions' M6 pins and an M8 and M9 mesh. We
+assume the package feeds that mesh from bumps on a regular grid over the die,
+at the source positions given in the top's sign-off configuration.
+
+Clocking
+--------
+
+The core clock enters at the north edge and runs down the spine as a trunk
+with a double-width, double-spacing rule. Each partition has its own tree
+from a clock pin on its spine edge, and the top balances its own spine
+registers to the partitions' measured insertion delay. The ring clock enters
+at the west edge and is balanced the same way at a 4.0 ns period.
+
+In each slice the bank clock pins are tapped ahead of the registers that
+drive the banks, by about 60 ps at SS. The banks require 50 ps of hold (55 ps
+with the 10% derate of a typical-only view), which the clock-to-output of a
+flop clocked at the same time cannot meet, so without the early tap each bank
+input would need a hold buffer. The early clock costs the paths into a bank
+60 ps of setup and gives the paths out of a bank the same 60 ps back. At FF
+the early tap shrinks to about 33 ps, which leaves about 25 ps of hold slack
+at the bank inputs after the launching flop's clock-to-output. That margin is
+checked at FF in the first routed run.
+
+Budgets
+-------
+
+The cell and flop budgets are estimates until the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - rqs
+     - xta
+     - rbp
+   * - Standard-cell area, after repair
+     - 5,000 um2
+     - 3,600 um2
+     - 1,500 um2
+   * - Macro area
+     - 5,618 um2
+     - 4,376 um2
+     -
+   * - Utilization (cells, taps and macros over the core)
+     - 50%
+     - 54%
+     -
+   * - Core area
+     - about 21,600 um2
+     - about 14,800 um2
+     - about 118,000 um2 die
+   * - Static IR drop share, of 3% per rail
+     - 1.0%
+     - 1.0%
+     - 2.0%
+
+The macro areas follow from the LEF outlines. A 256x128 bank is 16.72 x
+84.0 um (1,404 um2, four in a slice), and XTA holds one 256x64 (702 um2), two
+128x64 register files (281 um2 each) and two 64x256 (1,556 um2 each). The
+slice's utilization is (5,000 + 5,618) / 21,660, or 49% before taps. XTA's is
+(3,600 + 4,376) / 14,880, or 54%. Both outlines are set from the measured
+area at RTL freeze.
+
+A slice at Q = 64 needs about 8,700 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Derivation
+   * - Queue state
+     - 3,776
+     - 64 queues x (head 16, tail 16, occupancy 5, PASID 21, enable 1)
+   * - Ready and revoked flags
+     - 2,048
+     - 64 queues x 16 entries x 2
+   * - Bank write buffers
+     - 1,096
+     - 4 banks x 2 entries x (128 data, 8 row, 1 valid)
+   * - Slot registers
+     - 752
+     - 8 slots x (page 36, mask 36, PASID 21, valid 1)
+   * - Walk state
+     - about 150
+     - start points, write-buffer countdowns, walkers, queue PASID
+   * - Consume pipeline
+     - about 370
+     - cycles 2 to 6
+   * - Fill input register
+     - 152
+     - valid, broadcast flag, queue, index, data
+   * - Ring node and register interface
+     - about 240
+     - two ring links, held packet, handshake, response
+   * - Refill pick, doorbell, ``SLICE_CTRL``, hold, ``inv_done``
+     - about 110
+     -
+
+At 0.3645 um2 a scan flop (SDFHx1), 8,700 flops take about 3,200 um2 of the
+5,000 um2 cell budget. The write buffers hold 2 entries because each further
+entry across the four banks costs 544 flops. In XTA the 32-entry invalidation
+intake FIFO keeps the 64 bits that each request uses (ITag, PASID, Global, S
+and page), or 2,048 flops. They come on top of the 5,000 flops first
+estimated for XTA, so its outline will grow at RTL freeze to hold 54%.
+
+Stage budgets
+~~~~~~~~~~~~~
+
+At SS, 0.63 V, 100 C a scan flop's clock-to-output is 85 to 100 ps and its
+setup 32 to 37 ps, and sign-off derates every cell and net by 5% (10% on a
+macro with only a typical view). We budget with the slowest flop. Inside a
+partition the two clock paths of a stage share all but their last levels,
+which leaves a few ps of clock OCV. Across partitions the two trees share only
+the root, about 40 ps of OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term (ps)
+     - Inside a partition
+     - Across partitions
+     - Into a bank
+   * - Period
+     - 1,000
+     - 1,000
+     - 1,000
+   * - Setup uncertainty
+     - -30
+     - -30
+     - -30
+   * - Capture setup
+     - -37
+     - -37
+     - -55
+   * - Clock OCV
+     - -5
+     - -40
+     - -5
+   * - Early bank clock
+     -
+     -
+     - -60
+   * - Left for the derated path
+     - 928
+     - 893
+     - 850
+   * - Divided by 1.05, less 100 ps clock-to-output
+     - 784
+     - 750
+     - 709
+
+We therefore design to about 780 ps of logic and wire a stage inside a
+partition, 750 ps across partitions and 705 ps into a bank. A launching
+flop of 85 ps clock-to-output gives about 765 ps across. On the read side
+the bank's 218 ps access (240 ps with its 10% derate) starts 60 ps early, so
+(1,000 - 30 - 37 - 5 + 60 - 240) / 1.05 leaves about 710 ps for the bank mux
+and wire into the read data register. Every figure that rests on the SRAM's
+typical-only view is an estimate.
+
+SRAM budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Count
+     - Power for IR
+   * - fakeram_256x128
+     - ring entry bank
+     - 4 a slice
+     - 3.0 mW
+   * - fakeram7_64x256
+     - DTC, two ways each
+     - 2
+     - 3.0 mW
+   * - fakeram_256x64
+     - descriptor context
+     - 1
+     - 1.5 mW
+   * - fakeregfile_128x64
+     - tag context, low and high half
+     - 2
+     - 1.5 mW
+
+Each SRAM samples address, enables and write data at the rising edge of cycle
+t, and its read data is valid during cycle t + 1. A read and a write of the
+same row in one cycle return undefined data, which never happens because each
+bank is single-port and the register files are never read and written at one
+row in one cycle.
+
+Port budgets of the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's port limits give the delay outside the engine, counted
+from the mean clock arrival at the port registers. What is left inside the
+engine follows from the same terms as the stage budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Outside
+     - Inside, input to first flop
+     - Inside, flop to output
+   * - Host (``db_``, ``dr_``, ``tr_``, ``inv_``)
+     - 400 ps
+     - (1,000 - 400 - 30 - 37) / 1.05 = 507 ps
+     - (1,000 - 400 - 30) / 1.05 - 100 = 443 ps
+   * - Consume (``cons_``)
+     - 500 ps
+     - (1,000 - 500 - 30 - 37) / 1.05 = 412 ps
+     - (1,000 - 500 - 30) / 1.05 - 100 = 348 ps
+   * - Register ring (``rr_``, ``ring_clk``)
+     - 1.8 ns
+     - (4,000 - 1,800 - 120 - 37) / 1.05 = 1,946 ps
+     - (4,000 - 1,800 - 120) / 1.05 - 100 = 1,881 ps
+
+The host ports connect straight through the top to XTA's pins on the north
+edge, so XTA's own SDC uses 450 ps on its host pins and leaves about 50 ps
+for the top's port buffers and the short wire to the die edge. The consume
+and doorbell port registers and the top ring node are the top's own.
+
+Port budgets of the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition input is registered close to its pin and every output comes
+from a flop, so each boundary path is flop, pin, top wire, pin, flop. The one
+exception is the slice's slot registers, which load straight from the
+``fill_`` pins. We give each partition 30% of the period at each of its
+boundary pins and the top the rest.
+
+* On the launching side the partition has 1,000 - 700 - 30 = 270 ps from its
+  clock to the pin, which is the 100 ps clock-to-output and about 155 ps of
+  wire and buffers after the derate. That is ample for a flop placed near its
+  pin.
+* On the capturing side the partition has 270 ps from the pin to the flop
+  including setup, or about 220 ps of wire after the derate. That also covers
+  the slot registers, which sit in the bank channel about 60 to 95 um from the
+  pin edge.
+* The top keeps 1,000 - 270 - 270 - 30 - 40 = 390 ps of the flat path, or
+  about 370 ps of wire after the derate, against about 145 ps for the longest
+  boundary wire.
+
+The partitions' SDC therefore sets an input and an output delay of 700 ps on
+every core-domain boundary pin, 2.8 ns (70% of 4.0 ns) on the ring-domain
+pins, 7.0 ns in scan shift, and 450 ps on XTA's host pins. The three shares
+add up to the budget across partitions, so a flat timing run of the whole
+engine meets the same paths.
+
+IR drop
+~~~~~~~
+
+The specification allows 3% static drop per rail, or 21 mV at the typical
+0.7 V supply. The top's grid and a partition's grid drop in series, so we
+share the limit out. The top's grid (bumps to the partitions' M6 pins) takes
+2.0% (14 mV), and each partition's grid (M6 pins to the M1 rails) takes 1.0%
+(7 mV). Each level is signed off against its own share, with the macro powers
+listed above added to each macro instance.
+
+Synthesis checks
+----------------
+
+The setup file fails a run if elaboration leaves any module unresolved, SRAM
+abstracts aside, or removes one as unused. Both leave a design that looks
+smaller and cleaner than it is. An unresolved module becomes an empty black
+box (*Elaboration and Linking*, section 2), and Yosys removes a module that
+the top does not reach through its instances, saying only "Removing unused
+module" in its hierarchy step (*Yosys: design empty after synthesis*,
+section 3.1). The file therefore searches the log for both messages.
+
+The file also fails a run if any level synthesizes to under half its cell
+estimate in the Levels table, that is under 10,000 cells for a slice, 9,500
+for XTA and 5,000 for the top's own logic. A count is the check that catches
+a block swallowed whole (*Elaboration and Linking*, section 5), and a plain
+``stat`` only warns on an empty design and still exits with 0, so the check
+must fail the run itself (*Yosys: design empty after synthesis*, section 3.3).
+
+Protocol models
+---------------
+
+The ordering between refill, consume, invalidation and translation
+completions is checked in two Murphi models, which ``make model`` runs
+outside CI. The message-level model is to hold one slice, one queue and two
+invalidation slots with the fill bus, the build stage and the host's
+reordering of a posted invalidation ahead of older completions. The pipeline
+model is to follow the slice cycle by cycle, with its tables and only the stalls
+and bypasses stated here (the consume priority, the hold, the write-buffer
+drain before a walk, and the walker flag forwarding). Both are to check that no
+revoked translation is handed out after its completion, that records keep
+their order, and that nothing deadlocks. Neither model has been run for this
+revision of the specification.
+
+Global invalidate
+-----------------
+
+The base revision ignores an invalidation's Global bit in the slices,
+although the broadcast already carries it on ``fill_inv_global``. A later
+functional ECO, which awaits the platform customer's approval of shared
+global mappings, records the bit in each slot. With the new enable bit
+(``SLICE_CTRL[9]``) set, a slot then also matches entries in its page range
+whose stored Global flag is set, in any PASID, in both the consume check and
+the walk. Both revisions ship.
+
+The ECO touches the slice only. It adds eight slot Global flops and the
+enable flop, nine in all, and about 100 gates. Macros, pins and the clock tree
+stay frozen, at most 300 instances are added or moved, and the new flops join
+existing clock leaves and scan chains. The frozen design's RTL and scripts
+stay as they are. The RTL and test changes are a patch that the Makefile
+applies to a copy, the ECO itself is a script on the frozen database, and the
+ECO revision has its own sign-off configuration with the same limits and a
+``[frozen]`` table, and is proved equivalent to the patched RTL.
+
+The base revision is laid out for this change.
+
+* XTA already matches by page range in any PASID in its purge, discard and
+  hit check, and each DTC way keeps the Global bit, so entries built from hits
+  carry it too. XTA needs no change.
+* The slot registers load straight from the slice's ``fill_`` pins, so the
+  new slot flops need no input register, and ``fill_inv_global`` is already a
+  pin.
+* Each walker compares on the SRAM outputs, where the entry's Global bit
+  already is, and the consume check's read data register keeps the bit
+  because the record carries it.
+* ``SLICE_CTRL[9]`` is reserved (reads 0, writes ignored) and is written
+  through the existing ring crossing.
+* The bank channel keeps its placement density below 70% near the slots and
+  compare sites, and the slot and ``SLICE_CTRL`` clock leaves keep slew
+  margin for the new flops.
+
+Known limitations
+-----------------
+
+The descriptor read response carries no error status, so a failed descriptor
+read cannot be reported. The host interface must still return one beat for
+each request.
+
+The engine gives no count of a queue's refills in flight. A queue that is
+disabled still receives the entries already requested for it, so software
+that restarts a queue with ``QSTART`` must first wait for those refills to
+return.
+
+A buffer must lie within one 4 KB page, because the engine translates only
+the page of the buffer's IOVA.
+
+References
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Title
+     - Sections cited
+   * - *Elaboration and Linking* (Part II, Module 21, Chapter 21.5)
+     - 2 (The black box), 5 (Then verify what you got)
+   * - *Yosys: design empty after synthesis* (published in Chinese as "Yosys
+       综合后设计为空:模块被优化清理的根因与 stat、assert 两种判空语义")
+     - 3.1 (reachability removes a module), 3.3 (soft warning and hard error)
