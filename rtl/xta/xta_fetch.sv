@@ -1,0 +1,335 @@
+// Descriptor fetch
+//
+// Refill requests wait in a 4-entry FIFO, read their queue's ring base and
+// size from the context RAM, and leave as dr_req beats. Each beat is also
+// remembered in an in-order pending FIFO, which gives the returning dr_rsp
+// beat its queue, first index, count and PASID. The beat is then unpacked
+// into the staging FIFO at one descriptor per cycle.
+module xta_fetch
+  import rbp_pkg::*;
+#(
+  parameter  int unsigned QUEUES_PER_SLICE = 64,
+  localparam int unsigned LQ_WIDTH         = $clog2(QUEUES_PER_SLICE)
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     scan_en,
+  input  logic                     clear_busy,
+
+  // refill link
+  input  logic                     refill_valid,
+  input  logic [1:0]               refill_slice,
+  input  logic [LQ_WIDTH-1:0]      refill_qid,
+  input  logic [INDEX_WIDTH-1:0]   refill_index,
+  input  logic [2:0]               refill_count,
+  input  logic [PASID_WIDTH-1:0]   refill_pasid,
+  input  logic                     refill_pasid_valid,
+  output logic                     refill_credit,
+
+  // descriptor read
+  output logic                     dr_req_valid,
+  input  logic                     dr_req_ready,
+  output logic [95:0]              dr_req_data,
+  input  logic                     dr_rsp_valid,
+  output logic                     dr_rsp_ready,
+  input  logic [255:0]             dr_rsp_data,
+
+  // staging FIFO
+  output logic                     stage_push,
+  output logic [1:0]               stage_slice,
+  output logic [LQ_WIDTH-1:0]      stage_lq,
+  output logic [INDEX_WIDTH-1:0]   stage_index,
+  output logic [PAGE_WIDTH-1:0]    stage_page,
+  output logic [OFFSET_WIDTH-1:0]  stage_offset,
+  output logic [LENGTH_WIDTH-1:0]  stage_length,
+  output logic [PASID_WIDTH-1:0]   stage_pasid,
+  output logic                     stage_pasid_valid,
+  input  logic                     stage_space,
+  input  logic                     stage_space_next,
+
+  // context register access
+  input  logic                     ctx_request,
+  input  logic                     ctx_write,
+  input  logic [7:0]               ctx_row,
+  input  logic [63:0]              ctx_wdata,
+  output logic                     ctx_done,
+  output logic [63:0]              ctx_rdata
+);
+
+  localparam int unsigned REQUEST_WIDTH = 2 + LQ_WIDTH + INDEX_WIDTH + 2 + PASID_WIDTH + 1;
+  localparam int unsigned PENDING_DEPTH = 32;
+  localparam int unsigned BEAT_WIDTH    = 59;
+  localparam int unsigned DR_WIDTH      = BEAT_WIDTH + PASID_WIDTH + 1;
+  localparam int unsigned PENDING_COUNT_WIDTH = $clog2(PENDING_DEPTH) + 1;
+
+  // request fields, packed as {pasid_valid, pasid, count - 1, index, lq, slice}
+  typedef struct packed {
+    logic                    pasid_valid;
+    logic [PASID_WIDTH-1:0]  pasid;
+    logic [1:0]              count_m1;
+    logic [INDEX_WIDTH-1:0]  index;
+    logic [LQ_WIDTH-1:0]     lq;
+    logic [1:0]              slice;
+  } request_t;
+
+  // refill input register
+  logic     refill_in_valid;
+  request_t refill_in;
+  request_t refill_pin;
+
+  assign refill_pin.pasid_valid = refill_pasid_valid;
+  assign refill_pin.pasid       = refill_pasid;
+  assign refill_pin.count_m1    = 2'(refill_count - 3'd1);
+  assign refill_pin.index       = refill_index;
+  assign refill_pin.lq          = refill_qid;
+  assign refill_pin.slice       = refill_slice;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refill_in_valid <= 1'b0;
+    end else begin
+      refill_in_valid <= refill_valid;
+    end
+  end
+
+  // Registers that capture partition pins are not clock gated, so their
+  // data is sampled at the clock edge itself.
+  always_ff @(posedge clk) begin
+    if (refill_valid) begin
+      refill_in <= refill_pin;
+    end
+  end
+
+  // refill FIFO
+  request_t refill_head;
+  logic [2:0] refill_count_stored;
+  logic       issue;
+
+  xta_fifo #(
+    .WIDTH (REQUEST_WIDTH),
+    .DEPTH (XTA_REFILL_CREDITS)
+  ) u_refill_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .flush     (1'b0),
+    .push      (refill_in_valid),
+    .push_data (refill_in),
+    .pop       (issue),
+    .head      (refill_head),
+    .count     (refill_count_stored)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refill_credit <= 1'b0;
+    end else begin
+      refill_credit <= issue;
+    end
+  end
+
+  // context RAM
+  logic        p1_valid;
+  logic        p1_loaded;
+  request_t    p1;
+  logic        p2_valid;
+  request_t    p2;
+  logic [51:0] p2_base;
+  logic [3:0]  p2_log2;
+  logic        p1_advance;
+  logic        p2_advance;
+  logic        reread;
+  logic        ram_ce;
+  logic [7:0]  ram_addr;
+  logic [63:0] ram_rdata;
+  logic        dr_in_ready;
+  logic [PENDING_COUNT_WIDTH-1:0] pending_count;
+
+  // The RAM keeps its read data until its next access, so p1 waits on the
+  // RAM output itself. A register access in between costs p1 a second read.
+  assign p2_advance = p2_valid && dr_in_ready;
+  assign p1_advance = p1_valid && p1_loaded && (!p2_valid || p2_advance);
+  assign reread     = p1_valid && !p1_loaded && !ctx_request;
+  assign issue      = (refill_count_stored != '0) && !clear_busy && !ctx_request
+                   && (!p1_valid || p1_advance)
+                   && (32'(pending_count) + 32'(p1_valid) + 32'(p2_valid) < PENDING_DEPTH);
+
+  assign ram_ce   = ctx_request || reread || issue;
+  assign ram_addr = ctx_request ? ctx_row
+                  : reread      ? 8'({p1.lq, p1.slice})
+                  :               8'({refill_head.lq, refill_head.slice});
+
+  rbp_sram_256x64 u_context_ram (
+    .clk   (clk),
+    .ce    (ram_ce),
+    .we    (ctx_request && ctx_write),
+    .addr  (ram_addr),
+    .wdata (ctx_wdata),
+    .rdata (ram_rdata)
+  );
+
+  assign ctx_rdata = ram_rdata;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ctx_done  <= 1'b0;
+      p1_valid  <= 1'b0;
+      p1_loaded <= 1'b0;
+      p2_valid  <= 1'b0;
+    end else begin
+      ctx_done <= ctx_request;
+      if (issue) begin
+        p1_valid <= 1'b1;
+      end else if (p1_advance) begin
+        p1_valid <= 1'b0;
+      end
+      if (issue || reread) begin
+        p1_loaded <= 1'b1;
+      end else if (ctx_request) begin
+        p1_loaded <= 1'b0;
+      end
+      if (p1_advance) begin
+        p2_valid <= 1'b1;
+      end else if (p2_advance) begin
+        p2_valid <= 1'b0;
+      end
+    end
+  end
+
+  xta_gated_register #(
+    .WIDTH (REQUEST_WIDTH)
+  ) u_p1 (
+    .clk     (clk),
+    .enable  (issue),
+    .scan_en (scan_en),
+    .d       (refill_head),
+    .q       (p1)
+  );
+
+  xta_gated_register #(
+    .WIDTH (REQUEST_WIDTH + 56)
+  ) u_p2 (
+    .clk     (clk),
+    .enable  (p1_advance),
+    .scan_en (scan_en),
+    .d       ({p1, ram_rdata[CTX_LOG2_LSB +: 4], ram_rdata[CTX_BASE_LSB +: CTX_BASE_WIDTH]}),
+    .q       ({p2, p2_log2, p2_base})
+  );
+
+  // beat address
+  logic [INDEX_WIDTH-1:0] ring_mask;
+  logic [INDEX_WIDTH-1:0] group_index;
+  logic [17:0]            byte_offset;
+  logic [51:0]            address_high;
+  logic [63:0]            address;
+
+  assign ring_mask    = ~({INDEX_WIDTH{1'b1}} << p2_log2);
+  assign group_index  = p2.index & ring_mask & ~INDEX_WIDTH'(3);
+  assign byte_offset  = {group_index[14:0], 3'b000};
+  assign address_high = p2_base + 52'(byte_offset[17:12]);
+  assign address      = {address_high, byte_offset[11:0]};
+
+  // dr_req output
+  logic [DR_WIDTH-1:0] dr_out;
+
+  xta_skid_buffer #(
+    .WIDTH (DR_WIDTH)
+  ) u_dr_req (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .accept_enable (1'b1),
+    .in_valid      (p2_advance),
+    .in_data       ({p2.pasid_valid, p2.pasid, address[63:5]}),
+    .in_ready      (dr_in_ready),
+    .out_valid     (dr_req_valid),
+    .out_data      (dr_out),
+    .out_ready     (dr_req_ready),
+    .holding       ()
+  );
+
+  always_comb begin
+    dr_req_data                                = '0;
+    dr_req_data[DR_ADDR_LSB + 5 +: BEAT_WIDTH] = dr_out[BEAT_WIDTH-1:0];
+    dr_req_data[DR_PASID_LSB +: PASID_WIDTH]   = dr_out[BEAT_WIDTH +: PASID_WIDTH];
+    dr_req_data[DR_PASID_V_BIT]                = dr_out[DR_WIDTH-1];
+  end
+
+  // pending beats
+  request_t pending_head;
+  logic     pending_pop;
+
+  xta_fifo #(
+    .WIDTH (REQUEST_WIDTH),
+    .DEPTH (PENDING_DEPTH)
+  ) u_pending_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .flush     (1'b0),
+    .push      (p2_advance),
+    .push_data (p2),
+    .pop       (pending_pop),
+    .head      (pending_head),
+    .count     (pending_count)
+  );
+
+  // dr_rsp beat register
+  logic         beat_valid;
+  logic [255:0] beat;
+  logic [1:0]   beat_position;
+  logic         accept;
+  logic         last;
+  logic         beat_valid_next;
+  logic [1:0]   position_next;
+  logic         finishing_next;
+  logic [PENDING_COUNT_WIDTH-1:0] pending_count_next;
+  logic [1:0]   descriptor_select;
+  logic [63:0]  descriptor;
+
+  assign accept            = dr_rsp_valid && dr_rsp_ready;
+  assign last              = beat_position == pending_head.count_m1;
+  assign stage_push        = beat_valid && stage_space;
+  assign pending_pop       = stage_push && last;
+  assign beat_valid_next   = accept || (beat_valid && !pending_pop);
+  assign position_next     = (stage_push && !last) ? beat_position + 2'd1 : beat_position;
+  assign pending_count_next = pending_count + PENDING_COUNT_WIDTH'(p2_advance)
+                            - PENDING_COUNT_WIDTH'(pending_pop);
+
+  // A beat whose last descriptor is certain to leave next cycle lets the
+  // next beat in behind it, so beats of four arrive without a bubble.
+  assign finishing_next = !accept && beat_valid && !pending_pop
+                       && (position_next == pending_head.count_m1) && stage_space_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid    <= 1'b0;
+      beat_position <= '0;
+      dr_rsp_ready  <= 1'b0;
+    end else begin
+      beat_valid    <= beat_valid_next;
+      beat_position <= pending_pop ? 2'd0 : position_next;
+      dr_rsp_ready  <= !clear_busy && (!beat_valid_next || finishing_next)
+                    && (pending_count_next > PENDING_COUNT_WIDTH'(beat_valid_next));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      beat <= dr_rsp_data;
+    end
+  end
+
+  // unpack
+  assign descriptor_select = pending_head.index[1:0] + beat_position;
+  assign descriptor        = beat[64*descriptor_select +: 64];
+
+  assign stage_slice       = pending_head.slice;
+  assign stage_lq          = pending_head.lq;
+  assign stage_index       = pending_head.index + INDEX_WIDTH'(beat_position);
+  assign stage_page        = descriptor[47:12];
+  assign stage_offset      = descriptor[11:0];
+  assign stage_length      = descriptor[63:48];
+  assign stage_pasid       = pending_head.pasid;
+  assign stage_pasid_valid = pending_head.pasid_valid;
+
+endmodule
