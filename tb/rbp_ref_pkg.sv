@@ -1,0 +1,1125 @@
+// Transaction-level reference model of the RBP engine, shared by the testbench modules
+package rbp_ref_pkg;
+  import rbp_pkg::*;
+
+  localparam int MAX_QUEUES = 512;
+  localparam int ITAGS = 32;
+  localparam int HOP_TOP = 0;
+  localparam int HOP_XTA = 1;
+  localparam int HOP_SLICE = 2;
+
+  // translation key {PASID valid, PASID, page}
+  typedef logic [56:0] key_t;
+
+  typedef enum int {
+    PAGE_MAPPED,
+    PAGE_ERROR,
+    PAGE_READ_ONLY
+  } page_kind_e;
+
+  typedef struct {
+    key_t key;
+    longint seq;
+    longint cycle;
+    bit fault;
+    bit global_bit;
+  } version_t;
+
+  typedef struct {
+    int itag;
+    logic [19:0] pasid;
+    bit pasid_valid;
+    bit global_bit;
+    bit size_bit;
+    logic [35:0] page;
+    logic [35:0] mask;
+    longint seq;
+    longint t_issue;
+    longint t_accept;
+    longint t_cpl;
+    bit dropped;
+  } inv_t;
+
+  typedef struct {
+    int tag;
+    key_t key;
+    int queue;
+    longint t_req;
+    longint t_due;
+    bit generated;
+    longint barrier;
+    bit held;
+    logic [127:0] data;
+  } tr_pending_t;
+
+  typedef struct {
+    logic [63:0] addr;
+    longint t_due;
+  } dr_pending_t;
+
+  typedef struct {
+    int id;
+    bit write;
+    int hop;
+    logic [11:0] addr;
+    logic [31:0] wdata;
+    bit check_data;
+    logic [31:0] expect_data;
+    logic [31:0] expect_mask;
+    int expect_status;
+    bit check_range;
+    logic [31:0] range_low;
+    logic [31:0] range_high;
+  } ring_req_t;
+
+  typedef struct {
+    bit done;
+    int status;
+    logic [31:0] data;
+  } ring_result_t;
+
+  typedef struct {
+    int queue;
+    logic [15:0] tail;
+  } doorbell_t;
+
+  typedef struct {
+    int queue;
+    longint t_accept;
+  } cons_req_t;
+
+  // range of an invalidation: S = 0 is one page, S = 1 takes the ATS size encoding
+  function automatic logic [35:0] range_mask(logic size_bit, logic [35:0] page);
+    logic [35:0] next_page;
+    if (!size_bit) return '0;
+    next_page = page + 36'd1;
+    return page ^ next_page;
+  endfunction
+
+  function automatic key_t make_key(logic pasid_valid, logic [19:0] pasid, logic [35:0] page);
+    return {pasid_valid, pasid, page};
+  endfunction
+
+  class rbp_model;
+    int queues_per_slice;
+    int queues;
+    int depth;
+    longint cycle;
+    int errors;
+    int error_kinds[string];
+    longint seq;
+    bit global_extends;
+
+    // run control
+    string test_name;
+    bit core_in_reset;
+    bit ring_in_reset;
+    longint last_core_reset;
+
+    // queue state as software and the engine see it
+    bit q_used[MAX_QUEUES];
+    bit q_enabled[MAX_QUEUES];
+    bit q_changing[MAX_QUEUES];
+    logic [19:0] q_pasid[MAX_QUEUES];
+    bit q_pasid_valid[MAX_QUEUES];
+    logic [15:0] q_next[MAX_QUEUES];
+    logic [15:0] q_tail[MAX_QUEUES];
+    logic [15:0] q_sw_tail[MAX_QUEUES];
+    int q_outstanding[MAX_QUEUES];
+    logic [63:0] q_base[MAX_QUEUES];
+    int q_log2[MAX_QUEUES];
+    int q_last_bufid[2][MAX_QUEUES];
+    bit q_delivered[MAX_QUEUES][int];
+    logic [63:0] q_posted[MAX_QUEUES][int];
+
+    // descriptor generation
+    logic [35:0] q_page[MAX_QUEUES];
+    int q_page_left[MAX_QUEUES];
+    logic [35:0] q_hot[MAX_QUEUES][$];
+    int new_page_permille;
+    int buffers_per_page;
+    int hot_pages;
+    longint page_counter;
+    logic [35:0] page_salt;
+
+    // host memory and translation agent
+    logic [63:0] memory[logic [63:0]];
+    version_t frames[logic [39:0]];
+    logic [39:0] current_frame[key_t];
+    page_kind_e page_kind[key_t];
+    bit fault_sent[key_t];
+    int tr_requests_for[key_t];
+    longint frame_counter;
+
+    // descriptor reads
+    dr_pending_t dr_pending[$];
+    int dr_requests;
+    int dr_lat_min;
+    int dr_lat_max;
+    int dr_ready_pct;
+    int dr_rsp_pct;
+    bit dr_pause;
+
+    // translations
+    tr_pending_t tr_pending[$];
+    bit tag_busy[TAGS];
+    int tags_in_use;
+    int tags_peak;
+    int tr_requests;
+    int tr_rerequests;
+    int tr_completions;
+    int tr_lat_min;
+    int tr_lat_max;
+    int tr_ready_pct;
+    int tr_cpl_pct;
+    bit tr_in_order;
+    bit tr_gen_pause;
+    bit tr_deliver_pause;
+    logic [TAGS-1:0] tag_seen;
+    key_t tag_last_key[TAGS];
+    longint tag_last_cpl[TAGS];
+    longint tr_lat_sum;
+
+    // invalidations
+    inv_t invs[$];
+    int inv_send_next;
+    bit itag_busy[ITAGS];
+    int inv_cpl_pct;
+    int inv_completed;
+    bit inv_cpl_pause;
+    bit inv_send_pause;
+    int spurious_tag;
+    int last_completed_tag;
+    int trace_queue;
+
+    // doorbells
+    doorbell_t db_queue[$];
+    int db_pct;
+
+    // consume traffic
+    int cons_mode[2];
+    int cons_pct[2];
+    int cons_rsp_pct[2];
+    int cons_list[2][$];
+    int cons_list_pos[2];
+    int cons_script[2][$];
+    longint cons_budget[2];
+    int cons_accepted[2];
+    int cons_answered[2];
+    int status_count[8];
+
+    // register ring
+    ring_req_t ring_send[$];
+    ring_req_t ring_outstanding[$];
+    ring_result_t ring_results[int];
+    int ring_next_id;
+    int ring_max_outstanding;
+    int ring_out_pct;
+    int ring_in_pct;
+
+    // figures
+    bit meas_on;
+    longint meas_ok;
+    longint meas_first;
+    longint meas_last;
+    bit latency_strict;
+    int latency_max_strict;
+    int latency_max_loose;
+    int latency_loose_limit;
+    longint ok_total;
+    longint records_total;
+    logic [39:0] ok_frames_now[$];
+    longint ok_frames_cycle;
+    longint last_activity;
+
+    function new();
+      cycle = 0;
+      errors = 0;
+      seq = 0;
+      global_extends = 0;
+      last_core_reset = 0;
+      core_in_reset = 1;
+      ring_in_reset = 1;
+      page_counter = 1;
+      page_salt = 36'h5_A3C0_0000;
+      frame_counter = 1;
+      ring_next_id = 1;
+      ring_max_outstanding = 6;
+      tags_in_use = 0;
+      tags_peak = 0;
+      inv_send_next = 0;
+      inv_completed = 0;
+      new_page_permille = 125;
+      buffers_per_page = 4;
+      hot_pages = 4;
+      dr_lat_min = 8;
+      dr_lat_max = 24;
+      dr_ready_pct = 100;
+      dr_rsp_pct = 100;
+      tr_lat_min = 40;
+      tr_lat_max = 80;
+      tr_ready_pct = 100;
+      tr_cpl_pct = 100;
+      tr_in_order = 0;
+      inv_cpl_pct = 100;
+      db_pct = 100;
+      ring_out_pct = 100;
+      ring_in_pct = 100;
+      latency_loose_limit = 64;
+      for (int c = 0; c < 2; c++) begin
+        cons_mode[c] = 0;
+        cons_pct[c] = 100;
+        cons_rsp_pct[c] = 100;
+        cons_list_pos[c] = 0;
+        cons_budget[c] = 0;
+      end
+      for (int t = 0; t < TAGS; t++) tag_busy[t] = 0;
+      tag_seen = '0;
+      inv_cpl_pause = 0;
+      inv_send_pause = 0;
+      spurious_tag = -1;
+      trace_queue = -1;
+      tr_gen_pause = 0;
+      tr_deliver_pause = 0;
+      dr_pause = 0;
+      last_activity = 0;
+      meas_on = 0;
+      latency_strict = 0;
+      latency_max_strict = 0;
+      latency_max_loose = 0;
+      for (int i = 0; i < ITAGS; i++) itag_busy[i] = 0;
+      for (int q = 0; q < MAX_QUEUES; q++) begin
+        q_used[q] = 0;
+        q_enabled[q] = 0;
+        q_changing[q] = 0;
+        q_outstanding[q] = 0;
+        q_last_bufid[0][q] = -1;
+        q_last_bufid[1][q] = -1;
+        q_page_left[q] = 0;
+      end
+    endfunction
+
+    function void setup(int q_per_slice);
+      queues_per_slice = q_per_slice;
+      queues = 4 * q_per_slice;
+      depth = 1024 / q_per_slice;
+    endfunction
+
+    // Each kind of error (its first three words) is printed a few times.
+    function void error(string message);
+      string kind;
+      int cut;
+      errors++;
+      cut = message.len();
+      for (int i = 0, spaces = 0; i < message.len(); i++) begin
+        if (message[i] == " ") spaces++;
+        if (cut == message.len() && (message[i] == "(" || spaces == 3)) cut = i;
+      end
+      kind = message.substr(0, cut - 1);
+      if (!error_kinds.exists(kind)) error_kinds[kind] = 0;
+      error_kinds[kind]++;
+      if (error_kinds[kind] <= 3) $display("ERROR cycle %0d: %s", cycle, message);
+    endfunction
+
+    function void info(string message);
+      $display("INFO cycle %0d: %s", cycle, message);
+    endfunction
+
+    function longint next_seq();
+      seq++;
+      return seq;
+    endfunction
+
+    function bit chance(int pct);
+      return ($urandom_range(99) < pct);
+    endfunction
+
+    function int random_range(int low, int high);
+      if (high <= low) return low;
+      return low + int'($urandom_range(high - low));
+    endfunction
+
+    // queue numbering
+    function int slice_of(int q);
+      return q % 4;
+    endfunction
+
+    function int local_of(int q);
+      return q / 4;
+    endfunction
+
+    function int queue_of(int slice, int lq);
+      return lq * 4 + slice;
+    endfunction
+
+    function logic [63:0] ring_base_of(int q);
+      return {28'h00A_5C3E, 12'(q + 1), 24'h00_0000};
+    endfunction
+
+    function int queue_of_address(logic [63:0] addr);
+      int q;
+      if (addr[63:36] != 28'h00A_5C3E) return -1;
+      q = int'(addr[35:24]) - 1;
+      if (q < 0 || q >= queues) return -1;
+      return q;
+    endfunction
+
+    function int ring_size(int q);
+      return 1 << q_log2[q];
+    endfunction
+
+    function logic [63:0] slot_address(int q, logic [15:0] index);
+      return q_base[q] + 64'((int'(index) % ring_size(q)) * 8);
+    endfunction
+
+    // register ring requests
+    function int ring_request(bit write, int hop, logic [11:0] addr, logic [31:0] wdata,
+                              bit check_data, logic [31:0] expect_data, logic [31:0] expect_mask,
+                              int expect_status);
+      ring_req_t r;
+      r.id = ring_next_id;
+      ring_next_id++;
+      r.write = write;
+      r.hop = hop;
+      r.addr = addr;
+      r.wdata = wdata;
+      r.check_data = check_data;
+      r.expect_data = expect_data;
+      r.expect_mask = expect_mask;
+      r.expect_status = expect_status;
+      r.check_range = 0;
+      r.range_low = '0;
+      r.range_high = '0;
+      ring_send.push_back(r);
+      return r.id;
+    endfunction
+
+    function int ring_write(int hop, logic [11:0] addr, logic [31:0] wdata);
+      return ring_request(1, hop, addr, wdata, 1, wdata, '1, int'(RING_STATUS_OK));
+    endfunction
+
+    function int ring_read_expect(int hop, logic [11:0] addr, logic [31:0] expect_data,
+                                  logic [31:0] expect_mask);
+      return ring_request(0, hop, addr, '0, 1, expect_data, expect_mask, int'(RING_STATUS_OK));
+    endfunction
+
+    function int ring_read_range(int hop, logic [11:0] addr, logic [31:0] low, logic [31:0] high);
+      int id;
+      id = ring_request(0, hop, addr, '0, 0, '0, '0, int'(RING_STATUS_OK));
+      ring_send[ring_send.size() - 1].check_range = 1;
+      ring_send[ring_send.size() - 1].range_low = low;
+      ring_send[ring_send.size() - 1].range_high = high;
+      return id;
+    endfunction
+
+    function bit ring_can_send(ring_req_t r);
+      if (ring_outstanding.size() >= ring_max_outstanding) return 0;
+      foreach (ring_outstanding[i]) begin
+        if (ring_outstanding[i].write == r.write && ring_outstanding[i].addr == r.addr &&
+            (!r.write || ring_outstanding[i].wdata == r.wdata)) return 0;
+        if (!r.write && ring_outstanding[i].addr == r.addr) return 0;
+      end
+      return 1;
+    endfunction
+
+    function void ring_response(logic [31:0] header, logic [31:0] data);
+      int found;
+      int status;
+      ring_req_t r;
+      ring_result_t result;
+      found = -1;
+      if (!header[RING_RESPONSE_BIT]) begin
+        // a request with a hop beyond the last node leaves with its hop reduced by 6
+        foreach (ring_outstanding[i]) begin
+          if (found < 0 && ring_outstanding[i].hop > 5 && ring_outstanding[i].write == header[RING_WRITE_BIT] &&
+              ring_outstanding[i].addr == header[RING_ADDR_WIDTH-1:0]) found = i;
+        end
+        if (found < 0) begin
+          error($sformatf("ring: request word %08x came out of the ring", header));
+          return;
+        end
+        r = ring_outstanding[found];
+        ring_outstanding.delete(found);
+        if (int'(header[RING_HOP_LSB +: 4]) != r.hop - 6 || header[RING_STATUS_LSB +: 2] != 2'b00 ||
+            (r.write && data != r.wdata))
+          error($sformatf("ring: request for hop %0d left as %08x %08x", r.hop, header, data));
+        result.done = 1;
+        result.status = 0;
+        result.data = data;
+        ring_results[r.id] = result;
+        return;
+      end
+      if (header[23:12] != '0) error($sformatf("ring: reserved header bits set in %08x", header));
+      foreach (ring_outstanding[i]) begin
+        if (found < 0 && ring_outstanding[i].write == header[RING_WRITE_BIT] &&
+            ring_outstanding[i].addr == header[RING_ADDR_WIDTH-1:0] &&
+            (!ring_outstanding[i].write || ring_outstanding[i].wdata == data)) found = i;
+      end
+      // a write answered with an error status returns data 0
+      foreach (ring_outstanding[i]) begin
+        if (found < 0 && ring_outstanding[i].write == header[RING_WRITE_BIT] &&
+            ring_outstanding[i].addr == header[RING_ADDR_WIDTH-1:0] &&
+            header[RING_STATUS_LSB +: 2] != RING_STATUS_OK) found = i;
+      end
+      if (found < 0) begin
+        error($sformatf("ring: response %08x %08x matches no request", header, data));
+        return;
+      end
+      r = ring_outstanding[found];
+      ring_outstanding.delete(found);
+      status = int'(header[RING_STATUS_LSB +: 2]);
+      if (r.expect_status >= 0 && status != r.expect_status)
+        error($sformatf("ring: hop %0d %s 0x%03x gave status %0d, expected %0d",
+                        r.hop, r.write ? "write" : "read", r.addr, status, r.expect_status));
+      else if (r.check_data && status == int'(RING_STATUS_OK) &&
+               ((data ^ r.expect_data) & r.expect_mask) != '0)
+        error($sformatf("ring: hop %0d %s 0x%03x gave %08x, expected %08x under mask %08x",
+                        r.hop, r.write ? "write" : "read", r.addr, data, r.expect_data,
+                        r.expect_mask));
+      else if (r.check_range && status == int'(RING_STATUS_OK) &&
+               (data < r.range_low || data > r.range_high))
+        error($sformatf("ring: hop %0d read 0x%03x gave %0d, expected %0d to %0d",
+                        r.hop, r.addr, data, r.range_low, r.range_high));
+      result.done = 1;
+      result.status = status;
+      result.data = data;
+      ring_results[r.id] = result;
+    endfunction
+
+    function bit ring_idle();
+      return ring_send.size() == 0 && ring_outstanding.size() == 0;
+    endfunction
+
+    function void ring_reset();
+      ring_req_t r;
+      ring_result_t result;
+      foreach (ring_outstanding[i]) begin
+        r = ring_outstanding[i];
+        result.done = 1;
+        result.status = -1;
+        result.data = '0;
+        ring_results[r.id] = result;
+      end
+      ring_outstanding.delete();
+    endfunction
+
+    // queue configuration, as written through the ring
+    function void configure_queue(int q, logic [19:0] pasid, bit pasid_valid, int log2_size);
+      q_used[q] = 1;
+      q_pasid[q] = pasid;
+      q_pasid_valid[q] = pasid_valid;
+      q_base[q] = ring_base_of(q);
+      q_log2[q] = log2_size;
+      q_hot[q].delete();
+      q_page_left[q] = 0;
+    endfunction
+
+    function void start_queue(int q, logic [15:0] start);
+      q_next[q] = start;
+      q_tail[q] = start;
+      q_sw_tail[q] = start;
+      q_outstanding[q] = 0;
+      q_last_bufid[0][q] = -1;
+      q_last_bufid[1][q] = -1;
+      q_delivered[q].delete();
+      q_posted[q].delete();
+    endfunction
+
+    // descriptor generation
+    function logic [35:0] fresh_page();
+      logic [35:0] page;
+      page = 36'(page_counter * 64'h9_E377_9B97) ^ page_salt;
+      page_counter++;
+      return page;
+    endfunction
+
+    function logic [35:0] pick_page(int q);
+      if (q_page_left[q] > 0) begin
+        q_page_left[q]--;
+        return q_page[q];
+      end
+      q_page_left[q] = buffers_per_page - 1;
+      if (q_hot[q].size() < hot_pages || chance(new_page_permille / 10)) begin
+        q_page[q] = fresh_page();
+        q_hot[q].push_back(q_page[q]);
+        if (q_hot[q].size() > hot_pages) void'(q_hot[q].pop_front());
+      end else begin
+        q_page[q] = q_hot[q][$urandom_range(q_hot[q].size() - 1)];
+      end
+      return q_page[q];
+    endfunction
+
+    function logic [63:0] make_descriptor(logic [35:0] page, logic [11:0] offset, logic [15:0] length);
+      return {length, page, offset};
+    endfunction
+
+    function int room(int q);
+      int used;
+      used = int'(16'(q_sw_tail[q] - q_next[q]));
+      return ring_size(q) - used;
+    endfunction
+
+    function void write_descriptor(int q, logic [63:0] descriptor);
+      logic [15:0] s;
+      s = q_sw_tail[q];
+      memory[slot_address(q, s)] = descriptor;
+      q_posted[q][int'(s)] = descriptor;
+      q_sw_tail[q] = s + 16'd1;
+    endfunction
+
+    function void ring_doorbell(int q);
+      doorbell_t d;
+      d.queue = q;
+      d.tail = q_sw_tail[q];
+      db_queue.push_back(d);
+    endfunction
+
+    // a buffer lies within one 4 KB page
+    function logic [63:0] random_descriptor(logic [35:0] page);
+      logic [11:0] offset;
+      offset = 12'($urandom);
+      return make_descriptor(page, offset, 16'($urandom_range(4096 - int'(offset), 1)));
+    endfunction
+
+    function void post(int q, int count);
+      for (int i = 0; i < count; i++) write_descriptor(q, random_descriptor(pick_page(q)));
+      ring_doorbell(q);
+    endfunction
+
+    function void post_page(int q, logic [35:0] page);
+      write_descriptor(q, random_descriptor(page));
+    endfunction
+
+    function void doorbell_accepted(int q, logic [15:0] tail);
+      last_activity = cycle;
+      q_tail[q] = tail;
+    endfunction
+
+    // descriptor reads
+    function void dr_request(logic [95:0] data);
+      logic [63:0] addr;
+      int q;
+      bit pasid_valid;
+      logic [19:0] pasid;
+      bit seen;
+      dr_pending_t p;
+      addr = data[DR_ADDR_LSB +: 64];
+      pasid = data[DR_PASID_LSB +: 20];
+      pasid_valid = data[DR_PASID_V_BIT];
+      dr_requests++;
+      if (data[95:85] != '0) error($sformatf("dr_req: reserved bits set in %h", data));
+      if (addr[4:0] != '0) error($sformatf("dr_req: address %h is not beat aligned", addr));
+      q = queue_of_address(addr);
+      if (q < 0 || !q_used[q]) begin
+        error($sformatf("dr_req: address %h lies in no configured ring", addr));
+      end else begin
+        if (addr >= q_base[q] + 64'(ring_size(q) * 8))
+          error($sformatf("dr_req: address %h beyond ring of queue %0d", addr, q));
+        if (pasid_valid != q_pasid_valid[q] || (pasid_valid && pasid != q_pasid[q]))
+          error($sformatf("dr_req: PASID %0d/%0d for queue %0d, expected %0d/%0d", pasid_valid,
+                          pasid, q, q_pasid_valid[q], q_pasid[q]));
+        seen = 0;
+        for (logic [15:0] s = q_next[q]; s != q_tail[q]; s++)
+          if ((slot_address(q, s) & ~64'h1f) == addr) seen = 1;
+        if (!seen && !q_changing[q])
+          error($sformatf("dr_req: beat %h of queue %0d holds no posted descriptor (next %0d tail %0d)",
+                          addr, q, q_next[q], q_tail[q]));
+      end
+      last_activity = cycle;
+      p.addr = addr;
+      p.t_due = cycle + longint'(random_range(dr_lat_min, dr_lat_max));
+      dr_pending.push_back(p);
+    endfunction
+
+    function logic [255:0] dr_beat(logic [63:0] addr);
+      logic [255:0] beat;
+      for (int j = 0; j < 4; j++) begin
+        if (memory.exists(addr + 64'(8 * j))) beat[64*j +: 64] = memory[addr + 64'(8 * j)];
+        else beat[64*j +: 64] = {$urandom, $urandom};
+      end
+      return beat;
+    endfunction
+
+    // translation agent
+    function version_t lookup_version(key_t key, output logic [39:0] frame);
+      version_t v;
+      if (current_frame.exists(key)) begin
+        frame = current_frame[key];
+        return frames[frame];
+      end
+      frame = 40'(frame_counter * 64'hB5_2E3D_91A7) ^ 40'h12_0000_0000;
+      frame_counter++;
+      v.key = key;
+      v.seq = next_seq();
+      v.cycle = cycle;
+      v.fault = page_kind.exists(key) && page_kind[key] != PAGE_MAPPED;
+      v.global_bit = $urandom_range(7) == 0;
+      frames[frame] = v;
+      current_frame[key] = frame;
+      return v;
+    endfunction
+
+    function void set_page_kind(logic pasid_valid, logic [19:0] pasid, logic [35:0] page, page_kind_e kind);
+      key_t key;
+      key = make_key(pasid_valid, pasid, page);
+      page_kind[key] = kind;
+      if (current_frame.exists(key)) current_frame.delete(key);
+    endfunction
+
+    function void tr_request(logic [127:0] data);
+      tr_pending_t p;
+      int tag;
+      int q;
+      logic [19:0] pasid;
+      bit pasid_valid;
+      logic [35:0] page;
+      key_t key;
+      bit seen;
+      tag = int'(data[TR_TAG_LSB +: 7]);
+      q = int'(data[TR_QID_LSB +: 8]);
+      pasid = data[TR_PASID_LSB +: 20];
+      pasid_valid = data[TR_PASID_V_BIT];
+      page = data[TR_PAGE_LSB +: 36];
+      key = make_key(pasid_valid, pasid, page);
+      tr_requests++;
+      if (data[7] || data[39:37] != '0 || data[127:76] != '0)
+        error($sformatf("tr_req: reserved bits set in %h", data));
+      if (tag_busy[tag]) error($sformatf("tr_req: tag %0d is already outstanding", tag));
+      if (tag_seen[tag] && tag_last_key[tag] == key && cycle - tag_last_cpl[tag] < 256) tr_rerequests++;
+      if (q >= queues || !q_used[q]) begin
+        error($sformatf("tr_req: queue %0d is not configured", q));
+      end else begin
+        if (pasid_valid != q_pasid_valid[q] || (pasid_valid && pasid != q_pasid[q]))
+          error($sformatf("tr_req: PASID %0d/%0d for queue %0d, expected %0d/%0d", pasid_valid,
+                          pasid, q, q_pasid_valid[q], q_pasid[q]));
+        seen = 0;
+        for (logic [15:0] s = q_next[q]; s != q_tail[q]; s++)
+          if (q_posted[q].exists(int'(s)) && q_posted[q][int'(s)][47:12] == page) seen = 1;
+        if (!seen && !q_changing[q])
+          error($sformatf("tr_req: page %h is in no posted descriptor of queue %0d", page, q));
+      end
+      last_activity = cycle;
+      tag_busy[tag] = 1;
+      tags_in_use++;
+      if (tags_in_use > tags_peak) tags_peak = tags_in_use;
+      if (tr_requests_for.exists(key)) tr_requests_for[key]++;
+      else tr_requests_for[key] = 1;
+      p.tag = tag;
+      p.key = key;
+      p.queue = q;
+      p.t_req = cycle;
+      p.t_due = cycle + longint'(random_range(tr_lat_min, tr_lat_max));
+      p.generated = 0;
+      p.barrier = 0;
+      p.held = 0;
+      p.data = '0;
+      tr_pending.push_back(p);
+    endfunction
+
+    // Completions take the table as it stands when they are made, and never pass an
+    // invalidation that the host issued before them.
+    function void tr_generate();
+      version_t v;
+      logic [39:0] frame;
+      page_kind_e kind;
+      logic [127:0] c;
+      if (tr_gen_pause) return;
+      foreach (tr_pending[i]) begin
+        if (!tr_pending[i].generated && tr_pending[i].t_due <= cycle) begin
+          v = lookup_version(tr_pending[i].key, frame);
+          kind = page_kind.exists(tr_pending[i].key) ? page_kind[tr_pending[i].key] : PAGE_MAPPED;
+          c = '0;
+          c[CPL_TAG_LSB +: 7] = 7'(tr_pending[i].tag);
+          c[CPL_FRAME_LSB +: 40] = frame;
+          c[CPL_GLOBAL_BIT] = v.global_bit;
+          if (kind == PAGE_ERROR) begin
+            c[CPL_STATUS_LSB +: 2] = 2'($urandom_range(3, 1));
+            c[CPL_READ_BIT] = $urandom_range(1);
+            c[CPL_WRITE_BIT] = $urandom_range(1);
+          end else begin
+            c[CPL_READ_BIT] = 1;
+            c[CPL_WRITE_BIT] = (kind == PAGE_MAPPED);
+          end
+          c[23:13] = '0;
+          tr_pending[i].data = c;
+          tr_pending[i].generated = 1;
+          tr_pending[i].barrier = longint'(invs.size());
+          if (v.fault) fault_sent[tr_pending[i].key] = 1;
+        end
+      end
+    endfunction
+
+    // index into tr_pending of the next completion to present, or -1
+    function int tr_pick();
+      int candidates[$];
+      if (tr_deliver_pause) return -1;
+      foreach (tr_pending[i]) begin
+        if (tr_pending[i].generated && !tr_pending[i].held &&
+            tr_pending[i].barrier <= longint'(inv_send_next)) begin
+          candidates.push_back(i);
+          if (tr_in_order) break;
+        end
+      end
+      if (candidates.size() == 0) return -1;
+      return candidates[$urandom_range(candidates.size() - 1)];
+    endfunction
+
+    function void tr_delivered(int index);
+      int tag;
+      tag = tr_pending[index].tag;
+      tr_lat_sum += cycle - tr_pending[index].t_req;
+      tr_pending.delete(index);
+      tag_busy[tag] = 0;
+      tags_in_use--;
+      tr_completions++;
+      tag_seen[tag] = 1;
+      last_completed_tag = tag;
+      tag_last_key[tag] = tr_pending[index].key;
+      tag_last_cpl[tag] = cycle;
+      last_activity = cycle;
+    endfunction
+
+    function int tr_find_tag(int tag);
+      foreach (tr_pending[i]) if (tr_pending[i].tag == tag) return i;
+      return -1;
+    endfunction
+
+    // invalidations: the host changes its table when it issues one
+    function bit inv_overlaps(int index, key_t key);
+      inv_t inv;
+      logic [35:0] page;
+      page = key[35:0];
+      inv = invs[index];
+      if (((page ^ inv.page) & ~inv.mask) != '0) return 0;
+      if (key[56] == inv.pasid_valid && (!inv.pasid_valid || key[55:36] == inv.pasid)) return 1;
+      if (global_extends && inv.global_bit) return 1;
+      return 0;
+    endfunction
+
+    function int free_itags();
+      int n;
+      n = 0;
+      for (int i = 0; i < ITAGS; i++) if (!itag_busy[i]) n++;
+      return n;
+    endfunction
+
+    function int inv_issue(logic pasid_valid, logic [19:0] pasid, logic [35:0] page, bit size_bit,
+                           bit global_bit);
+      inv_t inv;
+      int index;
+      key_t keys[$];
+      inv.itag = -1;
+      for (int i = 0; i < ITAGS; i++) begin
+        if (inv.itag < 0 && !itag_busy[i]) inv.itag = i;
+      end
+      if (inv.itag < 0) begin
+        error("host: no free ITag for an invalidation");
+        return -1;
+      end
+      itag_busy[inv.itag] = 1;
+      inv.pasid = pasid;
+      inv.pasid_valid = pasid_valid;
+      inv.global_bit = global_bit;
+      inv.size_bit = size_bit;
+      inv.page = page;
+      inv.mask = range_mask(size_bit, page);
+      inv.seq = next_seq();
+      inv.t_issue = cycle;
+      inv.t_accept = -1;
+      inv.t_cpl = -1;
+      inv.dropped = 0;
+      invs.push_back(inv);
+      index = invs.size() - 1;
+      foreach (current_frame[k]) if (inv_overlaps(index, k)) keys.push_back(k);
+      foreach (keys[i]) current_frame.delete(keys[i]);
+      return index;
+    endfunction
+
+    function logic [127:0] inv_data(int index);
+      logic [127:0] d;
+      d = '0;
+      d[INV_ITAG_LSB +: 5] = 5'(invs[index].itag);
+      d[INV_PASID_LSB +: 20] = invs[index].pasid;
+      d[INV_PASID_V_BIT] = invs[index].pasid_valid;
+      d[INV_GLOBAL_BIT] = invs[index].global_bit;
+      d[INV_S_BIT] = invs[index].size_bit;
+      d[INV_PAGE_LSB +: 36] = invs[index].page;
+      return d;
+    endfunction
+
+    function void inv_accepted(int index);
+      invs[index].t_accept = cycle;
+    endfunction
+
+    function bit stale_version(version_t v, longint until_cycle, output int by);
+      by = -1;
+      if (v.cycle < last_core_reset) begin
+        by = -2;
+        return 1;
+      end
+      foreach (invs[i]) begin
+        if (!invs[i].dropped && invs[i].t_cpl >= 0 && invs[i].t_cpl <= until_cycle &&
+            invs[i].seq > v.seq && inv_overlaps(i, v.key)) begin
+          by = i;
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function void inv_cpl(logic [63:0] data);
+      int itag;
+      int count;
+      int index;
+      version_t v;
+      itag = -1;
+      count = 0;
+      for (int i = 0; i < 32; i++) begin
+        if (data[i]) begin
+          itag = i;
+          count++;
+        end
+      end
+      if (count != 1) begin
+        error($sformatf("inv_cpl: ITag vector %08x has %0d bits set", data[31:0], count));
+        return;
+      end
+      if (data[INVCPL_CC_LSB +: 3] != 3'd1)
+        error($sformatf("inv_cpl: completion count %0d", data[INVCPL_CC_LSB +: 3]));
+      if (data[63:35] != '0) error($sformatf("inv_cpl: reserved bits set in %h", data));
+      index = -1;
+      foreach (invs[i]) begin
+        if (index < 0 && invs[i].itag == itag && invs[i].t_accept >= 0 && invs[i].t_cpl < 0 &&
+            !invs[i].dropped) index = i;
+      end
+      if (index < 0) begin
+        error($sformatf("inv_cpl: ITag %0d is not pending", itag));
+        return;
+      end
+      invs[index].t_cpl = cycle;
+      last_activity = cycle;
+      itag_busy[itag] = 0;
+      inv_completed++;
+      if (ok_frames_cycle == cycle) begin
+        foreach (ok_frames_now[i]) begin
+          v = frames[ok_frames_now[i]];
+          if (invs[index].seq > v.seq && inv_overlaps(index, v.key))
+            error($sformatf("safety: OK record with frame %h delivered in the cycle of inv_cpl ITag %0d",
+                            ok_frames_now[i], itag));
+        end
+      end
+    endfunction
+
+    function int inv_pending();
+      int n;
+      n = 0;
+      foreach (invs[i]) if (invs[i].t_cpl < 0 && !invs[i].dropped) n++;
+      return n;
+    endfunction
+
+    function int inv_accepted_pending();
+      int n;
+      n = 0;
+      foreach (invs[i]) if (invs[i].t_accept >= 0 && invs[i].t_cpl < 0 && !invs[i].dropped) n++;
+      return n;
+    endfunction
+
+    // consume records
+    function void cons_accept(int chan, int q);
+      cons_accepted[chan]++;
+      if (q < MAX_QUEUES) q_outstanding[q]++;
+    endfunction
+
+    function bit window_ok(int q, logic [15:0] bufid);
+      int ahead;
+      int posted;
+      ahead = int'(16'(bufid - q_next[q]));
+      posted = int'(16'(q_tail[q] - q_next[q]));
+      // buffers already delivered ahead of next belong to requests answered out of order
+      return ahead < q_outstanding[q] + q_delivered[q].size() && ahead < posted;
+    endfunction
+
+    function void cons_response(int chan, int q, longint t_accept, longint t_valid, logic [127:0] r);
+      logic [2:0] status;
+      logic [15:0] bufid;
+      logic [15:0] length;
+      logic [51:0] addr;
+      logic [39:0] frame;
+      logic [63:0] descriptor;
+      key_t key;
+      version_t v;
+      int by;
+      bit found;
+      int latency;
+      string where;
+      status = r[RECORD_STATUS_LSB +: 3];
+      bufid = r[RECORD_BUFID_LSB +: 16];
+      length = r[RECORD_LENGTH_LSB +: 16];
+      addr = r[RECORD_ADDR_LSB +: 52];
+      where = $sformatf("channel %0d queue %0d buffer %0d status %0d", chan, q, bufid, status);
+      if (q == trace_queue)
+        info($sformatf("trace: channel %0d accepted %0d record %h", chan, t_accept, r));
+      cons_answered[chan]++;
+      records_total++;
+      last_activity = cycle;
+      status_count[status]++;
+
+      latency = int'(t_valid - t_accept);
+      if (latency_strict) begin
+        if (latency > latency_max_strict) latency_max_strict = latency;
+        if (latency > 10) error($sformatf("latency: %0d cycles without bank conflict (%s)", latency, where));
+      end else begin
+        if (latency > latency_max_loose) latency_max_loose = latency;
+        if (latency_loose_limit > 0 && latency > latency_loose_limit)
+          error($sformatf("latency: %0d cycles (%s)", latency, where));
+      end
+
+      if (r[127:96] != '0) error($sformatf("record: reserved bits set (%s): %h", where, r));
+      if (r[RECORD_QID_LSB +: 8] != 8'(q))
+        error($sformatf("record: queue field %0d (%s)", r[RECORD_QID_LSB +: 8], where));
+      if (q >= queues) begin
+        error($sformatf("record: queue %0d does not exist", q));
+        return;
+      end
+      if (q_outstanding[q] <= 0) error($sformatf("record: nothing outstanding (%s)", where));
+
+      case (status)
+        STATUS_DISABLED, STATUS_EMPTY: begin
+          if (r[RECORD_QID_LSB-1:0] != '0 || r[RECORD_GLOBAL_BIT] != 1'b0)
+            error($sformatf("record: fields other than queue and status set (%s): %h", where, r));
+          if (status == STATUS_DISABLED && q_enabled[q] && !q_changing[q])
+            error($sformatf("record: DISABLED from an enabled queue (%s)", where));
+          if (status == STATUS_EMPTY && !q_enabled[q] && !q_changing[q])
+            error($sformatf("record: EMPTY from a disabled queue (%s)", where));
+        end
+        STATUS_OK, STATUS_REVOKED, STATUS_FAULT: begin
+          if (!q_enabled[q] && !q_changing[q])
+            error($sformatf("record: buffer from a disabled queue (%s)", where));
+          if (!window_ok(q, bufid) || q_delivered[q].exists(int'(bufid))) begin
+            error($sformatf("record: buffer out of order or repeated, next %0d tail %0d outstanding %0d (%s)",
+                            q_next[q], q_tail[q], q_outstanding[q], where));
+          end else if (q_last_bufid[chan][q] >= 0 &&
+                       16'(bufid - 16'(q_last_bufid[chan][q])) >= 16'h8000) begin
+            error($sformatf("record: buffer before the last on this channel, %0d (%s)",
+                            q_last_bufid[chan][q], where));
+          end else begin
+            descriptor = q_posted[q][int'(bufid)];
+            key = make_key(q_pasid_valid[q], q_pasid[q], descriptor[47:12]);
+            if (length != descriptor[63:48])
+              error($sformatf("record: length %0d, descriptor gives %0d (%s)", length, descriptor[63:48], where));
+            if (status == STATUS_OK) begin
+              frame = addr[51:12];
+              if (addr[11:0] != descriptor[11:0])
+                error($sformatf("record: offset %h, descriptor gives %h (%s)", addr[11:0], descriptor[11:0], where));
+              if (!frames.exists(frame)) begin
+                error($sformatf("record: frame %h was never given by the host (%s)", frame, where));
+              end else begin
+                v = frames[frame];
+                if (v.key != key)
+                  error($sformatf("record: frame %h belongs to page %h PASID %0d/%0d, descriptor has page %h (%s)",
+                                  frame, v.key[35:0], v.key[56], v.key[55:36], key[35:0], where));
+                else if (v.fault)
+                  error($sformatf("record: OK from a failed translation (%s)", where));
+                if (r[RECORD_GLOBAL_BIT] != v.global_bit)
+                  error($sformatf("record: Global %0d, completion gave %0d (%s)", r[RECORD_GLOBAL_BIT], v.global_bit, where));
+                if (stale_version(v, cycle, by)) begin
+                  if (by == -2) error($sformatf("safety: OK record uses a translation from before the core reset (%s)", where));
+                  else error($sformatf("safety: OK record with frame %h after inv_cpl of ITag %0d at cycle %0d (%s)",
+                                       frame, invs[by].itag, invs[by].t_cpl, where));
+                end
+                if (ok_frames_cycle != cycle) begin
+                  ok_frames_now.delete();
+                  ok_frames_cycle = cycle;
+                end
+                ok_frames_now.push_back(frame);
+              end
+              ok_total++;
+              if (meas_on) begin
+                if (meas_ok == 0) meas_first = cycle;
+                meas_ok++;
+                meas_last = cycle;
+              end
+            end else begin
+              if (addr != '0) error($sformatf("record: address %h not zero (%s)", addr, where));
+              if (status == STATUS_FAULT && !fault_sent.exists(key))
+                error($sformatf("record: FAULT but no failed completion for page %h (%s)", key[35:0], where));
+              if (status == STATUS_REVOKED) begin
+                found = 0;
+                foreach (invs[i]) begin
+                  if (invs[i].t_accept >= 0 && invs[i].t_accept >= last_core_reset &&
+                      inv_overlaps(i, key)) found = 1;
+                end
+                if (!found) error($sformatf("record: REVOKED with no overlapping invalidation (%s)", where));
+              end
+            end
+            q_delivered[q][int'(bufid)] = 1;
+            q_last_bufid[chan][q] = int'(bufid);
+            while (q_delivered[q].exists(int'(q_next[q]))) begin
+              q_delivered[q].delete(int'(q_next[q]));
+              q_posted[q].delete(int'(q_next[q]));
+              q_next[q]++;
+            end
+          end
+        end
+        default: error($sformatf("record: status code %0d (%s)", status, where));
+      endcase
+      q_outstanding[q]--;
+    endfunction
+
+    // core reset: the engine forgets queues, entries, slots and transfers in flight
+    function void core_reset();
+      key_t keys[$];
+      last_core_reset = cycle;
+      dr_pending.delete();
+      tr_pending.delete();
+      for (int t = 0; t < TAGS; t++) tag_busy[t] = 0;
+      tags_in_use = 0;
+      foreach (invs[i]) begin
+        if (invs[i].t_accept >= 0 && invs[i].t_cpl < 0 && !invs[i].dropped) begin
+          invs[i].dropped = 1;
+          itag_busy[invs[i].itag] = 0;
+        end
+      end
+      foreach (current_frame[k]) keys.push_back(k);
+      foreach (keys[i]) current_frame.delete(keys[i]);
+      for (int q = 0; q < MAX_QUEUES; q++) begin
+        q_enabled[q] = 0;
+        q_changing[q] = 0;
+        q_outstanding[q] = 0;
+        q_last_bufid[0][q] = -1;
+        q_last_bufid[1][q] = -1;
+        q_delivered[q].delete();
+        q_posted[q].delete();
+        q_tail[q] = '0;
+        q_next[q] = '0;
+        q_sw_tail[q] = '0;
+      end
+      db_queue.delete();
+      cons_answered[0] = cons_accepted[0];
+      cons_answered[1] = cons_accepted[1];
+    endfunction
+
+    function void dump_queues();
+      for (int q = 0; q < MAX_QUEUES; q++) begin
+        if (q_used[q] && (q_next[q] != q_tail[q] || q_sw_tail[q] != q_tail[q] || q_outstanding[q] != 0))
+          $display("INFO queue %0d: enabled %0d next %0d tail %0d software tail %0d outstanding %0d",
+                   q, q_enabled[q], q_next[q], q_tail[q], q_sw_tail[q], q_outstanding[q]);
+      end
+      foreach (tr_pending[i])
+        $display("INFO translation tag %0d queue %0d page %h requested at %0d%s", tr_pending[i].tag,
+                 tr_pending[i].queue, tr_pending[i].key[35:0], tr_pending[i].t_req,
+                 tr_pending[i].held ? " held" : "");
+      $display("INFO descriptor reads waiting %0d, doorbells waiting %0d, invalidations pending %0d",
+               dr_pending.size(), db_queue.size(), inv_pending());
+    endfunction
+
+    // engine is idle as seen from the host
+    function bit host_idle();
+      return dr_pending.size() == 0 && tr_pending.size() == 0 && inv_pending() == 0 &&
+             db_queue.size() == 0;
+    endfunction
+  endclass
+
+  rbp_model model = new();
+
+endpackage
