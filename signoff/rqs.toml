@@ -1,0 +1,105 @@
+include = "signoff/rqs.limits.toml"
+design = "designs/rqs.json"
+
+[files]
+synth = "build/synth/rqs/synth.v"
+odb = "build/pd/rqs/6_final.odb"
+gds = "build/pd/rqs/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rqs.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rqs.shift.sdc"]
+
+# Port budgets, derived in constraints/partition_budget.tcl
+[[timing.port]]
+name = ["rr_*", "scan_in[1]", "scan_out[1]"]
+modes = ["func"]
+input_ns = [0.0, 2.88]
+output_ns = [0.0, 2.88]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.37]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["ring_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 2.88]
+output_ns = [0.0, 2.88]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.77]
+output_ns = [0.0, 0.77]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeram_256x128"
+
+# ring node crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_ring_node.ring_idle$*"]
+reason = "the ring side's request level enters core_clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_ring_node.core_ack$*", "u_regs.u_ring_node.core_active$*", "u_regs.u_ring_node.core_armed$*"]
+reason = "the core side's ack, busy and armed levels enter ring_clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_ring_node.word*"]
+reason = "header and data words are held in the ring buffer while the request is up, and the core side reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_ring_node.core_rdata*", "u_regs.u_ring_node.core_error$*"]
+reason = "read data and error are held from the core's response until the ring side has seen the synchronized ack"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_inv_global"]
+reason = "the base revision leaves the broadcast's Global bit unread; the Global invalidate ECO reads it"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "cons_rsp_data[84]", "cons_rsp_data[85]", "cons_rsp_data[96]", "cons_rsp_data[97]",
+  "cons_rsp_data[98]", "cons_rsp_data[99]", "cons_rsp_data[100]", "cons_rsp_data[101]",
+  "cons_rsp_data[102]", "cons_rsp_data[103]", "cons_rsp_data[104]", "cons_rsp_data[105]",
+  "cons_rsp_data[106]", "cons_rsp_data[107]", "cons_rsp_data[108]", "cons_rsp_data[109]",
+  "cons_rsp_data[110]", "cons_rsp_data[111]", "cons_rsp_data[112]", "cons_rsp_data[113]",
+  "cons_rsp_data[114]", "cons_rsp_data[115]", "cons_rsp_data[116]", "cons_rsp_data[117]",
+  "cons_rsp_data[118]", "cons_rsp_data[119]", "cons_rsp_data[120]", "cons_rsp_data[121]",
+  "cons_rsp_data[122]", "cons_rsp_data[123]", "cons_rsp_data[124]", "cons_rsp_data[125]",
+  "cons_rsp_data[126]", "cons_rsp_data[127]"]
+reason = "reserved record bits [127:96] are zero, and the record's queue ID is {lq, 2'b00}, so its two low bits are zero"

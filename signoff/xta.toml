@@ -1,0 +1,145 @@
+include = "signoff/xta.limits.toml"
+design = "designs/xta.json"
+
+[files]
+synth = "build/synth/xta/synth.v"
+odb = "build/pd/xta/6_final.odb"
+gds = "build/pd/xta/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/xta.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/xta.shift.sdc"]
+
+# Port budgets, derived in constraints/partition_budget.tcl
+[[timing.port]]
+name = ["rr_*", "scan_in[1]", "scan_out[1]"]
+modes = ["func"]
+input_ns = [0.0, 2.88]
+output_ns = [0.0, 2.88]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.37]
+output_ns = [0.0, 0.37]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["ring_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 2.88]
+output_ns = [0.0, 2.88]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["dr_*", "tr_*", "inv_req_*", "inv_cpl_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.77]
+output_ns = [0.0, 0.77]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
+# ring node crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_ring_node.ring_idle$*"]
+reason = "the ring side's request level enters core_clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_ring_node.core_ack$*", "u_regs.u_ring_node.core_active$*", "u_regs.u_ring_node.core_armed$*"]
+reason = "the core side's ack, busy and armed levels enter ring_clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_ring_node.word*"]
+reason = "header and data words are held in the ring buffer while the request is up, and the core side reads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_ring_node.core_rdata*", "u_regs.u_ring_node.core_error$*"]
+reason = "read data and error are held from the core's response until the ring side has seen the synchronized ack"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "dr_req_data[0]", "dr_req_data[1]", "dr_req_data[2]", "dr_req_data[3]", "dr_req_data[4]",
+  "dr_req_data[85]", "dr_req_data[86]", "dr_req_data[87]", "dr_req_data[88]", "dr_req_data[89]",
+  "dr_req_data[90]", "dr_req_data[91]", "dr_req_data[92]", "dr_req_data[93]", "dr_req_data[94]",
+  "dr_req_data[95]", "tr_req_data[7]", "tr_req_data[37]", "tr_req_data[38]", "tr_req_data[39]",
+  "tr_req_data[76]", "tr_req_data[77]", "tr_req_data[78]", "tr_req_data[79]", "tr_req_data[80]",
+  "tr_req_data[81]", "tr_req_data[82]", "tr_req_data[83]", "tr_req_data[84]", "tr_req_data[85]",
+  "tr_req_data[86]", "tr_req_data[87]", "tr_req_data[88]", "tr_req_data[89]", "tr_req_data[90]",
+  "tr_req_data[91]", "tr_req_data[92]", "tr_req_data[93]", "tr_req_data[94]", "tr_req_data[95]",
+  "tr_req_data[96]", "tr_req_data[97]", "tr_req_data[98]", "tr_req_data[99]", "tr_req_data[100]",
+  "tr_req_data[101]", "tr_req_data[102]", "tr_req_data[103]", "tr_req_data[104]",
+  "tr_req_data[105]", "tr_req_data[106]", "tr_req_data[107]", "tr_req_data[108]",
+  "tr_req_data[109]", "tr_req_data[110]", "tr_req_data[111]", "tr_req_data[112]",
+  "tr_req_data[113]", "tr_req_data[114]", "tr_req_data[115]", "tr_req_data[116]",
+  "tr_req_data[117]", "tr_req_data[118]", "tr_req_data[119]", "tr_req_data[120]",
+  "tr_req_data[121]", "tr_req_data[122]", "tr_req_data[123]", "tr_req_data[124]",
+  "tr_req_data[125]", "tr_req_data[126]", "tr_req_data[127]",
+  "inv_cpl_data[35]", "inv_cpl_data[36]", "inv_cpl_data[37]",
+  "inv_cpl_data[38]", "inv_cpl_data[39]", "inv_cpl_data[40]", "inv_cpl_data[41]",
+  "inv_cpl_data[42]", "inv_cpl_data[43]", "inv_cpl_data[44]", "inv_cpl_data[45]",
+  "inv_cpl_data[46]", "inv_cpl_data[47]", "inv_cpl_data[48]", "inv_cpl_data[49]",
+  "inv_cpl_data[50]", "inv_cpl_data[51]", "inv_cpl_data[52]", "inv_cpl_data[53]",
+  "inv_cpl_data[54]", "inv_cpl_data[55]", "inv_cpl_data[56]", "inv_cpl_data[57]",
+  "inv_cpl_data[58]", "inv_cpl_data[59]", "inv_cpl_data[60]", "inv_cpl_data[61]",
+  "inv_cpl_data[62]", "inv_cpl_data[63]"]
+reason = "reserved bits of the host requests and completions are zero, and dr_req_data[4:0] is zero because each descriptor read is one aligned 32-byte beat"
+
+[[allow]]
+what = "constant_output"
+names = ["inv_cpl_data[32]", "inv_cpl_data[33]", "inv_cpl_data[34]"]
+reason = "the completion count field of inv_cpl_data is always 1"
+
+[[allow]]
+what = "constant_output"
+names = [
+  "fill_l0_data[121]", "fill_l0_data[122]", "fill_l0_data[123]", "fill_l0_data[124]",
+  "fill_l0_data[125]", "fill_l0_data[126]", "fill_l0_data[127]", "fill_l1_data[122]",
+  "fill_l1_data[123]", "fill_l1_data[124]", "fill_l1_data[125]", "fill_l1_data[126]",
+  "fill_l1_data[127]"]
+reason = "reserved entry flags are zero on both lanes, and lane 0 carries DTC hits and broadcasts, which never set FAULT (bit 121)"
