@@ -1,0 +1,202 @@
+# Settings and helpers shared by every stage
+
+set block $::env(FLOW_BLOCK)
+set build_dir build/pd/$block
+set views_dir build/pd/views
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set_thread_count $::env(FLOW_THREADS)
+file mkdir $build_dir/reports
+
+# kit
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set tap_master TAPCELL_ASAP7_75t_R
+set vt_tags {RVT R LVT L SLVT SL}
+set corner_tags {ss SS ff FF tt TT}
+set corners [expr {[info exists ::env(FLOW_CORNERS)] ? $::env(FLOW_CORNERS) : "ss"}]
+
+# Macros are characterized at the typical corner only, so the same view serves every corner.
+set macro_masters {fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_64x256}
+
+# The kit's Liberty has timing groups on output pins, which the timer ignores.
+suppress_message STA 1212
+suppress_message PPL 70
+
+source flow/$block/setup.tcl
+
+proc cell_libraries {corner} {
+  set tag [dict get $::corner_tags $corner]
+  set files {}
+  foreach vt $::env(FLOW_VT) {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      lappend files $::lib_dir/asap7sc7p5t_[format $group $vt $tag]
+    }
+  }
+  return $files
+}
+
+proc read_physical_views {} {
+  read_lef $::tech_lef
+  foreach vt $::env(FLOW_VT) {
+    read_lef $::platform/lef/asap7sc7p5t_28_[dict get $::vt_tags $vt]_1x_220121a.lef
+  }
+  foreach master $::macros {
+    read_lef $::platform/lef/$master.lef
+  }
+  foreach view $::block_views {
+    read_lef $::views_dir/$view.lef
+  }
+}
+
+proc read_timing_views {} {
+  if {[llength $::corners] > 1} {
+    define_corners {*}$::corners
+  }
+  foreach corner $::corners {
+    set corner_arg [expr {[llength $::corners] > 1 ? [list -corner $corner] : {}}]
+    foreach file [cell_libraries $corner] {
+      read_liberty {*}$corner_arg $file
+    }
+    foreach master $::macros {
+      read_liberty {*}$corner_arg $::lib_dir/$master.lib
+    }
+    foreach view $::block_views {
+      read_liberty {*}$corner_arg $::views_dir/${view}_$corner.lib
+    }
+  }
+}
+
+# An SDC warning means a name that matches nothing, so it stops the run.
+proc read_constraints {mode} {
+  set sdc [set ::sdc_$mode]
+  utl::teeStringBegin
+  read_sdc $sdc
+  set log [utl::teeStringEnd]
+  set warnings [regexp -all -inline -line {^.*\[WARNING [A-Z]+-[0-9]+\].*$} $log]
+  if {[llength $warnings] > 0} {
+    error "$sdc: [llength $warnings] warnings while reading constraints"
+  }
+}
+
+proc set_parasitic_estimates {} {
+  source $::platform/setRC.tcl
+  # The kit's clock wire figure is an average of M2 to M7; the trees are built on M5.
+  set_wire_rc -clock -layer M5
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# Derates go in ahead of the SDC, so that any the SDC sets win.
+proc set_derates {} {
+  set_timing_derate -early 0.95 -cell_delay -net_delay
+  set_timing_derate -late 1.05 -cell_delay -net_delay
+  foreach master $::macros {
+    set cells [get_lib_cells -quiet */$master]
+    if {[llength $cells] > 0} {
+      set_timing_derate -early 0.90 -cell_delay $cells
+      set_timing_derate -late 1.10 -cell_delay $cells
+    }
+  }
+}
+
+# M6 strap pairs and reserved M6 bands, as {low high} intervals in y (microns). As in pdngen,
+# the strap offset runs from the core's lower edge to the centre of the first strap. Each band
+# is centred in every other gap between strap pairs.
+proc strap_intervals {} {
+  lassign [ord::get_core_area] core_x0 core_y0 core_x1 core_y1
+  lassign [ord::get_die_area] die_x0 die_y0 die_x1 die_y1
+  set width [dict get $::m6_strap width]
+  set pitch [dict get $::m6_strap pitch]
+  set pair [expr {2 * $width + [dict get $::m6_strap spacing]}]
+  set intervals {}
+  for {set y [expr {$core_y0 + [dict get $::m6_strap offset] - $width / 2}]} {$y < $die_y1} {set y [expr {$y + $pitch}]} {
+    lappend intervals [list $y [expr {$y + $pair}]]
+  }
+  return $intervals
+}
+
+proc band_intervals {} {
+  lassign [ord::get_die_area] die_x0 die_y0 die_x1 die_y1
+  set first_pair [lindex [strap_intervals] 0]
+  set pitch [dict get $::m6_strap pitch]
+  set gap_centre [expr {([lindex $first_pair 1] + [lindex $first_pair 0] + $pitch) / 2}]
+  set intervals {}
+  for {set y [expr {$gap_centre - $::m6_band_width / 2}]} {$y < $die_y1} {set y [expr {$y + $::m6_band_period}]} {
+    lappend intervals [list $y [expr {min($y + $::m6_band_width, $die_y1)}]]
+  }
+  return $intervals
+}
+
+proc widen {intervals margin} {
+  set wider {}
+  foreach interval $intervals {
+    lappend wider [list [expr {[lindex $interval 0] - $margin}] [expr {[lindex $interval 1] + $margin}]]
+  }
+  return $wider
+}
+
+# Instances of one master, in name order (bank 0 first)
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  set sorted {}
+  foreach pair [lsort -dictionary -index 0 $found] {
+    lappend sorted [lindex $pair 1]
+  }
+  return $sorted
+}
+
+proc master_size {inst} {
+  set master [$inst getMaster]
+  return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
+}
+
+# Place an instance with its lower left corner at x y (microns), whatever its orientation.
+proc place_fixed {inst x y orientation} {
+  $inst setOrient $orientation
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus FIRM
+}
+
+proc load_stage {odb} {
+  read_timing_views
+  read_db $odb
+  set_parasitic_estimates
+  set_derates
+  read_constraints func
+}
+
+proc write_stage {name} {
+  write_db $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+  write_verilog $::build_dir/$name.v
+}
+
+# The kit bars its smallest drives to ease routing. Scan and clock gate cells come from the
+# netlist only, and DFFHQx4 has no scan twin.
+proc set_repair_dont_use {} {
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+}
+
+proc check_constraints {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -no_output_delay \
+    -multiple_clock -loops -generated_clocks
+  set log [string trim [utl::teeStringEnd]]
+  if {$log ne ""} {
+    # FLOW_CONSTRAINT_CHECK=report lets a development run go on; CI keeps the default.
+    if {[info exists ::env(FLOW_CONSTRAINT_CHECK)] && $::env(FLOW_CONSTRAINT_CHECK) eq "report"} {
+      puts "check_setup reports problems in the constraints; going on as asked"
+    } else {
+      error "check_setup reports problems in the constraints"
+    }
+  }
+}

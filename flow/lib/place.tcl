@@ -1,0 +1,46 @@
+# Stage 3: global placement, port buffers, electrical repair and legalization
+
+source flow/lib/common.tcl
+source flow/lib/report.tcl
+load_stage $build_dir/2_pdn.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_repair_dont_use
+
+# Every endpoint must be timed before the placer weighs paths.
+check_constraints
+
+global_placement -timing_driven -routability_driven -density $place_density
+write_stage 3_1_global
+
+# Density caps steer the global placer only. The legalizer takes every blockage as full, so
+# the partial ones go once global placement is done.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# repair
+set tie_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match TIE* $master] && $master ni $tie_cells} {
+    lappend tie_cells $master
+  }
+}
+foreach master $tie_cells {
+  set port [expr {[string match TIEHI* $master] ? "H" : "L"}]
+  repair_tie_fanout -separation 0.5 [get_lib_pins */$master/$port]
+}
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+
+# legalization
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage 3_place
+write_stage 3_place

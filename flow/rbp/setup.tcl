@@ -1,0 +1,32 @@
+# Engine top
+
+set netlist $::env(FLOW_NETLIST)
+set sdc_func $::env(FLOW_SDC_FUNC)
+set sdc_shift $::env(FLOW_SDC_SHIFT)
+set macros {}
+set block_views {rqs xta}
+set level top
+
+# outline
+set spine_width 12.0
+set channel_width 10.0
+set south_strip 10.0
+set edge_margin 5.0
+set north_margin 3.0
+set macro_halo {1.0 0.54}
+
+# layers
+# Signals route up to M7; M8 and M9 carry power only.
+set min_routing_layer M2
+set max_routing_layer M7
+# Host ports take the layer of the XTA pin below them, M3 or M5.
+set pin_layers {M3 M4 M5 M6 M7}
+
+# power grid
+set pdn_grid flow/rbp/pdn.tcl
+set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
+set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+
+# placement
+set place_density 0.55

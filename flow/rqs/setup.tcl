@@ -1,0 +1,41 @@
+# Queue slice
+
+set netlist $::env(FLOW_NETLIST)
+set sdc_func $::env(FLOW_SDC_FUNC)
+set sdc_shift $::env(FLOW_SDC_SHIFT)
+set macros {fakeram_256x128}
+set block_views {}
+set level partition
+
+# area
+set utilization_target 0.50
+set cell_area_budget 5000
+# Port buffers and repair add about 1% by placement; the tree and hold buffers add more later.
+set area_growth 1.05
+
+# macros
+set bank_master fakeram_256x128
+set bank_channel 24.0
+set bank_row_gap 22.0
+set macro_halo {1.0 0.54}
+
+# The channel keeps room for the Global ECO beside the slot and compare logic.
+set channel_max_density 70
+
+# layers
+set min_routing_layer M2
+set max_routing_layer M6
+set pin_layers {M4 M6}
+
+# Over every partition the top owns a third of the M6 tracks, as one band of 3.6 um in
+# each 10.8 um, between the M6 strap pairs.
+set m6_band_period 10.8
+set m6_band_width 3.6
+
+# power grid
+set pdn_grid flow/lib/partition_grid.tcl
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# placement
+set place_density 0.62
