@@ -8,7 +8,8 @@ failing case, and the plan was fixed as stated before the specification was
 written. A second review of the revised plan added DR12 to DR17. The last
 column names the testbench run, model, script or run record that covers each
 row. A testbench run is written ``test=NAME``, and the run records are in
-``runs/``.
+``runs/``. A run marked "to be confirmed" does not yet hold the case that its
+row needs.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +74,7 @@ row. A testbench run is written ``test=NAME``, and the run records are in
        a completion, as a function-level reset does. Keeping their ITags was
        not adopted, because it needs a second reset and the host discards them
        on a function-level reset anyway.
-     - ``test=dr5``, ``test=reset``
+     - ``test=reset_core``
    * - DR6
      - After eight consumes to bank 0 the walker took the bank in a request's
        cycle 3. That request left a cycle late and met the next request from
@@ -102,9 +103,11 @@ row. A testbench run is written ``test=NAME``, and the run records are in
        cell budget was spent before logic, and utilization came to 52 to 56%
        against 50%.
      - medium
-     - The bank write buffers shrink to 2 entries (1,088 flops fewer), the
+     - The bank write buffers shrink to 2 entries (1,096 flops fewer), the
        slice is budgeted at 5,000 um2 of cells and about 114 x 190 um, and its
-       outline is set from the measured area at RTL freeze.
+       outline is set from the measured area at RTL freeze. The first
+       synthesis gave 5,229 um2 of cells at Q = 32 before repair, so the
+       outline grows.
      - ``make check-floorplan``
    * - DR9
      - At Q = 128 the engine serves 512 queues, which the 256-row descriptor
@@ -113,8 +116,10 @@ row. A testbench run is written ``test=NAME``, and the run records are in
      - Q is 32 or 64, chosen by the first synthesis's cell count, and the
        queue count is 4Q. Keeping Q = 64 whatever the count was not adopted,
        because the requirements accept 32 to 128 and ask for the estimate to
-       be approached.
-     - ``test=reset`` at Q = 32 and at Q = 64
+       be approached. The first synthesis gave a slice 37,586 logic cells at
+       Q = 32 and 47,544 at Q = 64, so Q is 32. Both are far above the
+       20,000 estimate.
+     - every run at Q = 32, ``test=dr6`` at Q = 64 (to be confirmed)
    * - DR10
      - A 30 um spine is a channel between partitions and breaks the 12 um
        limit.
@@ -138,62 +143,78 @@ row. A testbench run is written ``test=NAME``, and the run records are in
      - No change. The margin is checked at FF.
      - the first routed run in ``runs/``
    * - DR12
-     - A descriptor hits page P. An invalidation of P is taken, purged and
-       completed, and the next descriptor of the same page and PASID reuses
-       the saved hit without a DTC read and is handed out as OK with the
-       revoked frame.
+     - XTA looks up page P for PASID 5, hits frame F and keeps the result for
+       the next descriptor. The host invalidates P, and the purge, the walks
+       and ``inv_cpl`` all finish before another descriptor comes. The host
+       gives F to another process. The next descriptor is again P and PASID
+       5, so it reuses F without a DTC read. No slot is pending any more, so
+       neither the hit check nor a walk sees it, and receive DMA writes into
+       the other process's memory.
      - high
-     - The saved same-page result is cleared at every invalidation intake and
-       by reset.
-     - ``test=dr1``
+     - The saved same-page result is cleared in the cut of every
+       invalidation, when the FIFO's head takes its slot and before the
+       broadcast, and by reset. Clearing it when the FIFO accepts the request
+       is not enough (a model counterexample).
+     - ``test=cases``, ``make model``
    * - DR13
-     - After a core reset the engine gives tag 5 to a new page, and the
-       host's late completion for the old tag 5 is built as the translation
-       of the new page. Old descriptor beats are taken as new ones the same
-       way.
+     - A descriptor read for queue 7 and translation tag 0 are outstanding
+       when the core is reset alone. The engine forgets both and drops its
+       readies, so the host interface holds their responses. After the reset
+       the old beat is taken as queue 3's descriptors, with every later beat
+       one off, and the old completion for tag 0 gives its frame to the new
+       request of tag 0.
      - high
      - The host interface discards every response to a request made before a
-       core reset and presents none afterwards. The integration notes state
-       this.
-     - ``test=reset``
+       core reset and presents none afterwards. The engine cannot do this
+       itself, because beats carry no tag and tags are given out again.
+       *Integration notes* state it as a requirement on the host interface,
+       and the testbench's host model keeps it.
+     - ``test=reset_core``
    * - DR14
-     - All 8 slots wait for completions of outstanding tags, and a ninth
-       invalidation is refused. Under PCIe ordering the completions queued
-       behind that posted invalidation cannot pass it, so none of the nine
-       ever completes.
+     - Eight invalidations are pending, each waiting for tag 5, so
+       ``inv_req_ready`` is low. The host sends a ninth invalidation and then
+       the completion for tag 5. PCIe keeps the completion behind the posted
+       invalidation, so nothing moves again.
      - high
-     - A 32-entry intake FIFO accepts invalidations while no slot is free,
-       and ``inv_req_ready`` depends on its room alone. The host keeps at most
-       32 invalidations outstanding.
-     - ``test=capacity``
+     - The intake FIFO holds 32 invalidations, one for each ATS ITag, and
+       ``inv_req_ready`` depends on its room alone, not on a free slot. The
+       FIFO adds 2,048 flops to XTA. The host model keeps PCIe order.
+     - ``test=slots_tags``
    * - DR15
-     - Tag t is outstanding at the intake of two slots. Its completion is
-       discarded for one slot and requested again, but the tag's bit stays set
-       in the records, so every repeated completion is discarded as well and
-       the translation is requested forever.
+     - Tag 5's completion is discarded for a pending invalidation and
+       requested again. The tag still counts as outstanding, because its
+       entry never reached the bus, so the invalidation keeps waiting for it
+       and discards each new completion too. The translation is requested
+       without end and the invalidation never completes.
      - high
-     - Every completion of a tag, kept or discarded, clears its bit in every
-       slot's record.
-     - ``make model``, ``test=murphi``
+     - On every completion of tag t, kept or discarded, bit t clears in
+       every slot's record. A completion is discarded only if its bit is set
+       in a pending slot's record and its page lies in that slot's range, so
+       the repeated request is discarded again only for an invalidation taken
+       after it.
+     - ``test=cases``
    * - DR16
-     - Receive DMA polls an empty queue every cycle. Each consume takes the
-       bank of the head entry, so the refill write for that entry never finds
-       a free cycle and the queue stays empty.
+     - Receive DMA polls an empty queue in every cycle. Only a walker could
+       ask for a bubble, so the refill write for the head entry never gets
+       its bank. The 2-entry write buffer fills, its missing fill credit
+       stops the ordered fill bus to all four slices, and an invalidation
+       behind it hangs too.
      - high
      - A write-buffer entry that has waited 4 cycles raises
-       ``cons_req_hold`` like a walker, and the hold alternates between the
-       two kinds of requester.
-     - ``test=dr6``
+       ``cons_req_hold`` as a walker does. When both wait, the hold
+       alternates between them.
+     - ``test=cases``
    * - DR17
-     - With one buffer per page every descriptor needs a DTC lookup, so the
-       lookup stage runs at exactly one per cycle. Every invalidation cut and
-       forced purge step then takes a lookup cycle that is never made up, and
-       the sustained rate falls below one per cycle once the rings drain.
-     - medium
-     - Partly fixed. The purge reads only the sets that the range can occupy,
-       the specification states the workload conditions for one buffer per
-       cycle, and the sustained figure is measured only after the initial
-       ring contents are used up. The remaining risk is a workload with no
-       page sharing and frequent invalidations, which stays below one per
-       cycle.
-     - ``test=workload``
+     - Every descriptor passes a lookup stage that takes one a cycle, and the
+       second lane carries only completions. With all hits on distinct pages
+       and one invalidation every 1,000 cycles, the review counted at most
+       0.936 buffers a cycle. The 4,096 on-chip entries hide the loss for
+       about 64,000 cycles.
+     - high
+     - Lookup capacity is raised above one descriptor a cycle, distinct pages
+       included, with a short FIFO for each slice ahead of the lanes. The
+       specification requires the refill side to supply more than one entry a
+       cycle on average, and the sustained figure counts only after the
+       initial on-chip entries are used up. The XTA design of the wider
+       lookup is not complete, and no run has measured it.
+     - ``test=workload``, with a distinct-page phase (to be confirmed)

@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-The RBP engine is one hard block for one PCIe Gen6 x16 host interface. The
-chip places two, one for each host interface. Inside, the engine is four
-queue slices (``u_rqs0`` to ``u_rqs3``) and a translation partition
-(``u_xta``) in a top (``rbp``) of about 250 x 470 um. Its ports and
-registers are given in *RBP engine interface*, and its design and budgets in
-*RBP engine specification*.
+The RBP engine is one hard block for one PCIe Gen6 x16 host interface, and
+serves 128 receive queues. The chip places two, one for each host interface.
+Inside, the engine is four queue slices (``u_rqs0`` to ``u_rqs3``) and a
+translation partition (``u_xta``) in a top (``rbp``) of about 250 x 470 um.
+Its ports and registers are given in *RBP engine interface*, and its design
+and budgets in *RBP engine specification*.
 
 Status
 ------
@@ -98,10 +98,13 @@ edge and are timed with 400 ps outside the engine.
   the requested 4 KB page, also when the host returns a larger translation. A
   nonzero status marks a failed translation, and the read, write and Global
   bits are passed from the completion.
-* After a core reset the host interface discards every response (descriptor
-  beats and translation completions) to a request made before the reset, and
-  presents none of them afterwards. Otherwise an old completion would be taken
-  as the answer to a new request that reuses its tag.
+* The host interface must discard every response to a request that the
+  engine made before a core reset, descriptor beats and translation
+  completions alike, and present none of them after the reset. The engine
+  cannot recognize such a response, because beats carry no tag and tags are
+  given out again after the reset. An old beat would be taken as the
+  descriptors of the first new read, with every later beat one off, and an
+  old completion would give its frame to the new request of its tag.
 
 Receive DMA and software
 ------------------------

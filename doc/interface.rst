@@ -2,10 +2,12 @@ RBP engine interface
 ====================
 
 This document gives what is seen at the engine's ports, at the partitions'
-pins and in the registers. Widths that depend on the size parameter are given
-for Q = 64 (``QID_WIDTH`` 8, ``LQ_WIDTH`` 6, ``DIDX_WIDTH`` 4). Reserved bits
-are 0 on every output and ignored on every input. The field positions are the
-localparams of ``rtl/common/rbp_pkg.sv``.
+pins and in the registers. Widths that depend on the size parameter are
+given by name. The engine is built with Q = 32, which makes ``QID_WIDTH`` 7,
+``LQ_WIDTH`` 5 and ``DIDX_WIDTH`` 5, with 128 queues of 32 on-chip entries
+each. Queue ID fields in the data formats keep 8 bits and carry the queue ID
+zero-extended. Reserved bits are 0 on every output and ignored on every
+input. The field positions are the localparams of ``rtl/common/rbp_pkg.sv``.
 
 Handshakes
 ----------
@@ -15,7 +17,9 @@ both are 1. Once a sender raises valid it keeps valid and data stable until
 the transfer, and the engine expects the same of the ports it receives on.
 Every ready that the engine drives comes from a flop. The only exception to
 the stable-valid rule is a reset of the sender's domain, which withdraws
-valid at once.
+valid at once. The host side must also withdraw, at a core reset, every
+response to a request made before it, and never present one afterwards (see
+*Integration notes*, Host interface).
 
 Between partitions two kinds of link are used.
 
@@ -127,8 +131,12 @@ Top ports
      - west
 
 Every core-domain ready is 0 while the core reset is asserted and until XTA's
-DTC clear has ended. ``rr_in_ready`` is 0 during a ring reset. Outside reset
-the readies behave as follows.
+DTC clear has ended. XTA drives ``dr_rsp_ready``, ``tr_cpl_ready`` and
+``inv_req_ready`` itself and holds them at 0 until then. The top learns that
+the clear has ended from the first cycle in which ``inv_req_ready`` is 1
+after the reset, and raises ``db_ready`` and the consume request readies only
+after that cycle. ``rr_in_ready`` is 0 during a ring reset. Outside reset the
+readies behave as follows.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +155,8 @@ the readies behave as follows.
      - an invalidation cut is in progress, or the completion path waits for
        lane 1 or a fill credit
    * - ``inv_req_ready``
-     - the 32-entry intake FIFO is full
+     - the 32-entry intake FIFO is full. Whether a slot is free does not
+       matter.
    * - ``rr_in_ready``
      - the top ring node cannot take a word
 
@@ -264,7 +273,9 @@ Translation
 A tag is outstanding from its request until its completion. The host returns
 exactly one completion for each request, in any order. A completion that
 the engine discards (see Ordering) is followed by a new request with the same
-tag. A completion for a tag that is not outstanding is accepted and ignored.
+tag, for the same page and PASID. That repeated request is discarded in turn
+only if an invalidation taken for processing after it covers its page. A
+completion for a tag that is not outstanding is accepted and ignored.
 A completion with an error status, or without write permission, gives a FAULT
 entry.
 
@@ -543,10 +554,6 @@ Translation partition ``xta``
      - in
      - 8
      - bit k pulses when the top releases slot k
-   * - ``dtc_clear_done``
-     - out
-     - 1
-     - 0 during a core reset and the DTC clear, 1 afterwards
    * - ``dr_*``, ``tr_*``, ``inv_*``
      -
      -
@@ -558,8 +565,8 @@ Translation partition ``xta``
 
 The two lanes never carry entries for one slice in one cycle. A broadcast
 goes on lane 0 with ``fill_l0_inv`` at 1 in a cycle with lane 1 idle, and
-needs no fill credit. The top gates every core-domain ready of its own ports
-with ``dtc_clear_done``.
+needs no fill credit. XTA has no pin for the end of the DTC clear, and the top
+takes it from ``inv_req_ready`` (see Top ports).
 
 .. list-table::
    :header-rows: 1
@@ -647,8 +654,11 @@ returns 0. A write to a read-only register is ignored and gives status 0.
 Register map
 ~~~~~~~~~~~~
 
-Every register resets to 0 except ``RBP_ID``. Bits not listed are reserved
-(read 0, writes ignored).
+Every register resets to 0, so after a core reset translation, refill and
+every queue are off until software enables them. ``RBP_ID`` is a constant,
+the status registers show the engine's state, and the context rows behind
+``CTX_LO`` and ``CTX_HI`` are SRAM, which keeps its contents through a
+reset. Bits not listed are reserved (read 0, writes ignored).
 
 .. list-table::
    :header-rows: 1
@@ -680,9 +690,11 @@ Every register resets to 0 except ``RBP_ID``. Bits not listed are reserved
      - 0x001
      - ``XTA_CTRL``
      - RW
-     - [0] translation enable. While 0, XTA takes no request from its refill
-       FIFO, so no descriptor read or translation starts. Work already taken
-       and invalidations go on.
+     - [0] translation enable, 0 after reset. While it is 0, XTA reads
+       nothing from its refill FIFO, so no new descriptor read starts, and
+       the refill requests wait in the FIFO and behind it in the top.
+       Requests already read from the FIFO, translation completions and
+       invalidations go on.
    * - xta
      - 0x200 + 2q
      - ``CTX_LO``
@@ -727,11 +739,12 @@ Every register resets to 0 except ``RBP_ID``. Bits not listed are reserved
      - 0x103 + 4 lq
      - ``QOCC``
      - RO
-     - [DIDX_WIDTH:0] occupancy
+     - [DIDX_WIDTH:0] occupancy ([5:0] at Q = 32)
 
-The queue registers cover local queues 0 to Q - 1, and the context registers
-queues 0 to 4Q - 1. The held ``CTX_LO`` value is shared, so software writes
-``CTX_LO`` and then ``CTX_HI`` of the same queue. A register write takes
+The queue registers cover local queues 0 to Q - 1 (0x100 to 0x17F at
+Q = 32), and the context registers queues 0 to 4Q - 1 (0x200 to 0x2FF). The
+held ``CTX_LO`` value is shared, so software writes ``CTX_LO`` and then
+``CTX_HI`` of the same queue. A register write takes
 effect in the core domain in one cycle, and traffic in that cycle sees the
 old value. Software changes a queue's context or PASID only while the queue
 is disabled.
@@ -783,18 +796,43 @@ A walk and a consume on one entry
    cycle or the cycle before counts for that consume, which returns REVOKED.
 
 An invalidation and a hit or completion in flight
-   XTA cuts at the fill bus before the broadcast, so every entry built from a
+   An invalidation is taken for processing when the head of the intake FIFO
+   gets a free slot, which can be long after ``inv_req`` was accepted. XTA
+   then cuts at the fill bus before the broadcast, so every entry built from a
    DTC read or a completion accepted before the cut reaches its slice ahead
-   of the broadcast and is walked. After the cut, a DTC hit in a pending range
-   counts as a miss, the saved same-page result is cleared, and a completion
-   whose tag was outstanding at the cut and whose page lies in a pending
-   range is discarded and requested again. The engine sends ``inv_cpl``
-   only when every tag outstanding at the cut has had its completion, the
-   purge has ended and every record checked before the slot retired has been
-   delivered. After ``inv_cpl`` is transferred, no record delivered returns
-   OK for an entry in the range and PASID whose translation the engine held or
-   had requested when it took the invalidation. Before ``inv_cpl``, and for
-   entries translated after the cut, OK or REVOKED are both allowed.
+   of the broadcast and is walked. The cut also clears the saved same-page
+   result. After the cut, a DTC hit in a pending range counts as a miss. A
+   completion of tag t is discarded, and requested again with tag t, only if
+   bit t is set in the record of a pending slot whose range holds the
+   completion's page. Every completion of tag t, kept or discarded, clears
+   bit t in every slot's record. The engine sends ``inv_cpl`` only when its
+   slot's record is empty, the purge has ended and every record checked
+   before the slot retired has been delivered. After ``inv_cpl`` is
+   transferred, no record delivered returns OK for an entry in the range and
+   PASID whose translation the engine held or had requested when it took the
+   invalidation. Before ``inv_cpl``, and for entries translated after the
+   cut, OK or REVOKED are both allowed.
+
+An invalidation and the next descriptor of its page
+   A descriptor of the same page and PASID as the one looked up before it
+   reuses that lookup's result, unless an invalidation cut or a reset came in
+   between. The first descriptor after a cut always reads the DTC. So when an
+   invalidation of page P completes before the next descriptor of P arrives,
+   that descriptor misses (the purge removed P) and is translated again.
+
+An invalidation request and a translation completion
+   The intake FIFO holds 32 invalidations, one for each ATS ITag, and
+   ``inv_req_ready`` depends on its room alone. A completion that the host
+   presents behind a posted invalidation, as PCIe ordering requires, is
+   therefore never held up by the invalidation, even with all 8 slots
+   pending and waiting for that completion.
+
+A consume and a refill write on one bank
+   A refill write that has waited 4 cycles for its bank raises
+   ``cons_req_hold`` and takes the bank in the cycle that the held consume
+   would have used, alternating with a walker when both wait. A queue that is
+   polled in every cycle while empty therefore still receives its entries,
+   and the polls return EMPTY until the entry's write has reached its bank.
 
 Two invalidations
    Slots are given out in intake order and work independently. Overlapping
@@ -806,6 +844,7 @@ A ring access during a core reset
    moving. The first access after the reset ends is handled normally.
 
 A register write and traffic
-   A write to ``SLICE_CTRL``, ``QCFG`` or ``XTA_CTRL`` takes effect for
-   requests looked up in the cycles after it. A context row written through
+   A write to ``SLICE_CTRL`` or ``QCFG`` takes effect for requests looked up
+   in the cycles after it, and a write to ``XTA_CTRL`` for reads of the
+   refill FIFO in the cycles after it. A context row written through
    ``CTX_HI`` is used by refills that XTA takes after the write.

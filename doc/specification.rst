@@ -2,7 +2,7 @@ RBP engine specification
 ========================
 
 The RBP engine posts receive buffers for one PCIe Gen6 x16 host interface of
-a SmartNIC and serves 256 receive queues. Software posts buffers by IOVA into
+a SmartNIC and serves 128 receive queues. Software posts buffers by IOVA into
 descriptor rings in host memory and rings a doorbell. The engine fetches the
 descriptors ahead of packet arrival, has each buffer translated by ATS and
 keeps the translated entries in on-chip rings, so that receive DMA gets a
@@ -43,47 +43,50 @@ limits and the flow scripts use them.
      - 10,000 of its own
      - none of its own
 
-That is about 109,000 placed cells and 21 macros. Every SRAM, clock gate and
-synchronizer sits behind a wrapper (``rbp_sram_*``, ``rbp_rf_128x64``,
-``rbp_clock_gate``, ``rbp_sync``, ``rbp_reset_sync``).
+The cell counts are the requirements' estimates, about 109,000 placed cells
+with 21 macros. The first synthesis counted nearly twice as many at the slice
+and at XTA (see First synthesis). Every SRAM, clock gate and synchronizer sits
+behind a wrapper (``rbp_sram_*``, ``rbp_rf_128x64``, ``rbp_clock_gate``,
+``rbp_sync``, ``rbp_reset_sync``).
 
 Sizes
 -----
 
-The size parameter is ``QUEUES_PER_SLICE`` (Q), 64 by default. Each slice
-holds 1,024 ring entries in four banks of 256 rows, so the ring depth per queue
-is D = 1024 / Q.
+The size parameter is ``QUEUES_PER_SLICE`` (Q), and the engine is built
+with Q = 32. Each slice holds 1,024 ring entries in four banks of 256 rows, so
+the ring depth per queue is D = 1024 / Q, and the engine holds 4,096 entries
+on chip.
 
 .. list-table::
    :header-rows: 1
 
    * - Name
+     - Q = 32 (built)
      - Q = 64
-     - Q = 32
      - Rule
    * - ``RING_DEPTH`` (D)
-     - 16
      - 32
+     - 16
      - 1024 / Q
    * - Queues in the engine
-     - 256
      - 128
+     - 256
      - 4Q
    * - ``QID_WIDTH``
-     - 8
      - 7
+     - 8
      - log2(4Q)
    * - ``LQ_WIDTH``
-     - 6
      - 5
+     - 6
      - log2(Q)
    * - ``DIDX_WIDTH``
-     - 4
      - 5
+     - 4
      - log2(D)
    * - Rows per queue in one bank
-     - 4
      - 8
+     - 4
      - D / 4
 
 Queue ID q belongs to slice q[1:0] as local queue lq = q[QID_WIDTH-1:2].
@@ -91,12 +94,16 @@ Software indices (head, tail, buffer ID) are 16-bit free-running counters. The
 on-chip entry of software index s is e = s mod D, which lives in bank e[1:0]
 at row {lq, e[DIDX_WIDTH-1:2]}. The row address is 8 bits for both values of
 Q, so every bank row is used, and consecutive buffers of one queue rotate over
-the four banks. For example, at Q = 64, software index 37 of local queue 5 is
-entry 5, in bank 1 at row {5, 1} = 21.
+the four banks. For example, software index 37 of local queue 5 is entry 5,
+in bank 1 at row {5, 1} = 41 (at Q = 64 it would be row {5, 1} = 21).
 
 Q = 128 would give 512 queues, which the 256-row descriptor context RAM cannot
-hold, so we accept Q = 32 and Q = 64 only. The first synthesis sets Q to
-whichever of the two comes nearer 20,000 cells a slice.
+hold, so we accept Q = 32 and Q = 64 only, and take whichever of the two the
+first synthesis found nearer 20,000 cells a slice. That run gave a slice
+37,586 logic cells at Q = 32 and 47,544 at Q = 64, so Q is 32. The value is
+set once in ``rbp_pkg`` (macro ``RBP_QUEUES_PER_SLICE``), every module takes
+it as its default, and no instance overrides it. Q = 64 still elaborates
+with the macro set to 64, and the short testbench runs at that size use it.
 
 Refill
 ------
@@ -152,8 +159,8 @@ in one cycle. Each way holds 128 bits.
 A descriptor with the same page and PASID as the previous looked-up
 descriptor reuses that result and takes no DTC cycle. A reused hit builds its
 entry from the saved way. A reused miss takes a tag and sends a translation
-request of its own. The saved result is cleared by reset and at every
-invalidation intake.
+request of its own. Reset and the cut of every invalidation clear the saved
+result (see Invalidation).
 
 A hit builds the entry at once and sends it on lane 0 of the fill bus. A miss
 takes one of 128 tags from a free list, writes its context (slice, local
@@ -234,27 +241,48 @@ that channel's response FIFO will have room for its record.
 
 A bank takes one access per cycle. The consume read always has it, so a
 consume is never delayed inside the slice. A bank requester that has waited 4
-cycles (a walker, or a write-buffer entry) asks for a bubble. The slice then
-raises its registered ``cons_req_hold`` for one cycle, the spine issues
-nothing to that slice in the matching cycle 1, and the requester takes its
-bank two cycles later, in the slot that the missing consume would have used.
-When both kinds wait, the hold alternates between them. Otherwise a walker
-beats a refill write. The held request is the only bank conflict a consume
-can meet.
+cycles (a walker, or the oldest entry of a bank's write buffer) asks for a
+bubble. The slice then raises its registered ``cons_req_hold`` for one cycle,
+the spine issues nothing to that slice in the matching cycle 1, and the
+requester takes its bank two cycles later, in the slot that the missing
+consume would have used. When both kinds wait, the hold alternates between
+them. Otherwise a walker beats a refill write. The held request is the only
+bank conflict a consume can meet.
+
+The write-buffer hold is there for a queue that receive DMA polls while it is
+empty. Every EMPTY consume still reads the head entry's bank, so without the
+hold the refill write for that entry could wait forever. The full write
+buffer would then stop the fill bus, which is ordered, for all four slices,
+and a pending invalidation would hang behind it.
 
 Invalidation
 ------------
 
-XTA takes each invalidation request into a 32-entry intake FIFO, which
-accepts whenever it has room, whatever the state of the slots. The head of the
-FIFO is processed when one of the 8 invalidation slots is free. XTA first cuts
-its pipeline at the fill bus. It stops new lookups and completions, lets every
-lookup past the DTC read and every accepted completion put its entry on the
-bus (or be discarded), and empties the fill queue. A miss that is still
+XTA takes each invalidation request into an intake FIFO of 32 entries, one
+for each ATS ITag. ``inv_req_ready`` depends on the FIFO's room alone, not on
+a free slot. This matters because PCIe keeps a translation completion behind
+a posted invalidation that arrived before it. With all 8 slots waiting for
+tag 5 and a ninth invalidation refused, the completion for tag 5 would wait
+behind the ninth forever. Each entry keeps the 64 bits that the request uses
+(ITag, PASID and its valid bit, Global, S and page).
+
+The head of the FIFO is taken for processing (its intake) when one of the 8
+invalidation slots is free. XTA first cuts its pipeline at the fill bus. It
+stops new lookups and completions, lets every lookup past the DTC read and
+every accepted completion put its entry on the bus (or be discarded), empties
+the fill queue and clears the saved same-page result. A miss that is still
 waiting for a free tag holds no translation, so the cut does not wait for it
 and it takes its tag after the broadcast. XTA then records which of the 128
 tags are outstanding in the slot's record, sends the broadcast (slot, page,
 range mask, PASID, Global) on lane 0 in a cycle with lane 1 idle, and resumes.
+
+The saved result must be cleared in the cut, not when the FIFO accepts the
+request. A lookup made while the request waits in the FIFO can still hit the
+old frame, because no hit check covers the range yet, and save it. A later
+descriptor of the page would then reuse that frame after the broadcast, or
+even after the completion, with no check at all. Cleared in the cut, the
+first descriptor after the broadcast always reads the DTC, where the hit
+check or, once the purge is done, a miss catches the page.
 
 After the broadcast XTA purges the DTC. It reads only the sets that the range
 can occupy (mask + 1 sets for a range under 64 pages, all 64 otherwise) and
@@ -265,25 +293,30 @@ purge, the discard and the hit check. That is a superset of the invalidation
 in the base revision, and it is what keeps the slice-only Global change safe.
 
 A posted invalidation can pass an older translation completion on PCIe. A
-completion whose tag is set in a pending slot's record and whose page lies in
-that slot's range is therefore discarded, and the translation is requested
-again with the same tag. Every completion of a tag, kept or discarded, clears
-that tag's bit in every slot's record, so the repeated request is never
-discarded for the same slot again.
+completion of tag t is therefore discarded only when bit t is set in a pending
+slot's record and the completion's page lies in that slot's range. The tag
+stays allocated and the translation is requested again with it. Every
+completion of tag t, kept or discarded, clears bit t in every slot's record. A
+repeated request is made after every pending slot took its invalidation, so
+its completion is discarded only if a slot taken after the request has
+recorded tag t. Without the clear, the slot would keep waiting for tag t and
+discard every repeated completion, and neither the translation nor the
+invalidation would ever complete.
 
 Each slice loads the slot from its ``fill_`` pins when the broadcast arrives
 and uses it in the consume check from then on. The walk starts once the
-write-buffer entries that arrived before the broadcast have reached their
-banks. The four bank walkers step through the rows of one queue on their
-banks' free cycles, wait for each other at the end of the queue and move on
-together, so one PASID lookup serves all four. A walker compares on the SRAM
-outputs in its read cycle. A ready entry matches a slot when the slot is
-valid, ((entry page ^ slot page) & ~mask) == 0 and the slot's PASID with its
-valid bit equals the queue's. On a match the entry's revoked flag sets. The
-slot retires, and the slice pulses ``inv_done`` for it, one cycle after the
-walk's last flag update (the cycle after its last compare, whether or not
-that set a flag), so every consume that read its entry before that
-point has been checked against the slot.
+entries that reached the slice before the broadcast, in its fill input
+register or a write buffer, have been written to their banks. The four bank
+walkers step through the rows of one queue on their banks' free cycles, wait
+for each other at the end of the queue and move on together, so one PASID
+lookup serves all four. A walker compares on the SRAM outputs in its read
+cycle. A ready entry matches a slot when the slot is valid, ((entry page ^
+slot page) & ~mask) == 0 and the slot's PASID with its valid bit equals the
+queue's. On a match the entry's revoked flag sets. The slot retires, and the
+slice pulses ``inv_done`` for it, one cycle after the walk's last flag update
+(the cycle after its last compare, whether or not that set a flag), so every
+consume that read its entry before that point has been checked against the
+slot.
 
 A walker's flag update to an entry that a consume has already looked up (in
 the consume's cycle 3 or 4) is carried into that consume's check, and a fill
@@ -294,9 +327,10 @@ retired slot at its check.
 
 A record that passed its check before the slot retired may still wait in the
 top at a port that is not ready. When the last ``inv_done`` of a slot
-arrives, the top records how many responses each channel has issued and not
-delivered, and releases the slot to XTA once that many have been accepted at
-the ports. XTA sends the invalidation completion once the top has released
+arrives, the top records for each channel how many requests it has issued to
+the slices and not yet delivered at the port, counting those still inside a
+slice, and releases the slot to XTA once that many have been accepted at the
+ports. XTA sends the invalidation completion once the top has released
 the slot, the purge has finished and the slot's record is empty. The slot is
 then free.
 
@@ -306,8 +340,16 @@ Throughput
 Each slice returns one buffer per cycle when its requests spread over its
 banks. The engine sustains one buffer per cycle, and two per cycle in bursts
 from full rings when the two channels target different slices. Consumes alone
-never limit the rate, so the sustained rate is set by the refill side, which
-must build one entry per cycle on average. We use these terms.
+never limit the rate, so the sustained rate is set by the refill side.
+
+Invalidation cuts and forced purge steps take cycles from the lookups, and
+each broadcast takes a cycle of both fill lanes. The refill side must
+therefore supply more than one entry per cycle on average, also when every
+descriptor lies on a page of its own, so that the lost cycles are made up. A
+refill side that supplies at most one entry per cycle loses them for good. The
+4,096 on-chip entries only hide the loss until they are used up, which is why
+the sustained rate is measured only after that (see Figures). We use these
+terms.
 
 .. list-table::
    :header-rows: 1
@@ -330,17 +372,13 @@ must build one entry per cycle on average. We use these terms.
 
 At one buffer per cycle the refill side must meet four conditions.
 
-1. Lookup stage. Lookups take 1 - s DTC cycles per buffer. The remaining s
-   cycles serve fills (2 cycles each), purge steps and the cycles that each
-   invalidation cut stops the lookups. A fill that finds no free cycle is
-   dropped, which costs hit rate and not throughput. A purge step that waits 8
-   cycles, and every cut, takes cycles from the lookups. With s = 0 the stage
-   runs at exactly one per cycle with no margin, so every cycle lost to a cut
-   or a forced purge step is lost for good, and the on-chip rings only delay
-   the loss. At least some buffers must therefore share pages for the lookup
-   stage to have headroom above one per cycle. The stage can run at up to
-   1 / (1 - s + 2f) descriptors per cycle, where f is the share of buffers
-   whose fill is kept.
+1. Lookups. The lookups must take more than one descriptor per cycle on
+   average, also at s = 0, so that the cycles that cuts and forced purge
+   steps take from them are made up. The DTC cycles that the lookups leave
+   free serve the fills (2 cycles each) and the purge. A fill that finds no
+   free cycle is dropped, which costs hit rate and not throughput. A purge
+   step that has waited 8 cycles takes its cycles from the lookups, and so
+   does every cut.
 2. Tags. A translation holds its tag from the request until its entry is on
    the bus, that is for Lt plus a few cycles of XTA pipeline. At one buffer per
    cycle, m x (Lt + those cycles) must stay under 128, so Lt can be up to
@@ -349,28 +387,43 @@ At one buffer per cycle the refill side must meet four conditions.
    outstanding, so Ld must stay under 32 n cycles, that is 128 cycles
    (128 ns) with full beats.
    Beats are full when software posts buffers in groups of four and the
-   threshold is at most D - 3 (13 at Q = 64), so that a picked queue always
-   has room for four entries.
+   threshold is at most D - 3 (29), so that a picked queue always has room
+   for four entries.
 4. Queues. A queue with occupancy at the threshold T keeps T - r x L entries
    ready, where r is its consume rate and L the time from its refill pick to
    the entry's write (Ld, plus Lt for a missed entry, plus the pipeline).
    Consumes must therefore spread over at least L / T queues. With Ld = 100
-   cycles and T = 13, that is at least 8 queues for hits, and proportionally
+   cycles and T = 29, that is at least 4 queues for hits, and proportionally
    more for queues whose entries miss.
 
 As an example, take 2 KB buffers, two per 4 KB page, posted in page order.
-Each beat of four descriptors covers two pages, so s = 0.5 and the lookups
-take half the DTC cycles. Suppose one page in ten misses the DTC. Both
+Each beat of four descriptors covers two pages, so s = 0.5 and only half of
+the descriptors read the DTC. Suppose one page in ten misses the DTC. Both
 buffers of a missed page need a translation, so m = 0.1, and the kept fills
-take at most 0.2 DTC cycles a cycle. The lookup stage can then run at about
-1 / 0.7, or 1.4 descriptors a cycle, and has 0.3 DTC cycles a cycle to make
-up cuts and purges. A single-page invalidation purges one set in at most two
-cycles, and a 2 MB range (512 pages, all 64 sets) in at most 128 cycles,
-about 430 cycles of workload at 0.3 free cycles a cycle. The 128 tags allow a
-translation latency of up to about 1,280 cycles, less the pipeline. With
-4 KB buffers, one per page, s = 0 and condition 1 leaves no headroom, so the
-sustained rate falls below one per cycle by the cycles that cuts and forced
-purge steps take.
+take at most 0.2 DTC cycles a cycle. At one DTC read a cycle, 0.3 DTC cycles
+a cycle are then left for cuts and purges. A single-page invalidation purges
+one set in at most two cycles, and a 2 MB range (512 pages, all 64 sets) in
+at most 128 cycles, about 430 cycles of workload at 0.3 free cycles a cycle.
+The 128 tags allow a translation latency of up to about 1,280 cycles, less
+the pipeline. With 4 KB buffers, one per page, s = 0 and every descriptor
+reads the DTC, so a lookup stage that takes one descriptor a cycle has no
+headroom at all. The lookup capacity below is raised for that case.
+
+Lookup capacity
+~~~~~~~~~~~~~~~
+
+XTA looks up more than one descriptor per cycle, distinct pages included, and
+puts each entry that it builds into a short FIFO for the entry's slice, ahead
+of the two fill lanes. The lanes carry entries from those FIFOs, never two
+for one slice in a cycle, so one slice's entries can wait without stopping
+the lookups. The FIFOs lie before the fill bus, so an invalidation cut
+empties them onto the bus ahead of the broadcast, as it does the build
+stages.
+
+To be completed from the XTA design: the lookup width and how the lookups
+share the DTC port with fills and the purge, the depth of the per-slice
+FIFOs, and the order in which the lanes take from them. No run has measured
+the sustained rate of this arrangement yet.
 
 The workload run checks these conditions with misses and an invalidation in
 flight and reports the figures below.
@@ -389,9 +442,10 @@ limits bound.
      - Limit
    * - ``sustained_buffers_per_cycle``
      - OK records delivered on both channels, divided by the cycles from the
-       phase's first to its last delivery, inclusive. The sustained phase
-       starts only after the initial ring contents are used up, so that every
-       record counted was refilled during the phase.
+       phase's first to its last delivery, inclusive. The phase starts only
+       after the entries that the on-chip rings held at its start (up to
+       4,096) have been used up, so that every record counted was refilled
+       during the phase.
      - at least 1.0
    * - ``burst_buffers_per_cycle``
      - OK records delivered on both channels from full rings, divided by the
@@ -455,22 +509,33 @@ A reset of one domain leaves the other domain running, and no port takes a
 transfer while the logic behind it is in reset.
 
 A core reset clears all queue state, ready and revoked flags, slots, tags,
-FIFOs, credits and transfers in flight, and every core-domain ready is 0 until
-it ends. Every queue is disabled afterwards. The SRAMs keep their contents
-through a reset and start with random contents at power-up, so the
-descriptor contexts survive a core reset and the DTC would too. After every
-core reset XTA therefore writes all 64 DTC sets invalid, one set a cycle in
-both SRAMs, before any core-domain ready rises (``XTA_STATUS`` shows the clear
-as busy). A port takes a transfer in the first cycle in which its ready is 1.
+FIFOs, credits, registers and transfers in flight. Every queue, refill and
+translation is disabled afterwards. The SRAMs keep their contents through a
+reset and start with random contents at power-up, so the descriptor contexts
+survive a core reset and the DTC would too. After every core reset XTA
+therefore writes all 64 DTC sets invalid, one set a cycle in both SRAMs
+(``XTA_STATUS`` shows the clear as busy). Every core-domain ready is 0 while
+the core reset is asserted and until that clear ends. XTA holds its own
+readies low until then and raises ``inv_req_ready`` as the clear ends, with
+its intake FIFO empty. The top takes that first ``inv_req_ready`` after reset
+as the end of the clear and only then raises its own readies, so it needs no
+other signal from XTA. A port takes a transfer in the first cycle in which
+its ready is 1.
 
 Invalidations pending at a core reset, in the intake FIFO or in slots, are
-dropped without a completion, as a function-level reset does. The host
-interface discards every response to a request made before a core reset and
-presents none afterwards, so old descriptor beats and translation completions
-are never taken as answers to new requests. Consume requests in flight at a
-core reset get no response. A ring access to a core-domain register during a
-core reset completes at once with status 1 (core domain in reset), so the
-ring never stalls. A write is then not performed and a read returns 0.
+dropped without a completion, as a function-level reset does. The engine
+cannot tell a response to an old request from one to a new request, because
+descriptor beats carry no tag and tags are given out again after the reset.
+An old beat would be taken as the first new queue's descriptors, and an old
+completion would give its frame to the new user of its tag. The host
+interface must therefore discard every response to a request made before a
+core reset and present none afterwards, as *Integration notes* (Host
+interface) requires. Consume requests in flight at a core reset get no
+response.
+
+A ring access to a core-domain register during a core reset completes at
+once with status 1 (core domain in reset), so the ring never stalls. A write
+is then not performed and a read returns 0.
 
 A ring reset clears the ring nodes only. ``rr_in_ready`` is 0 while it lasts,
 and the packets on the ring are lost. The core domain keeps running and its
@@ -556,7 +621,9 @@ checked at FF in the first routed run.
 Budgets
 -------
 
-The cell and flop budgets are estimates until the first synthesis.
+The floorplan was first drawn to these budgets. The first synthesis found
+more cell area than they allow (see First synthesis), so both outlines are set
+again from the measured area at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -588,12 +655,11 @@ The cell and flop budgets are estimates until the first synthesis.
 
 The macro areas follow from the LEF outlines. A 256x128 bank is 16.72 x
 84.0 um (1,404 um2, four in a slice), and XTA holds one 256x64 (702 um2), two
-128x64 register files (281 um2 each) and two 64x256 (1,556 um2 each). The
-slice's utilization is (5,000 + 5,618) / 21,660, or 49% before taps. XTA's is
-(3,600 + 4,376) / 14,880, or 54%. Both outlines are set from the measured
-area at RTL freeze.
+128x64 register files (281 um2 each) and two 64x256 (1,556 um2 each). With
+the budgeted cell area the slice's utilization is (5,000 + 5,618) / 21,660,
+or 49% before taps, and XTA's is (3,600 + 4,376) / 14,880, or 54%.
 
-A slice at Q = 64 needs about 8,700 flops.
+A slice at Q = 32 needs about 6,800 flops.
 
 .. list-table::
    :header-rows: 1
@@ -602,11 +668,11 @@ A slice at Q = 64 needs about 8,700 flops.
      - Flops
      - Derivation
    * - Queue state
-     - 3,776
-     - 64 queues x (head 16, tail 16, occupancy 5, PASID 21, enable 1)
+     - 1,920
+     - 32 queues x (head 16, tail 16, occupancy 6, PASID 21, enable 1)
    * - Ready and revoked flags
      - 2,048
-     - 64 queues x 16 entries x 2
+     - 32 queues x 32 entries x 2
    * - Bank write buffers
      - 1,096
      - 4 banks x 2 entries x (128 data, 8 row, 1 valid)
@@ -620,8 +686,8 @@ A slice at Q = 64 needs about 8,700 flops.
      - about 370
      - cycles 2 to 6
    * - Fill input register
-     - 152
-     - valid, broadcast flag, queue, index, data
+     - 151
+     - valid, broadcast flag, queue 5, index 16, data 128
    * - Ring node and register interface
      - about 240
      - two ring links, held packet, handshake, response
@@ -629,12 +695,78 @@ A slice at Q = 64 needs about 8,700 flops.
      - about 110
      -
 
-At 0.3645 um2 a scan flop (SDFHx1), 8,700 flops take about 3,200 um2 of the
-5,000 um2 cell budget. The write buffers hold 2 entries because each further
-entry across the four banks costs 544 flops. In XTA the 32-entry invalidation
-intake FIFO keeps the 64 bits that each request uses (ITag, PASID, Global, S
-and page), or 2,048 flops. They come on top of the 5,000 flops first
-estimated for XTA, so its outline will grow at RTL freeze to hold 54%.
+The occupancy takes 6 bits because it runs from 0 to D = 32. At Q = 64 the
+queue state is 3,776 flops (64 queues with a 5-bit occupancy) and the total
+about 8,700. At 0.3645 um2 a scan flop (SDFHx1), 6,800 flops take about
+2,500 um2. The write buffers hold 2 entries because each further entry across
+the four banks costs 548 flops. In XTA the intake FIFO's 32 entries of 64
+bits take 2,048 flops, or about 750 um2, on top of the 5,000 flops first
+estimated for XTA.
+
+First synthesis
+~~~~~~~~~~~~~~~
+
+The first synthesis ran every level at the SS corner with scan-capable flops
+and the RTL's clock gates kept, at Q = 32 and at Q = 64. Logic cells are the
+standard cells less buffers and ties, the cell area counts standard cells
+only, and the top counts only its own cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Q
+     - Logic cells
+     - Estimate
+     - Flops
+     - Cell area
+   * - rqs
+     - 32
+     - 37,586
+     - 20,000
+     - 7,084
+     - 5,229 um2
+   * - rqs
+     - 64
+     - 47,544
+     - 20,000
+     - 8,995
+     - 6,705 um2
+   * - xta
+     - 32
+     - 36,799
+     - 19,000
+     - 9,328
+     - 5,350 um2
+   * - xta
+     - 64
+     - 37,026
+     - 19,000
+     - 9,384
+     - 5,390 um2
+   * - rbp
+     - 32
+     - 13,600
+     - 10,000
+     - 4,133
+     - 2,069 um2
+   * - rbp
+     - 64
+     - 13,419
+     - 10,000
+     - 4,155
+     - 2,057 um2
+
+Q = 32 is the nearer of the two to 20,000 cells a slice, so it was chosen.
+Both partition levels still exceed the requirements' estimates by far, the
+slice by 88% at Q = 32 and XTA by 94%, and the top's own logic exceeds its
+estimate by 36%. The slice's 7,084 flops are close to the 6,800 derived
+above, so the excess is in logic rather than in state. The synthesized cell
+area, before any repair, already exceeds the budget at every level. It would
+put the slice at (5,229 + 5,618) / 21,660, or 50.1% before taps, and XTA at
+(5,350 + 4,376) / 14,880, or 65%. To hold 54%, XTA needs about 18,000 um2 of
+core before taps and repair, so its outline grows at RTL freeze, and the top
+outline with it. The synthesis size check below still uses the estimates.
 
 Stage budgets
 ~~~~~~~~~~~~~
@@ -683,8 +815,7 @@ the root, about 40 ps of OCV.
      - 709
 
 We therefore design to about 780 ps of logic and wire a stage inside a
-partition, 750 ps across partitions and 705 ps into a bank. A launching
-flop of 85 ps clock-to-output gives about 765 ps across. On the read side
+partition, 750 ps across partitions and 705 ps into a bank. On the read side
 the bank's 218 ps access (240 ps with its 10% derate) starts 60 ps early, so
 (1,000 - 30 - 37 - 5 + 60 - 240) / 1.05 leaves about 710 ps for the bank mux
 and wire into the read data register. Every figure that rests on the SRAM's
@@ -765,22 +896,23 @@ exception is the slice's slot registers, which load straight from the
 boundary pins and the top the rest.
 
 * On the launching side the partition has 1,000 - 700 - 30 = 270 ps from its
-  clock to the pin, which is the 100 ps clock-to-output and about 155 ps of
-  wire and buffers after the derate. That is ample for a flop placed near its
-  pin.
+  clock to the pin. After the derate that is 270 / 1.05 - 100 = 157 ps of
+  wire and buffers beyond the clock-to-output, which is ample for a flop
+  placed near its pin.
 * On the capturing side the partition has 270 ps from the pin to the flop
-  including setup, or about 220 ps of wire after the derate. That also covers
-  the slot registers, which sit in the bank channel about 60 to 95 um from the
-  pin edge.
+  including setup, or (270 - 37) / 1.05 = 222 ps of wire after the derate.
+  That also covers the slot registers, which sit in the bank channel about 60
+  to 95 um from the pin edge.
 * The top keeps 1,000 - 270 - 270 - 30 - 40 = 390 ps of the flat path, or
-  about 370 ps of wire after the derate, against about 145 ps for the longest
-  boundary wire.
+  390 / 1.05 = 371 ps of wire after the derate, against about 145 ps for the
+  longest boundary wire.
 
-The partitions' SDC therefore sets an input and an output delay of 700 ps on
-every core-domain boundary pin, 2.8 ns (70% of 4.0 ns) on the ring-domain
-pins, 7.0 ns in scan shift, and 450 ps on XTA's host pins. The three shares
-add up to the budget across partitions, so a flat timing run of the whole
-engine meets the same paths.
+The three shares come to 157 + 222 + 371 = 750 ps, the budget across
+partitions derived in the stage budgets, so a flat timing run of the whole
+engine meets the same paths. The partitions' SDC therefore sets an input and
+an output delay of 700 ps on every core-domain boundary pin, 2.8 ns (70% of
+4.0 ns) on the ring-domain pins, 7.0 ns in scan shift, and 450 ps on XTA's
+host pins.
 
 IR drop
 ~~~~~~~
@@ -815,15 +947,22 @@ Protocol models
 
 The ordering between refill, consume, invalidation and translation
 completions is checked in two Murphi models, which ``make model`` runs
-outside CI. The message-level model is to hold one slice, one queue and two
-invalidation slots with the fill bus, the build stage and the host's
-reordering of a posted invalidation ahead of older completions. The pipeline
-model is to follow the slice cycle by cycle, with its tables and only the stalls
-and bypasses stated here (the consume priority, the hold, the write-buffer
-drain before a walk, and the walker flag forwarding). Both are to check that no
-revoked translation is handed out after its completion, that records keep
-their order, and that nothing deadlocks. Neither model has been run for this
-revision of the specification.
+outside CI. The message-level model holds the messages and unit steps from a
+refill to ``inv_cpl``, with the fill bus, the build stages, the intake FIFO
+and the host's reordering of a posted invalidation ahead of older
+completions. The pipeline model follows the slice cycle by cycle, with its
+tables and only the stalls and bypasses stated here (the consume priority,
+the hold, the write-buffer drain before a walk). Both check that no revoked
+translation is handed out after its completion, that records keep their
+order, and that nothing deadlocks. Their sizes, their runs and what each
+leaves out are recorded in *Invalidation protocol models*.
+
+Writing the models settled four rules given above: the saved same-page result
+is cleared in the cut, the walk also waits for the entry in the fill input
+register, the top's release count includes requests still inside a slice,
+and a discarded completion keeps its tag. Each counterexample is a directed
+case of the testbench. Neither model holds the per-slice FIFOs of the raised
+lookup capacity yet.
 
 Global invalidate
 -----------------
