@@ -1,5 +1,12 @@
-// RBP engine field layouts and encodings
+// RBP engine size, field layouts and encodings
+`ifndef RBP_QUEUES_PER_SLICE
+`define RBP_QUEUES_PER_SLICE 32
+`endif
+
 package rbp_pkg;
+
+  // queues per slice, 32 or 64
+  localparam int unsigned QUEUES_PER_SLICE = `RBP_QUEUES_PER_SLICE;
 
   // consume status codes
   localparam logic [2:0] STATUS_OK       = 3'd0;

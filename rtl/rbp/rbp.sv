@@ -7,7 +7,7 @@
 module rbp
   import rbp_pkg::*;
 #(
-  parameter int unsigned QUEUES_PER_SLICE = 64,
+  parameter int unsigned QUEUES_PER_SLICE = rbp_pkg::QUEUES_PER_SLICE,
   localparam int unsigned QID_WIDTH = $clog2(4 * QUEUES_PER_SLICE),
   localparam int unsigned LQ_WIDTH  = $clog2(QUEUES_PER_SLICE)
 ) (
@@ -77,6 +77,30 @@ module rbp
     .scan_mode (scan_mode),
     .rst_out_n (ring_rst_sync_n)
   );
+
+  // Reset stages for the spine units behind the ports. The port-side units
+  // and the partition pins take the synchronizer output itself, because every
+  // port ready and valid must be 0 from the first clock edge of a core reset,
+  // and the partitions register the pin themselves. The keep attribute stops
+  // synthesis from merging the equal stage flops.
+  logic refill_reset_n;
+  logic fill_reset_n;
+  logic gather_reset_n;
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    refill_reset_n <= core_rst_sync_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    fill_reset_n <= core_rst_sync_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    gather_reset_n <= core_rst_sync_n;
+  end
 
   // Core-domain readies stay low until XTA has cleared the DTC after reset.
   // XTA holds inv_req_ready low until then and raises it with an empty intake
@@ -176,7 +200,7 @@ module rbp
     .LQ_WIDTH (LQ_WIDTH)
   ) u_refill_spine (
     .clk               (core_clk),
-    .rst_n             (core_rst_sync_n),
+    .rst_n             (refill_reset_n),
     .scan_en           (scan_en),
     .slice_valid       (refill_valid),
     .slice_qid         (refill_qid),
@@ -200,7 +224,7 @@ module rbp
     .LQ_WIDTH (LQ_WIDTH)
   ) u_fill_spine (
     .clk              (core_clk),
-    .rst_n            (core_rst_sync_n),
+    .rst_n            (fill_reset_n),
     .scan_en          (scan_en),
     .lane0_valid      (fill_l0_valid),
     .lane0_inv        (fill_l0_inv),
@@ -288,7 +312,7 @@ module rbp
 
   rbp_inv_gather u_inv_gather (
     .clk          (core_clk),
-    .rst_n        (core_rst_sync_n),
+    .rst_n        (gather_reset_n),
     .slice_done   (inv_done),
     .outstanding  (cons_outstanding),
     .delivered    (cons_delivered),
@@ -374,9 +398,7 @@ module rbp
   assign scan_out[11:10] = '0;
 
   // translation partition
-  xta #(
-    .QUEUES_PER_SLICE (QUEUES_PER_SLICE)
-  ) u_xta (
+  xta u_xta (
     .core_clk           (core_clk),
     .ring_clk           (ring_clk),
     .core_rst_n         (core_rst_sync_n),
@@ -434,9 +456,7 @@ module rbp
   );
 
   // queue slices
-  rqs #(
-    .QUEUES_PER_SLICE (QUEUES_PER_SLICE)
-  ) u_rqs0 (
+  rqs u_rqs0 (
     .core_clk           (core_clk),
     .ring_clk           (ring_clk),
     .core_rst_n         (core_rst_sync_n),
@@ -478,9 +498,7 @@ module rbp
     .rr_out_credit      (link_credit[3])
   );
 
-  rqs #(
-    .QUEUES_PER_SLICE (QUEUES_PER_SLICE)
-  ) u_rqs1 (
+  rqs u_rqs1 (
     .core_clk           (core_clk),
     .ring_clk           (ring_clk),
     .core_rst_n         (core_rst_sync_n),
@@ -522,9 +540,7 @@ module rbp
     .rr_out_credit      (link_credit[4])
   );
 
-  rqs #(
-    .QUEUES_PER_SLICE (QUEUES_PER_SLICE)
-  ) u_rqs2 (
+  rqs u_rqs2 (
     .core_clk           (core_clk),
     .ring_clk           (ring_clk),
     .core_rst_n         (core_rst_sync_n),
@@ -566,9 +582,7 @@ module rbp
     .rr_out_credit      (link_credit[5])
   );
 
-  rqs #(
-    .QUEUES_PER_SLICE (QUEUES_PER_SLICE)
-  ) u_rqs3 (
+  rqs u_rqs3 (
     .core_clk           (core_clk),
     .ring_clk           (ring_clk),
     .core_rst_n         (core_rst_sync_n),

@@ -1,16 +1,17 @@
 // Consume request routing to the slices
 //
-// Each channel's port feeds a two-entry request buffer, so that the port ready
-// can come from a flop at full rate. The head of each buffer is sent to its
+// Each channel's port feeds a head register, the request to issue in cycle 1,
+// with a skid entry behind it for the cycle after a hold. The head goes to its
 // slice when the channel's response FIFO has room counted for it and the slice
-// does not hold; when both channels want one slice, a round robin bit decides.
-// The count of requests issued and not yet delivered also serves invalidation
+// does not hold. When both heads want one slice, that slice's round-robin bit
+// picks one and passes priority to the loser, which therefore goes next. The
+// count of requests issued and not yet delivered also serves invalidation
 // completion gathering.
 module rbp_consume_spine
   import rbp_pkg::*;
 #(
-  parameter int unsigned QID_WIDTH = 8,
-  parameter int unsigned LQ_WIDTH  = 6
+  parameter int unsigned QID_WIDTH = $clog2(4 * rbp_pkg::QUEUES_PER_SLICE),
+  parameter int unsigned LQ_WIDTH  = $clog2(rbp_pkg::QUEUES_PER_SLICE)
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -30,13 +31,23 @@ module rbp_consume_spine
   logic [QID_WIDTH-1:0] skid_qid [CHANNELS];
   logic [CHANNELS-1:0]  head_valid;
   logic [CHANNELS-1:0]  skid_valid;
-  logic                 priority_chan;
+  logic [SLICES-1:0]    priority_chan;
 
   logic [CHANNELS-1:0]  accept;
   logic [CHANNELS-1:0]  eligible;
   logic [CHANNELS-1:0]  issue;
   logic [1:0]           target [CHANNELS];
   logic                 conflict;
+  logic                 winner;
+  logic [SLICES-1:0]    priority_next;
+
+  logic [CHANNELS-1:0]  head_free;
+  logic [CHANNELS-1:0]  skid_next;
+  logic [CHANNELS-1:0]  head_next_valid;
+  logic [1:0]           head_next_target [CHANNELS];
+  logic                 conflict_next;
+  logic                 winner_next;
+  logic [CHANNELS-1:0]  lose_next;
 
   // slice select
   for (genvar chan = 0; chan < CHANNELS; chan++) begin : g_select
@@ -47,9 +58,35 @@ module rbp_consume_spine
                          && !slice_hold[target[chan]];
   end
 
+  // channel round robin, one bit per slice
   assign conflict = eligible[0] && eligible[1] && (target[0] == target[1]);
-  assign issue[0] = eligible[0] && !(conflict && priority_chan);
-  assign issue[1] = eligible[1] && !(conflict && !priority_chan);
+  assign winner   = priority_chan[target[0]];
+  assign issue[0] = eligible[0] && !(conflict && winner);
+  assign issue[1] = eligible[1] && !(conflict && !winner);
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_priority
+    assign priority_next[slice] = priority_chan[slice] ^ (conflict && (target[0] == 2'(slice)));
+  end
+
+  // next cycle's heads
+  for (genvar chan = 0; chan < CHANNELS; chan++) begin : g_next
+    assign head_free[chan]        = !head_valid[chan] || issue[chan];
+    assign skid_next[chan]        = !head_free[chan] && (skid_valid[chan] || accept[chan]);
+    assign head_next_valid[chan]  = head_free[chan] ? (skid_valid[chan] || accept[chan]) : 1'b1;
+    assign head_next_target[chan] = !head_free[chan] ? head_qid[chan][1:0]
+                                  : skid_valid[chan] ? skid_qid[chan][1:0]
+                                  : req_qid[chan][1:0];
+  end
+
+  // A request taken while its head is about to lose a conflict would wait
+  // behind that head and could then lose one of its own, two cycles in all.
+  // The port therefore takes nothing in a cycle where its head loses, so no
+  // request waits more than one cycle for the other channel.
+  assign conflict_next = head_next_valid[0] && head_next_valid[1]
+                      && (head_next_target[0] == head_next_target[1]);
+  assign winner_next   = priority_next[head_next_target[0]];
+  assign lose_next[0]  = conflict_next && winner_next;
+  assign lose_next[1]  = conflict_next && !winner_next;
 
   // request buffers
   always_ff @(posedge clk) begin
@@ -57,22 +94,14 @@ module rbp_consume_spine
       head_valid    <= '0;
       skid_valid    <= '0;
       req_ready     <= '0;
-      priority_chan <= 1'b0;
+      priority_chan <= '0;
     end else begin
       for (int chan = 0; chan < CHANNELS; chan++) begin
-        if (!head_valid[chan] || issue[chan]) begin
-          head_valid[chan] <= skid_valid[chan] || accept[chan];
-          skid_valid[chan] <= 1'b0;
-        end else if (accept[chan]) begin
-          skid_valid[chan] <= 1'b1;
-        end
+        head_valid[chan] <= head_next_valid[chan];
+        skid_valid[chan] <= skid_next[chan];
+        req_ready[chan]  <= engine_up && !skid_next[chan] && !lose_next[chan];
       end
-      for (int chan = 0; chan < CHANNELS; chan++) begin
-        req_ready[chan] <= engine_up && !(head_valid[chan] && !issue[chan] && (skid_valid[chan] || accept[chan]));
-      end
-      if (conflict) begin
-        priority_chan <= ~priority_chan;
-      end
+      priority_chan <= priority_next;
     end
   end
 

@@ -2,8 +2,8 @@
 module rbp_doorbell
   import rbp_pkg::*;
 #(
-  parameter int unsigned QID_WIDTH = 8,
-  parameter int unsigned LQ_WIDTH  = 6
+  parameter int unsigned QID_WIDTH = $clog2(4 * rbp_pkg::QUEUES_PER_SLICE),
+  parameter int unsigned LQ_WIDTH  = $clog2(rbp_pkg::QUEUES_PER_SLICE)
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

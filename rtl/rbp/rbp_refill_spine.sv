@@ -7,7 +7,7 @@
 module rbp_refill_spine
   import rbp_pkg::*;
 #(
-  parameter int unsigned LQ_WIDTH = 6
+  parameter int unsigned LQ_WIDTH = $clog2(rbp_pkg::QUEUES_PER_SLICE)
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

@@ -33,11 +33,14 @@ module rbp_response_path
   logic [RECORD_WIDTH-1:0] return_data;
   logic                    return_clk;
 
+  // A slice returns its local queue as {lq, 2'b00}, so the slice number goes
+  // into the low two bits of the record's queue field here.
   always_comb begin
     selected = '0;
     for (int slice = 0; slice < SLICES; slice++) begin
       hit[slice] = slice_valid[slice] && (slice_chan[slice] == CHANNEL);
       selected   = selected | (slice_data[slice] & {RECORD_WIDTH{hit[slice]}});
+      selected[RECORD_QID_LSB +: 2] = selected[RECORD_QID_LSB +: 2] | (2'(slice) & {2{hit[slice]}});
     end
   end
 

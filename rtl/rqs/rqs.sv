@@ -2,7 +2,7 @@
 module rqs
   import rbp_pkg::*;
 #(
-  parameter int unsigned QUEUES_PER_SLICE = 64,
+  parameter int unsigned QUEUES_PER_SLICE = rbp_pkg::QUEUES_PER_SLICE,
   localparam int unsigned DEPTH         = 1024 / QUEUES_PER_SLICE,
   localparam int unsigned LQ_WIDTH      = $clog2(QUEUES_PER_SLICE),
   localparam int unsigned DIDX_WIDTH    = $clog2(DEPTH),
@@ -55,6 +55,15 @@ module rqs
   output logic [31:0]             rr_out_data,
   input  logic                    rr_out_credit
 );
+
+  // reset tree
+  logic                   core_reset_n;
+  logic                   ring_reset_n;
+  logic                   consume_reset_n;
+  logic                   slot_reset_n;
+  logic                   walk_reset_n;
+  logic                   refill_reset_n;
+  logic                   register_reset_n;
 
   // doorbell input register
   logic                   doorbell_valid;
@@ -131,8 +140,45 @@ module rqs
   // scan chains are stitched after synthesis
   assign scan_out = 2'b00;
 
+  // The core reset is registered at the pin and again in each unit, so that
+  // no flop drives more than about a hundred reset loads. The keep attribute
+  // stops synthesis from merging the equal stage flops back into one.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    core_reset_n <= core_rst_n;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_reset_n <= ring_rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    consume_reset_n <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    slot_reset_n <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    walk_reset_n <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    refill_reset_n <= core_reset_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge core_clk) begin
+    register_reset_n <= core_reset_n;
+  end
+
+  // doorbell input register
+  always_ff @(posedge core_clk) begin
+    if (!register_reset_n) begin
       doorbell_valid <= 1'b0;
     end else begin
       doorbell_valid <= db_valid;
@@ -155,7 +201,7 @@ module rqs
     .QUEUES_PER_SLICE (QUEUES_PER_SLICE)
   ) u_queue_state (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (core_reset_n),
     .scan_en        (scan_en),
     .db_valid       (doorbell_valid),
     .db_queue       (doorbell_queue),
@@ -199,7 +245,7 @@ module rqs
     .QUEUES_PER_SLICE (QUEUES_PER_SLICE)
   ) u_consume (
     .clk            (core_clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (consume_reset_n),
     .scan_en        (scan_en),
     .cons_req_valid (cons_req_valid),
     .cons_req_chan  (cons_req_chan),
@@ -230,7 +276,7 @@ module rqs
     .QUEUES_PER_SLICE (QUEUES_PER_SLICE)
   ) u_bank_channel (
     .clk           (core_clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_reset_n),
     .scan_en       (scan_en),
     .fill_valid    (fill_valid),
     .fill_inv      (fill_inv),
@@ -253,7 +299,7 @@ module rqs
 
   rqs_slots u_slots (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (slot_reset_n),
     .scan_en    (scan_en),
     .fill_valid (fill_valid),
     .fill_inv   (fill_inv),
@@ -274,7 +320,7 @@ module rqs
     .QUEUES_PER_SLICE (QUEUES_PER_SLICE)
   ) u_walk (
     .clk        (core_clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (walk_reset_n),
     .slot_valid (slot_valid),
     .slot_page  (slot_page),
     .slot_mask  (slot_mask),
@@ -298,7 +344,7 @@ module rqs
     .QUEUES_PER_SLICE (QUEUES_PER_SLICE)
   ) u_refill (
     .clk                (core_clk),
-    .rst_n              (core_rst_n),
+    .rst_n              (refill_reset_n),
     .scan_en            (scan_en),
     .eligible           (eligible),
     .refill_enable      (refill_enable),
@@ -330,9 +376,9 @@ module rqs
     .QUEUES_PER_SLICE (QUEUES_PER_SLICE)
   ) u_regs (
     .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
+    .core_rst_n     (register_reset_n),
     .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n),
+    .ring_rst_n     (ring_reset_n),
     .rr_in_valid    (rr_in_valid),
     .rr_in_data     (rr_in_data),
     .rr_in_credit   (rr_in_credit),

@@ -35,6 +35,7 @@ module rqs_bank
 
   localparam logic [2:0] STARVE_WAIT = 3'd4;
 
+  logic                   reset_n;
   logic [1:0]             entry_valid;
   logic [7:0]             entry_row  [2];
   logic                   entry_lap  [2];
@@ -55,6 +56,12 @@ module rqs_bank
   logic                   sram_we;
   logic [7:0]             sram_addr;
 
+  // reset stage
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // candidate write
   assign candidate     = read_pointer ^ pop;
   assign write_pending = entry_valid[candidate];
@@ -73,7 +80,7 @@ module rqs_bank
   assign walk_grant   = choose_walk & ~consume_read;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       walk_wait  <= '0;
       write_wait <= '0;
       write_turn <= 1'b0;
@@ -112,7 +119,7 @@ module rqs_bank
 
   // write buffer
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       pop           <= 1'b0;
       entry_valid   <= '0;
       write_pointer <= 1'b0;

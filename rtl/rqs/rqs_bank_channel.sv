@@ -2,7 +2,7 @@
 module rqs_bank_channel
   import rbp_pkg::*;
 #(
-  parameter int unsigned QUEUES_PER_SLICE = 64,
+  parameter int unsigned QUEUES_PER_SLICE = rbp_pkg::QUEUES_PER_SLICE,
   localparam int unsigned DEPTH      = 1024 / QUEUES_PER_SLICE,
   localparam int unsigned LQ_WIDTH   = $clog2(QUEUES_PER_SLICE),
   localparam int unsigned DIDX_WIDTH = $clog2(DEPTH)
@@ -33,6 +33,7 @@ module rqs_bank_channel
   output logic                               cons_req_hold
 );
 
+  logic                   reset_n;
   logic                   entry_valid;
   logic [LQ_WIDTH-1:0]    entry_qid;
   logic [DIDX_WIDTH:0]    entry_index;
@@ -41,6 +42,12 @@ module rqs_bank_channel
   logic [BANKS-1:0]       starved;
   logic [1:0]             hold_age;
   logic                   hold_next;
+
+  // reset stage, each bank has its own
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
 
   // fill input register
   rbp_clock_gate u_input_gate (
@@ -57,7 +64,7 @@ module rqs_bank_channel
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       entry_valid <= 1'b0;
     end else begin
       entry_valid <= fill_valid & ~fill_inv;
@@ -93,7 +100,7 @@ module rqs_bank_channel
   assign hold_next = (|starved) & ~cons_req_hold & (hold_age == 2'd0);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       cons_req_hold <= 1'b0;
       hold_age      <= '0;
       fill_credit   <= '0;

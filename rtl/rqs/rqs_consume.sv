@@ -11,7 +11,7 @@
 module rqs_consume
   import rbp_pkg::*;
 #(
-  parameter int unsigned QUEUES_PER_SLICE = 64,
+  parameter int unsigned QUEUES_PER_SLICE = rbp_pkg::QUEUES_PER_SLICE,
   localparam int unsigned DEPTH      = 1024 / QUEUES_PER_SLICE,
   localparam int unsigned LQ_WIDTH   = $clog2(QUEUES_PER_SLICE),
   localparam int unsigned DIDX_WIDTH = $clog2(DEPTH)
@@ -78,6 +78,7 @@ module rqs_consume
   logic [PASID_WIDTH:0]   check_pasid_q;
   logic [KEPT_WIDTH-1:0]  check_entry;
   logic                   check_clk;
+  logic [ENTRY_WIDTH-1:0] head_word;
   logic [SLOTS-1:0]       pasid_hit;
   logic [SLOTS-1:0]       match;
   logic [2:0]             status;
@@ -148,6 +149,9 @@ module rqs_consume
   assign advance       = lookup_valid & lookup_enable_q & entry_ready;
   assign advance_head  = lookup_head_q + INDEX_WIDTH'(1);
 
+  // bank mux
+  assign head_word = read_data[lookup_head_q[1:0]];
+
   rbp_clock_gate u_check_gate (
     .clk     (clk),
     .enable  (lookup_valid),
@@ -162,7 +166,7 @@ module rqs_consume
     check_empty     <= ~entry_ready;
     check_revoked_q <= check_revoked;
     check_pasid_q   <= check_pasid;
-    check_entry     <= read_data[lookup_head_q[1:0]][KEPT_WIDTH-1:0];
+    check_entry     <= head_word[KEPT_WIDTH-1:0];
   end
 
   always_ff @(posedge clk) begin

@@ -10,7 +10,7 @@
 module rqs_queue_state
   import rbp_pkg::*;
 #(
-  parameter int unsigned QUEUES_PER_SLICE = 64,
+  parameter int unsigned QUEUES_PER_SLICE = rbp_pkg::QUEUES_PER_SLICE,
   localparam int unsigned DEPTH         = 1024 / QUEUES_PER_SLICE,
   localparam int unsigned LQ_WIDTH      = $clog2(QUEUES_PER_SLICE),
   localparam int unsigned DIDX_WIDTH    = $clog2(DEPTH),
@@ -86,6 +86,7 @@ module rqs_queue_state
   logic [PASID_WIDTH+1:0]                       config_value;
   logic [INDEX_WIDTH-1:0]                       start_value;
   logic [DEPTH-1:0]                             start_lap_value;
+  logic                        reset_n;
   logic [QUEUES_PER_SLICE-1:0] pending;
   logic [QUEUES_PER_SLICE-1:0] pending_next;
   logic [DEPTH-1:0]       start_from;
@@ -128,6 +129,14 @@ module rqs_queue_state
     .value ({read_head, read_tail, read_occupancy, read_pasid, read_enable})
   );
 
+  // Each queue registers the pin reset itself, beside this stage for the
+  // shared write buses and the pending flags, to keep the reset fanout small.
+  // The keep attribute stops synthesis from merging these equal flops.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
   // After QSTART every entry must look unready to the next head that reaches
   // it, so its lap is set opposite to that head's lap.
   always_comb begin
@@ -141,9 +150,9 @@ module rqs_queue_state
 
   // Reset values ride on the shared write buses, so a queue's own flops need
   // nothing beyond the load select.
-  assign config_value    = rst_n ? {write_data[31], write_data[PASID_WIDTH:0]} : '0;
-  assign start_value     = rst_n ? write_data[INDEX_WIDTH-1:0] : '0;
-  assign start_lap_value = rst_n ? start_lap : '1;
+  assign config_value    = reset_n ? {write_data[31], write_data[PASID_WIDTH:0]} : '0;
+  assign start_value     = reset_n ? write_data[INDEX_WIDTH-1:0] : '0;
+  assign start_lap_value = reset_n ? start_lap : '1;
 
   // queue decoders
   rqs_decode #(.WIDTH (LQ_WIDTH)) u_doorbell_decode (
@@ -210,6 +219,7 @@ module rqs_queue_state
     logic                   occupancy_clk;
     logic                   lap_clk;
     logic                   revoked_clk;
+    logic                   queue_reset_n;
 
     assign enable[q]      = enable_q;
     assign occupancy[q]   = occupancy_q;
@@ -217,13 +227,19 @@ module rqs_queue_state
     assign check_data[q]  = {pasid_q, revoked_q};
     assign read_data[q]   = {head_q, tail_q, occupancy_q, pasid_q, enable_q};
 
+    // reset stage
+    (* keep *)
+    always_ff @(posedge clk) begin
+      queue_reset_n <= rst_n;
+    end
+
     // events on this queue
     assign doorbell_hit = doorbell_hits[q];
     assign advance_hit  = advance_hits[q];
     assign refill_hit   = refill_hits[q];
     assign config_hit   = write_hits[q] & config_write;
     assign start_hit    = write_hits[q] & start_write & ~enable_q;
-    assign load_start   = start_hit | ~rst_n;
+    assign load_start   = start_hit | ~queue_reset_n;
     assign mark_hit     = mark_hits[q];
 
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
@@ -233,7 +249,7 @@ module rqs_queue_state
     // configuration
     rbp_clock_gate u_config_gate (
       .clk     (clk),
-      .enable  (config_hit | ~rst_n),
+      .enable  (config_hit | ~queue_reset_n),
       .scan_en (scan_en),
       .gclk    (config_clk)
     );
@@ -333,7 +349,7 @@ module rqs_queue_state
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n) begin
       pending <= '0;
     end else begin
       pending <= pending_next;

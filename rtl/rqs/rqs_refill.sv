@@ -4,14 +4,15 @@
 // pointers through the shared queue read port, adds head and occupancy, sizes
 // the request and sends it, and writes the new occupancy back one cycle later.
 // The next pick starts as one leaves the send stage, so its read always sees the
-// previous write-back. A consume between read and write-back keeps head +
-// occupancy, so the index stays exact and the count can only be too small. A
-// doorbell to the picked queue in that window keeps its pending flag set, and a
-// register write to it cancels the pick.
+// previous write-back, but its eligible set is registered before that
+// write-back and leaves out the queue being written. A consume between read and
+// write-back keeps head + occupancy, so the index stays exact and the count can
+// only be too small. A doorbell to the picked queue in that window keeps its
+// pending flag set, and a register write to it cancels the pick.
 module rqs_refill
   import rbp_pkg::*;
 #(
-  parameter int unsigned QUEUES_PER_SLICE = 64,
+  parameter int unsigned QUEUES_PER_SLICE = rbp_pkg::QUEUES_PER_SLICE,
   localparam int unsigned DEPTH     = 1024 / QUEUES_PER_SLICE,
   localparam int unsigned LQ_WIDTH  = $clog2(QUEUES_PER_SLICE),
   localparam int unsigned OCC_WIDTH = $clog2(DEPTH + 1)
@@ -60,6 +61,8 @@ module rqs_refill
   logic                         stage_add;
   logic                         stage_send;
   logic [QUEUES_PER_SLICE-1:0]  candidates;
+  logic [QUEUES_PER_SLICE-1:0]  writing;
+  logic [QUEUES_PER_SLICE-1:0]  available;
   logic                         candidate_clk;
   logic [LQ_WIDTH-1:0]          pointer;
   logic [LQ_WIDTH-1:0]          pick;
@@ -97,8 +100,18 @@ module rqs_refill
     end
   end
 
+  // The occupancy of a sent pick is written at the end of the next cycle, so
+  // until then its queue's eligibility is stale.
+  rqs_decode #(.WIDTH (LQ_WIDTH)) u_writing_decode (
+    .enable (send_go | refill_update),
+    .index  (refill_update ? refill_queue : pick_queue),
+    .hit    (writing)
+  );
+
+  assign available = eligible & ~writing;
+
   // stage sequence
-  assign start = ~stage_pick & ~stage_read & ~stage_add & (~stage_send | send_go) & (|eligible);
+  assign start = ~stage_pick & ~stage_read & ~stage_add & (~stage_send | send_go) & (|available);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -127,7 +140,7 @@ module rqs_refill
   );
 
   always_ff @(posedge candidate_clk) begin
-    candidates <= eligible;
+    candidates <= available;
   end
 
   rqs_round_robin #(

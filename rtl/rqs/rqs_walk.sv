@@ -9,7 +9,7 @@
 module rqs_walk
   import rbp_pkg::*;
 #(
-  parameter int unsigned QUEUES_PER_SLICE = 64,
+  parameter int unsigned QUEUES_PER_SLICE = rbp_pkg::QUEUES_PER_SLICE,
   localparam int unsigned DEPTH         = 1024 / QUEUES_PER_SLICE,
   localparam int unsigned LQ_WIDTH      = $clog2(QUEUES_PER_SLICE),
   localparam int unsigned DIDX_WIDTH    = $clog2(DEPTH),

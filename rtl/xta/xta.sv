@@ -8,7 +8,7 @@
 module xta
   import rbp_pkg::*;
 #(
-  parameter  int unsigned QUEUES_PER_SLICE = 64,
+  parameter  int unsigned QUEUES_PER_SLICE = rbp_pkg::QUEUES_PER_SLICE,
   localparam int unsigned LQ_WIDTH         = $clog2(QUEUES_PER_SLICE)
 ) (
   input  logic                   core_clk,
@@ -135,6 +135,7 @@ module xta
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .clear_busy         (clear_busy),
+    .enable             (translation_enable),
     .refill_valid       (refill_valid),
     .refill_slice       (refill_slice),
     .refill_qid         (refill_qid),
@@ -346,7 +347,6 @@ module xta
     .clk               (core_clk),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
-    .enable            (translation_enable),
     .cut               (cut),
     .cut_start         (cut_start),
     .clear_busy        (clear_busy),
@@ -423,6 +423,8 @@ module xta
   logic [PASID_WIDTH-1:0] retry_pasid;
   logic                   retry_pasid_valid;
   logic [PAGE_WIDTH-1:0]  retry_page;
+  logic                   request_sent;
+  logic [TAG_WIDTH-1:0]   request_sent_tag;
 
   xta_request #(
     .QUEUES_PER_SLICE (QUEUES_PER_SLICE)
@@ -450,7 +452,9 @@ module xta
     .retry_room        (retry_room),
     .tr_req_valid      (tr_req_valid),
     .tr_req_ready      (tr_req_ready),
-    .tr_req_data       (tr_req_data)
+    .tr_req_data       (tr_req_data),
+    .sent              (request_sent),
+    .sent_tag          (request_sent_tag)
   );
 
   // completions
@@ -471,6 +475,8 @@ module xta
     .tr_cpl_valid        (tr_cpl_valid),
     .tr_cpl_ready        (tr_cpl_ready),
     .tr_cpl_data         (tr_cpl_data),
+    .request_sent        (request_sent),
+    .request_sent_tag    (request_sent_tag),
     .context_write       (miss),
     .context_tag         (alloc_tag),
     .context_slice       (retire_slice),

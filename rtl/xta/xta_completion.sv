@@ -5,11 +5,12 @@
 // tag records (C2), and then waits in E as a lane-1 entry or as a retry.
 // A completion whose tag was outstanding at a pending invalidation's intake
 // and whose page is in that invalidation's range is discarded and its tag is
-// requested again. Every completion clears its tag in every record.
+// requested again. Every completion clears its tag in every record. A
+// completion for a tag that has no request outstanding is dropped in C1.
 module xta_completion
   import rbp_pkg::*;
 #(
-  parameter  int unsigned QUEUES_PER_SLICE = 64,
+  parameter  int unsigned QUEUES_PER_SLICE = rbp_pkg::QUEUES_PER_SLICE,
   localparam int unsigned LQ_WIDTH         = $clog2(QUEUES_PER_SLICE)
 ) (
   input  logic                             clk,
@@ -20,6 +21,8 @@ module xta_completion
   input  logic                             tr_cpl_valid,
   output logic                             tr_cpl_ready,
   input  logic [127:0]                     tr_cpl_data,
+  input  logic                             request_sent,
+  input  logic [TAG_WIDTH-1:0]             request_sent_tag,
 
   // context write on a miss
   input  logic                             context_write,
@@ -201,6 +204,25 @@ module xta_completion
     end
   end
 
+  // outstanding requests
+  logic [TAGS-1:0] outstanding;
+  logic            c1_live;
+
+  assign c1_live = c1_valid && outstanding[c1.tag];
+
+  // A request sent in the cycle of a C1 check is newer than that completion.
+  for (genvar t = 0; t < TAGS; t++) begin : g_outstanding
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        outstanding[t] <= 1'b0;
+      end else if (request_sent && request_sent_tag == TAG_WIDTH'(t)) begin
+        outstanding[t] <= 1'b1;
+      end else if (c1_live && c1.tag == TAG_WIDTH'(t)) begin
+        outstanding[t] <= 1'b0;
+      end
+    end
+  end
+
   // C1 range check on the context read
   logic [SLOTS-1:0] range_match;
 
@@ -208,7 +230,7 @@ module xta_completion
 
   // The record bit is read here and cleared at the same edge, which keeps
   // the clear off the lane-1 decision path.
-  assign record_clear     = c1_valid;
+  assign record_clear     = c1_live;
   assign record_clear_tag = c1.tag;
 
   xta_range_match u_range_match (
@@ -234,7 +256,7 @@ module xta_completion
     .WIDTH (64 + HIGH_WIDTH + $bits(completion_t) + 2 * SLOTS)
   ) u_c2 (
     .clk     (clk),
-    .enable  (c1_valid),
+    .enable  (c1_live),
     .scan_en (scan_en),
     .d       ({read_low, read_high[HIGH_WIDTH-1:0], c1, range_match, record_column}),
     .q       ({c2_low, c2_high, c2, c2_match, c2_record})
@@ -282,7 +304,7 @@ module xta_completion
       e_valid  <= 1'b0;
     end else begin
       c1_valid <= c0_issue;
-      if (c1_valid) begin
+      if (c1_live) begin
         c2_valid <= 1'b1;
       end else if (c2_move) begin
         c2_valid <= 1'b0;

@@ -3,9 +3,9 @@
 // 64 sets of four ways, ways 0 and 1 in SRAM A and ways 2 and 3 in SRAM B.
 // Lookups own the port. Fills and purge steps are read-modify-writes that
 // start in a cycle without a lookup and write in the next cycle, from the
-// SRAM output, which blocks a lookup for that one cycle. A purge step that
-// has waited 8 cycles is forced ahead of the lookups. After every core reset
-// all 64 sets are written invalid before any lookup.
+// SRAM output, which blocks a lookup for that one cycle. A purge step or a
+// fill that has waited 8 cycles is forced ahead of the lookups. After every
+// core reset all 64 sets are written invalid before any lookup.
 module xta_dtc
   import rbp_pkg::*;
 (
@@ -93,6 +93,11 @@ module xta_dtc
   logic                  purge_read;
   logic                  purge_write;
   logic                  force_step;
+  logic [3:0]            fill_wait;
+  logic                  force_fill;
+  logic                  free_cycle;
+  logic                  fill_ready;
+  logic                  fill_first;
 
   assign purge_page = slot_page[purge_slot];
   assign purge_mask = slot_mask[purge_slot];
@@ -100,6 +105,7 @@ module xta_dtc
   // only the sets that the range can occupy
   assign purge_set  = (purge_page[5:0] & ~purge_mask[5:0]) | purge_count;
   assign force_step = purge_wait == 4'(FORCE_WAIT);
+  assign force_fill = fill_wait == 4'(FORCE_WAIT);
 
   always_comb begin
     next_slot = '0;
@@ -128,10 +134,13 @@ module xta_dtc
   logic [3:0][127:0] way;
   logic [3:0][127:0] purged_way;
 
-  assign blocked     = clear_busy || write_pending || force_step;
-  assign purge_read  = !clear_busy && !write_pending && !lookup_read && purge_active;
-  assign fill_read   = !clear_busy && !write_pending && !lookup_read && !purge_active
-                    && fill_count != '0 && !fill_hold;
+  // A forced fill goes ahead of a purge step unless that step is forced too.
+  assign free_cycle  = !clear_busy && !write_pending && !lookup_read;
+  assign fill_ready  = fill_count != '0 && !fill_hold;
+  assign fill_first  = fill_ready && (!purge_active || (force_fill && !force_step));
+  assign blocked     = clear_busy || write_pending || force_step || force_fill;
+  assign purge_read  = free_cycle && purge_active && !fill_first;
+  assign fill_read   = free_cycle && fill_first;
   assign purge_write = write_pending && write_purge;
   assign fill_write  = write_pending && !write_purge;
   assign fill_way    = victim[fill_head.page[5:0]];
@@ -244,6 +253,7 @@ module xta_dtc
       write_pending <= 1'b0;
       purge_active  <= 1'b0;
       purge_wait    <= '0;
+      fill_wait     <= '0;
     end else begin
       if (clear_busy) begin
         clear_set <= clear_set + 6'd1;
@@ -257,10 +267,15 @@ module xta_dtc
       end else if (!purge_active && |purge_pending) begin
         purge_active <= 1'b1;
       end
-      if (purge_read || !purge_active || write_pending) begin
+      if (purge_read || !purge_active) begin
         purge_wait <= '0;
       end else if (!force_step) begin
         purge_wait <= purge_wait + 4'd1;
+      end
+      if (fill_read || !fill_ready) begin
+        fill_wait <= '0;
+      end else if (!force_fill) begin
+        fill_wait <= fill_wait + 4'd1;
       end
     end
   end

@@ -8,13 +8,14 @@
 module xta_fetch
   import rbp_pkg::*;
 #(
-  parameter  int unsigned QUEUES_PER_SLICE = 64,
+  parameter  int unsigned QUEUES_PER_SLICE = rbp_pkg::QUEUES_PER_SLICE,
   localparam int unsigned LQ_WIDTH         = $clog2(QUEUES_PER_SLICE)
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
   input  logic                     clear_busy,
+  input  logic                     enable,
 
   // refill link
   input  logic                     refill_valid,
@@ -130,34 +131,34 @@ module xta_fetch
 
   // context RAM
   logic        p1_valid;
-  logic        p1_loaded;
+  logic        p1_fresh;
   request_t    p1;
+  logic [55:0] p1_context;
+  logic [55:0] p1_context_held;
   logic        p2_valid;
   request_t    p2;
   logic [51:0] p2_base;
   logic [3:0]  p2_log2;
   logic        p1_advance;
   logic        p2_advance;
-  logic        reread;
   logic        ram_ce;
   logic [7:0]  ram_addr;
   logic [63:0] ram_rdata;
   logic        dr_in_ready;
   logic [PENDING_COUNT_WIDTH-1:0] pending_count;
 
-  // The RAM keeps its read data until its next access, so p1 waits on the
-  // RAM output itself. A register access in between costs p1 a second read.
+  // The RAM's read data is valid only in the cycle after the read, so p1
+  // takes it from the RAM output in that cycle and from its own copy later.
   assign p2_advance = p2_valid && dr_in_ready;
-  assign p1_advance = p1_valid && p1_loaded && (!p2_valid || p2_advance);
-  assign reread     = p1_valid && !p1_loaded && !ctx_request;
-  assign issue      = (refill_count_stored != '0) && !clear_busy && !ctx_request
+  assign p1_advance = p1_valid && (!p2_valid || p2_advance);
+  assign p1_context = p1_fresh ? {ram_rdata[CTX_LOG2_LSB +: 4], ram_rdata[CTX_BASE_LSB +: CTX_BASE_WIDTH]}
+                               : p1_context_held;
+  assign issue      = (refill_count_stored != '0) && enable && !clear_busy && !ctx_request
                    && (!p1_valid || p1_advance)
                    && (32'(pending_count) + 32'(p1_valid) + 32'(p2_valid) < PENDING_DEPTH);
 
-  assign ram_ce   = ctx_request || reread || issue;
-  assign ram_addr = ctx_request ? ctx_row
-                  : reread      ? 8'({p1.lq, p1.slice})
-                  :               8'({refill_head.lq, refill_head.slice});
+  assign ram_ce   = ctx_request || issue;
+  assign ram_addr = ctx_request ? ctx_row : 8'({refill_head.lq, refill_head.slice});
 
   rbp_sram_256x64 u_context_ram (
     .clk   (clk),
@@ -172,21 +173,17 @@ module xta_fetch
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ctx_done  <= 1'b0;
-      p1_valid  <= 1'b0;
-      p1_loaded <= 1'b0;
-      p2_valid  <= 1'b0;
+      ctx_done <= 1'b0;
+      p1_valid <= 1'b0;
+      p1_fresh <= 1'b0;
+      p2_valid <= 1'b0;
     end else begin
       ctx_done <= ctx_request;
+      p1_fresh <= issue;
       if (issue) begin
         p1_valid <= 1'b1;
       end else if (p1_advance) begin
         p1_valid <= 1'b0;
-      end
-      if (issue || reread) begin
-        p1_loaded <= 1'b1;
-      end else if (ctx_request) begin
-        p1_loaded <= 1'b0;
       end
       if (p1_advance) begin
         p2_valid <= 1'b1;
@@ -195,6 +192,16 @@ module xta_fetch
       end
     end
   end
+
+  xta_gated_register #(
+    .WIDTH (56)
+  ) u_p1_context (
+    .clk     (clk),
+    .enable  (p1_fresh),
+    .scan_en (scan_en),
+    .d       (p1_context),
+    .q       (p1_context_held)
+  );
 
   xta_gated_register #(
     .WIDTH (REQUEST_WIDTH)
@@ -212,7 +219,7 @@ module xta_fetch
     .clk     (clk),
     .enable  (p1_advance),
     .scan_en (scan_en),
-    .d       ({p1, ram_rdata[CTX_LOG2_LSB +: 4], ram_rdata[CTX_BASE_LSB +: CTX_BASE_WIDTH]}),
+    .d       ({p1, p1_context}),
     .q       ({p2, p2_log2, p2_base})
   );
 

@@ -9,13 +9,12 @@
 module xta_lookup
   import rbp_pkg::*;
 #(
-  parameter  int unsigned QUEUES_PER_SLICE = 64,
+  parameter  int unsigned QUEUES_PER_SLICE = rbp_pkg::QUEUES_PER_SLICE,
   localparam int unsigned LQ_WIDTH         = $clog2(QUEUES_PER_SLICE)
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic                            scan_en,
-  input  logic                            enable,
   input  logic                            cut,
   input  logic                            cut_start,
   input  logic                            clear_busy,
@@ -101,7 +100,7 @@ module xta_lookup
   assign credit_ok    = credits[issue_target] > lane1_share;
   assign in_flight    = 2'(l1_valid) + 2'(l2_valid);
 
-  assign issue = issue_valid && enable && !cut && !clear_busy
+  assign issue = issue_valid && !cut && !clear_busy
               && credit_ok && tag_room && request_room
               && (reuse || !dtc_blocked);
 
@@ -170,13 +169,21 @@ module xta_lookup
   end
 
   // lowest matching way wins
+  logic [3:0][FRAME_WIDTH-1:0] way_frame;
+  logic [3:0]                  way_global;
+
+  for (genvar w = 0; w < 4; w++) begin : g_way_fields
+    assign way_frame[w]  = way[w][WAY_FRAME_LSB +: FRAME_WIDTH];
+    assign way_global[w] = way[w][WAY_GLOBAL_BIT];
+  end
+
   always_comb begin
     l1_frame  = '0;
     l1_global = 1'b0;
     for (int w = 3; w >= 0; w--) begin
       if (way_match[w]) begin
-        l1_frame  = way[w][WAY_FRAME_LSB +: FRAME_WIDTH];
-        l1_global = way[w][WAY_GLOBAL_BIT];
+        l1_frame  = way_frame[w];
+        l1_global = way_global[w];
       end
     end
   end

@@ -7,7 +7,7 @@
 module xta_regs
   import rbp_pkg::*;
 #(
-  parameter  int unsigned QUEUES_PER_SLICE = 64,
+  parameter  int unsigned QUEUES_PER_SLICE = rbp_pkg::QUEUES_PER_SLICE,
   localparam int unsigned QID_WIDTH        = $clog2(QUEUES_PER_SLICE) + 2
 ) (
   input  logic               core_clk,
@@ -106,7 +106,7 @@ module xta_regs
       pending            <= 1'b0;
       waiting            <= 1'b0;
       reg_rsp_valid      <= 1'b0;
-      translation_enable <= 1'b1;
+      translation_enable <= 1'b0;
     end else begin
       reg_rsp_valid <= 1'b0;
       if (reg_req_valid) begin

@@ -2,7 +2,7 @@
 module xta_request
   import rbp_pkg::*;
 #(
-  parameter  int unsigned QUEUES_PER_SLICE = 64,
+  parameter  int unsigned QUEUES_PER_SLICE = rbp_pkg::QUEUES_PER_SLICE,
   localparam int unsigned LQ_WIDTH         = $clog2(QUEUES_PER_SLICE)
 ) (
   input  logic                   clk,
@@ -35,7 +35,11 @@ module xta_request
 
   output logic                   tr_req_valid,
   input  logic                   tr_req_ready,
-  output logic [127:0]           tr_req_data
+  output logic [127:0]           tr_req_data,
+
+  // request transfers, one cycle late
+  output logic                   sent,
+  output logic [TAG_WIDTH-1:0]   sent_tag
 );
 
   localparam int unsigned QID_WIDTH = LQ_WIDTH + 2;
@@ -99,6 +103,18 @@ module xta_request
     end else if (out_free) begin
       tr_req_valid <= !backing_empty || push;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent <= 1'b0;
+    end else begin
+      sent <= tr_req_valid && tr_req_ready;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_tag <= out_data[0 +: TAG_WIDTH];
   end
 
   // tr_req fields

@@ -7,7 +7,7 @@
 module xta_staging
   import rbp_pkg::*;
 #(
-  parameter  int unsigned QUEUES_PER_SLICE = 64,
+  parameter  int unsigned QUEUES_PER_SLICE = rbp_pkg::QUEUES_PER_SLICE,
   localparam int unsigned LQ_WIDTH         = $clog2(QUEUES_PER_SLICE)
 ) (
   input  logic                     clk,

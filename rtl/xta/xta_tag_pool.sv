@@ -1,10 +1,11 @@
 // Translation tag pool
 //
-// A tag is in use from its miss until its entry is on the bus. Two free tags
-// are found ahead of time, the lowest and the highest, from the previous
-// cycle's in-use bits. Only the tag taken in the previous cycle can be stale
-// in them, so one of the two is always good while at least two tags were
-// free. The lookup pipeline keeps that margin through tag_room.
+// A tag is in use from its miss until its entry is on the bus (or, for a
+// discarded completion, until its repeated request completes). The next free
+// tag is found one cycle ahead from the in-use bits with this cycle's
+// allocation already set, so it is never stale. A tag freed in cycle t is
+// offered from cycle t + 2, which the room count allows for because a lookup
+// issued in cycle t allocates in cycle t + 2 at the earliest.
 module xta_tag_pool
   import rbp_pkg::*;
 (
@@ -20,66 +21,37 @@ module xta_tag_pool
   output logic [7:0]           in_use_count
 );
 
-  logic [TAGS-1:0]      free_bits;
-  logic [TAGS-1:0]      free_reversed;
-  logic [TAG_WIDTH-1:0] low_index;
-  logic [TAG_WIDTH-1:0] high_reversed;
-  logic [TAG_WIDTH-1:0] low_tag;
-  logic [TAG_WIDTH-1:0] high_tag;
-  logic                 last_valid;
-  logic [TAG_WIDTH-1:0] last_tag;
+  logic [TAGS-1:0]      alloc_mask;
+  logic [TAGS-1:0]      free_mask;
+  logic [TAGS-1:0]      taken;
+  logic [TAG_WIDTH-1:0] next_tag;
 
-  assign free_bits = ~in_use;
-
-  for (genvar t = 0; t < TAGS; t++) begin : g_reverse
-    assign free_reversed[t] = free_bits[TAGS-1-t];
-  end
+  assign alloc_mask = alloc ? (TAGS'(1) << alloc_tag) : '0;
+  assign free_mask  = free ? (TAGS'(1) << free_tag) : '0;
+  assign taken      = in_use | alloc_mask;
 
   xta_find_first #(
     .WIDTH (TAGS)
-  ) u_find_low (
-    .bits  (free_bits),
-    .index (low_index)
+  ) u_find (
+    .bits  (~taken),
+    .index (next_tag)
   );
 
-  xta_find_first #(
-    .WIDTH (TAGS)
-  ) u_find_high (
-    .bits  (free_reversed),
-    .index (high_reversed)
-  );
-
-  // candidates
   always_ff @(posedge clk) begin
-    low_tag  <= low_index;
-    high_tag <= ~high_reversed;
+    alloc_tag <= next_tag;
   end
 
-  assign alloc_tag = (last_valid && last_tag == low_tag) ? high_tag : low_tag;
-  assign tag_room  = 32'(in_use_count) + 32'(in_flight) + 2 <= TAGS;
+  // every lookup in L1 or L2 may still take a tag
+  assign tag_room = 32'(in_use_count) + 32'(in_flight) < TAGS;
 
   // in-use bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_use       <= '0;
       in_use_count <= '0;
-      last_valid   <= 1'b0;
     end else begin
-      for (int t = 0; t < TAGS; t++) begin
-        if (alloc && alloc_tag == TAG_WIDTH'(t)) begin
-          in_use[t] <= 1'b1;
-        end else if (free && free_tag == TAG_WIDTH'(t)) begin
-          in_use[t] <= 1'b0;
-        end
-      end
+      in_use       <= taken & ~free_mask;
       in_use_count <= in_use_count + 8'(alloc) - 8'(free);
-      last_valid   <= alloc;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (alloc) begin
-      last_tag <= alloc_tag;
     end
   end
 
