@@ -90,17 +90,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
-      "+test=reset_ring",
+      "+test=reset",
       "+test=backpressure",
-      "+test=slots_tags",
+      "+test=capacity",
       "+test=dr1",
       "+test=dr2",
       "+test=dr4",
+      "+test=dr5",
       "+test=dr6",
       "+test=cases",
       "+test=registers",
-      "+test=model_cases"
+      "+test=murphi"
     ],
     "instance": "dut.u_rqs0"
   },

@@ -106,6 +106,7 @@ package rbp_ref_pkg;
     int depth;
     longint cycle;
     int errors;
+    string first_error;
     int error_kinds[string];
     longint seq;
     bit global_extends;
@@ -153,6 +154,8 @@ package rbp_ref_pkg;
 
     // descriptor reads
     dr_pending_t dr_pending[$];
+    bit dr_logging;
+    logic [63:0] dr_log[$];
     int dr_requests;
     int dr_lat_min;
     int dr_lat_max;
@@ -176,6 +179,7 @@ package rbp_ref_pkg;
     bit tr_gen_pause;
     bit tr_deliver_pause;
     logic [TAGS-1:0] tag_seen;
+    int tag_requests[TAGS];
     key_t tag_last_key[TAGS];
     longint tag_last_cpl[TAGS];
     longint tr_lat_sum;
@@ -211,6 +215,8 @@ package rbp_ref_pkg;
     // register ring
     ring_req_t ring_send[$];
     ring_req_t ring_outstanding[$];
+    bit ring_staging;
+    ring_req_t ring_staged[8][$];
     ring_result_t ring_results[int];
     int ring_next_id;
     int ring_max_outstanding;
@@ -244,7 +250,7 @@ package rbp_ref_pkg;
       page_salt = 36'h5_A3C0_0000;
       frame_counter = 1;
       ring_next_id = 1;
-      ring_max_outstanding = 6;
+      ring_max_outstanding = 8;
       tags_in_use = 0;
       tags_peak = 0;
       inv_send_next = 0;
@@ -273,8 +279,13 @@ package rbp_ref_pkg;
         cons_list_pos[c] = 0;
         cons_budget[c] = 0;
       end
-      for (int t = 0; t < TAGS; t++) tag_busy[t] = 0;
+      for (int t = 0; t < TAGS; t++) begin
+        tag_busy[t] = 0;
+        tag_requests[t] = 0;
+      end
       tag_seen = '0;
+      ring_staging = 0;
+      first_error = "";
       inv_cpl_pause = 0;
       inv_send_pause = 0;
       spurious_tag = -1;
@@ -310,10 +321,11 @@ package rbp_ref_pkg;
       string kind;
       int cut;
       errors++;
+      if (errors == 1) first_error = $sformatf("cycle %0d: %s", cycle, message);
       cut = message.len();
       for (int i = 0, spaces = 0; i < message.len(); i++) begin
         if (message[i] == " ") spaces++;
-        if (cut == message.len() && (message[i] == "(" || spaces == 3)) cut = i;
+        if (cut == message.len() && (message[i] == "(" || message[i] == "," || spaces == 5)) cut = i;
       end
       kind = message.substr(0, cut - 1);
       if (!error_kinds.exists(kind)) error_kinds[kind] = 0;
@@ -390,8 +402,25 @@ package rbp_ref_pkg;
       r.check_range = 0;
       r.range_low = '0;
       r.range_high = '0;
-      ring_send.push_back(r);
+      if (ring_staging) ring_staged[r.hop < 7 ? r.hop : 7].push_back(r);
+      else ring_send.push_back(r);
       return r.id;
+    endfunction
+
+    // Staged requests go out far node first, one node after another, so that
+    // the nodes handle them in parallel; each node keeps its own order.
+    function void ring_flush();
+      bit more;
+      ring_staging = 0;
+      do begin
+        more = 0;
+        for (int hop = 7; hop >= 0; hop--) begin
+          if (ring_staged[hop].size() > 0) begin
+            ring_send.push_back(ring_staged[hop].pop_front());
+            more = 1;
+          end
+        end
+      end while (more);
     endfunction
 
     function int ring_write(int hop, logic [11:0] addr, logic [31:0] wdata);
@@ -406,80 +435,69 @@ package rbp_ref_pkg;
     function int ring_read_range(int hop, logic [11:0] addr, logic [31:0] low, logic [31:0] high);
       int id;
       id = ring_request(0, hop, addr, '0, 0, '0, '0, int'(RING_STATUS_OK));
-      ring_send[ring_send.size() - 1].check_range = 1;
-      ring_send[ring_send.size() - 1].range_low = low;
-      ring_send[ring_send.size() - 1].range_high = high;
+      if (ring_staging) begin
+        int hop_index;
+        hop_index = hop < 7 ? hop : 7;
+        ring_staged[hop_index][ring_staged[hop_index].size() - 1].check_range = 1;
+        ring_staged[hop_index][ring_staged[hop_index].size() - 1].range_low = low;
+        ring_staged[hop_index][ring_staged[hop_index].size() - 1].range_high = high;
+      end else begin
+        ring_send[ring_send.size() - 1].check_range = 1;
+        ring_send[ring_send.size() - 1].range_low = low;
+        ring_send[ring_send.size() - 1].range_high = high;
+      end
       return id;
     endfunction
 
     function bit ring_can_send(ring_req_t r);
-      if (ring_outstanding.size() >= ring_max_outstanding) return 0;
-      foreach (ring_outstanding[i]) begin
-        if (ring_outstanding[i].write == r.write && ring_outstanding[i].addr == r.addr &&
-            (!r.write || ring_outstanding[i].wdata == r.wdata)) return 0;
-        if (!r.write && ring_outstanding[i].addr == r.addr) return 0;
-      end
-      return 1;
+      return ring_outstanding.size() < ring_max_outstanding;
     endfunction
 
+    // Packets never overtake each other on the ring, so every packet at rr_out
+    // answers the oldest request still outstanding.
     function void ring_response(logic [31:0] header, logic [31:0] data);
-      int found;
       int status;
       ring_req_t r;
       ring_result_t result;
-      found = -1;
+      if (ring_outstanding.size() == 0) begin
+        error($sformatf("ring: expected no packet at rr_out with no request outstanding, saw %08x %08x", header, data));
+        return;
+      end
+      r = ring_outstanding.pop_front();
+      status = int'(header[RING_STATUS_LSB +: 2]);
       if (!header[RING_RESPONSE_BIT]) begin
         // a request with a hop beyond the last node leaves with its hop reduced by 6
-        foreach (ring_outstanding[i]) begin
-          if (found < 0 && ring_outstanding[i].hop > 5 && ring_outstanding[i].write == header[RING_WRITE_BIT] &&
-              ring_outstanding[i].addr == header[RING_ADDR_WIDTH-1:0]) found = i;
-        end
-        if (found < 0) begin
-          error($sformatf("ring: request word %08x came out of the ring", header));
-          return;
-        end
-        r = ring_outstanding[found];
-        ring_outstanding.delete(found);
-        if (int'(header[RING_HOP_LSB +: 4]) != r.hop - 6 || header[RING_STATUS_LSB +: 2] != 2'b00 ||
-            (r.write && data != r.wdata))
-          error($sformatf("ring: request for hop %0d left as %08x %08x", r.hop, header, data));
+        if (r.hop <= 5)
+          error($sformatf("ring: expected the response to %s 0x%03x at hop %0d, saw request header %08x",
+                          r.write ? "write" : "read", r.addr, r.hop, header));
+        else if (header[RING_WRITE_BIT] != r.write || header[RING_ADDR_WIDTH-1:0] != r.addr ||
+                 int'(header[RING_HOP_LSB +: 4]) != r.hop - 6 || status != 0 || (r.write && data != r.wdata))
+          error($sformatf("ring: request for hop %0d expected to leave with hop %0d and its data, saw %08x %08x",
+                          r.hop, r.hop - 6, header, data));
         result.done = 1;
         result.status = 0;
         result.data = data;
         ring_results[r.id] = result;
         return;
       end
-      if (header[23:12] != '0) error($sformatf("ring: reserved header bits set in %08x", header));
-      foreach (ring_outstanding[i]) begin
-        if (found < 0 && ring_outstanding[i].write == header[RING_WRITE_BIT] &&
-            ring_outstanding[i].addr == header[RING_ADDR_WIDTH-1:0] &&
-            (!ring_outstanding[i].write || ring_outstanding[i].wdata == data)) found = i;
+      if (header[23:12] != '0 || header[RING_HOP_LSB +: 4] != '0)
+        error($sformatf("ring: expected reserved header bits and hop 0 in a response, saw header %08x", header));
+      if (r.hop > 5 || header[RING_WRITE_BIT] != r.write || header[RING_ADDR_WIDTH-1:0] != r.addr) begin
+        error($sformatf("ring: expected the response to %s 0x%03x at hop %0d, saw header %08x data %08x",
+                        r.write ? "write" : "read", r.addr, r.hop, header, data));
+      end else if (r.expect_status >= 0 && status != r.expect_status) begin
+        error($sformatf("ring: hop %0d %s 0x%03x expected status %0d, saw %0d",
+                        r.hop, r.write ? "write" : "read", r.addr, r.expect_status, status));
+      end else if (r.check_data && status == int'(RING_STATUS_OK) &&
+               ((data ^ r.expect_data) & r.expect_mask) != '0) begin
+        error($sformatf("ring: hop %0d %s 0x%03x expected %08x under mask %08x, saw %08x",
+                        r.hop, r.write ? "write" : "read", r.addr, r.expect_data, r.expect_mask,
+                        data));
+      end else if (r.check_range && status == int'(RING_STATUS_OK) &&
+               (data < r.range_low || data > r.range_high)) begin
+        error($sformatf("ring: hop %0d read 0x%03x expected %0d to %0d, saw %0d",
+                        r.hop, r.addr, r.range_low, r.range_high, data));
       end
-      // a write answered with an error status returns data 0
-      foreach (ring_outstanding[i]) begin
-        if (found < 0 && ring_outstanding[i].write == header[RING_WRITE_BIT] &&
-            ring_outstanding[i].addr == header[RING_ADDR_WIDTH-1:0] &&
-            header[RING_STATUS_LSB +: 2] != RING_STATUS_OK) found = i;
-      end
-      if (found < 0) begin
-        error($sformatf("ring: response %08x %08x matches no request", header, data));
-        return;
-      end
-      r = ring_outstanding[found];
-      ring_outstanding.delete(found);
-      status = int'(header[RING_STATUS_LSB +: 2]);
-      if (r.expect_status >= 0 && status != r.expect_status)
-        error($sformatf("ring: hop %0d %s 0x%03x gave status %0d, expected %0d",
-                        r.hop, r.write ? "write" : "read", r.addr, status, r.expect_status));
-      else if (r.check_data && status == int'(RING_STATUS_OK) &&
-               ((data ^ r.expect_data) & r.expect_mask) != '0)
-        error($sformatf("ring: hop %0d %s 0x%03x gave %08x, expected %08x under mask %08x",
-                        r.hop, r.write ? "write" : "read", r.addr, data, r.expect_data,
-                        r.expect_mask));
-      else if (r.check_range && status == int'(RING_STATUS_OK) &&
-               (data < r.range_low || data > r.range_high))
-        error($sformatf("ring: hop %0d read 0x%03x gave %0d, expected %0d to %0d",
-                        r.hop, r.addr, data, r.range_low, r.range_high));
       result.done = 1;
       result.status = status;
       result.data = data;
@@ -487,6 +505,7 @@ package rbp_ref_pkg;
     endfunction
 
     function bit ring_idle();
+      if (ring_staging) ring_flush();
       return ring_send.size() == 0 && ring_outstanding.size() == 0;
     endfunction
 
@@ -607,24 +626,25 @@ package rbp_ref_pkg;
       pasid = data[DR_PASID_LSB +: 20];
       pasid_valid = data[DR_PASID_V_BIT];
       dr_requests++;
-      if (data[95:85] != '0) error($sformatf("dr_req: reserved bits set in %h", data));
-      if (addr[4:0] != '0) error($sformatf("dr_req: address %h is not beat aligned", addr));
+      if (data[95:85] != '0) error($sformatf("dr_req: expected reserved bits [95:85] 0, saw %h", data));
+      if (addr[4:0] != '0) error($sformatf("dr_req: expected a 32-byte aligned address, saw %h", addr));
       q = queue_of_address(addr);
       if (q < 0 || !q_used[q]) begin
-        error($sformatf("dr_req: address %h lies in no configured ring", addr));
+        error($sformatf("dr_req: expected an address in a configured ring, saw %h", addr));
       end else begin
         if (addr >= q_base[q] + 64'(ring_size(q) * 8))
-          error($sformatf("dr_req: address %h beyond ring of queue %0d", addr, q));
+          error($sformatf("dr_req: expected an address below %h for queue %0d, saw %h", q_base[q] + 64'(ring_size(q) * 8), q, addr));
         if (pasid_valid != q_pasid_valid[q] || (pasid_valid && pasid != q_pasid[q]))
-          error($sformatf("dr_req: PASID %0d/%0d for queue %0d, expected %0d/%0d", pasid_valid,
-                          pasid, q, q_pasid_valid[q], q_pasid[q]));
+          error($sformatf("dr_req: queue %0d expected PASID valid/value %0d/%0d, saw %0d/%0d", q,
+                          q_pasid_valid[q], q_pasid[q], pasid_valid, pasid));
         seen = 0;
         for (logic [15:0] s = q_next[q]; s != q_tail[q]; s++)
           if ((slot_address(q, s) & ~64'h1f) == addr) seen = 1;
         if (!seen && !q_changing[q])
-          error($sformatf("dr_req: beat %h of queue %0d holds no posted descriptor (next %0d tail %0d)",
-                          addr, q, q_next[q], q_tail[q]));
+          error($sformatf("dr_req: expected a beat holding a posted descriptor of queue %0d (next %0d tail %0d), saw %h",
+                          q, q_next[q], q_tail[q], addr));
       end
+      if (dr_logging) dr_log.push_back(addr);
       last_activity = cycle;
       p.addr = addr;
       p.t_due = cycle + longint'(random_range(dr_lat_min, dr_lat_max));
@@ -683,23 +703,24 @@ package rbp_ref_pkg;
       key = make_key(pasid_valid, pasid, page);
       tr_requests++;
       if (data[7] || data[39:37] != '0 || data[127:76] != '0)
-        error($sformatf("tr_req: reserved bits set in %h", data));
-      if (tag_busy[tag]) error($sformatf("tr_req: tag %0d is already outstanding", tag));
+        error($sformatf("tr_req: expected reserved bits 0, saw %h", data));
+      if (tag_busy[tag]) error($sformatf("tr_req: expected a free tag, saw tag %0d that is still outstanding", tag));
       if (tag_seen[tag] && tag_last_key[tag] == key && cycle - tag_last_cpl[tag] < 256) tr_rerequests++;
       if (q >= queues || !q_used[q]) begin
-        error($sformatf("tr_req: queue %0d is not configured", q));
+        error($sformatf("tr_req: expected a configured queue, saw queue %0d", q));
       end else begin
         if (pasid_valid != q_pasid_valid[q] || (pasid_valid && pasid != q_pasid[q]))
-          error($sformatf("tr_req: PASID %0d/%0d for queue %0d, expected %0d/%0d", pasid_valid,
-                          pasid, q, q_pasid_valid[q], q_pasid[q]));
+          error($sformatf("tr_req: queue %0d expected PASID valid/value %0d/%0d, saw %0d/%0d", q,
+                          q_pasid_valid[q], q_pasid[q], pasid_valid, pasid));
         seen = 0;
         for (logic [15:0] s = q_next[q]; s != q_tail[q]; s++)
           if (q_posted[q].exists(int'(s)) && q_posted[q][int'(s)][47:12] == page) seen = 1;
         if (!seen && !q_changing[q])
-          error($sformatf("tr_req: page %h is in no posted descriptor of queue %0d", page, q));
+          error($sformatf("tr_req: expected the page of a posted descriptor of queue %0d, saw page %h", q, page));
       end
       last_activity = cycle;
       tag_busy[tag] = 1;
+      tag_requests[tag]++;
       tags_in_use++;
       if (tags_in_use > tags_peak) tags_peak = tags_in_use;
       if (tr_requests_for.exists(key)) tr_requests_for[key]++;
@@ -768,13 +789,13 @@ package rbp_ref_pkg;
       int tag;
       tag = tr_pending[index].tag;
       tr_lat_sum += cycle - tr_pending[index].t_req;
+      tag_last_key[tag] = tr_pending[index].key;
       tr_pending.delete(index);
       tag_busy[tag] = 0;
       tags_in_use--;
       tr_completions++;
       tag_seen[tag] = 1;
       last_completed_tag = tag;
-      tag_last_key[tag] = tr_pending[index].key;
       tag_last_cpl[tag] = cycle;
       last_activity = cycle;
     endfunction
@@ -813,7 +834,7 @@ package rbp_ref_pkg;
         if (inv.itag < 0 && !itag_busy[i]) inv.itag = i;
       end
       if (inv.itag < 0) begin
-        error("host: no free ITag for an invalidation");
+        error("host: expected a free ITag for a new invalidation, saw all 32 in use");
         return -1;
       end
       itag_busy[inv.itag] = 1;
@@ -881,19 +902,19 @@ package rbp_ref_pkg;
         end
       end
       if (count != 1) begin
-        error($sformatf("inv_cpl: ITag vector %08x has %0d bits set", data[31:0], count));
+        error($sformatf("inv_cpl: expected one ITag bit set, saw vector %08x with %0d", data[31:0], count));
         return;
       end
       if (data[INVCPL_CC_LSB +: 3] != 3'd1)
-        error($sformatf("inv_cpl: completion count %0d", data[INVCPL_CC_LSB +: 3]));
-      if (data[63:35] != '0) error($sformatf("inv_cpl: reserved bits set in %h", data));
+        error($sformatf("inv_cpl: expected completion count 1, saw %0d", data[INVCPL_CC_LSB +: 3]));
+      if (data[63:35] != '0) error($sformatf("inv_cpl: expected reserved bits 0, saw %h", data));
       index = -1;
       foreach (invs[i]) begin
         if (index < 0 && invs[i].itag == itag && invs[i].t_accept >= 0 && invs[i].t_cpl < 0 &&
             !invs[i].dropped) index = i;
       end
       if (index < 0) begin
-        error($sformatf("inv_cpl: ITag %0d is not pending", itag));
+        error($sformatf("inv_cpl: expected the ITag of a pending invalidation, saw ITag %0d", itag));
         return;
       end
       invs[index].t_cpl = cycle;
@@ -904,8 +925,8 @@ package rbp_ref_pkg;
         foreach (ok_frames_now[i]) begin
           v = frames[ok_frames_now[i]];
           if (invs[index].seq > v.seq && inv_overlaps(index, v.key))
-            error($sformatf("safety: OK record with frame %h delivered in the cycle of inv_cpl ITag %0d",
-                            ok_frames_now[i], itag));
+            error($sformatf("safety: expected no OK record of the range in the cycle of inv_cpl ITag %0d, saw frame %h",
+                            itag, ok_frames_now[i]));
         end
       end
     endfunction
@@ -967,65 +988,65 @@ package rbp_ref_pkg;
       latency = int'(t_valid - t_accept);
       if (latency_strict) begin
         if (latency > latency_max_strict) latency_max_strict = latency;
-        if (latency > 10) error($sformatf("latency: %0d cycles without bank conflict (%s)", latency, where));
+        if (latency > 10) error($sformatf("latency: expected at most 10 cycles without bank conflict, saw %0d (%s)", latency, where));
       end else begin
         if (latency > latency_max_loose) latency_max_loose = latency;
         if (latency_loose_limit > 0 && latency > latency_loose_limit)
-          error($sformatf("latency: %0d cycles (%s)", latency, where));
+          error($sformatf("latency: expected at most %0d cycles, saw %0d (%s)", latency_loose_limit, latency, where));
       end
 
-      if (r[127:96] != '0) error($sformatf("record: reserved bits set (%s): %h", where, r));
+      if (r[127:96] != '0) error($sformatf("record: expected reserved bits [127:96] 0, saw %h (%s)", r, where));
       if (r[RECORD_QID_LSB +: 8] != 8'(q))
-        error($sformatf("record: queue field %0d (%s)", r[RECORD_QID_LSB +: 8], where));
+        error($sformatf("record: expected queue field %0d, saw %0d (%s)", q, r[RECORD_QID_LSB +: 8], where));
       if (q >= queues) begin
-        error($sformatf("record: queue %0d does not exist", q));
+        error($sformatf("record: expected a queue below %0d, saw queue %0d", queues, q));
         return;
       end
-      if (q_outstanding[q] <= 0) error($sformatf("record: nothing outstanding (%s)", where));
+      if (q_outstanding[q] <= 0) error($sformatf("record: expected no record with nothing outstanding, saw one (%s)", where));
 
       case (status)
         STATUS_DISABLED, STATUS_EMPTY: begin
           if (r[RECORD_QID_LSB-1:0] != '0 || r[RECORD_GLOBAL_BIT] != 1'b0)
-            error($sformatf("record: fields other than queue and status set (%s): %h", where, r));
+            error($sformatf("record: expected only queue and status set, saw %h (%s)", r, where));
           if (status == STATUS_DISABLED && q_enabled[q] && !q_changing[q])
-            error($sformatf("record: DISABLED from an enabled queue (%s)", where));
+            error($sformatf("record: expected a buffer or EMPTY from an enabled queue, saw DISABLED (%s)", where));
           if (status == STATUS_EMPTY && !q_enabled[q] && !q_changing[q])
-            error($sformatf("record: EMPTY from a disabled queue (%s)", where));
+            error($sformatf("record: expected DISABLED from a disabled queue, saw EMPTY (%s)", where));
         end
         STATUS_OK, STATUS_REVOKED, STATUS_FAULT: begin
           if (!q_enabled[q] && !q_changing[q])
-            error($sformatf("record: buffer from a disabled queue (%s)", where));
+            error($sformatf("record: expected DISABLED from a disabled queue, saw a buffer (%s)", where));
           if (!window_ok(q, bufid) || q_delivered[q].exists(int'(bufid))) begin
-            error($sformatf("record: buffer out of order or repeated, next %0d tail %0d outstanding %0d (%s)",
-                            q_next[q], q_tail[q], q_outstanding[q], where));
+            error($sformatf("record: expected a buffer ID not yet delivered from %0d (tail %0d, %0d outstanding), saw %0d (%s)",
+                            q_next[q], q_tail[q], q_outstanding[q], bufid, where));
           end else if (q_last_bufid[chan][q] >= 0 &&
                        16'(bufid - 16'(q_last_bufid[chan][q])) >= 16'h8000) begin
-            error($sformatf("record: buffer before the last on this channel, %0d (%s)",
-                            q_last_bufid[chan][q], where));
+            error($sformatf("record: expected a buffer ID after %0d on this channel, saw %0d (%s)",
+                            q_last_bufid[chan][q], bufid, where));
           end else begin
             descriptor = q_posted[q][int'(bufid)];
             key = make_key(q_pasid_valid[q], q_pasid[q], descriptor[47:12]);
             if (length != descriptor[63:48])
-              error($sformatf("record: length %0d, descriptor gives %0d (%s)", length, descriptor[63:48], where));
+              error($sformatf("record: expected length %0d from the descriptor, saw %0d (%s)", descriptor[63:48], length, where));
             if (status == STATUS_OK) begin
               frame = addr[51:12];
               if (addr[11:0] != descriptor[11:0])
-                error($sformatf("record: offset %h, descriptor gives %h (%s)", addr[11:0], descriptor[11:0], where));
+                error($sformatf("record: expected offset %h from the descriptor, saw %h (%s)", descriptor[11:0], addr[11:0], where));
               if (!frames.exists(frame)) begin
-                error($sformatf("record: frame %h was never given by the host (%s)", frame, where));
+                error($sformatf("record: expected a frame the host gave for page %h, saw frame %h (%s)", key[35:0], frame, where));
               end else begin
                 v = frames[frame];
                 if (v.key != key)
-                  error($sformatf("record: frame %h belongs to page %h PASID %0d/%0d, descriptor has page %h (%s)",
-                                  frame, v.key[35:0], v.key[56], v.key[55:36], key[35:0], where));
+                  error($sformatf("record: expected a frame of page %h, saw frame %h of page %h PASID %0d/%0d (%s)",
+                                  key[35:0], frame, v.key[35:0], v.key[56], v.key[55:36], where));
                 else if (v.fault)
-                  error($sformatf("record: OK from a failed translation (%s)", where));
+                  error($sformatf("record: expected FAULT from a failed translation, saw OK (%s)", where));
                 if (r[RECORD_GLOBAL_BIT] != v.global_bit)
-                  error($sformatf("record: Global %0d, completion gave %0d (%s)", r[RECORD_GLOBAL_BIT], v.global_bit, where));
+                  error($sformatf("record: expected Global %0d from the completion, saw %0d (%s)", v.global_bit, r[RECORD_GLOBAL_BIT], where));
                 if (stale_version(v, cycle, by)) begin
-                  if (by == -2) error($sformatf("safety: OK record uses a translation from before the core reset (%s)", where));
-                  else error($sformatf("safety: OK record with frame %h after inv_cpl of ITag %0d at cycle %0d (%s)",
-                                       frame, invs[by].itag, invs[by].t_cpl, where));
+                  if (by == -2) error($sformatf("safety: expected no translation from before the core reset, saw OK with frame %h (%s)", frame, where));
+                  else error($sformatf("safety: expected REVOKED after inv_cpl of ITag %0d at cycle %0d, saw OK with frame %h (%s)",
+                                       invs[by].itag, invs[by].t_cpl, frame, where));
                 end
                 if (ok_frames_cycle != cycle) begin
                   ok_frames_now.delete();
@@ -1040,16 +1061,16 @@ package rbp_ref_pkg;
                 meas_last = cycle;
               end
             end else begin
-              if (addr != '0) error($sformatf("record: address %h not zero (%s)", addr, where));
+              if (addr != '0) error($sformatf("record: expected address 0, saw %h (%s)", addr, where));
               if (status == STATUS_FAULT && !fault_sent.exists(key))
-                error($sformatf("record: FAULT but no failed completion for page %h (%s)", key[35:0], where));
+                error($sformatf("record: expected OK or REVOKED for page %h, which had no failed completion, saw FAULT (%s)", key[35:0], where));
               if (status == STATUS_REVOKED) begin
                 found = 0;
                 foreach (invs[i]) begin
                   if (invs[i].t_accept >= 0 && invs[i].t_accept >= last_core_reset &&
                       inv_overlaps(i, key)) found = 1;
                 end
-                if (!found) error($sformatf("record: REVOKED with no overlapping invalidation (%s)", where));
+                if (!found) error($sformatf("record: expected OK with no overlapping invalidation, saw REVOKED (%s)", where));
               end
             end
             q_delivered[q][int'(bufid)] = 1;
@@ -1061,7 +1082,7 @@ package rbp_ref_pkg;
             end
           end
         end
-        default: error($sformatf("record: status code %0d (%s)", status, where));
+        default: error($sformatf("record: expected status 0 to 4, saw %0d (%s)", status, where));
       endcase
       q_outstanding[q]--;
     endfunction
@@ -1072,7 +1093,10 @@ package rbp_ref_pkg;
       last_core_reset = cycle;
       dr_pending.delete();
       tr_pending.delete();
-      for (int t = 0; t < TAGS; t++) tag_busy[t] = 0;
+      for (int t = 0; t < TAGS; t++) begin
+        tag_busy[t] = 0;
+        tag_requests[t] = 0;
+      end
       tags_in_use = 0;
       foreach (invs[i]) begin
         if (invs[i].t_accept >= 0 && invs[i].t_cpl < 0 && !invs[i].dropped) begin

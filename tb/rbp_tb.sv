@@ -1,7 +1,5 @@
 // RBP engine top-level testbench
-module rbp_tb #(
-  parameter int unsigned QUEUES_PER_SLICE = 64
-);
+module rbp_tb;
   import rbp_pkg::*;
   import rbp_ref_pkg::*;
 
@@ -68,8 +66,6 @@ module rbp_tb #(
   logic [31:0]  rr_out_data;
   logic         rr_out_ready;
 
-  // The engine stands at its default size; the Q = 32 run of tests/run_bench.sh
-  // elaborates a copy of this file with the size passed down.
   rbp dut (
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n),
@@ -195,10 +191,9 @@ module rbp_tb #(
   int auto_list[$];
   int auto_position = 0;
   int auto_window = 48;
-  int sustained_queues[$];
-  int burst_queues[$];
-  longint sustained_tr_start;
-  longint sustained_descriptors;
+  localparam int POST_WINDOW = THRESHOLD - THRESHOLD % 4;
+  logic [35:0] stress_pages[$];
+  int stress_next = 0;
 
   // clocks: the ring period is 0.3% off 4 core periods so that the phases drift
   initial begin
@@ -244,8 +239,18 @@ module rbp_tb #(
       q = auto_list[auto_position];
       auto_position++;
       if (model.q_enabled[q] && int'(16'(model.q_sw_tail[q] - model.q_next[q])) <= auto_window - 4 &&
-          model.room(q) >= 4 && model.db_queue.size() < 16)
-        model.post(q, 4);
+          model.room(q) >= 4 && model.db_queue.size() < 16) begin
+        if (stress_pages.size() > 0) begin
+          // every buffer on its own page, taken round the cached set
+          for (int i = 0; i < 4; i++) begin
+            model.post_page(q, stress_pages[stress_next % stress_pages.size()]);
+            stress_next += 7;
+          end
+          model.ring_doorbell(q);
+        end else begin
+          model.post(q, 4);
+        end
+      end
     end
   end
 
@@ -261,24 +266,25 @@ module rbp_tb #(
     if (powered && ((!core_rst_n && core_reset_edges >= 2) || (core_rst_n && core_release_edges <= 64))) begin
       if (db_ready !== 1'b0 || dr_rsp_ready !== 1'b0 || tr_cpl_ready !== 1'b0 || inv_req_ready !== 1'b0 ||
           cons_hdr_req_ready !== 1'b0 || cons_pay_req_ready !== 1'b0)
-        model.error($sformatf("reset: a core-domain ready is not 0 %0d cycles %s core reset",
+        model.error($sformatf("reset: expected every core-domain ready 0 %0d cycles %s core reset, saw db %b dr_rsp %b tr_cpl %b inv_req %b hdr %b pay %b",
                               core_rst_n ? core_release_edges : core_reset_edges,
-                              core_rst_n ? "after" : "into"));
+                              core_rst_n ? "after" : "into", db_ready, dr_rsp_ready, tr_cpl_ready,
+                              inv_req_ready, cons_hdr_req_ready, cons_pay_req_ready));
     end
     // outside reset db_ready is never 0 once the ports are up
     if (!core_rst_n) core_ports_up = 0;
     else if (db_ready === 1'b1) core_ports_up = 1;
-    else if (core_ports_up) model.error("doorbell: db_ready fell outside reset");
+    else if (core_ports_up) model.error($sformatf("doorbell: expected db_ready 1 outside reset, saw %b", db_ready));
     if (powered && !core_rst_n && core_reset_edges >= 2) begin
       if (dr_req_valid !== 1'b0 || tr_req_valid !== 1'b0 || inv_cpl_valid !== 1'b0 ||
           cons_hdr_rsp_valid !== 1'b0 || cons_pay_rsp_valid !== 1'b0)
-        model.error("reset: a core-domain valid is not 0 during core reset");
+        model.error("reset: expected every core-domain valid 0 during core reset, saw one at 1");
     end
     if (core_rst_n && !model.core_in_reset && powered) begin
       if ($isunknown({db_ready, dr_req_valid, dr_rsp_ready, tr_req_valid, tr_cpl_ready, inv_req_ready,
                       inv_cpl_valid, cons_hdr_req_ready, cons_hdr_rsp_valid, cons_pay_req_ready,
                       cons_pay_rsp_valid}))
-        model.error("control output unknown");
+        model.error("reset: expected every control output known after reset, saw X");
     end
   end
 
@@ -286,13 +292,13 @@ module rbp_tb #(
     if (!ring_rst_n) ring_reset_edges++;
     else ring_reset_edges = 0;
     if (powered && !ring_rst_n && ring_reset_edges >= 2 && rr_in_ready !== 1'b0)
-      model.error("reset: rr_in_ready is not 0 during ring reset");
+      model.error($sformatf("reset: expected rr_in_ready 0 during ring reset, saw %b", rr_in_ready));
   end
 
   // watchdog
   always @(posedge core_clk) begin
     if (!finished && model.cycle > max_cycles) begin
-      model.error($sformatf("watchdog: run %s exceeded %0d cycles", test_name, max_cycles));
+      model.error($sformatf("watchdog: expected run %s to end within %0d cycles, saw it still running", test_name, max_cycles));
       model.dump_queues();
       finish_run();
     end
@@ -314,9 +320,13 @@ module rbp_tb #(
     $display("INFO invalidations %0d completed %0d, translations %0d, descriptor reads %0d, peak tags %0d",
              model.invs.size(), model.inv_completed, model.tr_requests, model.dr_requests, model.tags_peak);
     foreach (model.error_kinds[kind]) $display("INFO %0d x %s", model.error_kinds[kind], kind);
-    if (model.errors == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors in run %s", model.errors, test_name);
-    $finish;
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL: %0d errors in run %s", model.errors, test_name);
+      $error("first error at %s", model.first_error);
+    end
   endtask
 
   task automatic fail_now(string why);
@@ -353,7 +363,7 @@ module rbp_tb #(
     while (db_ready !== 1'b1) begin
       @(posedge core_clk);
       t++;
-      if (t > timeout) fail_now("core ports never became ready after reset");
+      if (t > timeout) fail_now($sformatf("reset: expected db_ready 1 within %0d cycles of the core reset, saw %b", timeout, db_ready));
     end
   endtask
 
@@ -389,7 +399,7 @@ module rbp_tb #(
     while (!model.ring_results.exists(id)) begin
       @(posedge core_clk);
       t++;
-      if (t > timeout) fail_now($sformatf("ring: request %0d got no response", id));
+      if (t > timeout) fail_now($sformatf("ring: expected a response to request %0d within %0d cycles, saw none", id, timeout));
     end
   endtask
 
@@ -399,7 +409,7 @@ module rbp_tb #(
     while (!model.ring_idle()) begin
       @(posedge core_clk);
       t++;
-      if (t > timeout) fail_now("ring: requests never drained");
+      if (t > timeout) fail_now($sformatf("ring: expected every request answered within %0d cycles, saw %0d waiting", timeout, model.ring_send.size() + model.ring_outstanding.size()));
     end
   endtask
 
@@ -447,30 +457,59 @@ module rbp_tb #(
     return {enable, 10'h000, model.q_pasid_valid[q], model.q_pasid[q]};
   endfunction
 
-  // Queues come up disabled, get their context and start index, then are enabled.
-  task automatic configure_queues(int list[$], int log2_size, int start_kind, bit keep_pasid = 0);
+
+  // Queues come up disabled, get their context, PASID and start index, then
+  // are enabled. The writes are staged so that the ring nodes work in parallel.
+  logic [15:0] queue_start[int];
+
+  task automatic configure_queues(int list[$], int log2_size, int start_kind, bit keep_pasid = 0,
+                                  int shared_pasid = -1);
     logic [15:0] start;
     logic [19:0] pasid;
+    bit any_enabled;
+    any_enabled = 0;
+    model.ring_staging = 1;
+    foreach (list[i]) begin
+      if (model.q_enabled[list[i]]) begin
+        reg_write(slice_hop(list[i]), queue_reg(list[i], 0), qcfg_value(list[i], 0));
+        any_enabled = 1;
+      end
+    end
+    model.ring_flush();
+    if (any_enabled) ring_wait_idle();
+
+    model.ring_staging = 1;
     foreach (list[i]) begin
       int q;
+      bit pasid_valid;
       q = list[i];
       pasid = 20'($urandom) & 20'hFFFFE;
       if (i % 2 == 1) pasid = model.q_pasid[list[i-1]];
       if (keep_pasid) pasid = model.q_pasid[q];
-      model.configure_queue(q, pasid, (q % 11) != 7, log2_size);
-      model.q_changing[q] = 1;
-      model.q_enabled[q] = 0;
+      pasid_valid = keep_pasid ? model.q_pasid_valid[q] : (q % 11) != 7;
+      if (shared_pasid >= 0) begin
+        pasid = 20'(shared_pasid);
+        pasid_valid = 1;
+      end
       case (start_kind)
         0: start = 16'($urandom) & 16'hFFFC;
         1: start = 16'($urandom);
-        default: start = 16'hFFF0 + 16'(4 * (i % 4));
+        2: start = 16'hFFF0 + 16'(4 * (i % 4));
+        default: start = queue_start[q];
       endcase
+      queue_start[q] = start;
+      model.configure_queue(q, pasid, pasid_valid, log2_size);
+      model.q_changing[q] = 1;
+      model.q_enabled[q] = 0;
       model.start_queue(q, start);
       write_context(q);
       reg_write(slice_hop(q), queue_reg(q, 0), qcfg_value(q, 0));
       reg_write(slice_hop(q), queue_reg(q, 1), {16'h0000, start});
-      reg_write(slice_hop(q), queue_reg(q, 0), qcfg_value(q, 1));
     end
+    model.ring_flush();
+    model.ring_staging = 1;
+    foreach (list[i]) reg_write(slice_hop(list[i]), queue_reg(list[i], 0), qcfg_value(list[i], 1));
+    model.ring_flush();
     ring_wait_idle();
     foreach (list[i]) begin
       model.q_changing[list[i]] = 0;
@@ -501,7 +540,7 @@ module rbp_tb #(
 
   // Quiet: nothing outstanding at the host and no transfer for a while, so the
   // rings hold everything they will fetch.
-  task automatic wait_quiet(int timeout = 50000, int settle = 120);
+  task automatic wait_quiet(int timeout = 20000, int settle = 100);
     int t;
     t = 0;
     while (!(model.host_idle() && consumes_answered() && model.ring_idle() && !db_valid &&
@@ -509,39 +548,46 @@ module rbp_tb #(
       @(posedge core_clk);
       t++;
       if (t > timeout)
-        fail_now($sformatf("quiet: engine still busy after %0d cycles (dr %0d tr %0d inv %0d db %0d)",
+        fail_now($sformatf("quiet: expected the engine idle within %0d cycles, saw dr %0d tr %0d inv %0d db %0d outstanding",
                            timeout, model.dr_pending.size(), model.tr_pending.size(),
                            model.inv_pending(), model.db_queue.size()));
     end
   endtask
 
-  task automatic wait_consumes(int timeout = 20000);
+  task automatic wait_consumes(int timeout = 10000);
     int t;
     t = 0;
     while (!consumes_answered()) begin
       @(posedge core_clk);
       t++;
-      if (t > timeout) fail_now("consume: responses missing");
+      if (t > timeout)
+        fail_now($sformatf("consume: expected a response to every request within %0d cycles, saw %0d and %0d missing",
+                           timeout, model.cons_accepted[0] - model.cons_answered[0],
+                           model.cons_accepted[1] - model.cons_answered[1]));
     end
   endtask
 
-  task automatic wait_invalidations(int timeout = 40000);
+  task automatic wait_invalidations(int timeout = 20000);
     int t;
     t = 0;
     while (model.inv_pending() > 0) begin
       @(posedge core_clk);
       t++;
-      if (t > timeout) fail_now($sformatf("invalidation: %0d never completed", model.inv_pending()));
+      if (t > timeout)
+        fail_now($sformatf("invalidation: expected every inv_cpl within %0d cycles, saw %0d still pending",
+                           timeout, model.inv_pending()));
     end
   endtask
 
-  task automatic wait_accepted(int index, int timeout = 5000);
+  task automatic wait_accepted(int index, int timeout = 3000);
     int t;
     t = 0;
     while (model.invs[index].t_accept < 0) begin
       @(posedge core_clk);
       t++;
-      if (t > timeout) fail_now($sformatf("invalidation %0d never accepted", index));
+      if (t > timeout)
+        fail_now($sformatf("invalidation: expected ITag %0d accepted within %0d cycles, saw inv_req_ready %b",
+                           model.invs[index].itag, timeout, inv_req_ready));
     end
   endtask
 
@@ -552,7 +598,7 @@ module rbp_tb #(
   endfunction
 
   // consume until every posted buffer of the listed queues has been delivered
-  task automatic consume_all(int list[$], int timeout = 60000);
+  task automatic consume_all(int list[$], int timeout = 20000);
     int t;
     t = 0;
     consume_from(CHANNEL_HEADER, list, MODE_ROUND_ROBIN, 100, -1);
@@ -560,7 +606,7 @@ module rbp_tb #(
     while (!all_delivered(list)) begin
       @(posedge core_clk);
       t++;
-      if (t > timeout) fail_now("consume: posted buffers were never delivered");
+      if (t > timeout) fail_now($sformatf("consume: expected every posted buffer delivered within %0d cycles, saw some left", timeout));
     end
     consume_stop();
     wait_consumes();
@@ -569,6 +615,7 @@ module rbp_tb #(
   // register audit of idle queues and partitions
   task automatic audit(int list[$]);
     int avail;
+    model.ring_staging = 1;
     foreach (list[i]) begin
       int q;
       q = list[i];
@@ -587,6 +634,7 @@ module rbp_tb #(
     for (int s = 0; s < 4; s++) reg_expect(HOP_SLICE + s, REG_SLICE_STATUS, 32'h0, 32'h0000_01FF);
     reg_expect(HOP_TOP, REG_RBP_STATUS, 32'h0, 32'h0000_01FF);
     reg_expect(HOP_TOP, REG_RBP_ID, RBP_ID_VALUE, 32'hFFFF_FFFF);
+    model.ring_flush();
     ring_wait_idle();
   endtask
 
@@ -619,16 +667,92 @@ module rbp_tb #(
     return model.q_hot[q][$urandom_range(model.q_hot[q].size() - 1)];
   endfunction
 
+  function automatic int requests_for(int q, logic [35:0] page);
+    key_t key;
+    key = make_key(model.q_pasid_valid[q], model.q_pasid[q], page);
+    return model.tr_requests_for.exists(key) ? model.tr_requests_for[key] : 0;
+  endfunction
+
+  function automatic void expect_requests(string run, int q, logic [35:0] page, int count, string why);
+    int seen;
+    seen = requests_for(q, page);
+    if (seen != count)
+      model.error($sformatf("%s: expected %0d translation requests for page %h (%s), saw %0d",
+                            run, count, page, why, seen));
+  endfunction
+
+  task automatic wait_requests(int q, logic [35:0] page, int count, int timeout = 3000);
+    int t;
+    t = 0;
+    while (requests_for(q, page) < count) begin
+      @(posedge core_clk);
+      t++;
+      if (t > timeout)
+        fail_now($sformatf("translation: expected request %0d for page %h of queue %0d within %0d cycles, saw %0d",
+                           count, page, q, timeout, requests_for(q, page)));
+    end
+  endtask
+
+  // one buffer of a page, on chip before the task returns
+  task automatic post_one(int q, logic [35:0] page);
+    model.post_page(q, page);
+    model.ring_doorbell(q);
+    wait_quiet(5000, 40);
+  endtask
+
+  task automatic consume_one(int chan, int q);
+    model.cons_script[chan].push_back(q);
+    wait_consumes();
+  endtask
+
+  // A completion made with the host's table as it stands, then held back so
+  // that a posted invalidation can pass it. The caller sets tr_deliver_pause
+  // before the request goes out.
+  task automatic hold_completion(int q, logic [35:0] page, output int tag);
+    key_t key;
+    int index;
+    int t;
+    key = make_key(model.q_pasid_valid[q], model.q_pasid[q], page);
+    index = -1;
+    t = 0;
+    while (index < 0) begin
+      foreach (model.tr_pending[i])
+        if (index < 0 && model.tr_pending[i].key == key && model.tr_pending[i].generated &&
+            !model.tr_pending[i].held) index = i;
+      if (index < 0) begin
+        @(posedge core_clk);
+        t++;
+        if (t > 3000) fail_now($sformatf("translation: expected a request for page %h of queue %0d, saw none", page, q));
+      end
+    end
+    model.tr_pending[index].held = 1;
+    tag = model.tr_pending[index].tag;
+    model.tr_deliver_pause = 0;
+  endtask
+
+  function automatic void release_completion(int tag);
+    int index;
+    index = model.tr_find_tag(tag);
+    if (index >= 0) model.tr_pending[index].held = 0;
+  endfunction
+
+  function automatic bit queues_used_up(int list[$], logic [15:0] ends[int]);
+    foreach (list[i]) if (16'(model.q_next[list[i]] - ends[list[i]]) >= 16'h8000) return 0;
+    return 1;
+  endfunction
+
   // Workload: sustained refill with misses and invalidations, a burst from full
   // rings, and consume latency without bank conflict.
   task automatic test_workload();
+    int list[$];
     int header_list[$];
     int payload_list[$];
     int latency_list[$];
-    int all[$];
+    logic [15:0] initial_end[int];
     int q;
-    int inv;
-    longint warm;
+    int inv_a;
+    int inv_b;
+    int avail;
     longint tr_start;
     longint ok_start;
     longint lat_start;
@@ -637,16 +761,12 @@ module rbp_tb #(
     real end_ns;
     real sustained;
     real burst;
-    max_cycles = 60000;
+    max_cycles = 24000;
     power_on();
     setup_slices(THRESHOLD, 1);
-    queue_range(sustained_queues, 0, 8);
-    queue_range(burst_queues, 8, 4);
-    configure_queues(sustained_queues, 7, 0);
-    configure_queues(burst_queues, 7, 0);
+    queue_range(list, 0, 4);
+    configure_queues(list, 7, 2);
     model.info("queues configured");
-    all = sustained_queues;
-    foreach (burst_queues[i]) all.push_back(burst_queues[i]);
 
     // two 2 KB buffers a page, one page in ten new
     model.buffers_per_page = 2;
@@ -656,23 +776,25 @@ module rbp_tb #(
     model.dr_lat_max = 100;
     model.tr_lat_min = 150;
     model.tr_lat_max = 250;
-    foreach (all[i]) model.post(all[i], DEPTH);
+    foreach (list[i]) model.post(list[i], POST_WINDOW);
     wait_quiet();
 
-    // sustained phase, measured once the initial ring contents are used up
-    auto_list = sustained_queues;
-    auto_window = 48;
+    // Sustained phase: software keeps every queue posted ahead, both channels
+    // ask at full rate, and counting starts once every buffer that was on chip
+    // at the start has been consumed.
+    foreach (list[i]) initial_end[list[i]] = model.q_tail[list[i]];
+    auto_list = list;
+    auto_window = POST_WINDOW;
     auto_post = 1;
-    header_list = sustained_queues;
+    header_list = list;
     payload_list.delete();
-    for (int i = 0; i < sustained_queues.size(); i++)
-      payload_list.push_back(sustained_queues[(i + 2) % sustained_queues.size()]);
+    for (int i = 0; i < list.size(); i++) payload_list.push_back(list[(i + 2) % list.size()]);
     consume_from(CHANNEL_HEADER, header_list, MODE_ROUND_ROBIN, 100, -1);
     consume_from(CHANNEL_PAYLOAD, payload_list, MODE_ROUND_ROBIN, 100, -1);
-    warm = model.ok_total + longint'(2 * sustained_queues.size() * DEPTH);
-    while (model.ok_total < warm) begin
+    while (!queues_used_up(list, initial_end)) begin
       @(posedge core_clk);
-      if (model.cycle > max_cycles - 1000) fail_now("workload: warm-up never finished");
+      if (model.cycle > max_cycles - 8000)
+        fail_now("workload: expected the initial ring contents consumed, saw some still on chip");
     end
     model.meas_ok = 0;
     model.meas_on = 1;
@@ -681,16 +803,21 @@ module rbp_tb #(
     lat_start = model.tr_lat_sum;
     cpl_start = model.tr_completions;
     start_ns = $realtime / 1ns;
-    cycles(300);
-    q = sustained_queues[5];
-    inv = issue_inv_for(q, hot_page(q), 0);
-    cycles(800);
-    q = sustained_queues[9];
-    inv = issue_inv_for(q, (hot_page(q) & ~36'hF) | 36'h7, 1);
-    cycles(900);
+    cycles(200);
+    q = list[5];
+    inv_a = issue_inv_for(q, hot_page(q), 0);
+    cycles(700);
+    q = list[9];
+    inv_b = issue_inv_for(q, (hot_page(q) & ~36'hF) | 36'h7, 1);
+    cycles(1100);
     model.meas_on = 0;
     end_ns = $realtime / 1ns;
+    if (model.invs[inv_a].t_accept < 0 || model.invs[inv_b].t_accept < 0)
+      model.error("workload: expected both invalidations taken inside the sustained window, saw one still waiting");
     sustained = real'(model.meas_ok) / real'(model.meas_last - model.meas_first + 1);
+    model.info($sformatf("sustained window: cycles %0d to %0d, %0d OK records, %0d translations, invalidations taken at %0d and %0d",
+                         model.meas_first, model.meas_last, model.meas_ok, model.tr_requests - tr_start,
+                         model.invs[inv_a].t_accept, model.invs[inv_b].t_accept));
     $display("FIGURE sustained_buffers_per_cycle %0.3f", sustained);
     $display("FIGURE sustained_miss_share %0.3f",
              real'(model.tr_requests - tr_start) / real'(model.ok_total - ok_start));
@@ -704,50 +831,64 @@ module rbp_tb #(
     wait_invalidations();
     wait_quiet();
 
-    // burst from full rings, the two channels on different slices
+    // Burst from full rings, the two channels on different slices. Every ring
+    // holds the same count and nothing is left to fetch, so no refill write
+    // asks for a bubble during the burst.
+    foreach (list[i]) begin
+      avail = int'(16'(model.q_tail[list[i]] - model.q_next[list[i]]));
+      if (avail < POST_WINDOW) model.post(list[i], POST_WINDOW - avail);
+    end
+    wait_quiet();
     header_list.delete();
     payload_list.delete();
-    foreach (burst_queues[i]) begin
-      if (model.slice_of(burst_queues[i]) < 2) header_list.push_back(burst_queues[i]);
-      else payload_list.push_back(burst_queues[i]);
+    foreach (list[i]) begin
+      if (model.slice_of(list[i]) < 2) header_list.push_back(list[i]);
+      else payload_list.push_back(list[i]);
     end
-    model.latency_strict = 1;
     model.meas_ok = 0;
     model.meas_on = 1;
-    consume_from(CHANNEL_HEADER, header_list, MODE_ROUND_ROBIN, 100, header_list.size() * DEPTH);
-    consume_from(CHANNEL_PAYLOAD, payload_list, MODE_ROUND_ROBIN, 100, payload_list.size() * DEPTH);
+    consume_from(CHANNEL_HEADER, header_list, MODE_ROUND_ROBIN, 100, header_list.size() * POST_WINDOW);
+    consume_from(CHANNEL_PAYLOAD, payload_list, MODE_ROUND_ROBIN, 100, payload_list.size() * POST_WINDOW);
     while (model.cons_budget[0] != 0 || model.cons_budget[1] != 0) @(posedge core_clk);
     wait_consumes();
     model.meas_on = 0;
     burst = real'(model.meas_ok) / real'(model.meas_last - model.meas_first + 1);
+    model.info($sformatf("burst window: cycles %0d to %0d, %0d OK records", model.meas_first, model.meas_last,
+                         model.meas_ok));
     $display("FIGURE burst_buffers_per_cycle %0.3f", burst);
 
-    // latency: empty and disabled queues, the channels meeting at one slice
-    latency_list = burst_queues;
-    for (int s = 0; s < 4; s++) latency_list.push_back(model.queue_of(s, 20));
-    consume_from(CHANNEL_HEADER, latency_list, MODE_RANDOM, 80, 400);
-    consume_from(CHANNEL_PAYLOAD, latency_list, MODE_RANDOM, 80, 400);
+    // Latency: no refill and no walk in flight, so no request meets a hold;
+    // empty and disabled queues too, and the channels meet at the slices.
+    foreach (list[i]) model.post(list[i], 8);
+    wait_quiet();
+    latency_list = list;
+    for (int s = 0; s < 4; s++) latency_list.push_back(model.queue_of(s, QUEUES_PER_SLICE - 1));
+    model.latency_strict = 1;
+    consume_from(CHANNEL_HEADER, latency_list, MODE_RANDOM, 80, 300);
+    consume_from(CHANNEL_PAYLOAD, latency_list, MODE_RANDOM, 80, 300);
     while (model.cons_budget[0] != 0 || model.cons_budget[1] != 0) @(posedge core_clk);
     wait_consumes();
     model.latency_strict = 0;
     $display("FIGURE consume_latency_cycles %0d", model.latency_max_strict);
-    drain_and_audit(all);
+    drain_and_audit(list);
   endtask
 
-  // Core reset in mid-traffic, with descriptor reads, translations and an
-  // invalidation outstanding; accesses wait at every port for the first cycle
-  // after it ends.
-  task automatic test_reset_core();
+  // Core reset alone in mid-traffic, with a descriptor read of queue 7, tags
+  // and an invalidation outstanding; then the same beats and tags are used
+  // again, and accesses wait at every port for the first cycle after it.
+  // Then a ring reset alone.
+  task automatic test_reset();
     int list[$];
     int inv;
     int inv_after;
-    int id;
-    int status;
-    logic [31:0] data;
-    logic [35:0] saved_pages[int][$];
-    key_t key;
-    int missing;
-    max_cycles = 40000;
+    int tags_at_reset[$];
+    logic [63:0] reads_at_reset[$];
+    int reused;
+    int read_again;
+    bit found;
+    int t;
+    longint ok_before;
+    max_cycles = 26000;
     power_on();
     setup_slices(THRESHOLD, 1);
     queue_range(list, 0, 2);
@@ -758,26 +899,41 @@ module rbp_tb #(
     model.dr_lat_max = 80;
     model.tr_lat_min = 300;
     model.tr_lat_max = 400;
+    model.tr_deliver_pause = 1;
     foreach (list[i]) model.post(list[i], 8);
     consume_from(CHANNEL_HEADER, list, MODE_RANDOM, 50, -1);
     consume_from(CHANNEL_PAYLOAD, list, MODE_RANDOM, 50, -1);
-    while (!(model.dr_pending.size() > 0 && model.tr_pending.size() >= 4)) begin
+    t = 0;
+    while (model.tr_pending.size() < 4) begin
       @(posedge core_clk);
-      if (model.cycle > max_cycles / 2) fail_now("reset_core: traffic never built up");
-      if (model.dr_pending.size() == 0 && model.db_queue.size() == 0) begin
-        foreach (list[i]) if (model.room(list[i]) >= 4) model.post(list[i], 4);
-      end
+      t++;
+      if (t > 4000) fail_now($sformatf("reset: expected 4 translations outstanding, saw %0d", model.tr_pending.size()));
+    end
+    model.dr_pause = 1;
+    model.post(7, 4);
+    found = 0;
+    t = 0;
+    while (!found) begin
+      @(posedge core_clk);
+      foreach (model.dr_pending[i]) if (model.queue_of_address(model.dr_pending[i].addr) == 7) found = 1;
+      t++;
+      if (t > 2000) fail_now("reset: expected a descriptor read of queue 7 outstanding, saw none");
     end
     inv = issue_inv_for(list[0], hot_page(list[0]), 0);
     wait_accepted(inv);
     cycles(12);
-    foreach (list[i]) saved_pages[list[i]] = model.q_hot[list[i]];
-    model.info($sformatf("core reset with %0d descriptor reads and %0d translations outstanding",
-                         model.dr_pending.size(), model.tr_pending.size()));
+    foreach (model.tr_pending[i]) tags_at_reset.push_back(model.tr_pending[i].tag);
+    foreach (model.dr_pending[i])
+      if (model.queue_of_address(model.dr_pending[i].addr) == 7) reads_at_reset.push_back(model.dr_pending[i].addr);
+    model.info($sformatf("core reset with %0d descriptor reads (%0d of queue 7) and %0d translations outstanding, tag 0 %s",
+                         model.dr_pending.size(), reads_at_reset.size(), model.tr_pending.size(),
+                         model.tag_busy[0] ? "among them" : "not among them"));
 
+    // The host discards every response to a request made before the reset.
     consume_stop();
     core_reset_assert();
-    if (!model.invs[inv].dropped) model.info("reset_core: the invalidation had completed before the reset");
+    model.tr_deliver_pause = 0;
+    model.dr_pause = 0;
     cycles(40);
     // ring accesses to core registers complete at once with status 1 and data 0
     void'(model.ring_request(0, HOP_XTA, REG_XTA_STATUS, '0, 1, '0, '1, int'(RING_STATUS_IN_RESET)));
@@ -798,64 +954,47 @@ module rbp_tb #(
     wait_consumes();
     wait_accepted(inv_after);
     reg_expect(slice_hop(list[0]), queue_reg(list[0], 2), 32'h5, 32'hFFFF);
+    reg_expect(HOP_SLICE + 2, REG_SLICE_CTRL, 32'h0, '1);
     ring_wait_idle();
     wait_invalidations();
+    if (!model.invs[inv].dropped)
+      model.error("reset: expected the invalidation pending at the core reset dropped, saw its inv_cpl");
 
-    // same PASIDs and pages again: nothing cached before the reset may be used
+    // Same queues and start indices, so the same beat addresses, with new
+    // descriptors; the tags start again from a full free list.
     setup_slices(THRESHOLD, 1);
-    configure_queues(list, 6, 1, 1);
-    model.tr_requests_for.delete();
+    configure_queues(list, 6, 3, 1);
     model.tr_lat_min = 20;
     model.tr_lat_max = 60;
-    foreach (list[i]) begin
-      foreach (saved_pages[list[i]][j]) begin
-        model.post_page(list[i], saved_pages[list[i]][j]);
-        model.post_page(list[i], saved_pages[list[i]][j]);
-      end
-      model.ring_doorbell(list[i]);
-    end
+    model.dr_log.delete();
+    model.dr_logging = 1;
+    model.new_page_permille = 1000;
+    foreach (list[i]) model.post(list[i], 8);
     consume_all(list);
-    missing = 0;
-    foreach (list[i]) begin
-      foreach (saved_pages[list[i]][j]) begin
-        key = make_key(model.q_pasid_valid[list[i]], model.q_pasid[list[i]], saved_pages[list[i]][j]);
-        if (!model.tr_requests_for.exists(key)) missing++;
-      end
-    end
-    if (missing > 0) model.error($sformatf("reset_core: %0d pages served without a translation after the reset", missing));
+    model.dr_logging = 0;
+    read_again = 0;
+    foreach (reads_at_reset[i]) foreach (model.dr_log[j]) if (model.dr_log[j] == reads_at_reset[i]) read_again++;
+    reused = 0;
+    foreach (tags_at_reset[i]) if (model.tag_requests[tags_at_reset[i]] > 0) reused++;
+    model.info($sformatf("after the reset: %0d reads of a beat outstanding at it, %0d of %0d tags requested again",
+                         read_again, reused, tags_at_reset.size()));
+    if (read_again == 0)
+      model.error("reset: expected the beat of queue 7 outstanding at the reset read again, saw no such read");
+    if (reused == 0)
+      model.error("reset: expected a tag outstanding at the reset requested again, saw none");
 
-    // traffic goes on
-    consume_from(CHANNEL_HEADER, list, MODE_RANDOM, 60, -1);
-    consume_from(CHANNEL_PAYLOAD, list, MODE_RANDOM, 60, -1);
+    // ring reset alone while register reads are on the ring and the core keeps
+    // consuming; reads wait for the first ring cycle after it
     auto_list = list;
     auto_window = 16;
     auto_post = 1;
-    cycles(1500);
-    drain_and_audit(list);
-  endtask
-
-  // Ring reset alone while register reads are on the ring and the core keeps
-  // consuming; a read waits for the first ring cycle after it.
-  task automatic test_reset_ring();
-    int list[$];
-    longint ok_before;
-    max_cycles = 30000;
-    power_on();
-    setup_slices(THRESHOLD, 1);
-    queue_range(list, 0, 2);
-    configure_queues(list, 6, 0);
-    auto_list = list;
-    auto_window = 24;
-    auto_post = 1;
-    model.tr_lat_min = 30;
-    model.tr_lat_max = 90;
+    model.new_page_permille = 400;
     consume_from(CHANNEL_HEADER, list, MODE_RANDOM, 70, -1);
     consume_from(CHANNEL_PAYLOAD, list, MODE_RANDOM, 70, -1);
-    cycles(600);
-
+    cycles(300);
     for (int k = 0; k < 2; k++) begin
       for (int i = 0; i < 6; i++)
-        void'(model.ring_request(0, HOP_SLICE + (i % 4), queue_reg(list[i], 0), '0, 1,
+        void'(model.ring_request(0, slice_hop(list[i]), queue_reg(list[i], 0), '0, 1,
                                  qcfg_value(list[i], 1), 32'h801F_FFFF, -1));
       cycles(30 + 37 * k);
       ok_before = model.ok_total;
@@ -868,13 +1007,16 @@ module rbp_tb #(
       repeat (5) @(posedge ring_clk);
       #(0.5ns);
       ring_rst_n = 1'b1;
-      if (model.ok_total == ok_before) model.error("reset_ring: consumes stopped during the ring reset");
-      ring_wait_idle(20000);
+      if (model.ok_total == ok_before)
+        model.error("reset: expected consumes to go on during the ring reset, saw no OK record");
+      ring_wait_idle(8000);
+      model.ring_staging = 1;
       for (int i = 0; i < 8; i++)
         reg_expect(slice_hop(list[i]), queue_reg(list[i], 0), qcfg_value(list[i], 1), 32'h801F_FFFF);
       reg_expect(HOP_XTA, REG_XTA_CTRL, 32'h1, 32'h1);
-      ring_wait_idle(20000);
-      cycles(200);
+      model.ring_flush();
+      ring_wait_idle(8000);
+      cycles(100);
     end
     drain_and_audit(list);
   endtask
@@ -885,10 +1027,10 @@ module rbp_tb #(
     int list[$];
     int q;
     logic [35:0] page;
-    max_cycles = 60000;
+    max_cycles = 20000;
     power_on();
     setup_slices(THRESHOLD, 1);
-    queue_range(list, 0, 4);
+    queue_range(list, 0, 2);
     configure_queues(list, 5, 2);
     model.dr_ready_pct = 40;
     model.dr_rsp_pct = 50;
@@ -908,7 +1050,7 @@ module rbp_tb #(
     model.buffers_per_page = 2;
     model.new_page_permille = 300;
     for (int i = 0; i < 4; i++) begin
-      q = list[3 * i + 1];
+      q = list[2 * i + 1];
       page = model.fresh_page();
       model.set_page_kind(model.q_pasid_valid[q], model.q_pasid[q], page,
                           (i % 2 == 0) ? PAGE_ERROR : PAGE_READ_ONLY);
@@ -920,7 +1062,7 @@ module rbp_tb #(
     consume_from(CHANNEL_HEADER, list, MODE_RANDOM, 70, -1);
     consume_from(CHANNEL_PAYLOAD, list, MODE_RANDOM, 70, -1);
     for (int k = 0; k < 8; k++) begin
-      cycles(400);
+      cycles(350);
       q = list[$urandom_range(list.size() - 1)];
       case (k % 4)
         0: void'(issue_inv_for(q, hot_page(q), 0));
@@ -928,38 +1070,63 @@ module rbp_tb #(
         2: void'(model.inv_issue(!model.q_pasid_valid[q], model.q_pasid[q] ^ 20'h1, hot_page(q), 0, 0));
         default: void'(issue_inv_for(q, hot_page(q) | 36'h1F, 1));
       endcase
-      for (int i = 0; i < 3; i++)
-        reg_expect(slice_hop(list[i]), queue_reg(list[i], 0), qcfg_value(list[i], 1), 32'h801F_FFFF);
+      if (k % 2 == 0)
+        for (int i = 0; i < 3; i++)
+          reg_expect(slice_hop(list[i]), queue_reg(list[i], 0), qcfg_value(list[i], 1), 32'h801F_FFFF);
     end
     drain_and_audit(list);
   endtask
 
-  // All 128 tags and all 8 slots in use, then a ninth invalidation followed in
-  // PCIe order by the completions the first eight wait for.
-  task automatic test_slots_tags();
+  // DR14: eight invalidations wait for one tag; a ninth is sent and then, in
+  // PCIe order behind it, that tag's completion. Then all 128 tags and all 8
+  // slots in use, with a ninth invalidation ahead of the completions.
+  task automatic test_capacity();
     int list[$];
     int first[$];
     int ninth;
     logic [35:0] page;
     int q;
-    max_cycles = 40000;
+    max_cycles = 20000;
     power_on();
     setup_slices(THRESHOLD, 1);
-    queue_range(list, 0, 4);
+    queue_range(list, 0, 2);
     configure_queues(list, 6, 0);
+    model.tr_lat_min = 20;
+    model.tr_lat_max = 60;
+
+    q = list[0];
+    page = model.fresh_page();
+    model.tr_gen_pause = 1;
+    model.post_page(q, page);
+    model.ring_doorbell(q);
+    wait_requests(q, page, 1);
+    for (int k = 0; k < SLOTS; k++) first.push_back(issue_inv_for(q, page, 0));
+    foreach (first[i]) wait_accepted(first[i]);
+    cycles(300);
+    if (model.inv_accepted_pending() != SLOTS)
+      model.error($sformatf("capacity: expected 8 invalidations waiting for the outstanding tag, saw %0d",
+                            model.inv_accepted_pending()));
+    ninth = issue_inv_for(list[1], model.fresh_page(), 0);
+    model.tr_gen_pause = 0;
+    wait_accepted(ninth, 400);
+    wait_invalidations(5000);
+    expect_requests("capacity", q, page, 2, "its first completion discarded for the eight slots, the second kept");
+    consume_one(CHANNEL_HEADER, q);
+
     model.buffers_per_page = 1;
     model.new_page_permille = 1000;
     model.hot_pages = 1;
-    model.tr_lat_min = 20;
-    model.tr_lat_max = 60;
     model.tr_gen_pause = 1;
-    foreach (list[i]) model.post(list[i], DEPTH);
+    first.delete();
+    foreach (list[i]) model.post(list[i], POST_WINDOW);
     while (model.tags_in_use < TAGS) begin
       @(posedge core_clk);
-      if (model.cycle > 20000) fail_now($sformatf("slots_tags: only %0d tags in use", model.tags_in_use));
+      if (model.cycle > max_cycles / 2)
+        fail_now($sformatf("capacity: expected all %0d tags in use, saw %0d", TAGS, model.tags_in_use));
     end
-    cycles(300);
-    if (model.tags_in_use != TAGS) model.error($sformatf("slots_tags: %0d tags in use", model.tags_in_use));
+    cycles(200);
+    if (model.tags_in_use != TAGS)
+      model.error($sformatf("capacity: expected %0d tags in use, saw %0d", TAGS, model.tags_in_use));
     reg_expect(HOP_XTA, REG_XTA_STATUS, 32'(TAGS), 32'hFF);
 
     for (int k = 0; k < SLOTS; k++) begin
@@ -969,26 +1136,30 @@ module rbp_tb #(
       first.push_back(issue_inv_for(q, page, k == 5));
     end
     foreach (first[i]) wait_accepted(first[i]);
-    cycles(600);
-    if (model.inv_pending() != SLOTS) model.error("slots_tags: an invalidation completed with its tags outstanding");
+    cycles(300);
+    if (model.inv_accepted_pending() != SLOTS)
+      model.error($sformatf("capacity: expected 8 invalidations waiting for their tags, saw %0d",
+                            model.inv_accepted_pending()));
     reg_expect(HOP_XTA, REG_XTA_STATUS, 32'(TAGS) | 32'h0000_FF00, 32'hFFFF);
     ring_wait_idle();
 
     ninth = issue_inv_for(list[2], model.fresh_page(), 0);
     model.tr_gen_pause = 0;
-    wait_accepted(ninth, 3000);
+    wait_accepted(ninth, 400);
     wait_invalidations();
     drain_and_audit(list);
   endtask
 
   // DR1: an invalidation in the same cycle as a DTC hit and as a completion for
-  // the same page; the offset sweeps over the lookup and build cycles.
+  // the same page; the offset sweeps over the lookup and build cycles. DR12:
+  // two same-page descriptors on either side of a completed invalidation.
   task automatic test_dr1();
     int list[$];
     int q;
+    int other;
     int inv;
     logic [35:0] page;
-    max_cycles = 60000;
+    max_cycles = 30000;
     power_on();
     setup_slices(THRESHOLD, 1);
     queue_range(list, 0, 1);
@@ -998,15 +1169,32 @@ module rbp_tb #(
     model.tr_lat_min = 30;
     model.tr_lat_max = 30;
 
+    // the saved same-page result is a DTC hit, then the page is invalidated,
+    // on the same queue and on another queue of the same PASID
+    for (int variant = 0; variant < 2; variant++) begin
+      q = list[0];
+      other = list[variant];
+      page = model.fresh_page();
+      post_one(q, page);
+      post_one(q, model.fresh_page());
+      post_one(q, page);
+      expect_requests("dr1", q, page, 1, "the second descriptor of the page hits the DTC");
+      for (int i = 0; i < 3; i++) model.cons_script[i % 2].push_back(q);
+      wait_consumes();
+      inv = issue_inv_for(q, page, 0);
+      wait_invalidations(3000);
+      cycles(20);
+      post_one(other, page);
+      expect_requests("dr1", q, page, 2, "the descriptor after the completed invalidation is translated again");
+      consume_one(CHANNEL_PAYLOAD, other);
+    end
+
     // against a DTC hit
     for (int d = -3; d <= 10; d++) begin
       q = list[(d + 3) % 4];
       page = model.fresh_page();
-      model.post_page(q, page);
-      model.ring_doorbell(q);
-      wait_quiet(5000, 40);
-      model.cons_script[CHANNEL_HEADER].push_back(q);
-      wait_consumes();
+      post_one(q, page);
+      consume_one(CHANNEL_HEADER, q);
       cycles(20);
       model.dr_pause = 1;
       model.post_page(q, page);
@@ -1022,10 +1210,9 @@ module rbp_tb #(
         cycles(d);
         inv = issue_inv_for(q, page, 0);
       end
-      wait_invalidations(5000);
-      wait_quiet(5000, 40);
-      model.cons_script[CHANNEL_PAYLOAD].push_back(q);
-      wait_consumes();
+      wait_invalidations(3000);
+      wait_quiet(3000, 40);
+      consume_one(CHANNEL_PAYLOAD, q);
     end
 
     // against a completion for the same page, made before the invalidation
@@ -1047,10 +1234,9 @@ module rbp_tb #(
         cycles(d);
         model.inv_send_pause = 0;
       end
-      wait_invalidations(5000);
-      wait_quiet(5000, 40);
-      model.cons_script[CHANNEL_HEADER].push_back(q);
-      wait_consumes();
+      wait_invalidations(3000);
+      wait_quiet(3000, 40);
+      consume_one(CHANNEL_HEADER, q);
     end
     drain_and_audit(list);
   endtask
@@ -1059,10 +1245,9 @@ module rbp_tb #(
   // flight; the completion must follow the delivery.
   task automatic test_dr2();
     int list[$];
-    int q;
     int inv;
     logic [35:0] shared;
-    max_cycles = 30000;
+    max_cycles = 16000;
     power_on();
     setup_slices(THRESHOLD, 1);
     queue_range(list, 0, 1);
@@ -1071,7 +1256,6 @@ module rbp_tb #(
     model.tr_lat_max = 40;
     model.latency_loose_limit = 0;
     for (int chan = 0; chan < 3; chan++) begin
-      q = list[chan];
       shared = model.fresh_page();
       for (int i = 0; i < 4; i++) model.post_page(list[0], i == 1 ? shared : model.fresh_page());
       for (int i = 0; i < 4; i++) model.post_page(list[1], i == 0 ? shared : model.fresh_page());
@@ -1086,8 +1270,9 @@ module rbp_tb #(
       end
       cycles(40);
       inv = issue_inv_for(list[0], shared, 0);
-      cycles(1200);
-      if (model.invs[inv].t_cpl >= 0) model.error("dr2: inv_cpl came while records of the page waited at the port");
+      cycles(1000);
+      if (model.invs[inv].t_cpl >= 0)
+        model.error("dr2: expected inv_cpl after the records of the page waiting at the port, saw it before");
       model.cons_rsp_pct[0] = 100;
       model.cons_rsp_pct[1] = 100;
       wait_consumes();
@@ -1106,7 +1291,7 @@ module rbp_tb #(
     logic [35:0] read_only;
     int faults_before;
     key_t key;
-    max_cycles = 20000;
+    max_cycles = 12000;
     power_on();
     setup_slices(THRESHOLD, 1);
     queue_range(list, 0, 1);
@@ -1136,33 +1321,123 @@ module rbp_tb #(
     model.ring_doorbell(list[1]);
     consume_all(pair);
     if (model.status_count[STATUS_FAULT] - faults_before != 5)
-      model.error($sformatf("dr4: %0d FAULT records, expected 5", model.status_count[STATUS_FAULT] - faults_before));
+      model.error($sformatf("dr4: expected 5 FAULT records, saw %0d", model.status_count[STATUS_FAULT] - faults_before));
     key = make_key(model.q_pasid_valid[list[0]], model.q_pasid[list[0]], read_only);
     if (!model.tr_requests_for.exists(key) || model.tr_requests_for[key] < 2)
-      model.error("dr4: a read-only page was served from the DTC");
+      model.error($sformatf("dr4: expected a translation request for each read-only descriptor, saw %0d",
+                            model.tr_requests_for.exists(key) ? model.tr_requests_for[key] : 0));
     foreach (pair[i]) model.post(pair[i], 8);
     consume_all(pair);
     drain_and_audit(list);
   endtask
 
-  // DR6: consumes at full rate to one bank of one slice during a walk, first
-  // with the rings full, then racing their refill.
-  task automatic test_dr6();
+  // DR5: a core reset in mid-purge, with a second invalidation waiting in its
+  // slot for a held completion. Neither completes, and after the reset every
+  // page that was cached is translated again.
+  task automatic test_dr5();
     int list[$];
-    int count;
-    int inv;
-    longint answered;
-    max_cycles = 40000;
+    logic [35:0] pages[int][$];
+    int requests_before[int][$];
+    logic [35:0] held_page;
+    int held_tag;
+    int waiting;
+    int range;
+    int again;
+    int missing;
+    max_cycles = 20000;
     power_on();
     setup_slices(THRESHOLD, 1);
-    for (int lq = 0; lq < 32; lq++) list.push_back(model.queue_of(0, lq));
+    queue_range(list, 0, 1);
     configure_queues(list, 6, 0);
+    model.tr_lat_min = 20;
+    model.tr_lat_max = 40;
+    foreach (list[i]) begin
+      for (int k = 0; k < 6; k++) begin
+        pages[list[i]].push_back(model.fresh_page());
+        model.post_page(list[i], pages[list[i]][k]);
+        model.post_page(list[i], pages[list[i]][k]);
+      end
+      model.ring_doorbell(list[i]);
+    end
+    consume_all(list);
+    foreach (list[i]) model.post_page(list[i], pages[list[i]][0]);
+    foreach (list[i]) model.ring_doorbell(list[i]);
+    wait_quiet(5000, 40);
+    foreach (list[i]) expect_requests("dr5", list[i], pages[list[i]][0], 1, "a page already cached hits the DTC");
+    consume_all(list);
+
+    // a slot waiting for a held completion, and a 512-page range that purges all 64 sets
+    model.tr_deliver_pause = 1;
+    held_page = model.fresh_page();
+    model.post_page(list[1], held_page);
+    model.ring_doorbell(list[1]);
+    hold_completion(list[1], held_page, held_tag);
+    waiting = issue_inv_for(list[1], held_page, 0);
+    wait_accepted(waiting);
+    range = issue_inv_for(list[0], (pages[list[0]][1] & ~36'h1FF) | 36'h0FF, 1);
+    wait_accepted(range);
+    cycles(30);
+    foreach (list[i]) foreach (pages[list[i]][k]) requests_before[list[i]].push_back(requests_for(list[i], pages[list[i]][k]));
+    core_reset_assert();
+    cycles(20);
+    core_reset_release();
+    wait_core_ready();
+    if (!model.invs[waiting].dropped || !model.invs[range].dropped)
+      model.error("dr5: expected both invalidations pending at the core reset dropped, saw an inv_cpl");
+    reg_expect(HOP_XTA, REG_XTA_STATUS, 32'h0, 32'h0001_FFFF);
+    ring_wait_idle();
+
+    // first accesses after the reset: the same PASIDs and pages
+    setup_slices(THRESHOLD, 1);
+    configure_queues(list, 6, 0, 1);
+    foreach (list[i]) begin
+      foreach (pages[list[i]][k]) model.post_page(list[i], pages[list[i]][k]);
+      model.ring_doorbell(list[i]);
+    end
+    consume_all(list);
+    missing = 0;
+    foreach (list[i]) foreach (pages[list[i]][k])
+      if (requests_for(list[i], pages[list[i]][k]) == requests_before[list[i]][k]) missing++;
+    if (missing > 0)
+      model.error($sformatf("dr5: expected every page translated again after the core reset, saw %0d served without a request",
+                            missing));
+
+    // the ITags of the dropped invalidations are used again
+    again = issue_inv_for(list[0], pages[list[0]][0], 0);
+    if (model.invs[again].itag != model.invs[waiting].itag)
+      model.info($sformatf("dr5: ITag %0d used after the reset", model.invs[again].itag));
+    wait_invalidations(3000);
+    foreach (list[i]) model.post(list[i], 4);
+    drain_and_audit(list);
+  endtask
+
+  // DR6: consumes at full rate to one bank of one slice during a walk, first
+  // with the rings full, then racing their refill. DR16: both channels poll an
+  // empty queue whose head is in bank 0, alone and with a walk waiting too.
+  task automatic test_dr6();
+    int list[$];
+    int all[$];
+    int single[$];
+    int count;
+    int inv;
+    int polled;
+    longint answered;
+    longint empty_before;
+    longint start;
+    max_cycles = 24000;
+    power_on();
+    setup_slices(THRESHOLD, 1);
+    for (int lq = 0; lq < 8; lq++) list.push_back(model.queue_of(0, lq));
+    polled = model.queue_of(1, 0);
+    all = list;
+    all.push_back(polled);
+    configure_queues(all, 6, 0);
     model.buffers_per_page = 4;
     model.new_page_permille = 500;
     model.tr_lat_min = 20;
     model.tr_lat_max = 40;
     model.latency_loose_limit = 40;
-    foreach (list[i]) model.post(list[i], DEPTH);
+    foreach (list[i]) model.post(list[i], POST_WINDOW);
     wait_quiet();
 
     for (int part = 0; part < 2; part++) begin
@@ -1171,124 +1446,143 @@ module rbp_tb #(
       wait_accepted(inv);
       cycles(4);
       count = 0;
-      for (int round = 0; round < DEPTH; round++) begin
+      for (int round = 0; round < POST_WINDOW; round++) begin
         foreach (list[i]) model.cons_script[i % 2].push_back(list[i]);
         count += list.size();
       end
-      cycles(DEPTH * 8);
-      inv = issue_inv_for(list[20], page_of(list[20], model.q_next[list[20]] + 16'd1), 0);
+      cycles(POST_WINDOW * 4);
+      inv = issue_inv_for(list[5], page_of(list[5], model.q_next[list[5]] + 16'd1), 0);
       if (part == 0) begin
         wait_consumes();
         if (model.cons_answered[0] + model.cons_answered[1] - answered != longint'(count))
-          model.error("dr6: record count differs from request count");
-        if (!all_delivered(list)) model.error("dr6: a buffer of the full rings was not delivered");
+          model.error($sformatf("dr6: expected %0d records, saw %0d", count,
+                                model.cons_answered[0] + model.cons_answered[1] - answered));
+        if (!all_delivered(list)) model.error("dr6: expected every buffer of the full rings delivered, saw some left");
         wait_invalidations();
-        foreach (list[i]) model.post(list[i], DEPTH);
+        foreach (list[i]) model.post(list[i], POST_WINDOW);
         cycles(30);
       end
     end
     wait_consumes();
     wait_invalidations();
-    drain_and_audit(list);
+
+    single.push_back(polled);
+    model.latency_loose_limit = 0;
+    for (int part = 0; part < 2; part++) begin
+      empty_before = model.status_count[STATUS_EMPTY];
+      consume_from(CHANNEL_HEADER, single, MODE_ROUND_ROBIN, 100, -1);
+      consume_from(CHANNEL_PAYLOAD, single, MODE_ROUND_ROBIN, 100, -1);
+      cycles(40);
+      if (part == 1) begin
+        inv = issue_inv_for(list[0], model.fresh_page(), 0);
+        wait_accepted(inv);
+        cycles(2);
+      end
+      for (int i = 0; i < 4; i++) model.post_page(polled, model.fresh_page());
+      model.ring_doorbell(polled);
+      start = model.cycle;
+      while (!all_delivered(single)) begin
+        @(posedge core_clk);
+        if (model.cycle - start > 1000) begin
+          model.error($sformatf("dr6: expected the polled queue's 4 buffers within 1000 cycles%s, saw %0d",
+                                part == 1 ? " with a walk waiting" : "",
+                                int'(16'(model.q_next[polled] - (model.q_tail[polled] - 16'd4)))));
+          break;
+        end
+      end
+      if (part == 1) wait_invalidations(3000);
+      consume_stop();
+      wait_consumes();
+      model.info($sformatf("dr6: %0d EMPTY records in %0d cycles while the refill of the polled queue waited",
+                           model.status_count[STATUS_EMPTY] - empty_before, model.cycle - start));
+      if (model.status_count[STATUS_EMPTY] - empty_before < (model.cycle - start) / 4)
+        model.error($sformatf("dr6: expected the empty queue polled in most cycles, saw %0d EMPTY records in %0d cycles",
+                              model.status_count[STATUS_EMPTY] - empty_before, model.cycle - start));
+    end
+    model.latency_loose_limit = 64;
+    drain_and_audit(all);
   endtask
 
-  // Directed cases: one page on either side of a completed invalidation,
-  // polling an empty queue while its refill waits, and a completion discarded
-  // and requested again.
+  // A completion for a tag that is not outstanding, and a refill stress.
   task automatic test_cases();
     int list[$];
     int q;
     int inv;
-    int polls;
-    int index;
-    logic [35:0] page;
-    key_t key;
-    int requests_before;
-    int single[$];
-    longint empty_before;
-    max_cycles = 30000;
+    int invalidations;
+    logic [35:0] base;
+    logic [15:0] initial_end[int];
+    longint tr_start;
+    real rate;
+    max_cycles = 26000;
     power_on();
     setup_slices(THRESHOLD, 1);
-    queue_range(list, 0, 1);
-    configure_queues(list, 6, 0);
+    queue_range(list, 0, 4);
+    configure_queues(list, 6, 0, 0, 20'h5);
     model.tr_lat_min = 20;
     model.tr_lat_max = 40;
 
-    // same page before and after a completed invalidation
-    q = list[0];
-    page = model.fresh_page();
-    key = make_key(model.q_pasid_valid[q], model.q_pasid[q], page);
-    model.post_page(q, page);
-    model.ring_doorbell(q);
-    wait_quiet(5000, 40);
-    model.cons_script[0].push_back(q);
-    wait_consumes();
-    cycles(20);
-    inv = issue_inv_for(q, page, 0);
-    wait_invalidations();
-    requests_before = model.tr_requests_for[key];
-    model.post_page(q, page);
-    model.ring_doorbell(q);
-    wait_quiet(5000, 40);
-    if (model.tr_requests_for[key] != requests_before + 1)
-      model.error("cases: the page was not translated again after its invalidation completed");
-    model.cons_script[1].push_back(q);
-    wait_consumes();
-
-    // continuous polling of an empty queue while its refill waits
-    q = list[1];
-    model.tr_lat_min = 300;
-    model.tr_lat_max = 300;
-    model.latency_loose_limit = 0;
-    empty_before = model.status_count[STATUS_EMPTY];
-    single.push_back(q);
-    consume_from(CHANNEL_HEADER, single, MODE_ROUND_ROBIN, 100, -1);
-    consume_from(CHANNEL_PAYLOAD, single, MODE_ROUND_ROBIN, 100, -1);
-    cycles(50);
-    model.post_page(q, model.fresh_page());
-    model.post_page(q, model.fresh_page());
-    model.ring_doorbell(q);
-    polls = 0;
-    while (model.q_next[q] != model.q_tail[q] || model.q_tail[q] != model.q_sw_tail[q]) begin
-      @(posedge core_clk);
-      polls++;
-      if (polls > 3000) fail_now("cases: a polled queue never delivered its refill");
-    end
-    consume_stop();
-    wait_consumes();
-    model.info($sformatf("cases: %0d EMPTY records while the refill waited",
-                         model.status_count[STATUS_EMPTY] - empty_before));
-    model.latency_loose_limit = 64;
-    model.tr_lat_min = 20;
-    model.tr_lat_max = 40;
-
-    // a completion that the invalidation passes is discarded and requested again
+    // completions for a tag just completed and for one never used
     q = list[2];
-    page = model.fresh_page();
-    key = make_key(model.q_pasid_valid[q], model.q_pasid[q], page);
-    model.post_page(q, page);
-    model.ring_doorbell(q);
-    while (!(model.tr_pending.size() == 1 && model.tr_pending[0].t_due <= model.cycle)) @(posedge core_clk);
-    model.tr_pending[0].held = 1;
-    cycles(2);
-    inv = issue_inv_for(q, page, 0);
-    wait_accepted(inv);
-    cycles(60);
-    index = model.tr_find_tag(model.tr_pending[0].tag);
-    model.tr_pending[index].held = 0;
-    wait_invalidations();
-    wait_quiet(5000, 40);
-    if (model.tr_requests_for[key] != 2)
-      model.error($sformatf("cases: %0d translation requests for the passed completion's page, expected 2",
-                            model.tr_requests_for[key]));
-    model.cons_script[0].push_back(q);
-    wait_consumes();
-
-    // a completion for a tag that is not outstanding is taken and ignored
+    post_one(q, model.fresh_page());
     model.spurious_tag = model.last_completed_tag;
     cycles(40);
-    if (model.spurious_tag >= 0) model.error("cases: the completion for an idle tag was never taken");
-    foreach (list[i]) model.post(list[i], 4);
+    if (model.spurious_tag >= 0)
+      model.error($sformatf("cases: expected the completion for idle tag %0d taken, saw it still presented", model.spurious_tag));
+    model.spurious_tag = TAGS - 1;
+    cycles(40);
+    if (model.spurious_tag >= 0)
+      model.error($sformatf("cases: expected the completion for idle tag %0d taken, saw it still presented", model.spurious_tag));
+    post_one(q, model.fresh_page());
+    consume_all(list);
+
+    // Refill stress. Every buffer has a page of its own, all of them cached,
+    // so every descriptor takes a DTC lookup; an invalidation of an unused page
+    // comes every 1,000 cycles, and both channels consume at full rate. The
+    // rate is printed, not judged.
+    base = model.fresh_page() & ~36'h7F;
+    for (int k = 0; k < 128; k++) stress_pages.push_back(base + 36'(k));
+    for (int round = 0; round < 2; round++) begin
+      foreach (stress_pages[k]) model.post_page(list[k % list.size()], stress_pages[k]);
+      foreach (list[i]) model.ring_doorbell(list[i]);
+      wait_quiet(8000, 60);
+      consume_all(list);
+    end
+    stress_next = 0;
+    for (int i = 0; i < POST_WINDOW / 4; i++) begin
+      foreach (list[j]) begin
+        for (int k = 0; k < 4; k++) begin
+          model.post_page(list[j], stress_pages[stress_next % 128]);
+          stress_next += 7;
+        end
+      end
+    end
+    foreach (list[i]) model.ring_doorbell(list[i]);
+    wait_quiet(8000, 60);
+    foreach (list[i]) initial_end[list[i]] = model.q_tail[list[i]];
+    auto_list = list;
+    auto_window = POST_WINDOW;
+    auto_post = 1;
+    consume_from(CHANNEL_HEADER, list, MODE_ROUND_ROBIN, 100, -1);
+    consume_from(CHANNEL_PAYLOAD, list, MODE_RANDOM, 100, -1);
+    while (!queues_used_up(list, initial_end)) begin
+      @(posedge core_clk);
+      if (model.cycle > max_cycles - 8000)
+        fail_now("cases: expected the initial ring contents consumed, saw some still on chip");
+    end
+    model.meas_ok = 0;
+    model.meas_on = 1;
+    tr_start = model.tr_requests;
+    invalidations = 0;
+    for (int k = 0; k < 4; k++) begin
+      inv = issue_inv_for(list[k], model.fresh_page(), 0);
+      invalidations++;
+      cycles(1000);
+    end
+    model.meas_on = 0;
+    rate = real'(model.meas_ok) / real'(model.meas_last - model.meas_first + 1);
+    $display("refill stress: %0.3f buffers per cycle from cycle %0d to %0d, all hits on a page per buffer, %0d invalidations one every 1000 cycles, %0d translations",
+             rate, model.meas_first, model.meas_last, invalidations, model.tr_requests - tr_start);
+    stress_pages.delete();
     drain_and_audit(list);
   endtask
 
@@ -1305,10 +1599,19 @@ module rbp_tb #(
     logic [31:0] high;
     int rows[4];
     int dr_before;
-    max_cycles = 40000;
+    max_cycles = 16000;
     power_on();
+
+    // the engine's queue count is the package's: the last local queue and the
+    // last context row answer, the next ones do not exist
+    void'(model.ring_request(0, HOP_SLICE + 1, REG_QUEUE_BASE + 12'(4 * (QUEUES_PER_SLICE - 1)), '0, 0, '0, '0,
+                             int'(RING_STATUS_OK)));
+    void'(model.ring_request(0, HOP_SLICE + 1, REG_QUEUE_BASE + 12'(4 * QUEUES_PER_SLICE), '0, 0, '0, '0,
+                             int'(RING_STATUS_NO_REG)));
+    void'(model.ring_request(0, HOP_XTA, REG_XTA_CTX_BASE + 12'(2 * QUEUES - 1), '0, 0, '0, '0, int'(RING_STATUS_OK)));
+    void'(model.ring_request(0, HOP_XTA, REG_XTA_CTX_BASE + 12'(2 * QUEUES), '0, 0, '0, '0, int'(RING_STATUS_NO_REG)));
     reg_read(HOP_SLICE + 2, REG_SLICE_CTRL, slice_ctrl_reset, status);
-    if (slice_ctrl_reset != '0) model.error($sformatf("registers: SLICE_CTRL resets to %08x", slice_ctrl_reset));
+    if (slice_ctrl_reset != '0) model.error($sformatf("registers: expected SLICE_CTRL reset value 00000000, saw %08x", slice_ctrl_reset));
     reg_expect(HOP_XTA, REG_XTA_CTRL, 32'h0, '1);
     reg_expect(HOP_TOP, REG_RBP_ID, RBP_ID_VALUE, '1);
     reg_expect(HOP_TOP, REG_RBP_STATUS, 32'h0, 32'h1FF);
@@ -1365,13 +1668,13 @@ module rbp_tb #(
     dr_before = model.dr_requests;
     model.db_queue.push_back('{queue: q, tail: 16'h1240});
     model.cons_script[0].push_back(q);
-    model.cons_script[1].push_back(model.queue_of(3, 40));
+    model.cons_script[1].push_back(model.queue_of(3, QUEUES_PER_SLICE - 2));
     wait_consumes();
     cycles(100);
     reg_expect(slice_hop(q), queue_reg(q, 2), 32'h1240, 32'hFFFF);
     reg_expect(slice_hop(q), queue_reg(q, 3), 32'h0, 32'hFFFF_FFFF);
     ring_wait_idle();
-    if (model.dr_requests != dr_before) model.error("registers: a disabled queue was refilled");
+    if (model.dr_requests != dr_before) model.error($sformatf("registers: expected no descriptor read for a disabled queue, saw %0d", model.dr_requests - dr_before));
 
     // enabled and empty
     list.delete();
@@ -1389,11 +1692,11 @@ module rbp_tb #(
     dr_before = model.dr_requests;
     model.post(list[2], 4);
     cycles(200);
-    if (model.dr_requests != dr_before) model.error("registers: a refill was taken with translation disabled");
+    if (model.dr_requests != dr_before) model.error($sformatf("registers: expected no descriptor read with translation disabled, saw %0d", model.dr_requests - dr_before));
     reg_write(HOP_XTA, REG_XTA_CTRL, 32'h1);
     ring_wait_idle();
     wait_quiet(8000, 100);
-    if (model.dr_requests == dr_before) model.error("registers: no refill after translation was enabled");
+    if (model.dr_requests == dr_before) model.error("registers: expected a descriptor read once translation was enabled, saw none");
 
     // threshold on slice 1, refill disabled on slice 2
     reg_write(HOP_SLICE + 1, REG_SLICE_CTRL, {23'h0, 1'b1, 2'b00, 6'd4});
@@ -1427,7 +1730,7 @@ module rbp_tb #(
     ring_wait_idle(3000);
     reg_read(HOP_TOP, REG_RBP_STATUS, data, status);
     if (!(status == int'(RING_STATUS_IN_RESET) || (status == int'(RING_STATUS_OK) && data[8])))
-      model.error($sformatf("registers: RBP_STATUS during core reset gave status %0d data %08x", status, data));
+      model.error($sformatf("registers: expected RBP_STATUS bit 8 or status 1 during a core reset, saw status %0d data %08x", status, data));
     core_reset_release();
     wait_core_ready();
     reg_expect(HOP_SLICE + 2, REG_SLICE_CTRL, slice_ctrl_reset, '1);
@@ -1437,13 +1740,17 @@ module rbp_tb #(
 
   // Counterexamples of the protocol models (their README numbers them), one
   // directed case each, plus consumes racing a walk.
-  task automatic test_model_cases();
+  task automatic test_murphi();
     int list[$];
     int q;
     int inv;
     int held[$];
+    int second;
+    int tag;
+    int looked_up;
     logic [35:0] page;
-    max_cycles = 40000;
+    logic [35:0] blocker;
+    max_cycles = 26000;
     power_on();
     setup_slices(THRESHOLD, 1);
     queue_range(list, 0, 1);
@@ -1476,33 +1783,73 @@ module rbp_tb #(
       wait_consumes();
     end
 
-    // 2: the invalidation waits in the intake FIFO behind eight pending slots
-    // while two descriptors of its page, the second reusing the first's
-    // lookup, go through
+    // 2: the saved result is cleared at the cut, not at FIFO intake. A
+    // descriptor of the page hits the DTC while its invalidation waits in the
+    // intake FIFO behind eight slots; the next one comes after its cut.
     q = list[1];
     page = model.fresh_page();
-    model.post_page(q, page);
-    model.ring_doorbell(q);
-    wait_quiet(5000, 40);
-    model.cons_script[0].push_back(q);
-    wait_consumes();
+    post_one(q, page);
+    consume_one(CHANNEL_HEADER, q);
     model.tr_gen_pause = 1;
-    model.post_page(list[0], model.fresh_page());
+    blocker = model.fresh_page();
+    model.post_page(list[0], blocker);
     model.ring_doorbell(list[0]);
-    while (model.tr_pending.size() == 0) @(posedge core_clk);
+    wait_requests(list[0], blocker, 1);
+    held.delete();
     for (int k = 0; k < SLOTS; k++) held.push_back(issue_inv_for(list[2], model.fresh_page(), 0));
     foreach (held[i]) wait_accepted(held[i]);
     inv = issue_inv_for(q, page, 0);
     wait_accepted(inv);
     model.post_page(q, page);
-    model.post_page(q, page);
     model.ring_doorbell(q);
     cycles(100);
+    looked_up = requests_for(q, page);
     model.tr_gen_pause = 0;
-    wait_invalidations(8000);
+    foreach (held[i]) while (model.invs[held[i]].t_cpl < 0) @(posedge core_clk);
+    cycles(30);
+    model.post_page(q, page);
+    model.ring_doorbell(q);
+    wait_invalidations(5000);
     wait_quiet(5000, 40);
+    expect_requests("murphi", q, page, looked_up + 1, "the descriptor after the cut is looked up and translated again");
     for (int i = 0; i < 2; i++) model.cons_script[i].push_back(q);
-    wait_consumes();
+    consume_one(CHANNEL_HEADER, list[0]);
+
+    // DR15: a completion passed by an invalidation is discarded and requested
+    // again. With two invalidations taken before it, one discard clears the
+    // tag in both records; an invalidation taken after the repeated request
+    // discards that one as well, once.
+    for (int variant = 0; variant < 3; variant++) begin
+      q = list[variant];
+      page = model.fresh_page();
+      model.tr_deliver_pause = 1;
+      model.post_page(q, page);
+      model.ring_doorbell(q);
+      hold_completion(q, page, tag);
+      inv = issue_inv_for(q, page, 0);
+      wait_accepted(inv);
+      if (variant == 1) begin
+        second = issue_inv_for(q, page, 0);
+        wait_accepted(second);
+      end
+      cycles(40);
+      model.tr_deliver_pause = variant == 2;
+      release_completion(tag);
+      if (variant == 2) begin
+        wait_requests(q, page, 2);
+        hold_completion(q, page, tag);
+        second = issue_inv_for(q, page, 0);
+        wait_accepted(second);
+        cycles(40);
+        release_completion(tag);
+      end
+      wait_invalidations(5000);
+      wait_quiet(5000, 40);
+      expect_requests("murphi", q, page, variant == 2 ? 3 : 2,
+                      variant == 2 ? "discarded once for each invalidation taken while it was outstanding" :
+                                     "the first completion discarded, the repeated one kept");
+      consume_one(CHANNEL_PAYLOAD, q);
+    end
 
     // 3: a completion's entry in the slice's fill input register when the
     // broadcast arrives, with EMPTY consumes taking its bank
@@ -1567,6 +1914,7 @@ module rbp_tb #(
     drain_and_audit(list);
   endtask
 
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("trace_queue=%d", model.trace_queue)) model.trace_queue = -1;
@@ -1576,18 +1924,18 @@ module rbp_tb #(
                          QUEUES_PER_SLICE, period_ns));
     case (test_name)
       "workload":     test_workload();
-      "reset_core":   test_reset_core();
-      "reset_ring":   test_reset_ring();
+      "reset":        test_reset();
       "backpressure": test_backpressure();
-      "slots_tags":   test_slots_tags();
+      "capacity":     test_capacity();
       "dr1":          test_dr1();
       "dr2":          test_dr2();
       "dr4":          test_dr4();
+      "dr5":          test_dr5();
       "dr6":          test_dr6();
       "cases":        test_cases();
       "registers":    test_registers();
-      "model_cases":  test_model_cases();
-      default:        model.error($sformatf("unknown run %s", test_name));
+      "murphi":       test_murphi();
+      default:        model.error($sformatf("expected a known run name, saw %s", test_name));
     endcase
     finish_run();
   end

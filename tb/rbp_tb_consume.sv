@@ -58,7 +58,7 @@ module rbp_tb_consume #(
       end
       if (rsp_valid) begin
         if (waiting.size() == 0) begin
-          model.error($sformatf("channel %0d: response with no request outstanding", CHANNEL));
+          model.error($sformatf("channel %0d: expected no response with no request outstanding, saw one", CHANNEL));
         end else begin
           if (!head_seen) begin
             head_seen = 1;

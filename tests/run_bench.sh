@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Builds the top-level testbench with Verilator and runs it, once per run name.
-#   tests/run_bench.sh              every run at QUEUES_PER_SLICE = 64, then the short Q = 32 run
+#   tests/run_bench.sh              every run at the package's QUEUES_PER_SLICE (32)
 #   tests/run_bench.sh dr1 dr2      the named runs only
-#   tests/run_bench.sh --q32        the Q = 32 run only
+#   tests/run_bench.sh --q64 [RUN]  short run at QUEUES_PER_SLICE = 64 (default: reset)
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -10,34 +10,26 @@ cd "$root"
 build=build/tb
 kit=$FLOW_HOME/platforms/asap7/verilog
 
-runs_all="workload reset_core reset_ring backpressure slots_tags dr1 dr2 dr4 dr6 cases registers model_cases"
-runs_q32="dr6"
+runs_all="workload reset backpressure capacity dr1 dr2 dr4 dr5 dr6 cases registers murphi"
 
-# The kit's memory models are used as they are (they OR a write into the row)
-# and its cell library gives the clock gate.
+# The kit's memory models are used as they are and its cell library gives the
+# clock gate. The size comes from rbp_pkg, so Q = 64 is a define, not a
+# parameter override.
 sources() {
-  local top=${1:-tb/rbp_tb.sv}
   echo rtl/common/rbp_pkg.sv
   ls rtl/common/*.sv | grep -v rbp_pkg.sv
   ls rtl/rqs/*.sv rtl/xta/*.sv rtl/rbp/*.sv macros/*.sv
   echo "$kit/fakeram_256x128.v" "$kit/fakeram_256x64.v"
   echo -v "$kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-  echo tb/rbp_ref_pkg.sv tb/rbp_tb_host.sv tb/rbp_tb_consume.sv tb/rbp_tb_ring.sv "$top"
+  echo tb/rbp_ref_pkg.sv tb/rbp_tb_host.sv tb/rbp_tb_consume.sv tb/rbp_tb_ring.sv tb/rbp_tb.sv
 }
 
-# The bench instantiates the engine at its default size, so the Q = 32 build
-# elaborates a copy of the top with the size passed down to dut.
 build_bench() {
-  local dir=$1 top=tb/rbp_tb.sv
+  local dir=$1
   shift
   mkdir -p "$dir"
-  if [ $# -gt 0 ]; then
-    top=$dir/rbp_tb.sv
-    sed 's/^  rbp dut (/  rbp #(.QUEUES_PER_SLICE(QUEUES_PER_SLICE)) dut (/' tb/rbp_tb.sv > "$top"
-    grep -q "rbp #(.QUEUES_PER_SLICE" "$top" || { echo "cannot size the engine in $top"; return 1; }
-  fi
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-    --top-module rbp_tb --Mdir "$dir/obj" -o rbp_tb "$@" $(sources "$top") > "$dir/build.log" 2>&1
+    --top-module rbp_tb --Mdir "$dir/obj" -o rbp_tb "$@" $(sources) > "$dir/build.log" 2>&1
   local status=$?
   if [ $status -ne 0 ]; then
     grep -m 20 -E "%Error" "$dir/build.log"
@@ -49,28 +41,25 @@ build_bench() {
 run_one() {
   local dir=$1 name=$2 start end verdict
   start=$(date +%s.%N)
-  "$dir/obj/rbp_tb" +test="$name" +period_ns=1 > "$dir/$name.log" 2>&1
+  "$dir/obj/rbp_tb" +verilator+seed+1 +test="$name" +period_ns=1 > "$dir/$name.log" 2>&1
   end=$(date +%s.%N)
-  verdict=$(grep -v "^- " "$dir/$name.log" | tail -n 1)
-  printf "%-14s %6.1f s  %s\n" "$name" "$(echo "$end - $start" | bc)" "$verdict"
-  grep -h "^FIGURE" "$dir/$name.log" | grep -v "FIGURE cycles" | sed 's/^/    /'
-  [ "$verdict" = "BENCH PASS" ]
+  verdict=$(grep -E "^BENCH (PASS|FAIL)" "$dir/$name.log" | tail -n 1)
+  printf "%-14s %6.1f s  %s\n" "$name" "$(echo "$end - $start" | bc)" "${verdict:-no verdict}"
+  grep -m 1 "^ERROR" "$dir/$name.log" | sed 's/^/    /'
+  grep -h "^FIGURE\|^refill stress" "$dir/$name.log" | grep -v "FIGURE cycles" | sed 's/^/    /'
+  [ "$(tail -n 3 "$dir/$name.log" | grep -c '^BENCH PASS')" = 1 ] && ! grep -q "^BENCH FAIL" "$dir/$name.log"
 }
 
 failed=0
-if [ "${1:-}" = "--q32" ]; then
-  build_bench $build/q32 -GQUEUES_PER_SLICE=32 || exit 1
-  for name in $runs_q32; do run_one $build/q32 "$name" || failed=1; done
+if [ "${1:-}" = "--q64" ]; then
+  shift
+  build_bench $build/q64 +define+RBP_QUEUES_PER_SLICE=64 || exit 1
+  for name in ${*:-reset}; do run_one $build/q64 "$name" || failed=1; done
   exit $failed
 fi
 
-build_bench $build/q64 || exit 1
-selected=${*:-$runs_all}
+build_bench $build/q32 || exit 1
 total_start=$(date +%s.%N)
-for name in $selected; do run_one $build/q64 "$name" || failed=1; done
+for name in ${*:-$runs_all}; do run_one $build/q32 "$name" || failed=1; done
 printf "total %0.1f s\n" "$(echo "$(date +%s.%N) - $total_start" | bc)"
-if [ $# -eq 0 ]; then
-  build_bench $build/q32 -GQUEUES_PER_SLICE=32 || exit 1
-  for name in $runs_q32; do run_one $build/q32 "$name" || failed=1; done
-fi
 exit $failed
