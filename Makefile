@@ -21,9 +21,9 @@ ESTIMATE_rqs := 20000
 ESTIMATE_xta := 19000
 ESTIMATE_rbp := 10000
 
-# Q=32 synthesizes every level with 32 queues per slice.
+# Q=64 synthesizes every level with 64 queues per slice, in a folder of its own.
 Q ?=
-SYNTH_DIR ?= build/synth
+SYNTH_DIR ?= build/synth$(if $(Q),/q$(Q))
 
 .PHONY: synth $(addprefix synth-,$(LEVELS))
 synth: $(addprefix synth-,$(LEVELS))
@@ -33,7 +33,7 @@ $(addprefix synth-,$(LEVELS)): synth-%: $(SYNTH_DIR)/%/synth.v
 $(SYNTH_DIR)/%/synth.v: designs/%.json synth/synth.tcl $(RTL)
 	mkdir -p $(@D)
 	SYNTH_DESIGN=$< SYNTH_OUT=$(@D) SYNTH_ESTIMATE=$(ESTIMATE_$*) \
-	  SYNTH_PARAMS="$(if $(Q),QUEUES_PER_SLICE=$(Q))" \
+	  SYNTH_DEFINES="$(if $(Q),RBP_QUEUES_PER_SLICE=$(Q))" \
 	  yosys -q -l $(@D)/yosys.log -c synth/synth.tcl
 
 # Each bad input must stop synthesis with its own message, and the good one must pass.
@@ -53,45 +53,50 @@ check-synth-guards:
 	done < tests/cases/synth/expected.txt; \
 	exit $$failed
 
+# physical design
+include flow/flow.mk
+
 # sign-off
 SIGNOFF := signoff run -j $(THREADS)
 
 .PHONY: test $(addprefix bench-,$(LEVELS))
-test: bench-rbp
+test: $(addprefix bench-,$(LEVELS))
 
 $(addprefix bench-,$(LEVELS)): bench-%:
 	$(SIGNOFF) signoff/$*.toml --only lock,design,bench
 
-# Early runs take the placed database where the flow has made one, else the netlist.
-EARLY_rqs = $(firstword $(wildcard build/pd/rqs/3_place.odb) $(SYNTH_DIR)/rqs/synth.v)
-EARLY_xta = $(SYNTH_DIR)/xta/synth.v
-EARLY_rbp = $(SYNTH_DIR)/rbp/synth.v
+# Early runs take the placed database where the flow has made one, else the netlist. The
+# top's run reads the partitions' views at every corner.
+EARLY_rqs = $(firstword $(wildcard $(PD)/rqs/3_place.odb) $(SYNTH_DIR)/rqs/synth.v)
+EARLY_xta = $(firstword $(wildcard $(PD)/xta/3_place.odb) $(SYNTH_DIR)/xta/synth.v)
+EARLY_rbp = $(firstword $(wildcard $(PD)/rbp/3_place.odb) $(SYNTH_DIR)/rbp/synth.v)
 
 .PHONY: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%:
 	$(SIGNOFF) signoff/$*.toml --early $(EARLY_$*)
+early-rbp: $(PD_VIEWS)
 
 .PHONY: signoff
 signoff: $(addprefix signoff-,$(LEVELS))
 
 .PHONY: $(addprefix signoff-,$(LEVELS))
-signoff-rqs: build/pd/rqs/6_final.odb
+signoff-rqs: $(PD)/rqs/6_final.odb
 	$(SIGNOFF) signoff/rqs.toml
-signoff-xta: build/pd/xta/6_final.odb
+signoff-xta: $(PD)/xta/6_final.odb
 	$(SIGNOFF) signoff/xta.toml
-signoff-rbp: signoff-rqs signoff-xta build/pd/rbp/6_final.odb
+signoff-rbp: signoff-rqs signoff-xta $(PD)/rbp/6_final.odb
 	$(SIGNOFF) signoff/rbp.toml
 
 # CI: every step runs, and the run fails if any of them failed.
-CI_STEPS := check-synth-guards bench-rqs bench-xta bench-rbp synth-rqs synth-xta synth-rbp \
-  place-rqs early-rqs early-xta early-rbp check-floorplan
+CI_STEPS := check-synth-guards test synth-rqs synth-xta synth-rbp place-partitions pd-views \
+  early-rqs early-xta early-rbp check-floorplan check-floorplan-bad
 
 .PHONY: ci
 ci:
 	@rm -f build/ci-steps.txt; failed=""; \
 	for step in $(CI_STEPS); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then result=pass; else result=FAIL; failed="$$failed $$step"; fi; \
+	  if $(MAKE) --no-print-directory -k $$step; then result=pass; else result=FAIL; failed="$$failed $$step"; fi; \
 	  echo "ci: $$step $$result $$(( $$(date +%s) - start )) s" | tee -a build/ci-steps.txt; \
 	done; \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi; \
@@ -101,4 +106,3 @@ ci:
 .PHONY: model
 
 -include model/model.mk
--include flow/flow.mk

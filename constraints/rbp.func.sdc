@@ -72,10 +72,14 @@ set_output_delay {*}$ring -max 500 $ring_scan_out
 set_output_delay {*}$ring -min 0 $ring_scan_out
 
 # resets
+set_input_delay {*}$core -max 500 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0 [get_ports core_rst_n]
+set_input_delay {*}$ring -max 500 [get_ports ring_rst_n]
+set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 # Both resets assert asynchronously and reach only their synchronizer's flops
 # while scan mode is low. Their release is bounded to one core period from the
 # pin, and the synchronizer takes the metastability.
-set_max_delay 1000 -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency 1000 -from [get_ports {core_rst_n ring_rst_n}]
 # The release is asynchronous to both clocks, so there is no hold relation.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 

@@ -6,27 +6,31 @@ FLOW_THREADS ?= 4
 FLOW_VT ?= LVT RVT SLVT
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
-PD := build/pd
+PD ?= build/pd$(if $(Q),/q$(Q))
 PD_BLOCKS := rqs xta rbp
 PD_PARTITIONS := rqs xta
 
-NETLIST_rqs ?= build/synth/rqs/synth.v
-NETLIST_xta ?= build/synth/xta/synth.v
-NETLIST_rbp ?= build/synth/rbp/synth.v
-SDC_FUNC_rqs ?= constraints/rqs.func.sdc
-SDC_FUNC_xta ?= constraints/xta.func.sdc
-SDC_FUNC_rbp ?= constraints/rbp.func.sdc
+NETLIST_rqs ?= $(SYNTH_DIR)/rqs/synth.v
+NETLIST_xta ?= $(SYNTH_DIR)/xta/synth.v
+NETLIST_rbp ?= $(SYNTH_DIR)/rbp/synth.v
+
+# The flow reads the functional constraints with scan enable free, so that its net and the
+# shift paths get repaired; sign-off reads the func and shift files themselves.
+SDC_FUNC_rqs ?= constraints/rqs.flow.sdc
+SDC_FUNC_xta ?= constraints/xta.flow.sdc
+SDC_FUNC_rbp ?= constraints/rbp.flow.sdc
+SDC_DEPENDS := constraints/partition_budget.tcl constraints/mean_arrival.tcl
 SDC_SHIFT_rqs ?= constraints/rqs.shift.sdc
 SDC_SHIFT_xta ?= constraints/xta.shift.sdc
 SDC_SHIFT_rbp ?= constraints/rbp.shift.sdc
 
-FLOW_LIB := flow/lib/common.tcl flow/lib/report.tcl flow/lib/pins.tcl
+FLOW_LIB := flow/lib/common.tcl flow/lib/report.tcl flow/lib/pins.tcl flow/lib/scan.tcl
 
 # One openroad session per stage, logged beside its database: $(call flow_run,BLOCK,SCRIPT,LOG[,CORNERS])
 define flow_run
 	@mkdir -p $(PD)/$(1)/logs
 	@echo "openroad $(2) ($(1))"
-	@FLOW_BLOCK=$(1) FLOW_THREADS=$(FLOW_THREADS) FLOW_VT="$(FLOW_VT)" FLOW_CORNERS="$(or $(4),ss)" \
+	@FLOW_BLOCK=$(1) FLOW_BUILD=$(PD) FLOW_THREADS=$(FLOW_THREADS) FLOW_VT="$(FLOW_VT)" FLOW_CORNERS="$(or $(4),ss)" \
 	  FLOW_NETLIST=$(NETLIST_$(1)) FLOW_SDC_FUNC=$(SDC_FUNC_$(1)) FLOW_SDC_SHIFT=$(SDC_SHIFT_$(1)) \
 	  $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(2) > $(PD)/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -n 40 $(PD)/$(1)/logs/$(3).log; echo "failed: see $(PD)/$(1)/logs/$(3).log"; exit 1; }
@@ -34,10 +38,10 @@ endef
 
 .SECONDEXPANSION:
 .PRECIOUS: $(PD)/%/1_floorplan.odb $(PD)/%/2_pdn.odb $(PD)/%/3_place.odb $(PD)/%/4_cts.odb $(PD)/%/5_route.odb \
-  $(PD)/%/6_final.odb $(PD)/views/%.lef $(PD)/views/%_ss.lib $(PD)/views/%_ff.lib
+  $(PD)/%/6_final.odb $(PD)/views/%.lef $(PD)/views/%_ss.lib $(PD)/views/%_tt.lib $(PD)/views/%_ff.lib
 
 # stages
-$(PD)/%/1_floorplan.odb: $$(NETLIST_$$*) $$(SDC_FUNC_$$*) flow/lib/floorplan.tcl flow/%/setup.tcl flow/%/floorplan.tcl $(FLOW_LIB) \
+$(PD)/%/1_floorplan.odb: $$(NETLIST_$$*) $$(SDC_FUNC_$$*) constraints/%.func.sdc $(SDC_DEPENDS) flow/lib/floorplan.tcl flow/%/setup.tcl flow/%/floorplan.tcl $(FLOW_LIB) \
     $$(if $$(filter rbp,$$*),$(PD)/views/rqs.lef $(PD)/views/xta.lef $(PD)/views/rqs_ss.lib $(PD)/views/xta_ss.lib)
 	$(call flow_run,$*,flow/lib/floorplan.tcl,1_floorplan)
 
@@ -47,7 +51,7 @@ $(PD)/xta/1_floorplan.odb: $(PD)/rqs/1_floorplan.odb
 $(PD)/%/2_pdn.odb: $(PD)/%/1_floorplan.odb flow/lib/pdn.tcl flow/lib/partition_grid.tcl $$(wildcard flow/$$*/pdn.tcl)
 	$(call flow_run,$*,flow/lib/pdn.tcl,2_pdn)
 
-$(PD)/%/3_place.odb: $(PD)/%/2_pdn.odb flow/lib/place.tcl
+$(PD)/%/3_place.odb: $(PD)/%/2_pdn.odb flow/lib/place.tcl flow/lib/scan.tcl
 	$(call flow_run,$*,flow/lib/place.tcl,3_place)
 
 $(PD)/%/4_cts.odb: $(PD)/%/3_place.odb flow/lib/cts.tcl flow/%/clock.tcl
@@ -61,6 +65,7 @@ $(PD)/%/6_final.odb: $(PD)/%/5_route.odb flow/lib/finish.tcl flow/%/eco.tcl
 
 # Abstracts for the top, from the placed partitions. Each timing view is written in a
 # session of its own, because with several corners loaded every view gets the slow one.
+# The top's sign-off reads all three corners.
 ABSTRACT_STAGE ?= 3_place
 $(PD)/views/%.lef: $(PD)/%/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl
 	@mkdir -p $(PD)/views
@@ -69,8 +74,13 @@ $(PD)/views/%.lef: $(PD)/%/$(ABSTRACT_STAGE).odb flow/lib/abstract.tcl
 $(PD)/views/%_ss.lib: $(PD)/views/%.lef flow/lib/timing_model.tcl
 	$(call flow_run,$*,flow/lib/timing_model.tcl,timing_model_ss,ss)
 
+$(PD)/views/%_tt.lib: $(PD)/views/%.lef flow/lib/timing_model.tcl
+	$(call flow_run,$*,flow/lib/timing_model.tcl,timing_model_tt,tt)
+
 $(PD)/views/%_ff.lib: $(PD)/views/%.lef flow/lib/timing_model.tcl
 	$(call flow_run,$*,flow/lib/timing_model.tcl,timing_model_ff,ff)
+
+PD_VIEWS := $(foreach block,$(PD_PARTITIONS),$(PD)/views/$(block).lef $(foreach corner,ss tt ff,$(PD)/views/$(block)_$(corner).lib))
 
 # pictures
 PD_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -81,39 +91,50 @@ $(PD)/%.png: $(PD)/%.odb scripts/layout_image.py
 	$(KLAYOUT) -zz -r scripts/layout_image.py -rd layout=$(PD)/$*.def -rd lefs="$(PD_LEFS)" -rd out=$@
 
 # targets
-.PHONY: pd-floorplan pd-place place-rqs check-floorplan check-floorplan-bad $(addprefix pd-,$(PD_BLOCKS))
+.PHONY: pd-floorplan pd-place pd-views place-rqs place-partitions check-floorplan check-floorplan-bad $(addprefix pd-,$(PD_BLOCKS))
 
 pd-floorplan: $(foreach block,$(PD_BLOCKS),$(PD)/$(block)/2_pdn.odb $(PD)/$(block)/1_floorplan.png)
 pd-place: $(foreach block,$(PD_BLOCKS),$(PD)/$(block)/3_place.odb $(PD)/$(block)/3_place.png)
 $(addprefix pd-,$(PD_BLOCKS)): pd-%: $(PD)/%/3_place.odb $(PD)/%/1_floorplan.png $(PD)/%/3_place.png
 
+# Views of both partitions at every corner, two sessions at a time
+pd-views:
+	@$(MAKE) --no-print-directory -j2 $(PD_VIEWS)
+
 # CI: the slice from its netlist through placement, stopping on an unconstrained endpoint, an
-# SDC name that matches nothing, an illegal macro or an unconnected supply pin.
+# SDC name that matches nothing, an illegal macro or an unconnected supply pin. XTA is placed
+# beside it for the views that the top's early run reads.
 place-rqs: $(PD)/rqs/3_place.odb
+place-partitions:
+	@$(MAKE) --no-print-directory -j2 $(foreach block,$(PD_PARTITIONS),$(PD)/$(block)/3_place.odb)
 
 CHECK_BLOCKS ?= $(foreach block,$(PD_BLOCKS),$(if $(wildcard $(PD)/$(block)/3_place.odb),$(block)))
 check-floorplan:
 	@test -n "$(CHECK_BLOCKS)" || { echo "check-floorplan: no placed database under $(PD)"; exit 1; }
 	@status=0; for block in $(CHECK_BLOCKS); do \
-	  FLOW_BLOCK=$$block FLOW_THREADS=$(FLOW_THREADS) FLOW_VT="$(FLOW_VT)" FLOW_CORNERS=ss \
+	  FLOW_BLOCK=$$block FLOW_BUILD=$(PD) FLOW_THREADS=$(FLOW_THREADS) FLOW_VT="$(FLOW_VT)" FLOW_CORNERS=ss \
 	    FLOW_NETLIST=unused FLOW_SDC_FUNC=unused FLOW_SDC_SHIFT=unused \
 	    $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl || status=1; \
 	done; exit $$status
 
-# The check must reject a slice whose bank 1 is mirrored like bank 0.
+# The check must reject each bad case with its own item: a slice whose bank 1 is mirrored
+# like bank 0, and one whose chain 0 skips part of its flops.
+BAD_CASES := rqs_bank_mirrored:macro_orientation rqs_chain_broken:scan_chains
 check-floorplan-bad: $(PD)/rqs/3_place.odb
 	@mkdir -p $(PD)/cases
-	@FLOW_BLOCK=rqs FLOW_THREADS=$(FLOW_THREADS) FLOW_VT="$(FLOW_VT)" FLOW_CORNERS=ss FLOW_NETLIST=unused \
-	  FLOW_SDC_FUNC=unused FLOW_SDC_SHIFT=unused \
-	  $(OPENROAD) -no_init -no_splash -exit tests/cases/rqs_bank_mirrored.tcl > $(PD)/cases/rqs_bank_mirrored.log 2>&1
-	@if FLOW_BLOCK=rqs FLOW_THREADS=$(FLOW_THREADS) FLOW_VT="$(FLOW_VT)" FLOW_CORNERS=ss FLOW_NETLIST=unused \
-	  FLOW_SDC_FUNC=unused FLOW_SDC_SHIFT=unused CHECK_ODB=$(PD)/cases/rqs_bank_mirrored.odb \
-	  $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl > $(PD)/cases/check_bank_mirrored.log 2>&1; then \
-	  echo "check-floorplan-bad: the mirrored bank was not caught"; exit 1; \
-	elif grep -q "FAIL macro_orientation" $(PD)/cases/check_bank_mirrored.log; then \
-	  echo "check-floorplan-bad: mirrored bank rejected as expected"; \
-	else \
-	  cat $(PD)/cases/check_bank_mirrored.log; echo "check-floorplan-bad: failed for another reason"; exit 1; \
-	fi
+	@status=0; for entry in $(BAD_CASES); do \
+	  case=$${entry%%:*}; item=$${entry#*:}; \
+	  env="FLOW_BLOCK=rqs FLOW_BUILD=$(PD) FLOW_THREADS=$(FLOW_THREADS) FLOW_VT='$(FLOW_VT)' FLOW_CORNERS=ss FLOW_NETLIST=unused FLOW_SDC_FUNC=unused FLOW_SDC_SHIFT=unused"; \
+	  if ! eval $$env $(OPENROAD) -no_init -no_splash -exit tests/cases/$$case.tcl > $(PD)/cases/$$case.log 2>&1; then \
+	    tail -n 20 $(PD)/cases/$$case.log; echo "check-floorplan-bad: $$case could not be made"; status=1; \
+	  elif eval $$env CHECK_ODB=$(PD)/cases/$$case.odb $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	      > $(PD)/cases/check_$$case.log 2>&1; then \
+	    echo "check-floorplan-bad: $$case was not caught"; status=1; \
+	  elif grep -q "^FAIL $$item " $(PD)/cases/check_$$case.log; then \
+	    echo "check-floorplan-bad: $$case rejected by $$item as expected"; \
+	  else \
+	    cat $(PD)/cases/check_$$case.log; echo "check-floorplan-bad: $$case failed for another reason"; status=1; \
+	  fi; \
+	done; exit $$status
 
 .DEFAULT_GOAL := $(flow_saved_goal)

@@ -352,70 +352,92 @@ if {$block eq "rbp"} {
 }
 
 # scan
-# Chains are expected once scan flops are in. Each chain runs from scan_in[k] to
-# scan_out[k] through scan flops, buffers and inverters only.
+# Each chain runs from scan_in[k] to scan_out[k] through scan flops (SI to QN), buffers and
+# inverters, and at the top also through a partition from its scan_in[j] to its scan_out[j].
+# From each net we follow buffers and inverters to the next scan input, so that the
+# functional loads of a flop's output are passed over.
 set scan_flops {}
 foreach inst [$db_block getInsts] {
   if {[string match SDF* [[$inst getMaster] getName]]} {
     lappend scan_flops $inst
   }
 }
-if {[llength $scan_flops] == 0} {
-  puts "INFO scan no scan flops yet, chains not expected"
-} else {
-  proc driven_sinks {net} {
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend sinks $iterm
-      }
-    }
-    return $sinks
-  }
-  set on_chain 0
-  set broken {}
-  foreach term [$db_block getBTerms] {
-    if {![regexp {^scan_in\[(\d+)\]$} [$term getName] -> chain]} {
+proc next_scan_step {net} {
+  set nets [list $net]
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
       continue
     }
-    set net [$term getNet]
-    set length 0
-    set end ""
-    while {$net ne "NULL" && $length < 100000} {
-      set next "NULL"
-      foreach iterm [driven_sinks $net] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set pin [[$iterm getMTerm] getName]
-        if {[string match SDF* $master] && $pin eq "SI"} {
-          incr length
-          set next [[$inst findITerm QN] getNet]
-        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-          set next [[$inst findITerm Y] getNet]
-        }
-        if {$next ne "NULL"} {
-          break
-        }
+    dict set seen [$net getName] 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT"} {
+        return [list end [$bterm getName]]
       }
-      if {$next eq "NULL"} {
-        foreach bterm [$net getBTerms] {
-          if {[$bterm getName] eq "scan_out\[$chain\]"} {
-            set end [$bterm getName]
-          }
-        }
-      }
-      set net $next
     }
-    incr on_chain $length
-    if {$end eq "" || $length == 0} {
-      lappend broken "chain $chain: not stitched yet"
-    } else {
-      puts "INFO scan chain $chain has $length flops"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* [$master getName]] && $pin eq "SI"} {
+        return [list flop [[$inst findITerm QN] getNet]]
+      }
+      if {[$master isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+        return [list block [[$inst findITerm "scan_out\[$index\]"] getNet] [$inst getName]]
+      }
+      if {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
     }
   }
-  item scan_chains [expr {[llength $broken] == 0 && $on_chain == [llength $scan_flops]}] \
-    "$on_chain of [llength $scan_flops] scan flops on chains; $broken"
+  return {none}
 }
+set chain_count 0
+set on_chain 0
+set broken {}
+foreach term [$db_block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$term getName] -> chain]} {
+    continue
+  }
+  incr chain_count
+  set net [$term getNet]
+  set length 0
+  set through {}
+  set end ""
+  while {$net ne "NULL" && $length <= [llength $scan_flops]} {
+    set step [next_scan_step $net]
+    switch [lindex $step 0] {
+      end {
+        set end [lindex $step 1]
+        break
+      }
+      flop {
+        incr length
+        set net [lindex $step 1]
+      }
+      block {
+        lappend through [lindex $step 2]
+        set net [lindex $step 1]
+      }
+      default {
+        break
+      }
+    }
+  }
+  incr on_chain $length
+  if {$end ne "scan_out\[$chain\]"} {
+    lappend broken "chain $chain ends at [expr {$end eq "" ? "no scan_out" : $end}]"
+  } else {
+    puts "INFO scan chain $chain: $length flops[expr {[llength $through] ? ", through $through" : ""}]"
+  }
+}
+item scan_chains [expr {$chain_count > 0 && [llength $broken] == 0 && $on_chain == [llength $scan_flops]}] \
+  "$on_chain of [llength $scan_flops] scan flops on $chain_count chains; $broken"
 
 puts "check_floorplan $block: $items items, $failures failed"
 exit [expr {$failures > 0}]

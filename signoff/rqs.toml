@@ -58,6 +58,18 @@ load_ff = 5
 [[macro]]
 name = "fakeram_256x128"
 
+# memories of XTA, simulated where the slice is tested in the top's bench
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
+
 # ring node crossings
 [[crossing]]
 scheme = "synchroniser"

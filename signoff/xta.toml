@@ -74,6 +74,10 @@ model = ["macros/fakeregfile_128x64.sv"]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
 
+# slice banks, simulated where XTA is tested in the top's bench
+[[macro]]
+name = "fakeram_256x128"
+
 # ring node crossings
 [[crossing]]
 scheme = "synchroniser"

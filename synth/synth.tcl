@@ -33,7 +33,7 @@ proc module_list {} {
 set design_file [setting SYNTH_DESIGN]
 set out [setting SYNTH_OUT]
 set estimate [setting SYNTH_ESTIMATE]
-set params [setting SYNTH_PARAMS none]
+set defines [setting SYNTH_DEFINES none]
 set vt_list [setting SYNTH_VT "LVT RVT SLVT"]
 set slvt_limit_pct [setting SYNTH_SLVT_LIMIT_PCT 32]
 file mkdir $out
@@ -49,10 +49,11 @@ set include_args {}
 foreach dir [dict get $design inc] {
   lappend include_args -I $dir
 }
-set param_args {}
-if {$params ne "none"} {
-  foreach assignment $params {
-    lappend param_args -G $assignment
+# Sizes come from rbp_pkg's macros, so a run at another size defines them
+set define_args {}
+if {$defines ne "none"} {
+  foreach definition $defines {
+    lappend define_args -D $definition
   }
 }
 
@@ -91,7 +92,7 @@ foreach pattern $dont_use {
 # line in the captured log instead of trusting the exit status alone
 # (Elaboration and Linking, section 3, Read what the tool says).
 set elaboration_log $out/elaboration.log
-set read_args [concat --keep-hierarchy $include_args $param_args $files]
+set read_args [concat --keep-hierarchy $include_args $define_args $files]
 if {[catch {tee -q -o $elaboration_log read_slang {*}$read_args} message]} {
   set fd [open $elaboration_log]
   set unresolved [lsort -unique [regexp -all -inline -- {unknown module '[^']+'} [read $fd]]]
@@ -282,7 +283,7 @@ set slvt_pct [expr {$std_cells ? 100.0 * $slvt / $std_cells : 0.0}]
 
 set fd [open $out/cells.txt w]
 puts $fd [format "%-14s %s" design $top]
-puts $fd [format "%-14s %s" parameters $params]
+puts $fd [format "%-14s %s" defines $defines]
 puts $fd [format "%-14s %s" vt $vt_list]
 puts $fd [format "%-14s %d" estimate $estimate]
 puts $fd [format "%-14s %d" logic_cells $logic_cells]

@@ -1,8 +1,9 @@
 # Settings and helpers shared by every stage
 
 set block $::env(FLOW_BLOCK)
-set build_dir build/pd/$block
-set views_dir build/pd/views
+set flow_build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/pd"}]
+set build_dir $flow_build/$block
+set views_dir $flow_build/views
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set_thread_count $::env(FLOW_THREADS)
@@ -180,10 +181,10 @@ proc write_stage {name} {
   write_verilog $::build_dir/$name.v
 }
 
-# The kit bars its smallest drives to ease routing. Scan and clock gate cells come from the
-# netlist only, and DFFHQx4 has no scan twin.
+# The kit bars its smallest drives to ease routing. Clock gates come from the netlist only,
+# every flop is a scan flop by now, and DFFHQx4 has no scan twin.
 proc set_repair_dont_use {} {
-  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFHQN*}]
 }
 
 proc check_constraints {} {

@@ -6,6 +6,11 @@ read_physical_views
 read_timing_views
 read_verilog $netlist
 link_design $block
+
+# scan flops
+source flow/lib/scan.tcl
+scan_swap
+
 set_parasitic_estimates
 set_derates
 read_constraints func

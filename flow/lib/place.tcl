@@ -20,6 +20,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 
+# scan chains
+source flow/lib/scan.tcl
+scan_stitch $scan_chains
+
 # repair
 set tie_cells {}
 foreach inst [[ord::get_db_block] getInsts] {

@@ -3,13 +3,79 @@
 source flow/lib/common.tcl
 set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "3_place"}]
 set corner [lindex $corners 0]
+
+# The model would fold each input's driving cell into its arcs (about 25 ps on the clock
+# pins), so the SDC's driving cells are skipped in this session.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
 load_stage $build_dir/$stage.odb
 if {[string index $stage 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
 
-# The model would fold the clock port's driver into every arc, and the source latency too.
-set_drive 0 [get_ports {core_clk ring_clk}]
+# The top derates the view's arcs with its own OCV, so the view is written at nominal delay.
+unset_timing_derate
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${block}_$corner -cell_name $block $views_dir/${block}_$corner.lib
+estimate_parasitics -placement
+set lib $views_dir/${block}_$corner.lib
+write_timing_model -library_name ${block}_$corner -cell_name $block $lib.full
+
+# Constant outputs
+# An output tied off in the netlist has no arc in the model, so the top would see it as an
+# unconstrained endpoint. The view states its value instead, as a tie cell's Liberty does.
+proc tie_value {net} {
+  set inverted 0
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match TIELO* $master]} {
+      return [expr {$inverted ? 1 : 0}]
+    } elseif {[string match TIEHI* $master]} {
+      return [expr {$inverted ? 0 : 1}]
+    } elseif {[string match BUF* $master] || [string match HB* $master]} {
+      set net [[[$driver getInst] findITerm A] getNet]
+    } elseif {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+      set net [[[$driver getInst] findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set constants [dict create]
+foreach term [[ord::get_db_block] getBTerms] {
+  if {[$term getIoType] eq "OUTPUT" && [$term getSigType] eq "SIGNAL"} {
+    set value [tie_value [$term getNet]]
+    if {$value ne ""} {
+      dict set constants [$term getName] $value
+    }
+  }
+}
+
+set in [open $lib.full]
+set out [open $lib w]
+set marked 0
+while {[gets $in line] >= 0} {
+  puts $out $line
+  if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin] && [dict exists $constants $pin]} {
+    puts $out "      function : \"[dict get $constants $pin]\";"
+    incr marked
+  }
+}
+close $in
+close $out
+file delete $lib.full
+if {$marked != [dict size $constants]} {
+  error "$lib: marked $marked of [dict size $constants] constant outputs"
+}
+puts "$lib: [dict size $constants] constant outputs"

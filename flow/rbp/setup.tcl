@@ -28,5 +28,8 @@ set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
 set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
 set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
 
+# scan: the top's own flops on chains 10 and 11; chains 0 to 9 run through the partitions
+set scan_chains {10 core_clk 11 ring_clk}
+
 # placement
 set place_density 0.55

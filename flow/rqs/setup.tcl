@@ -37,5 +37,8 @@ set pdn_grid flow/lib/partition_grid.tcl
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
+# scan: chain 0 on the core clock, chain 1 on the ring clock
+set scan_chains {0 core_clk 1 ring_clk}
+
 # placement
 set place_density 0.62

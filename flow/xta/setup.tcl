@@ -12,7 +12,7 @@ set level partition
 # floorplan; the height follows from the area.
 set utilization_target 0.54
 set cell_area_budget 3600
-set slice_floorplan build/pd/rqs/1_floorplan.def
+set slice_floorplan $flow_build/rqs/1_floorplan.def
 set spine_width 12.0
 # Port buffers and repair add about 1% by placement; the tree and hold buffers add more later.
 set area_growth 1.05
@@ -35,6 +35,9 @@ set m6_band_width 3.6
 set pdn_grid flow/lib/partition_grid.tcl
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# scan: chain 0 on the core clock, chain 1 on the ring clock
+set scan_chains {0 core_clk 1 ring_clk}
 
 # placement
 set place_density 0.65

@@ -8,5 +8,5 @@ set x [ord::dbu_to_microns [$box xMin]]
 set y [ord::dbu_to_microns [$box yMin]]
 $bank setPlacementStatus PLACED
 place_fixed $bank $x $y MY
-file mkdir build/pd/cases
-write_db build/pd/cases/rqs_bank_mirrored.odb
+file mkdir $flow_build/cases
+write_db $flow_build/cases/rqs_bank_mirrored.odb
