@@ -1,0 +1,2 @@
+# Pipeline model without the fill input register in the walk snapshot
+s/SNAPSHOT_INPUT: true;/SNAPSHOT_INPUT: false;/
