@@ -20,6 +20,21 @@
 # outside, which leaves the top 330 ps after clock OCV for the synchronizer's
 # clock to Q, the scan mode bypass mux and up to 400 um of wire.
 
+# The slice's slot registers load straight from the fill_ pins, so those pins carry the slot
+# decode and the wire across the bank channel as well. The top drives them from its own spine
+# flops, one set for each slice, placed in the spine beside that slice. The farthest fill_ pin
+# is then at most the slice's edge and the spine's width away, 190 + 12 = 202 um, or 73 ps
+# buffered (145 ps for the 400 um from XTA to the south slices). The pin therefore sees
+#
+#   clock OCV between the two trees                     40
+#   spine flop clock to output                         100  x 1.05
+#   wire to the farthest slice pin                      73  x 1.05
+#   arrival at the fill_ pins                          222  -> 230
+#
+# and the slice keeps 1000 - 30 - 230 = 740 ps for the decode, the wire and setup, which is
+# (740 - 37) / 1.05 = 670 ps of logic and wire. With the top's 73 ps that comes to 743 of
+# the 750 ps a stage has across partitions.
+
 # XTA's host pins go straight to the engine's north edge, where the port has
 # 400 ps outside. We give the top 100 ps for its port buffer and the short
 # wire, so an XTA host pin sees 500 ps and keeps 470 ps inside.
@@ -31,6 +46,7 @@
 # so each partition fixes hold at its own pins.
 
 set core_port_delay 770
+set fill_port_delay 230
 set host_port_delay 500
 set ring_port_delay 2880
 set core_reset_delay 370

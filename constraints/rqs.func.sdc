@@ -45,8 +45,9 @@ set_input_delay {*}$core -max $core_port_delay [get_ports refill_credit]
 set_input_delay {*}$core -min 0 [get_ports refill_credit]
 
 # fill bus
+# The slot registers load straight from these pins, so the top delivers them early.
 set fill_in [get_ports {fill_valid fill_inv fill_qid[*] fill_index[*] fill_data[*] fill_inv_global}]
-set_input_delay {*}$core -max $core_port_delay $fill_in
+set_input_delay {*}$core -max $fill_port_delay $fill_in
 set_input_delay {*}$core -min 0 $fill_in
 set_output_delay {*}$core -max $core_port_delay [get_ports {fill_credit[*]}]
 set_output_delay {*}$core -min 0 [get_ports {fill_credit[*]}]

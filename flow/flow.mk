@@ -137,4 +137,26 @@ check-floorplan-bad: $(PD)/rqs/3_place.odb
 	  fi; \
 	done; exit $$status
 
+# Scan shift simulation of every placed level, each chain against the placement's chain report
+.PHONY: scan-shift scan-shift-bad
+scan-shift: $(foreach block,$(PD_BLOCKS),$(PD)/$(block)/3_place.odb)
+	@status=0; for block in $(PD_BLOCKS); do \
+	  PD=$(PD) scripts/scan_shift.sh $$block || status=1; \
+	done; exit $$status
+
+# One scan input cut in the middle of the slice's core chain must fail the simulation.
+scan-shift-bad: $(PD)/rqs/3_place.odb
+	@mkdir -p $(PD)/cases
+	@SCAN_INPUT=$< SCAN_ORDER=$(PD)/rqs/reports/scan_order.txt SCAN_CUT_OUT=$(PD)/cases/rqs_cut_si.v \
+	  $(OPENROAD) -no_init -no_splash -exit tests/cases/scan_cut_si.tcl > $(PD)/cases/rqs_cut_si.log 2>&1 \
+	  || { tail -n 20 $(PD)/cases/rqs_cut_si.log; echo "scan-shift-bad: the cut netlist could not be made"; exit 1; }
+	@if PD=$(PD) SHIFT_NETLIST_rqs=$(PD)/cases/rqs_cut_si.v scripts/scan_shift.sh rqs $(PD)/cases/scan_shift \
+	    > $(PD)/cases/scan_shift.log 2>&1; then \
+	  cat $(PD)/cases/scan_shift.log; echo "scan-shift-bad: the cut chain was not caught"; exit 1; \
+	elif grep -q '^chain 0: first mismatch' $(PD)/cases/scan_shift.log && ! grep -q '^chain 1: first mismatch' $(PD)/cases/scan_shift.log; then \
+	  cat $(PD)/cases/scan_shift.log; echo "scan-shift-bad: cut chain 0 rejected as expected"; \
+	else \
+	  cat $(PD)/cases/scan_shift.log; echo "scan-shift-bad: the simulation failed for another reason"; exit 1; \
+	fi
+
 .DEFAULT_GOAL := $(flow_saved_goal)

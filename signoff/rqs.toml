@@ -39,6 +39,16 @@ output_ns = [0.0, 2.88]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# fill_ pins: the slot registers load straight from them, so the top
+# delivers them early from spine flops beside the slice
+[[timing.port]]
+name = ["fill_*"]
+modes = ["func"]
+input_ns = [0.0, 0.23]
+output_ns = [0.0, 0.23]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = ["*"]
 modes = ["func"]

@@ -88,6 +88,13 @@ package rbp_ref_pkg;
     longint t_accept;
   } cons_req_t;
 
+  typedef struct {
+    int chan;
+    int slice;
+    longint t_accept;
+    int latency;
+  } latency_record_t;
+
   // range of an invalidation: S = 0 is one page, S = 1 takes the ATS size encoding
   function automatic logic [35:0] range_mask(logic size_bit, logic [35:0] page);
     logic [35:0] next_page;
@@ -178,6 +185,7 @@ package rbp_ref_pkg;
     bit tr_in_order;
     bit tr_gen_pause;
     bit tr_deliver_pause;
+    bit tr_hold_new;
     logic [TAGS-1:0] tag_seen;
     int tag_requests[TAGS];
     key_t tag_last_key[TAGS];
@@ -215,6 +223,7 @@ package rbp_ref_pkg;
     // register ring
     ring_req_t ring_send[$];
     ring_req_t ring_outstanding[$];
+    bit ring_sending;
     bit ring_staging;
     ring_req_t ring_staged[8][$];
     ring_result_t ring_results[int];
@@ -230,6 +239,7 @@ package rbp_ref_pkg;
     longint meas_last;
     bit latency_strict;
     int latency_max_strict;
+    latency_record_t latency_records[$];
     int latency_max_loose;
     int latency_loose_limit;
     longint ok_total;
@@ -285,6 +295,7 @@ package rbp_ref_pkg;
       end
       tag_seen = '0;
       ring_staging = 0;
+      ring_sending = 0;
       first_error = "";
       inv_cpl_pause = 0;
       inv_send_pause = 0;
@@ -292,6 +303,7 @@ package rbp_ref_pkg;
       trace_queue = -1;
       tr_gen_pause = 0;
       tr_deliver_pause = 0;
+      tr_hold_new = 0;
       dr_pause = 0;
       last_activity = 0;
       meas_on = 0;
@@ -506,7 +518,7 @@ package rbp_ref_pkg;
 
     function bit ring_idle();
       if (ring_staging) ring_flush();
-      return ring_send.size() == 0 && ring_outstanding.size() == 0;
+      return ring_send.size() == 0 && !ring_sending && ring_outstanding.size() == 0;
     endfunction
 
     function void ring_reset();
@@ -764,6 +776,7 @@ package rbp_ref_pkg;
           c[23:13] = '0;
           tr_pending[i].data = c;
           tr_pending[i].generated = 1;
+          if (tr_hold_new) tr_pending[i].held = 1;
           tr_pending[i].barrier = longint'(invs.size());
           if (v.fault) fault_sent[tr_pending[i].key] = 1;
         end
@@ -988,6 +1001,7 @@ package rbp_ref_pkg;
       latency = int'(t_valid - t_accept);
       if (latency_strict) begin
         if (latency > latency_max_strict) latency_max_strict = latency;
+        latency_records.push_back('{chan: chan, slice: q % 4, t_accept: t_accept, latency: latency});
         if (latency > 10) error($sformatf("latency: expected at most 10 cycles without bank conflict, saw %0d (%s)", latency, where));
       end else begin
         if (latency > latency_max_loose) latency_max_loose = latency;
@@ -1085,6 +1099,38 @@ package rbp_ref_pkg;
         default: error($sformatf("record: expected status 0 to 4, saw %0d (%s)", status, where));
       endcase
       q_outstanding[q]--;
+    endfunction
+
+    // A consume without a bank conflict is valid at the port 9 cycles after
+    // its transfer, or 10 when it lost the channel round robin at its slice.
+    // Losing needs a request of the other channel to the same slice taken in
+    // the same cycle, or one cycle earlier and itself delayed. A 10 without
+    // either was delayed by something else, such as a hold.
+    function void latency_review();
+      int delayed;
+      bit explained;
+      delayed = 0;
+      foreach (latency_records[i]) begin
+        latency_record_t r;
+        r = latency_records[i];
+        if (r.latency < 9)
+          error($sformatf("latency: expected 9 or 10 cycles, saw %0d (channel %0d slice %0d accepted %0d)",
+                          r.latency, r.chan, r.slice, r.t_accept));
+        if (r.latency != 10) continue;
+        delayed++;
+        explained = 0;
+        foreach (latency_records[j]) begin
+          if (latency_records[j].chan != r.chan && latency_records[j].slice == r.slice &&
+              (latency_records[j].t_accept == r.t_accept ||
+               (latency_records[j].t_accept == r.t_accept - 1 && latency_records[j].latency == 10)))
+            explained = 1;
+        end
+        if (!explained)
+          error($sformatf("latency: expected 9 cycles for a consume that met no channel conflict, saw 10 (channel %0d slice %0d accepted %0d)",
+                          r.chan, r.slice, r.t_accept));
+      end
+      info($sformatf("latency phase: %0d records, %0d of them one cycle late after a channel conflict",
+                     latency_records.size(), delayed));
     endfunction
 
     // core reset: the engine forgets queues, entries, slots and transfers in flight

@@ -730,6 +730,19 @@ module rbp_tb;
     model.tr_deliver_pause = 0;
   endtask
 
+  task automatic wait_generated(int tag, int timeout = 3000);
+    int index;
+    int t;
+    t = 0;
+    index = model.tr_find_tag(tag);
+    while (index < 0 || !model.tr_pending[index].generated) begin
+      @(posedge core_clk);
+      t++;
+      if (t > timeout) fail_now($sformatf("translation: expected the completion for tag %0d made within %0d cycles, saw none", tag, timeout));
+      index = model.tr_find_tag(tag);
+    end
+  endtask
+
   function automatic void release_completion(int tag);
     int index;
     index = model.tr_find_tag(tag);
@@ -863,12 +876,14 @@ module rbp_tb;
     wait_quiet();
     latency_list = list;
     for (int s = 0; s < 4; s++) latency_list.push_back(model.queue_of(s, QUEUES_PER_SLICE - 1));
+    model.latency_records.delete();
     model.latency_strict = 1;
     consume_from(CHANNEL_HEADER, latency_list, MODE_RANDOM, 80, 300);
     consume_from(CHANNEL_PAYLOAD, latency_list, MODE_RANDOM, 80, 300);
     while (model.cons_budget[0] != 0 || model.cons_budget[1] != 0) @(posedge core_clk);
     wait_consumes();
     model.latency_strict = 0;
+    model.latency_review();
     $display("FIGURE consume_latency_cycles %0d", model.latency_max_strict);
     drain_and_audit(list);
   endtask
@@ -1360,11 +1375,17 @@ module rbp_tb;
       model.ring_doorbell(list[i]);
     end
     consume_all(list);
+
+    // The two descriptors of a page each sent a request (the second reused the
+    // miss), so a cached page shows as no further request.
+    foreach (list[i]) requests_before[list[i]].push_back(requests_for(list[i], pages[list[i]][0]));
     foreach (list[i]) model.post_page(list[i], pages[list[i]][0]);
     foreach (list[i]) model.ring_doorbell(list[i]);
     wait_quiet(5000, 40);
-    foreach (list[i]) expect_requests("dr5", list[i], pages[list[i]][0], 1, "a page already cached hits the DTC");
+    foreach (list[i])
+      expect_requests("dr5", list[i], pages[list[i]][0], requests_before[list[i]][0], "a page already cached hits the DTC");
     consume_all(list);
+    requests_before.delete();
 
     // a slot waiting for a held completion, and a 512-page range that purges all 64 sets
     model.tr_deliver_pause = 1;
@@ -1833,11 +1854,13 @@ module rbp_tb;
         wait_accepted(second);
       end
       cycles(40);
-      model.tr_deliver_pause = variant == 2;
+      // the repeated request's completion is held as soon as it is made
+      model.tr_hold_new = variant == 2;
       release_completion(tag);
       if (variant == 2) begin
         wait_requests(q, page, 2);
-        hold_completion(q, page, tag);
+        wait_generated(tag);
+        model.tr_hold_new = 0;
         second = issue_inv_for(q, page, 0);
         wait_accepted(second);
         cycles(40);

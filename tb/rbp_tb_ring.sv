@@ -68,6 +68,7 @@ module rbp_tb_ring (
           rr_in_valid <= model.chance(model.ring_in_pct);
         end else if (word == 2) begin
           model.ring_outstanding.push_back(current);
+          model.ring_sending = 0;
           word = 0;
           rr_in_valid <= 1'b0;
         end
@@ -78,7 +79,9 @@ module rbp_tb_ring (
 
     if (word == 0 && model.ring_send.size() > 0 && model.ring_can_send(model.ring_send[0]) &&
         model.chance(model.ring_in_pct)) begin
+      // a request being sent is in neither list, so the model is told
       current = model.ring_send.pop_front();
+      model.ring_sending = 1;
       word = 1;
       rr_in_valid <= 1'b1;
       rr_in_data <= request_header(current);

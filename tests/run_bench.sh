@@ -3,23 +3,38 @@
 #   tests/run_bench.sh              every run at the package's QUEUES_PER_SLICE (32)
 #   tests/run_bench.sh dr1 dr2      the named runs only
 #   tests/run_bench.sh --q64 [RUN]  short run at QUEUES_PER_SLICE = 64 (default: reset)
+# BENCH_DIR sets the build folder (build/tb), and BENCH_REUSE=1 runs an existing build.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-build=build/tb
+build=${BENCH_DIR:-build/tb}
 kit=$FLOW_HOME/platforms/asap7/verilog
 
 runs_all="workload reset backpressure capacity dr1 dr2 dr4 dr5 dr6 cases registers murphi"
 
-# The kit's memory models are used as they are and its cell library gives the
-# clock gate. The size comes from rbp_pkg, so Q = 64 is a define, not a
-# parameter override.
+# The kit's fakeram models OR the write data into the old word, so each is
+# copied into the build folder with a plain write; a model that no longer has
+# that line stops the build. The kit's cell library gives the clock gate. The
+# size comes from rbp_pkg, so Q = 64 is a define, not a parameter override.
+kit_memories() {
+  local dir=$1 name
+  for name in fakeram_256x128 fakeram_256x64; do
+    sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' \
+      "$kit/$name.v" > "$dir/$name.v" || return 1
+    if ! grep -q 'mem\[addr_in\] <= wd_in;' "$dir/$name.v"; then
+      echo "the kit's $name model has no write line to correct"
+      return 1
+    fi
+  done
+}
+
 sources() {
+  local dir=$1
   echo rtl/common/rbp_pkg.sv
   ls rtl/common/*.sv | grep -v rbp_pkg.sv
   ls rtl/rqs/*.sv rtl/xta/*.sv rtl/rbp/*.sv macros/*.sv
-  echo "$kit/fakeram_256x128.v" "$kit/fakeram_256x64.v"
+  echo "$dir/fakeram_256x128.v" "$dir/fakeram_256x64.v"
   echo -v "$kit/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
   echo tb/rbp_ref_pkg.sv tb/rbp_tb_host.sv tb/rbp_tb_consume.sv tb/rbp_tb_ring.sv tb/rbp_tb.sv
 }
@@ -27,9 +42,13 @@ sources() {
 build_bench() {
   local dir=$1
   shift
+  if [ "${BENCH_REUSE:-0}" = 1 ] && [ -x "$dir/obj/rbp_tb" ]; then
+    return 0
+  fi
   mkdir -p "$dir"
+  kit_memories "$dir" || return 1
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-    --top-module rbp_tb --Mdir "$dir/obj" -o rbp_tb "$@" $(sources) > "$dir/build.log" 2>&1
+    --top-module rbp_tb --Mdir "$dir/obj" -o rbp_tb "$@" $(sources "$dir") > "$dir/build.log" 2>&1
   local status=$?
   if [ $status -ne 0 ]; then
     grep -m 20 -E "%Error" "$dir/build.log"

@@ -44,6 +44,7 @@ repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+scan_check $scan_chains $build_dir/reports/scan_chains.txt $build_dir/reports/scan_order.txt
 
 estimate_parasitics -placement
 report_stage 3_place

@@ -1,16 +1,20 @@
 # Scan flops and chains
 
 # Every DFFHQN becomes the SDFH of the same drive and Vt, with SE on the scan enable net. The
-# synchronizer's asynchronous-reset flops have no scan twin and stay as they are. Until the
-# chains are stitched each scan input takes its own flop's output, so that every endpoint is
-# timed when the constraints are checked ahead of placement.
+# reset synchronizer's flops have an asynchronous reset, which no scan flop of the kit has, so
+# they stay as they are and scan mode bypasses them. Until the chains are stitched each scan
+# input takes its own flop's output, so that every endpoint is timed when the constraints are
+# checked ahead of placement.
 proc scan_swap {} {
   set block [ord::get_db_block]
   set enable [[$block findBTerm scan_en] getNet]
   set flops {}
   foreach inst [$block getInsts] {
-    if {[regexp {^DFFHQN(x[0-9])_(ASAP7_75t_[A-Z]+)$} [[$inst getMaster] getName] -> drive suffix]} {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^DFFHQN(x[0-9])_(ASAP7_75t_[A-Z]+)$} $master -> drive suffix]} {
       lappend flops [list $inst [[ord::get_db] findMaster SDFH${drive}_$suffix]]
+    } elseif {[regexp {^(DFF|DHL|DLL)} $master] && ![string match DFFASRHQN* $master]} {
+      error "[$inst getName] is a $master, which has no scan twin"
     }
   }
   foreach pair $flops {
@@ -39,126 +43,368 @@ proc scan_swap {} {
   puts "scan: [llength $flops] flops swapped to scan flops"
 }
 
-# The clock port behind a register's clock net, through clock gates and buffers
-proc clock_port {net} {
-  while {$net ne "NULL"} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$driver findITerm CLK] getNet]
-    } elseif {[string match BUF* $master]} {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      return ""
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
   return ""
 }
 
-proc pin_location {term} {
-  set box [[lindex [$term getBPins] 0] getBBox]
-  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+proc has_net {iterm} {
+  set net [$iterm getNet]
+  return [expr {$net ne "NULL" && $net ne ""}]
 }
 
-# The entry of a chain's order nearest to a point, skipping names that match a pattern
-proc nearest_entry {order x y {skip ""}} {
-  set best -1
-  set best_distance 0
-  set index 0
-  foreach entry $order {
-    set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
-    if {($skip eq "" || ![string match $skip [[lindex $entry 0] getName]]) && ($best < 0 || $distance < $best_distance)} {
-      set best $index
-      set best_distance $distance
-    }
-    incr index
-  }
-  return $best
+proc centre {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Each chain takes the scan flops of one clock in a serpentine over bands of rows, and starts
-# and ends on the flops nearest its scan_in and scan_out pins, so that the pin paths stay short
-# in functional mode. The chain never ends on a synchronizer's first stage, whose output would
-# then leave the block unsynchronized. Its scan_out pin moves from the tie to the last flop.
-proc scan_stitch {chains} {
-  set block [ord::get_db_block]
-  set band [expr {10 * $::row_height}]
-  set domain_flops [dict create]
-  set ports [dict create]
-  foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set clock_net [[$inst findITerm CLK] getNet]
-    set key [$clock_net getName]
-    if {![dict exists $ports $key]} {
-      dict set ports $key [clock_port $clock_net]
-    }
-    lassign [$inst getLocation] x y
-    dict lappend domain_flops [dict get $ports $key] [list $inst [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  }
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
 
-  set stitched 0
-  foreach {chain clock} $chains {
-    if {![dict exists $domain_flops $clock]} {
-      error "scan chain $chain: no scan flops on $clock"
-    }
-    set rows [dict create]
-    foreach entry [dict get $domain_flops $clock] {
-      dict lappend rows [expr {int([lindex $entry 2] / $band)}] $entry
-    }
-    set order {}
-    foreach row [lsort -integer [dict keys $rows]] {
-      set direction [expr {$row % 2 ? "-decreasing" : "-increasing"}]
-      lappend order {*}[lsort -real $direction -index 1 [dict get $rows $row]]
-    }
-    set scan_in [$block findBTerm "scan_in\[$chain\]"]
-    set scan_out [$block findBTerm "scan_out\[$chain\]"]
-    set first [nearest_entry $order {*}[pin_location $scan_in]]
-    set order [linsert [lreplace $order $first $first] 0 [lindex $order $first]]
-    set last [nearest_entry [lrange $order 1 end] {*}[pin_location $scan_out] *sync_stage1*]
-    if {$last < 0} {
-      error "scan chain $chain: no flop to end on"
-    }
-    incr last
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+proc port_centre {name} {
+  return [centre [[ord::get_db_block] findBTerm $name]]
+}
 
-    set net [$scan_in getNet]
-    foreach entry $order {
-      set flop [lindex $entry 0]
-      [$flop findITerm SI] disconnect
-      [$flop findITerm SI] connect $net
-      set output [$flop findITerm QN]
-      set net [$output getNet]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_chain${chain}_[$flop getName]"]
-        $output connect $net
+# The clock port behind a flop, through buffers, inverters and clock gates, so that a gated
+# flop belongs to the domain of its gate's clock.
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
       }
     }
-    $scan_out disconnect
-    $scan_out connect $net
-    incr stitched [llength $order]
-    puts "scan: chain $chain on $clock, [llength $order] flops"
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [$driver getInst]
+    set input [$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  error "no clock port found behind [$inst getName]/CLK"
+}
+
+# The flops whose D a flop reaches through at most three cells, such as a synchronizer's
+# reset gating
+proc next_flops {inst} {
+  set found {}
+  set frontier [list [[$inst findITerm QN] getNet]]
+  for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set cell [$iterm getInst]
+        if {[string match SDF* [[$cell getMaster] getName]]} {
+          if {[[$iterm getMTerm] getName] eq "D" && $cell ni $found} {
+            lappend found $cell
+          }
+        } elseif {![[$cell getMaster] isBlock]} {
+          foreach output [$cell getITerms] {
+            if {[$output isOutputSignal] && [has_net $output]} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $found
+}
+
+# The order is a serpentine over horizontal strips, out on the even strips and back on the odd
+# ones, so that the path closes on itself. It is opened where the scan pins lie nearest, which
+# keeps the head and the tail beside them. Each member is {x y flops}.
+proc chain_order {members head_port tail_port} {
+  set xs {}
+  set ys {}
+  foreach member $members {
+    lappend xs [lindex $member 0]
+    lappend ys [lindex $member 1]
+  }
+  set width [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], 1)}]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set height [expr {max([tcl::mathfunc::max {*}$ys] - $y0, 1)}]
+  # A strip of sqrt(3 A / n) balances the hop along a strip against the spread across it.
+  set strip [expr {sqrt(3.0 * $width * $height / [llength $members])}]
+  set strips [expr {max(2, 2 * int(ceil($height / $strip / 2.0)))}]
+  set strip [expr {double($height) / $strips}]
+
+  set rows [dict create]
+  for {set s 0} {$s < $strips} {incr s} {
+    dict set rows $s {}
+  }
+  foreach member $members {
+    dict lappend rows [expr {min($strips - 1, int(([lindex $member 1] - $y0) / $strip))}] $member
+  }
+  set visit {}
+  for {set s 0} {$s < $strips} {incr s 2} {
+    lappend visit $s
+  }
+  for {set s [expr {$strips - 1}]} {$s > 0} {incr s -2} {
+    lappend visit $s
+  }
+  set loop {}
+  set westward 1
+  foreach s $visit {
+    set sorted [lsort -real -index 0 [dict get $rows $s]]
+    if {$westward} {
+      set sorted [lreverse $sorted]
+    }
+    lappend loop {*}$sorted
+    set westward [expr {!$westward}]
   }
 
-  # Flops of no chain would be left out of test.
-  set total 0
-  dict for {clock flops} $domain_flops {
-    incr total [llength $flops]
+  set head [port_centre $head_port]
+  set tail [port_centre $tail_port]
+  set count [llength $loop]
+  set best 0
+  set best_cost ""
+  for {set i 0} {$i < $count} {incr i} {
+    set first [lindex $loop $i]
+    set last [lindex $loop [expr {($i + $count - 1) % $count}]]
+    set cost [expr {[distance $head $first] + [distance $last $tail] - [distance $last $first]}]
+    if {$best_cost eq "" || $cost < $best_cost} {
+      set best $i
+      set best_cost $cost
+    }
   }
-  if {$stitched != $total} {
-    error "scan: $stitched of $total scan flops are on a chain"
+  set order {}
+  foreach member [concat [lrange $loop $best end] [lrange $loop 0 [expr {$best - 1}]]] {
+    lappend order {*}[lindex $member 2]
   }
+  return $order
+}
+
+# The RTL ties each scan output low, and synthesis drives the port from the tie through a
+# buffer. The port moves onto the chain's tail net, and the buffer and a tie that then drives
+# nothing go, because buffer_ports gives the port a buffer of its own as it does every output.
+proc scan_tail {port net} {
+  set block [ord::get_db_block]
+  set term [$block findBTerm $port]
+  set port_net [$term getNet]
+  set driver [driver_iterm $port_net]
+  if {$driver eq ""} {
+    error "$port has no driver"
+  }
+  set buffer [$driver getInst]
+  set input [$buffer findITerm A]
+  if {![string match BUF* [[$buffer getMaster] getName]] || ![has_net $input]} {
+    error "$port is driven by [$buffer getName] ([[$buffer getMaster] getName]), not by a buffer"
+  }
+  set tie_net [$input getNet]
+  set tie [driver_iterm $tie_net]
+  if {$tie eq "" || ![string match TIE* [[[$tie getInst] getMaster] getName]]} {
+    error "$port is already driven by logic, not by a tie"
+  }
+  if {[llength [$port_net getITerms]] != 1 || [llength [$port_net getBTerms]] != 1} {
+    error "the net of $port has other pins"
+  }
+  odb::dbInst_destroy $buffer
+  if {[llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
+    odb::dbInst_destroy [$tie getInst]
+    odb::dbNet_destroy $tie_net
+  }
+  $term disconnect
+  odb::dbNet_destroy $port_net
+  $term connect $net
+}
+
+# Each chain takes the scan flops of one clock domain. A synchronizer's first stage may feed
+# only its second stage, so the second stage follows it in the chain and no chain ends on a
+# first stage. The pairs are kept in ::scan_pairs for scan_check.
+proc scan_stitch {chains} {
+  set block [ord::get_db_block]
+  set scan_flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend scan_flops $inst
+    }
+  }
+
+  # synchronizer pairs
+  set ::scan_pairs [dict create]
+  set followers [dict create]
+  foreach inst $scan_flops {
+    if {[string match *sync_stage1* [$inst getName]]} {
+      set next [next_flops $inst]
+      if {[llength $next] != 1} {
+        error "[$inst getName] reaches [llength $next] flops, not only its second stage"
+      }
+      dict set ::scan_pairs [$inst getName] [[lindex $next 0] getName]
+      dict set followers [[lindex $next 0] getName] 1
+    }
+  }
+
+  # A unit is one flop, or a first stage with its second stage, and sits where its first flop is.
+  set chain_of_domain [dict create]
+  foreach {chain clock} $chains {
+    dict set chain_of_domain $clock $chain
+  }
+  set units [dict create]
+  foreach inst $scan_flops {
+    if {[dict exists $followers [$inst getName]]} {
+      continue
+    }
+    set domain [clock_root $inst]
+    if {![dict exists $chain_of_domain $domain]} {
+      error "[$inst getName] is clocked from $domain, which has no chain"
+    }
+    set unit [list $inst]
+    if {[dict exists $::scan_pairs [$inst getName]]} {
+      set second [$block findInst [dict get $::scan_pairs [$inst getName]]]
+      if {[clock_root $second] ne $domain} {
+        error "[$inst getName] and [$second getName] lie in different domains"
+      }
+      lappend unit $second
+    }
+    dict lappend units $domain [list {*}[centre $inst] $unit]
+  }
+
+  set enable [[$block findBTerm scan_en] getNet]
+  dict for {domain chain} $chain_of_domain {
+    set head_port "scan_in\[$chain\]"
+    set tail_port "scan_out\[$chain\]"
+    set net [[$block findBTerm $head_port] getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block scan_head_$chain]
+      [$block findBTerm $head_port] connect $net
+    }
+    if {![dict exists $units $domain]} {
+      error "scan chain $chain: no scan flops on $domain"
+    }
+    set order [chain_order [dict get $units $domain] $head_port $tail_port]
+    foreach inst $order {
+      foreach pin {SI SE} {
+        if {[has_net [$inst findITerm $pin]]} {
+          [$inst findITerm $pin] disconnect
+        }
+      }
+      [$inst findITerm SI] connect $net
+      [$inst findITerm SE] connect $enable
+      set net [[$inst findITerm QN] getNet]
+    }
+    scan_tail $tail_port $net
+    puts "scan: chain $chain on $domain, [llength $order] flops"
+  }
+}
+
+# Each chain is walked back from its scan output over the placed cells, repair buffers
+# included, and must reach its scan input through flops of its own domain, with every
+# synchronizer first stage followed by its second stage and a buffer at each end. Stitch
+# length is the Manhattan distance between successive cell centres. The table goes to
+# REPORT and the flop order, head first, to ORDER.
+proc scan_check {chains report_file order_file} {
+  set block [ord::get_db_block]
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      incr scan_flops
+    }
+  }
+  set report [open $report_file w]
+  set order_out [open $order_file w]
+  puts $report [format "%-6s %-9s %7s %10s %12s %11s  %s" chain domain flops inverting stitch_um longest_um "head .. tail"]
+  set total_flops 0
+  set total_length 0.0
+  foreach {chain domain} $chains {
+    set tail_port "scan_out\[$chain\]"
+    set head_port "scan_in\[$chain\]"
+    set net [[$block findBTerm $tail_port] getNet]
+    set port_driver [driver_iterm $net]
+    if {$port_driver eq "" || ![regexp {^(BUF|HB)} [[[$port_driver getInst] getMaster] getName]]} {
+      error "$tail_port is not driven by a buffer"
+    }
+    set previous [port_centre $tail_port]
+    set flops {}
+    set inverters 0
+    set length 0
+    set longest 0
+    while {1} {
+      set driver [driver_iterm $net]
+      if {$driver eq ""} {
+        break
+      }
+      set cell [$driver getInst]
+      set master [[$cell getMaster] getName]
+      set here [centre $cell]
+      set hop [distance $previous $here]
+      set length [expr {$length + $hop}]
+      set longest [expr {max($longest, $hop)}]
+      set previous $here
+      if {[string match SDF* $master]} {
+        if {[clock_root $cell] ne $domain} {
+          error "chain $chain holds [$cell getName] from another domain"
+        }
+        lappend flops $cell
+        set net [[$cell findITerm SI] getNet]
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        if {[string match INV* $master]} {
+          incr inverters
+        }
+        set net [[$cell findITerm A] getNet]
+      } else {
+        error "chain $chain passes through [$cell getName] ($master)"
+      }
+      if {$net eq "NULL"} {
+        error "chain $chain is open at [$cell getName]"
+      }
+    }
+    set heads [$net getBTerms]
+    if {[llength $heads] != 1 || [[lindex $heads 0] getName] ne $head_port} {
+      error "chain $chain does not start at $head_port"
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+        if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+          error "$head_port is not buffered"
+        }
+      }
+    }
+    set hop [distance $previous [port_centre $head_port]]
+    set length [expr {$length + $hop}]
+    set longest [expr {max($longest, $hop)}]
+
+    set flops [lreverse $flops]
+    set index 0
+    foreach inst $flops {
+      set name [$inst getName]
+      if {[dict exists $::scan_pairs $name]} {
+        set next [lindex $flops [expr {$index + 1}]]
+        if {$next eq "" || [$next getName] ne [dict get $::scan_pairs $name]} {
+          error "$name is not followed by its second stage in chain $chain"
+        }
+      }
+      puts $order_out "$chain $name"
+      incr index
+    }
+    puts $report [format "%-6d %-9s %7d %10s %12.1f %11.1f  %s" $chain $domain [llength $flops] \
+      [expr {$inverters % 2 ? "yes" : "no"}] [ord::dbu_to_microns $length] [ord::dbu_to_microns $longest] \
+      "[[lindex $flops 0] getName] .. [[lindex $flops end] getName]"]
+    incr total_flops [llength $flops]
+    set total_length [expr {$total_length + [ord::dbu_to_microns $length]}]
+  }
+  puts $report [format "%-6s %-9s %7d %10s %12.1f" all "" $total_flops "" $total_length]
+  puts $report "synchronizer first stages, each followed by its second stage: [dict size $::scan_pairs]"
+  close $order_out
+  close $report
+  if {$total_flops != $scan_flops} {
+    error "chains hold $total_flops of $scan_flops scan flops"
+  }
+  puts [exec cat $report_file]
 }

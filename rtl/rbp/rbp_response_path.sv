@@ -128,8 +128,10 @@ module rbp_response_path
     .gclk    (head_clk)
   );
 
+  // The head loads only when it is free, so the store count alone picks the
+  // source. That keeps rsp_ready out of the 128 data selects.
   always_ff @(posedge head_clk) begin
-    rsp_data <= from_store ? store[read_pointer] : return_data;
+    rsp_data <= (stored != '0) ? store[read_pointer] : return_data;
   end
 
 endmodule

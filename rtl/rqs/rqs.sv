@@ -95,7 +95,7 @@ module rqs
   logic [BANKS-1:0]       walk_grant;
 
   // slots and walk
-  logic [SLOTS-1:0]                  slot_load;
+  logic [SLOTS-1:0]                  slot_loaded;
   logic [SLOTS-1:0]                  slot_valid;
   logic [SLOTS-1:0][PAGE_WIDTH-1:0]  slot_page;
   logic [SLOTS-1:0][PAGE_WIDTH-1:0]  slot_mask;
@@ -307,7 +307,7 @@ module rqs
     .count_next (count_next),
     .pop        (pop),
     .retire     (slot_retire),
-    .load       (slot_load),
+    .loaded     (slot_loaded),
     .slot_valid (slot_valid),
     .slot_page  (slot_page),
     .slot_mask  (slot_mask),
@@ -326,7 +326,7 @@ module rqs
     .slot_mask  (slot_mask),
     .slot_pasid (slot_pasid),
     .drained    (slot_drained),
-    .load       (slot_load),
+    .loaded     (slot_loaded),
     .retire     (slot_retire),
     .lookup     (walk_lookup),
     .walk_queue (walk_queue),

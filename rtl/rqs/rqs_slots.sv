@@ -1,9 +1,11 @@
 // Pending-invalidation slots
 //
-// A broadcast loads its slot straight from the fill pins and arms it at once.
-// At the same time the slot takes a count, per bank, of the write-buffer entries
-// that arrived before it, and counts them down as they are written; the slot is
-// drained when all four counts are zero and may then join the walk. A retire
+// A broadcast loads its slot's range and PASID straight from the fill pins, and
+// the slot counts as valid from the next cycle. Everything else about the load
+// is done a cycle later from a registered copy, so that only the slot decode
+// sits between the pins and the slot flops. In that later cycle the slot also
+// counts, per bank, the write-buffer entries that arrived before it, and it is
+// drained, and may join the walk, once they have all been written. A retire
 // from the walk clears the slot one cycle later and pulses inv_done with it.
 module rqs_slots
   import rbp_pkg::*;
@@ -21,7 +23,7 @@ module rqs_slots
 
   input  logic [SLOTS-1:0]                   retire,
 
-  output logic [SLOTS-1:0]                   load,
+  output logic [SLOTS-1:0]                   loaded,
   output logic [SLOTS-1:0]                   slot_valid,
   output logic [SLOTS-1:0][PAGE_WIDTH-1:0]   slot_page,
   output logic [SLOTS-1:0][PAGE_WIDTH-1:0]   slot_mask,
@@ -30,6 +32,8 @@ module rqs_slots
   output logic [SLOTS-1:0]                   inv_done
 );
 
+  logic [SLOTS-1:0] load;
+  logic [SLOTS-1:0] held;
   logic [SLOTS-1:0] retire_pulse;
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_slot
@@ -60,10 +64,12 @@ module rqs_slots
       pasid_q <= fill_data[BCAST_PASID_LSB +: PASID_WIDTH + 1];
     end
 
-    // entries ahead of the broadcast
+    // Entries ahead of the broadcast. The count is taken in the cycle after
+    // the broadcast, which brings no push, so it equals the count at the
+    // broadcast less that cycle's write.
     for (genvar b = 0; b < BANKS; b++) begin : g_bank
       always_ff @(posedge clk) begin
-        if (load[k]) begin
+        if (loaded[k]) begin
           older[b] <= count_next[b];
         end else if (pop[b] && older[b] != 2'd0) begin
           older[b] <= older[b] - 2'd1;
@@ -71,19 +77,43 @@ module rqs_slots
       end
     end
 
-    assign drained[k] = slot_valid[k] & ~retire_pulse[k] & (older == '0);
+    assign drained[k] = held[k] & ~retire_pulse[k] & (older == '0);
   end
 
+  // The consume check and the walk see a slot as valid from the cycle after
+  // its broadcast, through the registered load, before the held flag is set.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_valid   <= '0;
-      retire_pulse <= '0;
+      loaded <= '0;
+      held   <= '0;
     end else begin
-      slot_valid   <= load | (slot_valid & ~retire_pulse);
-      retire_pulse <= retire & ~load;
+      loaded <= load;
+      held   <= loaded | (held & ~retire_pulse);
     end
   end
 
-  assign inv_done = retire_pulse;
+  // The retire pulse is kept apart from its copy at the pins (below).
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_pulse <= '0;
+    end else begin
+      retire_pulse <= retire & ~loaded;
+    end
+  end
+
+  assign slot_valid = loaded | held;
+
+  // A copy of the retire pulse drives the pins alone, so that it can be
+  // placed at the pin edge while the original stays with the slots. The keep
+  // attributes stop synthesis from merging the two.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inv_done <= '0;
+    end else begin
+      inv_done <= retire & ~loaded;
+    end
+  end
 
 endmodule

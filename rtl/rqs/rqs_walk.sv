@@ -23,7 +23,7 @@ module rqs_walk
   input  logic [SLOTS-1:0][PAGE_WIDTH-1:0]     slot_mask,
   input  logic [SLOTS-1:0][PASID_WIDTH:0]      slot_pasid,
   input  logic [SLOTS-1:0]                     drained,
-  input  logic [SLOTS-1:0]                     load,
+  input  logic [SLOTS-1:0]                     loaded,
   output logic [SLOTS-1:0]                     retire,
 
   output logic                                 lookup,
@@ -81,11 +81,11 @@ module rqs_walk
       lookup <= queue_end | walk_start;
       if (queue_end) begin
         walk_queue <= next_queue;
-        walking    <= ((walking & ~retire) | joinable) & ~load;
+        walking    <= ((walking & ~retire) | joinable) & ~loaded;
       end else if (walk_start) begin
-        walking    <= joinable & ~load;
+        walking    <= joinable & ~loaded;
       end else begin
-        walking    <= walking & ~load;
+        walking    <= walking & ~loaded;
       end
     end
   end

@@ -158,26 +158,69 @@ module xta_completion
     .rdata (read_high)
   );
 
-  // C0 input buffer
+  // completion input register
   completion_t pin;
-  logic        c0_issue;
-  logic        buffer_holding;
+  completion_t cpl_in;
+  logic        cpl_valid_in;
+  logic        cpl_taken;
+  logic        cpl_held;
+  logic        cpl_present;
+  logic        cpl_push;
+  logic        buffer_ready;
+  logic        buffer_ready_next;
 
   assign pin.global_flag = tr_cpl_data[CPL_GLOBAL_BIT];
-  assign pin.write  = tr_cpl_data[CPL_WRITE_BIT];
-  assign pin.status = tr_cpl_data[CPL_STATUS_LSB +: 2];
-  assign pin.frame  = tr_cpl_data[CPL_FRAME_LSB +: FRAME_WIDTH];
-  assign pin.tag    = tr_cpl_data[CPL_TAG_LSB +: TAG_WIDTH];
+  assign pin.write       = tr_cpl_data[CPL_WRITE_BIT];
+  assign pin.status      = tr_cpl_data[CPL_STATUS_LSB +: 2];
+  assign pin.frame       = tr_cpl_data[CPL_FRAME_LSB +: FRAME_WIDTH];
+  assign pin.tag         = tr_cpl_data[CPL_TAG_LSB +: TAG_WIDTH];
+
+  // The input register takes the pins in every cycle with tr_cpl_ready set
+  // and keeps a completion that the buffer behind it cannot take yet. A
+  // transfer is seen one cycle late, so the ready counts a completion as
+  // taken in every cycle that it was set.
+  assign cpl_present = (cpl_valid_in && cpl_taken) || cpl_held;
+  assign cpl_push    = cpl_present && buffer_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cpl_valid_in <= 1'b0;
+      cpl_taken    <= 1'b0;
+      cpl_held     <= 1'b0;
+      tr_cpl_ready <= 1'b0;
+    end else begin
+      cpl_valid_in <= tr_cpl_valid;
+      cpl_taken    <= tr_cpl_ready;
+      cpl_held     <= cpl_present && !cpl_push;
+      tr_cpl_ready <= accept_enable
+                   && (buffer_ready_next || !(tr_cpl_ready || (cpl_present && !cpl_push)));
+    end
+  end
+
+  xta_gated_register #(
+    .WIDTH ($bits(completion_t))
+  ) u_cpl_in (
+    .clk     (clk),
+    .enable  (tr_cpl_ready),
+    .scan_en (scan_en),
+    .d       (pin),
+    .q       (cpl_in)
+  );
+
+  // C0 buffer
+  logic        c0_issue;
+  logic        buffer_holding;
 
   xta_skid_buffer #(
     .WIDTH ($bits(completion_t))
   ) u_input (
     .clk           (clk),
     .rst_n         (rst_n),
-    .accept_enable (accept_enable),
-    .in_valid      (tr_cpl_valid),
-    .in_data       (pin),
-    .in_ready      (tr_cpl_ready),
+    .scan_en       (scan_en),
+    .in_valid      (cpl_present),
+    .in_data       (cpl_in),
+    .in_ready      (buffer_ready),
+    .in_ready_next (buffer_ready_next),
     .out_valid     (c0_valid),
     .out_data      (c0),
     .out_ready     (c0_issue),
@@ -348,6 +391,6 @@ module xta_completion
   assign retry_page        = e.low.page;
 
   // A retry waiting in E is already discarded, so it does not hold up a cut.
-  assign idle = !buffer_holding && !c1_valid && !c2_valid && !lane1_pending;
+  assign idle = !cpl_present && !buffer_holding && !c1_valid && !c2_valid && !lane1_pending;
 
 endmodule

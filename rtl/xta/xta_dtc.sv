@@ -3,9 +3,11 @@
 // 64 sets of four ways, ways 0 and 1 in SRAM A and ways 2 and 3 in SRAM B.
 // Lookups own the port. Fills and purge steps are read-modify-writes that
 // start in a cycle without a lookup and write in the next cycle, from the
-// SRAM output, which blocks a lookup for that one cycle. A purge step or a
-// fill that has waited 8 cycles is forced ahead of the lookups. After every
-// core reset all 64 sets are written invalid before any lookup.
+// SRAM output, which blocks a lookup for that one cycle. A fill writes the
+// way that already holds its page and PASID, else the set's round-robin
+// victim. A purge step or a fill that has waited 8 cycles is forced ahead of
+// the lookups. After every core reset all 64 sets are written invalid before
+// any lookup.
 module xta_dtc
   import rbp_pkg::*;
 (
@@ -60,7 +62,7 @@ module xta_dtc
   logic       fill_write;
 
   assign fill_in.frame       = fill_frame;
-  assign fill_in.global_flag      = fill_global;
+  assign fill_in.global_flag = fill_global;
   assign fill_in.pasid_valid = fill_pasid_valid;
   assign fill_in.pasid       = fill_pasid;
   assign fill_in.page        = fill_page;
@@ -122,7 +124,10 @@ module xta_dtc
   logic [1:0]       write_way;
   logic [5:0]       clear_set;
   logic [1:0]       victim [SETS];
-  logic [1:0]       fill_way;
+  logic [1:0]       victim_way;
+  logic [3:0]       holder;
+  logic [1:0]       holder_way;
+  logic             held;
   logic             ce_a;
   logic             ce_b;
   logic             we_a;
@@ -143,7 +148,6 @@ module xta_dtc
   assign fill_read   = free_cycle && fill_first;
   assign purge_write = write_pending && write_purge;
   assign fill_write  = write_pending && !write_purge;
-  assign fill_way    = victim[fill_head.page[5:0]];
 
   always_comb begin
     fill_word                                  = '0;
@@ -173,6 +177,27 @@ module xta_dtc
       purged_way[w][WAY_VALID_BIT] = way[w][WAY_VALID_BIT] && !in_range;
     end
   end
+
+  // a way that already holds the fill's page and PASID
+  for (genvar w = 0; w < 4; w++) begin : g_holder
+    assign holder[w] = way[w][WAY_VALID_BIT]
+                    && way[w][WAY_TAG_LSB +: WAY_TAG_WIDTH] == fill_head.page[PAGE_WIDTH-1:6]
+                    && way[w][WAY_PASID_LSB +: PASID_WIDTH] == fill_head.pasid
+                    && way[w][WAY_PASID_V_BIT] == fill_head.pasid_valid;
+  end
+
+  always_comb begin
+    holder_way = '0;
+    for (int w = 3; w >= 0; w--) begin
+      if (holder[w]) begin
+        holder_way = 2'(w);
+      end
+    end
+  end
+
+  assign held       = |holder;
+  assign victim_way = victim[write_set];
+  assign write_way  = held ? holder_way : victim_way;
 
   always_comb begin
     ce_a    = 1'b0;
@@ -218,8 +243,8 @@ module xta_dtc
       ce_b = 1'b1;
       addr = purge_set;
     end else if (fill_read) begin
-      ce_a = !fill_way[1];
-      ce_b = fill_way[1];
+      ce_a = 1'b1;
+      ce_b = 1'b1;
       addr = fill_head.page[5:0];
     end
   end
@@ -295,16 +320,15 @@ module xta_dtc
     if (purge_read || fill_read) begin
       write_purge <= purge_read;
       write_set   <= addr;
-      write_way   <= fill_way;
     end
   end
 
-  // round-robin victim per set, reset by the clear
+  // round-robin victim per set, reset by the clear, moved on only when used
   always_ff @(posedge clk) begin
     if (clear_busy) begin
       victim[clear_set] <= '0;
-    end else if (fill_read) begin
-      victim[fill_head.page[5:0]] <= fill_way + 2'd1;
+    end else if (fill_write && !held) begin
+      victim[write_set] <= victim_way + 2'd1;
     end
   end
 

@@ -74,16 +74,14 @@ module xta_fetch
   } request_t;
 
   // refill input register
-  logic     refill_in_valid;
-  request_t refill_in;
-  request_t refill_pin;
-
-  assign refill_pin.pasid_valid = refill_pasid_valid;
-  assign refill_pin.pasid       = refill_pasid;
-  assign refill_pin.count_m1    = 2'(refill_count - 3'd1);
-  assign refill_pin.index       = refill_index;
-  assign refill_pin.lq          = refill_qid;
-  assign refill_pin.slice       = refill_slice;
+  logic                   refill_in_valid;
+  logic [1:0]             refill_in_slice;
+  logic [LQ_WIDTH-1:0]    refill_in_qid;
+  logic [INDEX_WIDTH-1:0] refill_in_index;
+  logic [2:0]             refill_in_count;
+  logic [PASID_WIDTH-1:0] refill_in_pasid;
+  logic                   refill_in_pasid_valid;
+  request_t               refill_in;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -93,13 +91,23 @@ module xta_fetch
     end
   end
 
-  // Registers that capture partition pins are not clock gated, so their
-  // data is sampled at the clock edge itself.
+  // The fields are taken in every cycle, without an enable, so that each
+  // pin drives one flop and nothing else.
   always_ff @(posedge clk) begin
-    if (refill_valid) begin
-      refill_in <= refill_pin;
-    end
+    refill_in_slice       <= refill_slice;
+    refill_in_qid         <= refill_qid;
+    refill_in_index       <= refill_index;
+    refill_in_count       <= refill_count;
+    refill_in_pasid       <= refill_pasid;
+    refill_in_pasid_valid <= refill_pasid_valid;
   end
+
+  assign refill_in.pasid_valid = refill_in_pasid_valid;
+  assign refill_in.pasid       = refill_in_pasid;
+  assign refill_in.count_m1    = 2'(refill_in_count - 3'd1);
+  assign refill_in.index       = refill_in_index;
+  assign refill_in.lq          = refill_in_qid;
+  assign refill_in.slice       = refill_in_slice;
 
   // refill FIFO
   request_t refill_head;
@@ -244,10 +252,11 @@ module xta_fetch
   ) u_dr_req (
     .clk           (clk),
     .rst_n         (rst_n),
-    .accept_enable (1'b1),
+    .scan_en       (scan_en),
     .in_valid      (p2_advance),
     .in_data       ({p2.pasid_valid, p2.pasid, address[63:5]}),
     .in_ready      (dr_in_ready),
+    .in_ready_next (),
     .out_valid     (dr_req_valid),
     .out_data      (dr_out),
     .out_ready     (dr_req_ready),
@@ -281,10 +290,12 @@ module xta_fetch
   );
 
   // dr_rsp beat register
+  logic         rsp_valid_in;
+  logic         rsp_taken;
+  logic         beat_held;
   logic         beat_valid;
   logic [255:0] beat;
   logic [1:0]   beat_position;
-  logic         accept;
   logic         last;
   logic         beat_valid_next;
   logic [1:0]   position_next;
@@ -293,38 +304,50 @@ module xta_fetch
   logic [1:0]   descriptor_select;
   logic [63:0]  descriptor;
 
-  assign accept            = dr_rsp_valid && dr_rsp_ready;
-  assign last              = beat_position == pending_head.count_m1;
-  assign stage_push        = beat_valid && stage_space;
-  assign pending_pop       = stage_push && last;
-  assign beat_valid_next   = accept || (beat_valid && !pending_pop);
-  assign position_next     = (stage_push && !last) ? beat_position + 2'd1 : beat_position;
+  // The beat register takes the pins in every cycle with dr_rsp_ready set,
+  // and the pin valid is registered on its own, so a transfer is seen one
+  // cycle late. The next ready therefore counts a beat as taken in every
+  // cycle that the ready was set.
+  assign beat_valid         = (rsp_valid_in && rsp_taken) || beat_held;
+  assign last               = beat_position == pending_head.count_m1;
+  assign stage_push         = beat_valid && stage_space;
+  assign pending_pop        = stage_push && last;
+  assign beat_valid_next    = dr_rsp_ready || (beat_valid && !pending_pop);
+  assign position_next      = (stage_push && !last) ? beat_position + 2'd1 : beat_position;
   assign pending_count_next = pending_count + PENDING_COUNT_WIDTH'(p2_advance)
                             - PENDING_COUNT_WIDTH'(pending_pop);
 
   // A beat whose last descriptor is certain to leave next cycle lets the
   // next beat in behind it, so beats of four arrive without a bubble.
-  assign finishing_next = !accept && beat_valid && !pending_pop
+  assign finishing_next = beat_valid && !pending_pop
                        && (position_next == pending_head.count_m1) && stage_space_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_valid    <= 1'b0;
+      rsp_valid_in  <= 1'b0;
+      rsp_taken     <= 1'b0;
+      beat_held     <= 1'b0;
       beat_position <= '0;
       dr_rsp_ready  <= 1'b0;
     end else begin
-      beat_valid    <= beat_valid_next;
+      rsp_valid_in  <= dr_rsp_valid;
+      rsp_taken     <= dr_rsp_ready;
+      beat_held     <= beat_valid && !pending_pop;
       beat_position <= pending_pop ? 2'd0 : position_next;
       dr_rsp_ready  <= !clear_busy && (!beat_valid_next || finishing_next)
                     && (pending_count_next > PENDING_COUNT_WIDTH'(beat_valid_next));
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      beat <= dr_rsp_data;
-    end
-  end
+  xta_gated_register #(
+    .WIDTH (256)
+  ) u_beat (
+    .clk     (clk),
+    .enable  (dr_rsp_ready),
+    .scan_en (scan_en),
+    .d       (dr_rsp_data),
+    .q       (beat)
+  );
 
   // unpack
   assign descriptor_select = pending_head.index[1:0] + beat_position;

@@ -65,23 +65,28 @@ module xta_inv
   // input register
   request_t pin;
   request_t request_in;
-  logic     request_in_valid;
-  logic     accept;
+  logic     request_valid_in;
+  logic     request_taken;
+  logic     push;
 
   assign pin.page        = inv_req_data[INV_PAGE_LSB +: PAGE_WIDTH];
   assign pin.size        = inv_req_data[INV_S_BIT];
-  assign pin.global_flag      = inv_req_data[INV_GLOBAL_BIT];
+  assign pin.global_flag = inv_req_data[INV_GLOBAL_BIT];
   assign pin.pasid_valid = inv_req_data[INV_PASID_V_BIT];
   assign pin.pasid       = inv_req_data[INV_PASID_LSB +: PASID_WIDTH];
   assign pin.itag        = inv_req_data[INV_ITAG_LSB +: ITAG_WIDTH];
 
-  assign accept = inv_req_valid && inv_req_ready;
+  xta_gated_register #(
+    .WIDTH ($bits(request_t))
+  ) u_request_in (
+    .clk     (clk),
+    .enable  (inv_req_ready),
+    .scan_en (scan_en),
+    .d       (pin),
+    .q       (request_in)
+  );
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      request_in <= pin;
-    end
-  end
+  assign push = request_valid_in && request_taken;
 
   // intake FIFO
   request_t               head;
@@ -96,24 +101,27 @@ module xta_inv
     .rst_n     (rst_n),
     .scan_en   (scan_en),
     .flush     (1'b0),
-    .push      (request_in_valid),
+    .push      (push),
     .push_data (request_in),
     .pop       (snapshot),
     .head      (head),
     .count     (intake_count)
   );
 
-  // ready depends on FIFO room alone
-  assign intake_count_next = intake_count + COUNT_WIDTH'(request_in_valid) - COUNT_WIDTH'(snapshot);
+  // The ready depends on FIFO room alone. A transfer is seen one cycle late,
+  // so a cycle with the ready set counts as a request taken.
+  assign intake_count_next = intake_count + COUNT_WIDTH'(push) - COUNT_WIDTH'(snapshot);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      request_in_valid <= 1'b0;
+      request_valid_in <= 1'b0;
+      request_taken    <= 1'b0;
       inv_req_ready    <= 1'b0;
     end else begin
-      request_in_valid <= accept;
+      request_valid_in <= inv_req_valid;
+      request_taken    <= inv_req_ready;
       inv_req_ready    <= !clear_busy
-                       && 32'(intake_count_next) + 32'(accept) < INTAKE_DEPTH;
+                       && 32'(intake_count_next) + 32'(inv_req_ready) < INTAKE_DEPTH;
     end
   end
 

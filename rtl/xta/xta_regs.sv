@@ -45,15 +45,34 @@ module xta_regs
   logic [31:0] reg_rsp_rdata;
   logic        reg_rsp_error;
 
+  // ring input register
+  logic        ring_in_valid;
+  logic [31:0] ring_in_data;
+  logic        ring_out_credit;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_in_valid   <= 1'b0;
+      ring_out_credit <= 1'b0;
+    end else begin
+      ring_in_valid   <= rr_in_valid;
+      ring_out_credit <= rr_out_credit;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_in_data <= rr_in_data;
+  end
+
   rbp_ring_node u_ring_node (
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
-    .rr_in_valid   (rr_in_valid),
-    .rr_in_data    (rr_in_data),
+    .rr_in_valid   (ring_in_valid),
+    .rr_in_data    (ring_in_data),
     .rr_in_credit  (rr_in_credit),
     .rr_out_valid  (rr_out_valid),
     .rr_out_data   (rr_out_data),
-    .rr_out_credit (rr_out_credit),
+    .rr_out_credit (ring_out_credit),
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .reg_req_valid (reg_req_valid),

@@ -4,10 +4,11 @@ module xta_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             accept_enable,
+  input  logic             scan_en,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
   output logic             in_ready,
+  output logic             in_ready_next,
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data,
   input  logic             out_ready,
@@ -29,17 +30,28 @@ module xta_skid_buffer #(
   assign main_load        = main_free && (spare_valid || push);
   assign spare_load       = push && !main_free;
   assign spare_valid_next = spare_valid ? !main_free : spare_load;
+  assign in_ready_next    = !spare_valid_next;
   assign holding          = out_valid || spare_valid;
 
-  // plain enables, since the input side may come straight from pins
-  always_ff @(posedge clk) begin
-    if (main_load) begin
-      out_data <= spare_valid ? spare_data : in_data;
-    end
-    if (spare_load) begin
-      spare_data <= in_data;
-    end
-  end
+  xta_gated_register #(
+    .WIDTH (WIDTH)
+  ) u_main (
+    .clk     (clk),
+    .enable  (main_load),
+    .scan_en (scan_en),
+    .d       (spare_valid ? spare_data : in_data),
+    .q       (out_data)
+  );
+
+  xta_gated_register #(
+    .WIDTH (WIDTH)
+  ) u_spare (
+    .clk     (clk),
+    .enable  (spare_load),
+    .scan_en (scan_en),
+    .d       (in_data),
+    .q       (spare_data)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -51,7 +63,7 @@ module xta_skid_buffer #(
         out_valid <= spare_valid || push;
       end
       spare_valid <= spare_valid_next;
-      in_ready    <= accept_enable && !spare_valid_next;
+      in_ready    <= in_ready_next;
     end
   end
 

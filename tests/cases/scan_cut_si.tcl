@@ -1,7 +1,7 @@
 # Bad input for the scan shift check: the slice's core chain cut at one flop's SI
 read_db $::env(SCAN_INPUT)
 set block [ord::get_db_block]
-set fd [open [file join [file dirname $::env(SCAN_INPUT)] chain_order.txt]]
+set fd [open $::env(SCAN_ORDER)]
 set core {}
 foreach line [split [string trim [read $fd]] "\n"] {
   # names keep their backslashes, so the line is split by hand, not as a list

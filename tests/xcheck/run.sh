@@ -2,10 +2,11 @@
 # Four-state reset check of the engine in Icarus.
 #   tests/xcheck/run.sh                 reset for 16 cycles, must pass
 #   tests/xcheck/run.sh CASE.args       plusargs from a case in tests/cases
+# XCHECK_DIR sets the build folder (build/xcheck).
 set -uo pipefail
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-build=build/xcheck
+build=${XCHECK_DIR:-build/xcheck}
 kit=$FLOW_HOME/platforms/asap7/verilog
 mkdir -p $build
 args=""
@@ -34,5 +35,12 @@ done
 iverilog -g2012 -o $build/rbp_xcheck -s rbp_xcheck_tb $build/rbp_elab.v \
   $build/kit/fakeram_256x128.v $build/kit/fakeram_256x64.v -l $build/kit/asap7sc7p5t_SEQ_RVT_TT_220101.v \
   tests/xcheck/rbp_xcheck_tb.sv > $build/build.log 2>&1 || { tail -20 $build/build.log; echo "XCHECK FAIL: build"; exit 1; }
+# Icarus prints its own lines after the verdict, so the last verdict line is
+# taken, and a run without one fails.
 vvp -n $build/rbp_xcheck $args | tee $build/run.log | grep -v "^warning: ce_in"
-tail -n 1 $build/run.log | grep -q "^XCHECK PASS"
+verdict=$(grep -E "^XCHECK (PASS|FAIL)" $build/run.log | tail -n 1)
+case "$verdict" in
+  "XCHECK PASS"*) exit 0 ;;
+  "") echo "XCHECK FAIL: no verdict from the run" ;;
+esac
+exit 1
