@@ -65,6 +65,25 @@ test: $(addprefix bench-,$(LEVELS))
 $(addprefix bench-,$(LEVELS)): bench-%:
 	$(SIGNOFF) signoff/$*.toml --only lock,design,bench
 
+# Mutants are drawn over the whole RTL from the top's configuration.
+MUTANT_THREADS ?= 8
+
+.PHONY: mutants
+mutants:
+	signoff run -j $(MUTANT_THREADS) signoff/rbp.toml --only mutants --out build/signoff/rbp-mutants
+
+# Four-state run: no control output unknown after reset
+.PHONY: xcheck xcheck-bad
+xcheck:
+	tests/xcheck/run.sh
+
+# With no reset the check must report unknown control outputs.
+xcheck-bad:
+	@if XCHECK_DIR=build/xcheck-bad tests/xcheck/run.sh tests/cases/xcheck_no_reset.args; then \
+	  echo "xcheck-bad: the four-state check passed with no reset"; exit 1; \
+	fi
+	@echo "xcheck-bad: the four-state check fails with no reset, as it must"
+
 # Early runs take the placed database where the flow has made one, else the netlist. The
 # top's run reads the partitions' views at every corner.
 EARLY_rqs = $(firstword $(wildcard $(PD)/rqs/3_place.odb) $(SYNTH_DIR)/rqs/synth.v)
@@ -88,7 +107,7 @@ signoff-rbp: signoff-rqs signoff-xta $(PD)/rbp/6_final.odb
 	$(SIGNOFF) signoff/rbp.toml
 
 # CI: every step runs, and the run fails if any of them failed.
-CI_STEPS := check-synth-guards test synth-rqs synth-xta synth-rbp place-partitions pd-views \
+CI_STEPS := check-synth-guards test xcheck xcheck-bad mutants synth-rqs synth-xta synth-rbp place-partitions pd-views \
   early-rqs early-xta early-rbp check-floorplan check-floorplan-bad
 
 .PHONY: ci

@@ -8,8 +8,7 @@ failing case, and the plan was fixed as stated before the specification was
 written. A second review of the revised plan added DR12 to DR17. The last
 column names the testbench run, model, script or run record that covers each
 row. A testbench run is written ``test=NAME``, and the run records are in
-``runs/``. A run marked "to be confirmed" does not yet hold the case that its
-row needs.
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +73,7 @@ row needs.
        a completion, as a function-level reset does. Keeping their ITags was
        not adopted, because it needs a second reset and the host discards them
        on a function-level reset anyway.
-     - ``test=reset_core``
+     - ``test=dr5``, ``test=reset``
    * - DR6
      - After eight consumes to bank 0 the walker took the bank in a request's
        cycle 3. That request left a cycle late and met the next request from
@@ -119,7 +118,7 @@ row needs.
        be approached. The first synthesis gave a slice 37,586 logic cells at
        Q = 32 and 47,544 at Q = 64, so Q is 32. Both are far above the
        20,000 estimate.
-     - every run at Q = 32, ``test=dr6`` at Q = 64 (to be confirmed)
+     - every run at Q = 32, ``test=reset`` at Q = 64 (``tests/run_bench.sh --q64``)
    * - DR10
      - A 30 um spine is a channel between partitions and breaks the 12 um
        limit.
@@ -155,7 +154,7 @@ row needs.
        invalidation, when the FIFO's head takes its slot and before the
        broadcast, and by reset. Clearing it when the FIFO accepts the request
        is not enough (a model counterexample).
-     - ``test=cases``, ``make model``
+     - ``test=dr1``, ``make model``
    * - DR13
      - A descriptor read for queue 7 and translation tag 0 are outstanding
        when the core is reset alone. The engine forgets both and drops its
@@ -169,7 +168,7 @@ row needs.
        itself, because beats carry no tag and tags are given out again.
        *Integration notes* state it as a requirement on the host interface,
        and the testbench's host model keeps it.
-     - ``test=reset_core``
+     - ``test=reset``
    * - DR14
      - Eight invalidations are pending, each waiting for tag 5, so
        ``inv_req_ready`` is low. The host sends a ninth invalidation and then
@@ -179,7 +178,7 @@ row needs.
      - The intake FIFO holds 32 invalidations, one for each ATS ITag, and
        ``inv_req_ready`` depends on its room alone, not on a free slot. The
        FIFO adds 2,048 flops to XTA. The host model keeps PCIe order.
-     - ``test=slots_tags``
+     - ``test=capacity``
    * - DR15
      - Tag 5's completion is discarded for a pending invalidation and
        requested again. The tag still counts as outstanding, because its
@@ -192,7 +191,7 @@ row needs.
        in a pending slot's record and its page lies in that slot's range, so
        the repeated request is discarded again only for an invalidation taken
        after it.
-     - ``test=cases``
+     - ``test=murphi``
    * - DR16
      - Receive DMA polls an empty queue in every cycle. Only a walker could
        ask for a bubble, so the refill write for the head entry never gets
@@ -203,7 +202,7 @@ row needs.
      - A write-buffer entry that has waited 4 cycles raises
        ``cons_req_hold`` as a walker does. When both wait, the hold
        alternates between them.
-     - ``test=cases``
+     - ``test=dr6``
    * - DR17
      - Every descriptor passes a lookup stage that takes one a cycle, and the
        second lane carries only completions. With all hits on distinct pages
@@ -217,4 +216,4 @@ row needs.
        cycle on average, and the sustained figure counts only after the
        initial on-chip entries are used up. The XTA design of the wider
        lookup is not complete, and no run has measured it.
-     - ``test=workload``, with a distinct-page phase (to be confirmed)
+     - ``test=workload`` (window after the initial entries are used up), refill stress in ``test=cases``; not met, see the specification's Figures

@@ -454,9 +454,11 @@ limits bound.
    * - ``consume_latency_cycles``
      - the largest port-to-port latency, from the request transfer to the
        first cycle its record is valid at the response port, of any consume
-       without a bank conflict (no ``cons_req_hold``) and without response
-       backpressure (its record reached the head of the response FIFO on
-       arrival)
+       without a bank conflict (no ``cons_req_hold`` on it or on an earlier
+       request of its channel) and without response backpressure (its record
+       reached the head of the response FIFO on arrival). A request that
+       waits one cycle for the other channel's request to the same slice
+       counts, so the worst case is the 9-cycle pipeline plus that cycle.
      - at most 10
 
 Clocks, resets and modes
@@ -890,29 +892,41 @@ Port budgets of the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every partition input is registered close to its pin and every output comes
-from a flop, so each boundary path is flop, pin, top wire, pin, flop. The one
-exception is the slice's slot registers, which load straight from the
-``fill_`` pins. We give each partition 30% of the period at each of its
-boundary pins and the top the rest.
+from a flop, so each boundary path is flop, pin, top wire, pin, flop. We give
+each partition 200 ps of the period at each of its boundary pins and the top
+the rest.
 
-* On the launching side the partition has 1,000 - 700 - 30 = 270 ps from its
-  clock to the pin. After the derate that is 270 / 1.05 - 100 = 157 ps of
-  wire and buffers beyond the clock-to-output, which is ample for a flop
-  placed near its pin.
-* On the capturing side the partition has 270 ps from the pin to the flop
-  including setup, or (270 - 37) / 1.05 = 222 ps of wire after the derate.
-  That also covers the slot registers, which sit in the bank channel about 60
-  to 95 um from the pin edge.
-* The top keeps 1,000 - 270 - 270 - 30 - 40 = 390 ps of the flat path, or
-  390 / 1.05 = 371 ps of wire after the derate, against about 145 ps for the
-  longest boundary wire.
+* On the launching side that is 200 / 1.05 - 100 = 90 ps of wire and buffers
+  beyond the clock-to-output, which is enough for a flop placed near its pin.
+* On the capturing side it is (200 - 37) / 1.05 = 155 ps from the pin to the
+  flop.
+* The top keeps 1,000 - 200 - 200 - 30 - 40 = 530 ps of the flat path, or
+  505 ps after the derate, against about 145 ps for the longest boundary
+  wire.
 
-The three shares come to 157 + 222 + 371 = 750 ps, the budget across
+The three shares come to 90 + 155 + 505 = 750 ps, the budget across
 partitions derived in the stage budgets, so a flat timing run of the whole
 engine meets the same paths. The partitions' SDC therefore sets an input and
-an output delay of 700 ps on every core-domain boundary pin, 2.8 ns (70% of
-4.0 ns) on the ring-domain pins, 7.0 ns in scan shift, and 450 ps on XTA's
-host pins.
+an output delay of 770 ps on every core-domain boundary pin, 2.88 ns on the
+ring-domain pins (1 ns kept inside of the 4 ns period), 370 ps on the core
+reset pin (600 ps inside for its register stages), 500 ps on XTA's host pins
+and 4.0 ns in scan shift.
+
+The slice's slot registers load straight from the ``fill_`` pins, so those
+pins carry the slot decode and the wire across the bank channel. The top
+drives them from spine flops of their own slice, placed in the spine beside
+it, so the farthest ``fill_`` pin is at most 190 + 12 = 202 um away, about
+73 ps buffered. The pins therefore see 40 + 1.05 x (100 + 73) = 222 ps, which
+we round to 230 ps. That leaves the slice (1,000 - 30 - 230 - 37) / 1.05 =
+670 ps of logic and wire. Together with the top's 73 ps that is 743 of the
+750 ps across partitions. The top's flow does not yet hold its ``fill_``
+arrival to 230 ps. Placement at Q = 32 measured up to 335 ps at the south
+slices, whose spine flops sat 150 um away, and this stays open.
+
+XTA's host-port readies (``dr_req_ready``, ``tr_req_ready``,
+``inv_cpl_ready``) are used in logic without a register, because a
+valid/ready port can only run at full rate that way. They are the exceptions
+to the rule that every input is registered at its pin.
 
 IR drop
 ~~~~~~~

@@ -38,3 +38,29 @@ the refill inputs. The top placed at -0.076 ns in a separate run on the same
 netlists (output paths to ``cons_pay_rsp_data``), not repeated here.
 
 Pictures: ``rqs_q32_place.png`` and ``xta_q32_place.png``.
+
+Second placement, commit b5b069a
+--------------------------------
+
+The slot registers now load with only their load enable in front of them,
+``inv_done`` has an output flop of its own, and XTA registers its refill,
+descriptor, completion and invalidation inputs. Placed again in a clean
+checkout by ``make ci``.
+
+===== ============== ======= ======== ======== ============ ======
+level die (um)       util %  WNS (ns) TNS (ns) reg2reg (ns) cells
+===== ============== ======= ======== ======== ============ ======
+rqs   124.0 x 190.1  48.9    -0.049   -0.09    +0.054       38,957
+xta   258.0 x 79.9   53.0    -0.105   -2.37    +0.014       41,418
+===== ============== ======= ======== ======== ============ ======
+
+The slice is now within 50 ps (outputs ``fill_credit`` and ``inv_done``, whose
+flops are not yet kept at the pin edge). The slot paths pass with +93 ps. In
+XTA the worst paths have moved to the fill credit counters, fed from the
+16 ``fill_credit`` pins through the credit update::
+
+    credits[3]/D    947.85 1053.02 -105.17 (VIOLATED)
+    credits[13]/D   945.78 1050.70 -104.91 (VIOLATED)
+
+The next fix registers each credit pulse at its pin before the counter
+update. The pictures above are from this run.

@@ -66,7 +66,8 @@ run_one() {
   printf "%-14s %6.1f s  %s\n" "$name" "$(echo "$end - $start" | bc)" "${verdict:-no verdict}"
   grep -m 1 "^ERROR" "$dir/$name.log" | sed 's/^/    /'
   grep -h "^FIGURE\|^refill stress" "$dir/$name.log" | grep -v "FIGURE cycles" | sed 's/^/    /'
-  [ "$(tail -n 3 "$dir/$name.log" | grep -c '^BENCH PASS')" = 1 ] && ! grep -q "^BENCH FAIL" "$dir/$name.log"
+  # Verilator prints its own report after the verdict, so the verdict line is searched for
+  [ "$verdict" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL\|%Error" "$dir/$name.log"
 }
 
 failed=0
