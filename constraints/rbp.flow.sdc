@@ -1,5 +1,10 @@
 # Engine top in the flow: the functional constraints with scan enable free (ps, fF)
 
+# The mean clock arrivals that the constraints count from need wire parasitics, and a flow
+# session has estimated none yet when it reads this file.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  estimate_parasitics -placement
+}
 source [file join [file dirname [info script]] rbp.func.sdc]
 
 # The flow times scan enable as a data input, so that repair buffers its net to the clock

@@ -78,8 +78,21 @@ set_input_delay {*}$ring -max 500 [get_ports ring_rst_n]
 set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
 # Both resets assert asynchronously and reach only their synchronizer's flops
 # while scan mode is low. Their release is bounded to one core period from the
-# pin, and the synchronizer takes the metastability.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports {core_rst_n ring_rst_n}]
+# pin, and the synchronizer takes the metastability. The input delay counts
+# from a reference register, whose clock latency stays in the arrival under
+# -ignore_clock_latency, so each bound gets its clock's latest mean arrival on
+# top (0 before the tree).
+proc latest_mean_arrival {clock} {
+  if {[catch {mean_clock_arrival $clock} latest]} {
+    set latest 0.0
+    foreach corner {ss ff} {
+      set latest [expr {max($latest, [mean_clock_arrival $clock $corner])}]
+    }
+  }
+  return $latest
+}
+set_max_delay -ignore_clock_latency [expr {1000 + [latest_mean_arrival core_clk]}] -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency [expr {1000 + [latest_mean_arrival ring_clk]}] -from [get_ports ring_rst_n]
 # The release is asynchronous to both clocks, so there is no hold relation.
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 

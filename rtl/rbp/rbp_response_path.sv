@@ -81,12 +81,16 @@ module rbp_response_path
   assign bypass     = head_free && (stored == '0) && return_valid;
   assign push       = return_valid && !bypass;
 
+  // The entry at the write pointer loads on every returned record, pushed or
+  // bypassed, so that rsp_ready stays out of the store gates' enables. A
+  // bypassed record leaves the pointer where it is, and the next push writes
+  // the entry again before it can be read.
   for (genvar e = 0; e < STORE_DEPTH; e++) begin : g_store
     logic store_clk;
 
     rbp_clock_gate u_store_gate (
       .clk     (clk),
-      .enable  (push && (write_pointer == POINTER_WIDTH'(e))),
+      .enable  (return_valid && (write_pointer == POINTER_WIDTH'(e))),
       .scan_en (scan_en),
       .gclk    (store_clk)
     );
