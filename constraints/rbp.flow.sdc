@@ -1,11 +1,15 @@
 # Engine top in the flow: the functional constraints with scan enable free (ps, fF)
 
-# The mean clock arrivals that the constraints count from need wire parasitics, and a flow
-# session has estimated none yet when it reads this file.
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  estimate_parasitics -placement
-}
 source [file join [file dirname [info script]] rbp.func.sdc]
+
+# The mean clock arrivals that the constraints count from need wire parasitics on propagated
+# clocks, and a flow session has none when it first reads this file (the reset bounds came out
+# 330 ps short after the trees). So the file is read again once they are estimated.
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  source [file join [file dirname [info script]] rbp.func.sdc]
+}
 
 # The flow times scan enable as a data input, so that repair buffers its net to the clock
 # gates and scan flops. Sign-off holds it by case analysis, low in func and high in shift.

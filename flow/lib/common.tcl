@@ -28,6 +28,14 @@ suppress_message PPL 70
 
 source flow/$block/setup.tcl
 
+# global route defaults, unless the level's setup sets its own
+if {![info exists grt_adjustments]} {
+  set grt_adjustments [list M2 0.5 M3 0.3 M4-$max_routing_layer 0.15]
+}
+if {![info exists grt_options]} {
+  set grt_options {}
+}
+
 proc cell_libraries {corner} {
   set tag [dict get $::corner_tags $corner]
   set files {}

@@ -16,10 +16,10 @@ if {[llength $block_views] > 0 && [llength [[ord::get_db_block] getObstructions]
 
 # Lower metals lose a share of their tracks to pin access, so the global router sees less
 # room there than the track count gives.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
-global_route -congestion_report_file $build_dir/reports/congestion.rpt
+foreach {layers value} $grt_adjustments {
+  set_global_routing_layer_adjustment $layers $value
+}
+global_route {*}$grt_options -congestion_report_file $build_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
 report_stage 5_0_global_route
 
@@ -35,7 +35,7 @@ source flow/lib/hold.tcl
 mend_hold 15 2
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+global_route -end_incremental {*}$grt_options -congestion_report_file $build_dir/reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
 report_stage 5_1_grt
 

@@ -9,10 +9,10 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
 # The guides come from a fresh global route of the saved placement.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
-global_route
+foreach {layers value} $grt_adjustments {
+  set_global_routing_layer_adjustment $layers $value
+}
+global_route {*}$grt_options
 
 # FLOW_DROUTE_END_ITER caps the router's repair iterations, for a first pass that must finish
 # in a set time; the markers left then stand in the report and in sign-off.

@@ -114,9 +114,14 @@ proc view_insertion {master} {
 }
 
 # partition taps
-set reference [mean_register_arrival]
-puts [format "top registers: mean core_clk arrival %.1f ps" $reference]
-set tree [buffered_tree [$db_block findNet core_clk]]
+# A trunk of strong buffers runs down the spine from the clock port, one at the height of
+# each partition's clock pin, and every partition pin gets a BUFx24 of its own beside it. The
+# tap goes on the net, of the trunk or of the top's tree, whose arrival meets the partition's
+# target, which is the top registers' mean less the view's insertion delay. The south slices'
+# pins are 490 um from the port, too far for the tree's own nets.
+set slices [instances_of rqs]
+set spine_x [expr {([[[lindex $slices 0] getBBox] xMax] + [[[lindex $slices 1] getBBox] xMin]) / 2}]
+set taps {}
 foreach entry $detached {
   lassign $entry inst clock_pin - root_net
   set pin_box [[$inst findITerm $clock_pin] getBBox]
@@ -130,7 +135,12 @@ foreach entry $detached {
   [$inst findITerm $clock_pin] connect $tap_net
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  foreach power [$buffer getITerms] {
+  lappend taps [list $inst $clock_pin $buffer $pin_x $pin_y]
+}
+
+proc connect_supplies {inst} {
+  set db_block [ord::get_db_block]
+  foreach power [$inst getITerms] {
     set type [[$power getMTerm] getSigType]
     if {$type eq "POWER"} {
       $power connect [$db_block findNet VDD]
@@ -138,55 +148,125 @@ foreach entry $detached {
       $power connect [$db_block findNet VSS]
     }
   }
-
-  # Candidates are the tree builder's own nets driven within 150 um of the pin, and every net
-  # on the way from the nearest of them up to the root.
-  set target [expr {$reference - [view_insertion [[$inst getMaster] getName]]}]
-  set candidates {}
-  set nearest ""
-  set nearest_distance ""
-  foreach net_name [dict keys $tree] {
-    set net [$db_block findNet $net_name]
-    set driver [driver_of $net]
-    if {$driver eq "" || [string match clock_pad_* [$driver getName]]} {
-      continue
-    }
-    lassign [$driver getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
-    if {$distance <= [ord::microns_to_dbu 150.0]} {
-      lappend candidates $net
-    }
-    if {$nearest_distance eq "" || $distance < $nearest_distance} {
-      set nearest $net
-      set nearest_distance $distance
-    }
-  }
-  set net $nearest
-  while {$net ne "" && [driver_of $net] ne ""} {
-    set net [[clock_input [driver_of $net]] getNet]
-    if {[dict exists $tree [$net getName]] && [driver_of $net] ne "" && $net ni $candidates} {
-      lappend candidates $net
-    }
-  }
-  set best ""
-  set best_error ""
-  foreach net $candidates {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
-    estimate_parasitics -placement
-    set arrival [get_property [get_pins [$inst getName]/$clock_pin] arrival_max_rise]
-    set miss [expr {abs($arrival - $target)}]
-    if {$best_error eq "" || $miss < $best_error} {
-      set best $net
-      set best_error $miss
-      set best_arrival $arrival
-    }
-  }
-  if {$best eq ""} {
-    error "no net of the top's tree can feed [$inst getName]/$clock_pin"
-  }
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $best
-  puts [format "%s/%s taps %s: %.1f ps, target %.1f ps" [$inst getName] $clock_pin [$best getName] $best_arrival $target]
 }
+
+# spine trunk, north to south
+set trunk_nets {}
+set previous [$db_block findNet core_clk]
+set index 0
+foreach level [lsort -unique -decreasing -integer [lmap tap $taps {lindex $tap 4}]] {
+  set buffer [odb::dbInst_create $db_block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clock_trunk_$index]
+  set net [odb::dbNet_create $db_block clock_trunk_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $spine_x $level
+  $buffer setPlacementStatus PLACED
+  lappend trunk_nets $net
+  set previous $net
+  incr index
+}
+foreach tap $taps {
+  connect_supplies [lindex $tap 2]
+}
+foreach net $trunk_nets {
+  connect_supplies [driver_of $net]
+}
+
+# Candidates are the trunk's nets, the tree builder's own nets driven within 150 um of the pin,
+# and every net on the way from the nearest of them up to the root. Returns how late the
+# latest tap comes after its target (ps).
+proc choose_taps {taps trunk_nets reference} {
+  set db_block [ord::get_db_block]
+  set tree [buffered_tree [$db_block findNet core_clk]]
+  set latest -1e9
+  foreach tap $taps {
+    lassign $tap inst clock_pin buffer pin_x pin_y
+    set target [expr {$reference - [view_insertion [[$inst getMaster] getName]]}]
+    set candidates $trunk_nets
+    set nearest ""
+    set nearest_distance ""
+    foreach net_name [dict keys $tree] {
+      set net [$db_block findNet $net_name]
+      set driver [driver_of $net]
+      if {$driver eq "" || [string match clock_pad_* [$driver getName]] || [string match clock_trunk_* [$driver getName]] \
+          || [string match clock_delay_* [$driver getName]]} {
+        continue
+      }
+      lassign [$driver getLocation] driver_x driver_y
+      set distance [expr {abs($driver_x - $pin_x) + abs($driver_y - $pin_y)}]
+      if {$distance <= [ord::microns_to_dbu 150.0]} {
+        lappend candidates $net
+      }
+      if {$nearest_distance eq "" || $distance < $nearest_distance} {
+        set nearest $net
+        set nearest_distance $distance
+      }
+    }
+    set net $nearest
+    while {$net ne "" && [driver_of $net] ne ""} {
+      set net [[clock_input [driver_of $net]] getNet]
+      if {[dict exists $tree [$net getName]] && [driver_of $net] ne "" && $net ni $candidates} {
+        lappend candidates $net
+      }
+    }
+    set best ""
+    set best_error ""
+    foreach net $candidates {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+      estimate_parasitics -placement
+      set arrival [get_property [get_pins [$inst getName]/$clock_pin] arrival_max_rise]
+      set miss [expr {abs($arrival - $target)}]
+      if {$best_error eq "" || $miss < $best_error} {
+        set best $net
+        set best_error $miss
+        set best_arrival $arrival
+      }
+    }
+    if {$best eq ""} {
+      error "no net of the top's tree can feed [$inst getName]/$clock_pin"
+    }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best
+    estimate_parasitics -placement
+    puts [format "%s/%s taps %s: %.1f ps, target %.1f ps" [$inst getName] $clock_pin [$best getName] $best_arrival $target]
+    set latest [expr {max($latest, $best_arrival - $target)}]
+  }
+  return $latest
+}
+
+set reference [mean_register_arrival]
+puts [format "top registers: mean core_clk arrival %.1f ps" $reference]
+set late [choose_taps $taps $trunk_nets $reference]
+
+# Where a tap still comes late, the top's own tree starts that much later: delay buffers go
+# between the port and the tree's root, and the taps are chosen again.
+if {$late > 10.0} {
+  set root ""
+  foreach iterm [[$db_block findNet core_clk] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && ![string match clock_trunk_* [$inst getName]]} {
+      set root $inst
+    }
+  }
+  if {$root eq ""} {
+    error "no root buffer of the top's tree on core_clk"
+  }
+  set goal [expr {$reference + $late}]
+  set stages 0
+  while {[mean_register_arrival] < $goal - 5.0 && $stages < 16} {
+    lassign [$root getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [sta_pin [clock_input $root]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_delay_$stages -net_name clock_delay_net_$stages
+    set root [driver_of [[clock_input $root] getNet]]
+    estimate_parasitics -placement
+    incr stages
+  }
+  set reference [mean_register_arrival]
+  puts [format "top tree delayed by %d buffers: mean core_clk arrival %.1f ps" $stages $reference]
+  set late [choose_taps $taps $trunk_nets $reference]
+}
+puts [format "latest partition tap: %.1f ps after its target" $late]
 estimate_parasitics -placement

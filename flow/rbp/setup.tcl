@@ -23,6 +23,13 @@ set max_routing_layer M7
 # Host ports take the layer of the XTA pin below them, M3 or M5.
 set pin_layers {M3 M4 M5 M6 M7}
 
+# global route
+# Over the partitions the top has M6 only in the reserved bands, and the north slices'
+# response buses need every band track there to reach M7 (2,054 overflows at 0.15, 360 at 0).
+# Some overflow stays after ten rounds, and the detailed router takes it on.
+set grt_adjustments {M2 0.5 M3 0.3 M4-M5 0.15 M6-M7 0.0}
+set grt_options {-congestion_iterations 10 -allow_congestion}
+
 # power grid
 set pdn_grid flow/rbp/pdn.tcl
 set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
