@@ -90,7 +90,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reset",
+      "+test=reset +more=reset_inflight",
       "+test=backpressure +more=intake_entries",
       "+test=capacity",
       "+test=dr1",
@@ -98,7 +98,7 @@
       "+test=dr4 +more=slot_ranges",
       "+test=dr5 +more=dtc_ways",
       "+test=dr6",
-      "+test=cases",
+      "+test=cases +more=inuse_invalidation",
       "+test=registers",
       "+test=murphi"
     ],

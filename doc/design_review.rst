@@ -253,9 +253,11 @@ script or run record that covers each row. A testbench run is written
        specification's conditions for one buffer a cycle must state that
        consecutive descriptors on distinct pages need pages of both
        parities.
-     - ``test=cases`` with the stress pages 2 apart, run on a copy of the
-       testbench. The committed stress posts consecutive pages 7 apart, which
-       alternate in parity, and prints its rate without judging it
+     - ``tests/run_bench.sh dr18``, the refill stress with pages 2 apart,
+       judged against one descriptor a cycle and listed as an expected miss
+       (0.994). The committed stress in ``test=cases`` posts consecutive
+       pages 7 apart, which alternate in parity, and prints its rate without
+       judging it
    * - checked
      - A pair of page P issues in the cycle in which the cut for an
        invalidation of P starts. The first reuses the saved hit and the
@@ -283,12 +285,13 @@ script or run record that covers each row. A testbench run is written
        unretired descriptor, and the FIFOs lie before the lanes. The credits
        always come back, because a write-buffer entry that has waited 4
        cycles raises ``cons_req_hold`` (DR16).
-     - Eight invalidations of cached pages in use (half with S = 1, which
-       purges both SRAMs) during the refill stress, run on a copy of the
-       testbench. Every cut began with hit entries in the FIFOs, one with a
-       FIFO full, the longest cut took 7 cycles, and the run gave 175
-       REVOKED records and no error. The committed stress invalidates only
-       pages that no descriptor uses
+     - ``test=cases`` with ``more=inuse_invalidation``. Eight invalidations
+       of cached pages in use (four with S = 1) are each sent while a beat
+       waits at ``dr_rsp`` behind a full slice FIFO, whose write buffers wait
+       behind polls at full rate. Every invalidation completes, and every
+       entry of the range looked up before its cut comes back REVOKED after
+       ``inv_cpl``. ``tests/run_bench.sh`` also reads XTA's FIFOs at each cut
+       and requires one of them full
    * - checked
      - The core is reset while a hit entry waits in a slice FIFO, five
        descriptors are between L0 and R and both lanes carry entries. XTA's
@@ -300,11 +303,10 @@ script or run record that covers each row. A testbench run is written
        reset, whatever they move in its first cycle is cleared a cycle later
        as the specification's reset rules say, and the DTC clear writes both
        ways of all 128 sets before the first lookup.
-     - A core reset in the refill stress with lookups in flight, run on a
-       copy of the testbench (at the reset edge one hit entry waited, five
-       descriptors were unretired and both lanes were busy). The same 64
-       cached pages were all translated again after the reset, and the run
-       gave no error.
-       Every core reset of the committed runs (``test=reset``, ``test=dr5``
-       and ``test=registers``, 21 in all) found the lookup, the FIFOs, the
-       completion path and the lanes idle
+     - ``test=reset`` with ``more=reset_inflight``. The core is reset in a
+       burst of cached hits to three slices while entries for bank 0 of the
+       fourth wait behind polls. Afterwards the queues restart at the same
+       indices, all 48 cached pages are translated again, and the slice
+       takes as many descriptors for that bank before a beat waits as before
+       the reset. ``tests/run_bench.sh`` also reads XTA's FIFOs, lookup
+       pipeline and lanes at the reset edge

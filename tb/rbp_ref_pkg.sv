@@ -139,6 +139,7 @@ package rbp_ref_pkg;
     int q_last_bufid[2][MAX_QUEUES];
     bit q_delivered[MAX_QUEUES][int];
     logic [63:0] q_posted[MAX_QUEUES][int];
+    logic [15:0] q_fetched[MAX_QUEUES];
 
     // descriptor generation
     logic [35:0] q_page[MAX_QUEUES];
@@ -169,6 +170,10 @@ package rbp_ref_pkg;
     int dr_ready_pct;
     int dr_rsp_pct;
     bit dr_pause;
+    bit beat_logging;
+    int beat_queue[$];
+    int beat_count[$];
+    longint beat_cycle[$];
 
     // translations
     tr_pending_t tr_pending[$];
@@ -556,6 +561,7 @@ package rbp_ref_pkg;
       q_last_bufid[1][q] = -1;
       q_delivered[q].delete();
       q_posted[q].delete();
+      q_fetched[q] = start;
     endfunction
 
     // descriptor generation
@@ -672,6 +678,27 @@ package rbp_ref_pkg;
         else beat[64*j +: 64] = {$urandom, $urandom};
       end
       return beat;
+    endfunction
+
+    // A beat carries the queue's descriptors from the last one fetched up to
+    // the tail or the end of its group of four. The count is only exact when
+    // software rings one doorbell for what it posts, as the runs that log
+    // beats do.
+    function void beat_taken(dr_pending_t p);
+      int q;
+      int count;
+      q = queue_of_address(p.addr);
+      count = 0;
+      if (q >= 0 && q_used[q]) begin
+        count = 4 - int'(q_fetched[q][1:0]);
+        if (int'(16'(q_tail[q] - q_fetched[q])) < count) count = int'(16'(q_tail[q] - q_fetched[q]));
+        q_fetched[q] += 16'(count);
+      end
+      if (beat_logging) begin
+        beat_queue.push_back(q);
+        beat_count.push_back(count);
+        beat_cycle.push_back(cycle);
+      end
     endfunction
 
     // translation agent

@@ -198,6 +198,7 @@ module rbp_tb;
   localparam int POST_WINDOW = THRESHOLD - THRESHOLD % 4;
   logic [35:0] stress_pages[$];
   int stress_next = 0;
+  int stress_step = 7;
 
   // clocks: the ring period is 0.3% off 4 core periods so that the phases drift
   initial begin
@@ -248,7 +249,7 @@ module rbp_tb;
           // every buffer on its own page, taken round the cached set
           for (int i = 0; i < 4; i++) begin
             model.post_page(q, stress_pages[stress_next % stress_pages.size()]);
-            stress_next += 7;
+            stress_next += stress_step;
           end
           model.ring_doorbell(q);
         end else begin
@@ -324,6 +325,19 @@ module rbp_tb;
       model.info("too many errors, stopping");
       finish_run();
     end
+  end
+
+  // Port view of XTA for the review cases. A beat that waits at dr_rsp for
+  // more than one cycle found staging without room, and a header request
+  // that waits while the payload channel is idle met a cons_req_hold.
+  string probe_case = "";
+  int beat_wait = 0;
+  longint header_waits = 0;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n && dr_rsp_valid && !dr_rsp_ready) beat_wait++;
+    else beat_wait = 0;
+    if (core_rst_n && cons_hdr_req_valid && !cons_hdr_req_ready) header_waits++;
   end
 
   // Refill fairness, judged on the descriptor reads while fairness_on is set.
@@ -1924,12 +1938,8 @@ module rbp_tb;
   task automatic test_cases();
     int list[$];
     int q;
-    int inv;
-    int invalidations;
-    logic [35:0] base;
-    logic [15:0] initial_end[int];
-    longint tr_start;
     real rate;
+    real fetch_rate;
     max_cycles = 26000;
     power_on();
     setup_slices(THRESHOLD, 1);
@@ -1952,12 +1962,27 @@ module rbp_tb;
     post_one(q, model.fresh_page());
     consume_all(list);
 
-    // Refill stress. Every buffer has a page of its own, all of them cached,
-    // so every descriptor takes a DTC lookup; an invalidation of an unused page
-    // comes every 1,000 cycles, and both channels consume at full rate. The
-    // rate is printed, not judged.
+    refill_stress(list, 1, 7, 4, rate, fetch_rate);
+    stress_pages.delete();
+    drain_and_audit(list);
+  endtask
+
+  // Refill stress. Every buffer has a page of its own, all of them cached,
+  // so every descriptor takes a DTC lookup; an invalidation of an unused page
+  // comes every 1,000 cycles, and both channels consume at full rate. The
+  // stress pages lie spacing apart, and software takes every step-th of them
+  // in turn, so consecutive buffers are spacing x step pages apart.
+  task automatic refill_stress(int list[$], int spacing, int step, int invalidations, output real rate,
+                               output real fetch_rate);
+    longint window_start;
+    int fetched;
+    int inv;
+    logic [35:0] base;
+    logic [15:0] initial_end[int];
+    longint tr_start;
     base = model.fresh_page() & ~36'h7F;
-    for (int k = 0; k < 128; k++) stress_pages.push_back(base + 36'(k));
+    stress_pages.delete();
+    for (int k = 0; k < 128; k++) stress_pages.push_back(base + 36'(spacing * k));
     for (int round = 0; round < 2; round++) begin
       foreach (stress_pages[k]) model.post_page(list[k % list.size()], stress_pages[k]);
       foreach (list[i]) model.ring_doorbell(list[i]);
@@ -1965,11 +1990,12 @@ module rbp_tb;
       consume_all(list);
     end
     stress_next = 0;
+    stress_step = step;
     for (int i = 0; i < POST_WINDOW / 4; i++) begin
       foreach (list[j]) begin
         for (int k = 0; k < 4; k++) begin
-          model.post_page(list[j], stress_pages[stress_next % 128]);
-          stress_next += 7;
+          model.post_page(list[j], stress_pages[stress_next % stress_pages.size()]);
+          stress_next += stress_step;
         end
       end
     end
@@ -1983,22 +2009,50 @@ module rbp_tb;
     consume_from(CHANNEL_PAYLOAD, list, MODE_RANDOM, 100, -1);
     while (!queues_used_up(list, initial_end)) begin
       @(posedge core_clk);
-      if (model.cycle > max_cycles - 8000)
-        fail_now("cases: expected the initial ring contents consumed, saw some still on chip");
+      if (model.cycle > max_cycles - 1000 * invalidations - 4000)
+        fail_now("stress: expected the initial ring contents consumed, saw some still on chip");
     end
     model.meas_ok = 0;
     model.meas_on = 1;
     tr_start = model.tr_requests;
-    invalidations = 0;
-    for (int k = 0; k < 4; k++) begin
-      inv = issue_inv_for(list[k], model.fresh_page(), 0);
-      invalidations++;
+    beat_log_start();
+    window_start = model.cycle;
+    for (int k = 0; k < invalidations; k++) begin
+      inv = issue_inv_for(list[k % list.size()], model.fresh_page(), 0);
       cycles(1000);
     end
     model.meas_on = 0;
+    model.beat_logging = 0;
+    fetched = 0;
+    foreach (model.beat_count[i]) fetched += model.beat_count[i];
+    fetch_rate = real'(fetched) / real'(model.cycle - window_start);
     rate = real'(model.meas_ok) / real'(model.meas_last - model.meas_first + 1);
     $display("refill stress: %0.3f buffers per cycle from cycle %0d to %0d, all hits on a page per buffer, %0d invalidations one every 1000 cycles, %0d translations",
              rate, model.meas_first, model.meas_last, invalidations, model.tr_requests - tr_start);
+    stress_step = 7;
+  endtask
+
+  // DR18: the refill stress with the stress pages 2 apart, taken one after
+  // another, so every page is even and every lookup reads SRAM A. The refill
+  // side is judged against one buffer a cycle by the descriptors taken at
+  // dr_rsp over the window, because the OK records also count the entries
+  // that the rings held when the window opened. The frozen RTL misses it.
+  task automatic test_dr18();
+    int list[$];
+    real rate;
+    real fetch_rate;
+    max_cycles = 30000;
+    power_on();
+    setup_slices(THRESHOLD, 1);
+    queue_range(list, 0, 4);
+    configure_queues(list, 6, 0, 0, 20'h5);
+    model.tr_lat_min = 20;
+    model.tr_lat_max = 40;
+    refill_stress(list, 2, 1, 4, rate, fetch_rate);
+    $display("FIGURE refill_descriptors_per_cycle %0.3f", fetch_rate);
+    if (fetch_rate < 1.0)
+      model.error($sformatf("dr18: expected at least 1.000 descriptors a cycle taken at dr_rsp with pages of one parity, saw %0.3f (%0.3f OK records a cycle)",
+                            fetch_rate, rate));
     stress_pages.delete();
     drain_and_audit(list);
   endtask
@@ -2848,6 +2902,452 @@ module rbp_tb;
     end
   endtask
 
+  // Review cases. Each is judged at the ports alone, and counts what it can
+  // prove there about the state of XTA when the event is taken.
+
+  // queues of the descriptors in the beats taken up to a cycle, in order
+  function automatic void fetched_until(longint last_cycle, ref int order[$]);
+    order.delete();
+    foreach (model.beat_queue[i])
+      if (model.beat_cycle[i] <= last_cycle)
+        for (int k = 0; k < model.beat_count[i]; k++) order.push_back(model.beat_queue[i]);
+  endfunction
+
+  function automatic void beat_log_start();
+    model.beat_queue.delete();
+    model.beat_count.delete();
+    model.beat_cycle.delete();
+    model.beat_logging = 1;
+  endfunction
+
+  // Pages are posted to the listed queues, four to a queue, until a pass
+  // makes no translation request. The last pass stays on chip.
+  task automatic cache_pages(int list[$], logic [35:0] pages[$]);
+    longint earlier;
+    for (int pass = 0; pass < 3; pass++) begin
+      earlier = model.tr_requests;
+      foreach (pages[i]) model.post_page(list[(i / 4) % list.size()], pages[i]);
+      foreach (list[i]) model.ring_doorbell(list[i]);
+      wait_quiet(5000, 40);
+      if (pass > 0 && model.tr_requests == earlier) return;
+      if (pass < 2) consume_all(list);
+    end
+    model.error("cases: expected the pages cached within 3 passes, saw translation requests in every pass");
+  endtask
+
+  // The header channel polls an empty queue whose head lies in bank b, so
+  // that bank of its slice is read in every cycle, and a refill write gets
+  // it only through a cons_req_hold. The polls also take the slice's queue
+  // read port, which its refill pick shares, so the owners' refill requests
+  // go out first and the host holds their beats until the polls run. Each
+  // owner has one buffer in bank b. Once the two credits and the slice
+  // FIFO's two places are used, R stops at the slice's next hit, staging
+  // fills and a beat waits at dr_rsp until the next write. A beat of one
+  // descriptor that waits 4 cycles with no cut and no miss can only have
+  // met a full staging behind a stopped R, since a free pipeline takes one
+  // a cycle and the toggling ready delays a beat by one cycle at most. Each held header request frees bank b
+  // for one cycle, and entries reach the bank in the order of their beats,
+  // so of the owners' descriptors fetched by a cycle all but that many were
+  // still unwritten then.
+  localparam int HELD_BEAT = 4;
+
+  task automatic start_polls(int poll);
+    int polls[$];
+    polls.push_back(poll);
+    consume_from(CHANNEL_HEADER, polls, MODE_ROUND_ROBIN, 100, -1);
+    cycles(16);
+    header_waits = 0;
+  endtask
+
+  task automatic fill_behind_polls(int poll, int owners[$], logic [35:0] owner_page[int], output bit held,
+                                   output int capacity);
+    int order[$];
+    int t;
+    model.dr_pause = 1;
+    foreach (owners[i]) begin
+      model.post_page(owners[i], owner_page[owners[i]]);
+      model.ring_doorbell(owners[i]);
+    end
+    t = 0;
+    while (model.dr_pending.size() < owners.size() && t < 2000) begin
+      @(posedge core_clk);
+      t++;
+    end
+    start_polls(poll);
+    beat_log_start();
+    model.dr_pause = 0;
+    t = 0;
+    while (beat_wait < HELD_BEAT && t < 1000) begin
+      @(posedge core_clk);
+      t++;
+    end
+    held = beat_wait >= HELD_BEAT;
+    fetched_until(model.cycle, order);
+    capacity = order.size() - int'(header_waits);
+  endtask
+
+  // An invalidation of pages in use, taken while one slice's FIFO at XTA is
+  // full and the slice's write buffers wait behind consumes at full rate.
+  // 28 owners of the slice get one buffer each in bank b, on page P, page
+  // P + 1 and other pages, all cached, and a queue of another slice keeps
+  // entries of the same pages on chip. The invalidation of P (S = 1
+  // in every other pair of rounds, which adds P + 1) is sent once a beat has
+  // waited 4 cycles. No lookup misses before it, so R can only be stopped
+  // by a full slice FIFO. R stays at the slice's next hit until a write frees
+  // a credit and refills the FIFO at once, so the FIFO is still full when
+  // the request is taken a cycle or two later, and the cut then has to empty
+  // it while the polls go on. Every entry of the range that was looked up before the cut must come
+  // back REVOKED after inv_cpl, and those looked up after it miss and are
+  // translated again.
+  task automatic inuse_invalidation();
+    localparam int OWNERS = 28;
+    localparam logic [19:0] PASID = 20'h2C4B7;
+    int owners[2][$];
+    int polled[2][4];
+    int keeper[2];
+    int all[$];
+    int round_list[$];
+    int order[$];
+    logic [35:0] owner_page[int];
+    logic [35:0] page;
+    logic [35:0] warm[$];
+    logic [35:0] others[$];
+    int slice;
+    int bank;
+    bit size_bit;
+    bit held;
+    int capacity;
+    int inv;
+    longint tr_before;
+    int range_before;
+    int range_new;
+    int range_total;
+    int on_chip;
+    int in_flight;
+    int unwritten;
+    longint holds;
+    longint revoked_before;
+    int revoked;
+    int latency;
+    int cuts_held = 0;
+    int size_one = 0;
+    longint holds_total = 0;
+    int in_flight_total = 0;
+    int on_chip_total = 0;
+    int revoked_total = 0;
+    int revoked_needed = 0;
+    int longest = 0;
+
+    probe_case = "inuse";
+    setup_slices(THRESHOLD, 1);
+    for (int s = 0; s < 2; s++) begin
+      for (int lq = 0; lq < OWNERS; lq++) begin
+        owners[s].push_back(model.queue_of(s, lq));
+        queue_start[model.queue_of(s, lq)] = 16'h0100;
+        all.push_back(model.queue_of(s, lq));
+      end
+      for (int b = 0; b < 4; b++) begin
+        polled[s][b] = model.queue_of(s, 28 + b);
+        queue_start[polled[s][b]] = 16'h0200 + 16'(b);
+        all.push_back(polled[s][b]);
+      end
+      keeper[s] = model.queue_of(s + 2, 0);
+      queue_start[keeper[s]] = 16'h0300;
+      all.push_back(keeper[s]);
+    end
+    configure_queues(all, 6, 3, 0, int'(PASID));
+    model.tr_lat_min = 20;
+    model.tr_lat_max = 40;
+
+    // Slices 0 and 1 take turns, and each owner's next index moves one bank
+    // on with every round of its slice.
+    for (int round = 0; round < 8; round++) begin
+      slice = round % 2;
+      bank = round / 2;
+      size_bit = (round / 2) % 2;
+      page = model.fresh_page() & ~36'h1;
+      others.delete();
+      for (int i = 0; i < OWNERS / 2; i++) others.push_back(model.fresh_page());
+      warm = others;
+      warm.push_back(page);
+      warm.push_back(page + 36'h1);
+      round_list.delete();
+      round_list.push_back(keeper[slice]);
+      cache_pages(round_list, warm);
+      on_chip = size_bit ? 2 : 1;
+
+      foreach (owners[slice][i])
+        owner_page[owners[slice][i]] = i % 4 == 1 ? page : (i % 4 == 3 ? page + 36'h1 : others[i / 2]);
+      tr_before = model.tr_requests;
+      fill_behind_polls(polled[slice][bank], owners[slice], owner_page, held, capacity);
+      if (!held)
+        model.error($sformatf("inuse: expected a beat held at dr_rsp by a full slice FIFO within 1000 cycles, saw none (round %0d)", round));
+      if (model.tr_requests != tr_before)
+        model.error($sformatf("inuse: expected only DTC hits before the invalidation, saw %0d translation requests (round %0d)",
+                              model.tr_requests - tr_before, round));
+
+      if (held && model.tr_requests == tr_before) cuts_held++;
+      inv = model.inv_issue(1, PASID, page, size_bit, $urandom_range(3) == 0);
+      wait_accepted(inv, 500);
+      holds = header_waits;
+      range_before = requests_for(keeper[slice], page) + (size_bit ? requests_for(keeper[slice], page + 36'h1) : 0);
+      cycles(4);
+
+      fetched_until(model.invs[inv].t_accept, order);
+      unwritten = 0;
+      foreach (order[i]) if (owner_page.exists(order[i])) unwritten++;
+      unwritten -= int'(header_waits);
+      in_flight = 0;
+      for (int i = order.size() - 1; i >= 0 && unwritten > 0; i--) begin
+        if (!owner_page.exists(order[i])) continue;
+        unwritten--;
+        if (owner_page[order[i]] == page || (size_bit && owner_page[order[i]] == page + 36'h1)) in_flight++;
+      end
+
+      // the polls go on through the cut and the start of the walk
+      cycles(196);
+      consume_stop();
+      wait_consumes();
+      model.beat_logging = 0;
+      wait_invalidations(4000);
+      latency = int'(model.invs[inv].t_cpl - model.invs[inv].t_accept);
+      wait_quiet(6000, 40);
+
+      range_new = requests_for(keeper[slice], page) + (size_bit ? requests_for(keeper[slice], page + 36'h1) : 0)
+                - range_before;
+      range_total = on_chip;
+      foreach (owners[slice][i])
+        if (i % 4 == 1 || (size_bit && i % 4 == 3)) range_total++;
+      revoked_before = model.status_count[STATUS_REVOKED];
+      round_list = owners[slice];
+      round_list.push_back(keeper[slice]);
+      consume_all(round_list);
+      revoked = int'(model.status_count[STATUS_REVOKED] - revoked_before);
+      if (revoked < range_total - range_new || revoked > range_total)
+        model.error($sformatf("inuse: expected %0d to %0d REVOKED records of the range (%0d entries, %0d translated after the intake), saw %0d (round %0d)",
+                              range_total - range_new, range_total, range_total, range_new, revoked, round));
+      if (holds == 0)
+        model.error($sformatf("inuse: expected refill writes held behind the polls before the invalidation, saw no cons_req_hold (round %0d)", round));
+      if (in_flight == 0)
+        model.error($sformatf("inuse: expected entries of the range unwritten at the intake, saw none (round %0d)", round));
+      model.info($sformatf("inuse round %0d: slice %0d bank %0d S %0d, beat held %0d cycles at the intake, %0d holds, %0d entries of the range unwritten and %0d on chip, %0d REVOKED, inv_cpl after %0d cycles",
+                           round, slice, bank, size_bit, beat_wait, holds, in_flight, on_chip, revoked, latency));
+      if (size_bit) size_one++;
+      holds_total += holds;
+      in_flight_total += in_flight;
+      on_chip_total += on_chip;
+      revoked_total += revoked;
+      revoked_needed += range_total - range_new;
+      if (latency > longest) longest = latency;
+    end
+    probe_case = "";
+    $display("inuse invalidation: 8 invalidations, %0d with S = 1, %0d taken with a beat held by a full slice FIFO, %0d holds before them, %0d entries of the range unwritten and %0d on chip, %0d REVOKED of at least %0d, inv_cpl within %0d cycles",
+             size_one, cuts_held, holds_total, in_flight_total, on_chip_total, revoked_total, revoked_needed, longest);
+    if (cuts_held != 8)
+      model.error($sformatf("inuse: expected all 8 invalidations taken with a beat held by a full slice FIFO, saw %0d", cuts_held));
+    drain_and_audit(all);
+  endtask
+
+  // descriptor reads of a slice's queues waiting at the host or taken
+  function automatic int requests_of_slice(int slice);
+    int count;
+    count = 0;
+    foreach (model.dr_pending[i])
+      if (model.slice_of(model.queue_of_address(model.dr_pending[i].addr)) == slice) count++;
+    foreach (model.beat_queue[i]) if (model.slice_of(model.beat_queue[i]) == slice) count++;
+    return count;
+  endfunction
+
+  // A core reset while hit entries wait in a slice FIFO, descriptors are in
+  // the lookup pipeline and both lanes carry entries. Slices 1 to 3 refill
+  // from a burst of cached pages whose consecutive pages alternate in parity,
+  // so the lookups take two descriptors a cycle and the lanes two entries.
+  // In the middle of the burst slice 0 gets six entries in bank 0 while the
+  // header channel polls that bank, so two wait in its write buffer and the
+  // next ones in its FIFO until the holds let them in. The ports cannot see the FIFOs
+  // or the lanes, so the reset is taken in the first cycle in which they show
+  // the three conditions as far as they can:
+  // - slice 0 has an entry ahead of its write buffer. Of its descriptors
+  //   fetched, at most one for each hold seen has been written and two more
+  //   hold the credits, so any beyond those are still in XTA, in staging,
+  //   the lookup pipeline or the FIFO.
+  // - descriptors are in the lookup pipeline, because a beat was taken in
+  //   the last 3 cycles, and no descriptor retires that soon after its beat.
+  // - the lanes carried two entries in a cycle not long before. Of the
+  //   descriptors fetched in the last 128 cycles all but 20 (beat, staging
+  //   and the four FIFOs) have left on the lanes, which is more than 128.
+  // tests/run_bench.sh reads the FIFOs, the pipeline and the lanes at the
+  // reset as well.
+  // After the reset the queues restart at the same indices, so an entry or
+  // credit left over would meet the new ones. Every cached page must be
+  // translated again, and slice 0 must take as many descriptors for bank 0
+  // before a beat waits as it did before the reset.
+  task automatic reset_inflight();
+    localparam logic [19:0] PASID = 20'h1A6D3;
+    localparam int WINDOW = 128;
+    localparam int PAGES = 48;
+    int owners[$];
+    int waiting[$];
+    int burst[$];
+    int warm_list[$];
+    int all[$];
+    int poll;
+    logic [35:0] owner_page[int];
+    logic [35:0] pages[$];
+    logic [35:0] base;
+    logic [15:0] restart[int];
+    int requests_before[int];
+    bit held;
+    int capacity[2];
+    int settled;
+    int fifo_bound;
+    int lanes_bound;
+    int best_fifo;
+    int best_lanes;
+    int recent;
+    int held_beat;
+    int all_polls[$];
+    int again;
+    int t;
+    bit proven;
+    longint tr_before;
+
+    setup_slices(THRESHOLD, 1);
+    for (int lq = 0; lq < 22; lq++) begin
+      owners.push_back(model.queue_of(0, lq));
+      queue_start[model.queue_of(0, lq)] = 16'h0100;
+    end
+    for (int lq = 22; lq < 28; lq++) begin
+      waiting.push_back(model.queue_of(0, lq));
+      queue_start[model.queue_of(0, lq)] = 16'h0100;
+    end
+    for (int lq = 0; lq < 8; lq++) begin
+      for (int s = 1; s < 4; s++) begin
+        burst.push_back(model.queue_of(s, lq));
+        queue_start[model.queue_of(s, lq)] = 16'h0400;
+      end
+    end
+    poll = model.queue_of(0, 28);
+    queue_start[poll] = 16'h0200;
+    all = {owners, waiting, burst};
+    all.push_back(poll);
+    configure_queues(all, 6, 3, 0, int'(PASID));
+    model.tr_lat_min = 20;
+    model.tr_lat_max = 40;
+    model.dr_lat_min = 12;
+    model.dr_lat_max = 12;
+    base = model.fresh_page() & ~36'h3F;
+    for (int k = 0; k < PAGES; k++) pages.push_back(base + 36'(k));
+    for (int i = 0; i < PAGES / 4; i++) warm_list.push_back(burst[i]);
+    cache_pages(warm_list, pages);
+    consume_all(burst);
+
+    // slice 0 bank 0 before the reset
+    foreach (owners[i]) owner_page[owners[i]] = pages[i];
+    tr_before = model.tr_requests;
+    fill_behind_polls(poll, owners, owner_page, held, capacity[0]);
+    consume_stop();
+    wait_consumes();
+    if (!held || model.tr_requests != tr_before)
+      model.error($sformatf("reset: expected a beat held by slice 0's full FIFO before the reset, with hits only, saw %0s and %0d translation requests",
+                            held ? "one" : "none", model.tr_requests - tr_before));
+    consume_all(owners);
+
+    // Burst for slices 1 to 3, and slice 0's entries behind its first 24
+    // beats. Slice 0's refill requests go out before the polls start.
+    tr_before = model.tr_requests;
+    beat_log_start();
+    foreach (burst[j]) begin
+      for (int k = 0; k < 12; k++) model.post_page(burst[j], pages[(12 * j + k) % PAGES]);
+      model.ring_doorbell(burst[j]);
+    end
+    t = 0;
+    while (model.beat_queue.size() < 24 && t < 2000) begin
+      @(posedge core_clk);
+      t++;
+    end
+    foreach (waiting[i]) begin
+      model.post_page(waiting[i], pages[PAGES - 1 - i]);
+      model.ring_doorbell(waiting[i]);
+    end
+    t = 0;
+    while (requests_of_slice(0) < waiting.size() && t < 2000) begin
+      @(posedge core_clk);
+      t++;
+    end
+    all_polls.push_back(poll);
+    consume_from(CHANNEL_HEADER, all_polls, MODE_ROUND_ROBIN, 100, -1);
+    header_waits = 0;
+    t = 0;
+    proven = 0;
+    best_fifo = -99;
+    best_lanes = -99;
+    while (!proven && t < 600) begin
+      @(posedge core_clk);
+      t++;
+      settled = 0;
+      foreach (model.beat_queue[i]) if (model.slice_of(model.beat_queue[i]) == 0) settled++;
+      fifo_bound = settled - 2 - int'(header_waits);
+      recent = 0;
+      foreach (model.beat_cycle[i]) if (model.beat_cycle[i] > model.cycle - WINDOW) recent += model.beat_count[i];
+      lanes_bound = recent - 20 - WINDOW;
+      if (fifo_bound > best_fifo) best_fifo = fifo_bound;
+      if (lanes_bound > best_lanes) best_lanes = lanes_bound;
+      held_beat = model.beat_cycle.size() > 0 ? int'(model.cycle - model.beat_cycle[$]) : 99;
+      proven = fifo_bound >= 1 && held_beat <= 3 && lanes_bound >= 1 && model.tr_requests == tr_before;
+    end
+    model.info($sformatf("reset: at the reset %0d entries at least ahead of slice 0's write buffer, the last beat taken %0d cycles before, two entries on the lanes in %0d cycles at least of the last %0d",
+                         fifo_bound, held_beat, lanes_bound, WINDOW));
+    if (!proven)
+      model.error($sformatf("reset: expected an entry ahead of a write buffer, a beat just taken and two lanes busy within 600 cycles, saw at best %0d entries and %0d two-lane cycles",
+                            best_fifo, best_lanes));
+    foreach (waiting[i]) restart[waiting[i]] = model.q_next[waiting[i]];
+    foreach (burst[i]) restart[burst[i]] = model.q_next[burst[i]];
+    probe_case = "reset";
+    consume_stop();
+    core_reset_assert();
+    model.beat_logging = 0;
+    cycles(20);
+    probe_case = "";
+    core_reset_release();
+    wait_core_ready();
+
+    // the same queues at the same indices
+    setup_slices(THRESHOLD, 1);
+    foreach (restart[q]) queue_start[q] = restart[q];
+    foreach (owners[i]) queue_start[owners[i]] = 16'h0100;
+    configure_queues(all, 6, 3, 0, int'(PASID));
+    foreach (pages[k]) requests_before[k] = requests_for(poll, pages[k]);
+    foreach (pages[i]) model.post_page(warm_list[i / 4], pages[i]);
+    foreach (warm_list[i]) model.ring_doorbell(warm_list[i]);
+    wait_quiet(5000, 40);
+    again = 0;
+    foreach (pages[k]) if (requests_for(poll, pages[k]) > requests_before[k]) again++;
+    if (again != PAGES)
+      model.error($sformatf("reset: expected all %0d cached pages translated again after the core reset, saw %0d", PAGES, again));
+    consume_all(burst);
+
+    // a fill dropped after the reset leaves its page to miss once more
+    cache_pages(warm_list, pages);
+    consume_all(burst);
+    tr_before = model.tr_requests;
+    fill_behind_polls(poll, owners, owner_page, held, capacity[1]);
+    consume_stop();
+    wait_consumes();
+    if (!held || model.tr_requests != tr_before)
+      model.error($sformatf("reset: expected a beat held by slice 0's full FIFO after the reset, with hits only, saw %0s and %0d translation requests",
+                            held ? "one" : "none", model.tr_requests - tr_before));
+    if (capacity[1] != capacity[0])
+      model.error($sformatf("reset: expected slice 0 to take %0d descriptors for bank 0 before a beat waits, as before the reset, saw %0d",
+                            capacity[0], capacity[1]));
+    consume_all(owners);
+    $display("reset in flight: %0d entries at least ahead of slice 0's write buffer, the last beat taken %0d cycles before, two lanes busy in %0d cycles at least of the last %0d; after it %0d of %0d cached pages translated again, %0d descriptors taken for bank 0 before a beat waits (%0d before the reset)",
+             fifo_bound, held_beat, lanes_bound, WINDOW, again, PAGES, capacity[1], capacity[0]);
+    model.dr_lat_min = 8;
+    model.dr_lat_max = 24;
+    drain_and_audit(all);
+  endtask
+
   task automatic run_more(string name);
     max_cycles = model.cycle + 60000;
     model.info($sformatf("then %s", name));
@@ -2856,6 +3356,8 @@ module rbp_tb;
       "dtc_ways":         begin dtc_ways(); range_lookups(); end
       "intake_entries":   intake_entries();
       "revoked_entries":  begin pasid_neighbours(); revoked_entries(); end
+      "inuse_invalidation": inuse_invalidation();
+      "reset_inflight":   reset_inflight();
       default:            model.error($sformatf("expected a known check name, saw %s", name));
     endcase
   endtask
@@ -2880,6 +3382,13 @@ module rbp_tb;
       "cases":        test_cases();
       "registers":    test_registers();
       "murphi":       test_murphi();
+      "dr18":         test_dr18();
+      "inuse_invalidation", "reset_inflight": begin
+        max_cycles = 60000;
+        power_on();
+        setup_slices(THRESHOLD, 1);
+        run_more(test_name);
+      end
       default:        model.error($sformatf("expected a known run name, saw %s", test_name));
     endcase
     if ($value$plusargs("more=%s", more_name)) run_more(more_name);

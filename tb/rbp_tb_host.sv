@@ -61,7 +61,7 @@ module rbp_tb_host (
       if (dr_req_valid && dr_req_ready) model.dr_request(dr_req_data);
       if (dr_req_valid && dr_req_ready && model.queue_of_address(dr_req_data[63:0]) == model.trace_queue)
         model.info($sformatf("trace: dr_req %h", dr_req_data));
-      if (dr_rsp_valid && dr_rsp_ready) void'(model.dr_pending.pop_front());
+      if (dr_rsp_valid && dr_rsp_ready) model.beat_taken(model.dr_pending.pop_front());
       dr_req_ready <= model.chance(model.dr_ready_pct);
       if (!(dr_rsp_valid && !dr_rsp_ready)) begin
         if (model.dr_pending.size() > 0 && model.dr_pending[0].t_due <= model.cycle &&
