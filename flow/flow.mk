@@ -38,7 +38,7 @@ endef
 
 .SECONDEXPANSION:
 .PRECIOUS: $(PD)/%/1_floorplan.odb $(PD)/%/2_pdn.odb $(PD)/%/3_place.odb $(PD)/%/4_1_tree.odb $(PD)/%/4_cts.odb $(PD)/%/5_1_grt.odb \
-  $(PD)/%/5_route.odb $(PD)/%/6_final.odb $(PD)/%/6_final.gds $(VIEWS)/%.lef $(VIEWS)/%_ss.lib $(VIEWS)/%_tt.lib \
+  $(PD)/%/5_route.odb $(PD)/%/5_route.spef $(PD)/%/6_final.odb $(PD)/%/6_final.gds $(VIEWS)/%.lef $(VIEWS)/%_ss.lib $(VIEWS)/%_tt.lib \
   $(VIEWS)/%_ff.lib
 
 # stages
@@ -67,8 +67,18 @@ $(PD)/%/5_1_grt.odb: $(PD)/%/4_cts.odb flow/lib/grt.tcl flow/lib/hold.tcl
 $(PD)/%/5_route.odb: $(PD)/%/5_1_grt.odb flow/lib/route.tcl
 	$(call flow_run,$*,flow/lib/route.tcl,5_route,ss ff)
 
-$(PD)/%/6_final.odb: $(PD)/%/5_route.odb flow/lib/finish.tcl flow/lib/hold.tcl flow/%/eco.tcl
+# The ECO round times the routed nets on their extracted parasitics. Extraction drops the
+# router's patch wires from the database in memory, so it runs in sessions of its own, which
+# write no database: one before the round, and one for the final parasitics and report.
+$(PD)/%/5_route.spef: export FLOW_STAGE := 5_route
+$(PD)/%/5_route.spef: $(PD)/%/5_route.odb flow/lib/eco_extract.tcl
+	$(call flow_run,$*,flow/lib/eco_extract.tcl,5_extract,ss ff)
+
+$(PD)/%/6_final.odb: export FLOW_STAGE := 6_final
+$(PD)/%/6_final.odb: $(PD)/%/5_route.odb $(PD)/%/5_route.spef flow/lib/finish.tcl flow/lib/eco_round.tcl \
+    flow/lib/eco_clock.tcl flow/lib/eco_hold.tcl flow/lib/eco_extract.tcl flow/%/eco.tcl
 	$(call flow_run,$*,flow/lib/finish.tcl,6_final,ss ff)
+	$(call flow_run,$*,flow/lib/eco_extract.tcl,6_extract,ss ff)
 
 # GDS: the final DEF with the cells' layouts and, at the top, the partitions' GDS. The kit's
 # SRAMs are abstracts with no layout.

@@ -35,6 +35,9 @@ if {![info exists grt_adjustments]} {
 if {![info exists grt_options]} {
   set grt_options {}
 }
+if {![info exists grt_incremental]} {
+  set grt_incremental 1
+}
 
 proc cell_libraries {corner} {
   set tag [dict get $::corner_tags $corner]

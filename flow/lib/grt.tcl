@@ -24,7 +24,11 @@ estimate_parasitics -global_routing
 report_stage 5_0_global_route
 
 # repair
-global_route -start_incremental
+# Where the route keeps some overflow, the incremental router stops the repairs (GRT-0232), so
+# the repairs there run on the first route's parasitics and the whole route is run again.
+if {$grt_incremental} {
+  global_route -start_incremental
+}
 # Slew came out 19% over the limit after routing at pins that placement's estimate passed (slot
 # registers behind the fill_ pins), so repairs keep a margin.
 repair_design -slew_margin 20 -cap_margin 20
@@ -35,7 +39,11 @@ source flow/lib/hold.tcl
 mend_hold 15 2
 detailed_placement
 check_placement -verbose
-global_route -end_incremental {*}$grt_options -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+if {$grt_incremental} {
+  global_route -end_incremental {*}$grt_options -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+} else {
+  global_route {*}$grt_options -congestion_report_file $build_dir/reports/congestion_repaired.rpt
+}
 estimate_parasitics -global_routing
 report_stage 5_1_grt
 

@@ -28,7 +28,8 @@ set pin_layers {M3 M4 M5 M6 M7}
 # response buses need every band track there to reach M7 (2,054 overflows at 0.15, 360 at 0).
 # Some overflow stays after ten rounds, and the detailed router takes it on.
 set grt_adjustments {M2 0.5 M3 0.3 M4-M5 0.15 M6-M7 0.0}
-set grt_options {-congestion_iterations 10 -allow_congestion}
+set grt_options {-congestion_iterations 10 -allow_congestion -verbose}
+set grt_incremental 0
 
 # power grid
 set pdn_grid flow/rbp/pdn.tcl
