@@ -93,6 +93,7 @@ $(PD)/%/6_final.gds: $(PD)/%/6_final.odb flow/lib/gds.py $$(call gds_parts,$$*)
 	$(KLAYOUT) -zz -r flow/lib/gds.py -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  -rd lefs="$(PD_CELL_LEFS) $(call gds_lefs,$*)" -rd layout_def=$(PD)/$*/6_final.def -rd top=$* \
 	  -rd gds="$(PD_CELL_GDS) $(call gds_parts,$*)" -rd allow_empty='fakeram.*|fakeregfile.*' \
+	  -rd blocks="$(if $(filter rbp,$*),$(PD_PARTITIONS))" \
 	  -rd out=$@ > $(PD)/$*/logs/6_gds.log 2>&1 || { tail -n 20 $(PD)/$*/logs/6_gds.log; exit 1; }
 
 # Abstracts for the top, from the routed partitions. Each timing view is written in a

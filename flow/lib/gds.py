@@ -1,6 +1,6 @@
 # GDS of a level: the DEF's wiring with the cells' and partitions' layouts merged in.
 # klayout -zz -r flow/lib/gds.py -rd tech=LYT -rd lefs="..." -rd layout_def=DEF -rd top=NAME
-#   -rd gds="..." -rd allow_empty=REGEX -rd out=GDS
+#   -rd gds="..." -rd allow_empty=REGEX [-rd blocks="PARTITIONS"] -rd out=GDS
 
 import re
 import sys
@@ -26,6 +26,21 @@ for cell in layout.each_cell():
         cell.clear()
 for path in gds.split():
     layout.read(path)
+
+# The DEF reader places a partition from its abstract, whose cell has no layout yet, so a
+# mirrored partition (FN) lands mirrored about its placement point instead of within its
+# outline. Each instance of a cell that the partitions' GDS brought is moved back so that its
+# outline starts at the DEF's placement point.
+partitions = set(globals().get("blocks", "").split())
+top_cell = layout.cell(top_index)
+for inst in list(top_cell.each_inst()):
+    if inst.cell.name not in partitions:
+        continue
+    box = inst.bbox()
+    shift = pya.Vector(inst.trans.disp.x - box.left, inst.trans.disp.y - box.bottom)
+    if shift.x != 0 or shift.y != 0:
+        inst.transform(pya.Trans(shift))
+        print(f"note: {inst.cell.name} at {inst.trans} moved by {shift} into its outline")
 
 merged = pya.Layout()
 merged.dbu = layout.dbu
