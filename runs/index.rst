@@ -43,6 +43,11 @@ pass 2 final (ECO=0), 4e448ec    xta   final      -0.099   -5.18    -39  0      
 pass 2 sign-off                  rqs   sign-off   -0.054   --       -48  0        0      6,383     routing_second.rst
 pass 2 sign-off                  xta   sign-off   -0.099   --       -63  0        0      9,022     routing_second.rst
 pass 2 global route probe        rbp   global rt  --       --       --   2,054    --     3,036     top_second.rst
+pass 3 trees (final views)       rbp   clock tree -0.065   -0.56    +15  --       --     2,975     top_third.rst
+pass 3 global route              rbp   global rt  -0.050   -0.37    -6   268      --     3,035     top_third.rst
+pass 3 routed and extracted      rbp   final      -0.065   -0.28    -3   268      0      3,035     top_third.rst
+partition ECO round (stopped)    rqs   ECO        -0.003   -0.003   -17  0        1,704  --        eco_round.rst
+review cases in the bench        all   RTL        --       --       --   --       --     --        review_cases.rst
 ================================ ===== ========== ======== ======== ==== ======== ====== ========= =======================
 
 Hold (ps, worst of SS and FF) is not judged before the clock trees are
