@@ -137,7 +137,13 @@ run::
     fail lef/rqs: 1 differences from the LEF that the layout was made with: the
       obstructions on M6
 
-SIGNOFF_RESULT
+Every other check that had run when this record was written passed on its
+own items (placement, size, grid, structure, design, macros apart from the
+M6 obstruction, equiv, lvs, crossings, parasitics, corners, power, routing,
+antenna, bench, ir, rtl, coverage, constrained, exceptions, sdc, gatesim,
+mutants). Their failures in the run were the stale pending rows of pass 2,
+which are now removed. The deck was still running when the record was committed, so the top's
+DRC result and its row in ``runs/signoff.csv`` are not on record.
 
 Flat timing
 -----------
