@@ -41,3 +41,24 @@ xta,setup_slack_ns,-0.099067
 xta,synth_cells,53711
 xta,timed_endpoints,48400
 xta,wire_length_um,507352
+rbp,bench_burst_buffers_per_cycle,2
+rbp,bench_consume_latency_cycles,10
+rbp,bench_cycles,9170
+rbp,bench_sustained_buffers_per_cycle,1.086
+rbp,bench_sustained_end_ns,5031.5
+rbp,bench_sustained_miss_share,0.32
+rbp,bench_sustained_start_ns,3031.5
+rbp,bench_sustained_translation_latency_cycles,202.5
+rbp,cell_area_um2,3034.52
+rbp,core_area_um2,147305
+rbp,die_area_um2,147457
+rbp,excepted_endpoints,48
+rbp,exceptions,11
+rbp,hold_slack_ns,-0.02603
+rbp,max_delays_ns,3.89053
+rbp,period_ns,1
+rbp,power_mw,3.58111
+rbp,setup_slack_ns,-0.055368
+rbp,synth_cells,14296
+rbp,timed_endpoints,20086
+rbp,wire_length_um,414097

@@ -142,8 +142,25 @@ own items (placement, size, grid, structure, design, macros apart from the
 M6 obstruction, equiv, lvs, crossings, parasitics, corners, power, routing,
 antenna, bench, ir, rtl, coverage, constrained, exceptions, sdc, gatesim,
 mutants). Their failures in the run were the stale pending rows of pass 2,
-which are now removed. The deck was still running when the record was committed, so the top's
-DRC result and its row in ``runs/signoff.csv`` are not on record.
+which are now removed. The run's figures are the ``rbp`` rows of
+``runs/signoff.csv``.
+
+The DRC deck took 56 minutes on 308 of the die's 1,537 windows and found one
+rule broken that stock blocks keep::
+
+    fail rule/M3.S.6: 4 of 'Min. corner-to-corner spacing between two M3 : 20nm'
+      at (161.99, 518.92) in rbp, (162.00, 518.93) in rbp, (221.39, 518.92) in
+      rbp and 1 more; stock blocks have none
+
+Both places lie inside XTA, 0.25 um below its north edge. XTA puts its north
+and south pins on M3 and M5 in turn. The pin ``inv_req_data[113]`` is an
+18 nm M3 shape (XTA leaves the bit unread, so no wire of its own reaches it),
+and another net's VIA23/VIA34 landing pad ends 15 nm to its left and 13 nm
+below it, 19.8 nm corner to corner. ``tr_cpl_data[97]`` is the same case. The
+router has no corner rule for M3, so it did not see the pin's corner. XTA's
+own deck run drew other windows and missed both. The fix goes into XTA's
+floorplan: its edge pins move to M5 alone, as the kit's stock flow places
+them, and XTA is built again (pending row ``rbp:drc``).
 
 Flat timing
 -----------
