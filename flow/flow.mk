@@ -61,7 +61,7 @@ $(PD)/%/4_1_tree.odb: $(PD)/%/3_place.odb flow/lib/cts_tree.tcl flow/lib/scan.tc
 $(PD)/%/4_cts.odb: $(PD)/%/4_1_tree.odb flow/lib/cts.tcl
 	$(call flow_run,$*,flow/lib/cts.tcl,4_cts,ss ff)
 
-$(PD)/%/5_1_grt.odb: $(PD)/%/4_cts.odb flow/lib/grt.tcl flow/lib/hold.tcl
+$(PD)/%/5_1_grt.odb: $(PD)/%/4_cts.odb flow/lib/grt.tcl flow/lib/hold.tcl flow/lib/eco_clock.tcl flow/lib/eco_hold.tcl $$(wildcard flow/$$*/grt_eco.tcl)
 	$(call flow_run,$*,flow/lib/grt.tcl,5_1_grt,ss ff)
 
 $(PD)/%/5_route.odb: $(PD)/%/5_1_grt.odb flow/lib/route.tcl

@@ -23,6 +23,11 @@ global_route {*}$grt_options -congestion_report_file $build_dir/reports/congesti
 estimate_parasitics -global_routing
 report_stage 5_0_global_route
 
+# clock and port edits of the level, on the first route's parasitics
+if {[file exists flow/$block/grt_eco.tcl]} {
+  source flow/$block/grt_eco.tcl
+}
+
 # repair
 # Where the route keeps some overflow, the incremental router stops the repairs (GRT-0232), so
 # the repairs there run on the first route's parasitics and the whole route is run again.
