@@ -140,6 +140,43 @@ proc add_block_blockages {} {
   puts "block blockages: $count M6 boxes"
 }
 
+# The final database takes each block's M6 obstruction back into its master, as in the
+# hand-off abstract, and drops the routing blockages that stood in for it.
+proc restore_block_obstructions {} {
+  set block [ord::get_db_block]
+  set m6 [[[ord::get_db] getTech] findLayer M6]
+  set restored 0
+  foreach view $::block_views {
+    set master [[ord::get_db] findMaster $view]
+    foreach rect [lindex [block_m6_boxes $view] 0] {
+      odb::dbBox_create $master $m6 {*}[lmap value $rect {ord::microns_to_dbu $value}]
+      incr restored
+    }
+  }
+  set outlines {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $::block_views} {
+      lappend outlines [$inst getBBox]
+    }
+  }
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M6"} {
+      continue
+    }
+    foreach outline $outlines {
+      if {[$box xMin] >= [$outline xMin] && [$box xMax] <= [$outline xMax] &&
+          [$box yMin] >= [$outline yMin] && [$box yMax] <= [$outline yMax]} {
+        odb::dbObstruction_destroy $obstruction
+        incr removed
+        break
+      }
+    }
+  }
+  puts "block obstructions: $restored M6 boxes back in the masters, $removed blockages removed"
+}
+
 proc read_timing_views {} {
   if {[llength $::corners] > 1} {
     define_corners {*}$::corners

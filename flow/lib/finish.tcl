@@ -49,5 +49,9 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+if {[llength $block_views] > 0} {
+  restore_block_obstructions
+}
+
 write_stage 6_final
 write_sdc $build_dir/6_final.sdc
