@@ -54,8 +54,9 @@ proc worst_sink_slew_ps {net} {
 # A leaf whose sinks see more than target_ps is split among copies of its driver on the same
 # parent net, each placed among the sinks that it takes over. The sinks are cut into groups
 # along the leaf's longer side, and the driver keeps the group nearest to it. Copies keep the
-# tree's depth, so the latency moves by the change of slew alone.
-proc split_clock_leaves {target_ps} {
+# tree's depth, so the latency moves by the change of slew alone. At global route the new nets
+# are left unestimated (estimate 0), since the estimator there needs a route for them first.
+proc split_clock_leaves {target_ps {estimate 1}} {
   set block [ord::get_db_block]
   set count 0
   set split 0
@@ -127,7 +128,9 @@ proc split_clock_leaves {target_ps} {
       lappend changed $leaf
       incr count
     }
-    estimate_nets $changed
+    if {$estimate} {
+      estimate_nets $changed
+    }
     lappend edited {*}$changed
     incr split
     puts [format "clock leaf %s: %.0f ps at %d sinks, split in %d" [$net getName] $slew [llength $sinks] [llength $chunks]]
@@ -235,13 +238,15 @@ proc port_offsets {clock {grouping root}} {
 
 # A gated branch whose port registers come earlier than window_ps before the mean gets a
 # buffer between its clock gate and the tree below, one at a time while every register of
-# the branch stays within the window.
-proc delay_early_port_branches {clock window_ps cell rounds} {
+# the branch stays within the window. With grouping leaf, the same is done for single leaves,
+# where the registers of one branch spread wider than the window.
+proc delay_early_port_branches {clock window_ps cell rounds {grouping root}} {
   set block [ord::get_db_block]
+  set prefix [expr {$grouping eq "root" ? "port_clock_delay" : "port_leaf_delay"}]
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
     set inserted 0
-    dict for {root corners} [port_offsets $clock] {
+    dict for {root corners} [port_offsets $clock $grouping] {
       set early 0
       set room 1
       dict for {corner range} $corners {
@@ -269,8 +274,8 @@ proc delay_early_port_branches {clock window_ps cell rounds} {
         }
       }
       lassign [$gate getLocation] x y
-      insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name port_clock_delay_$added \
-        -net_name port_clock_delay_net_$added -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name ${prefix}_$added \
+        -net_name ${prefix}_net_$added -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       puts "port registers under $root: early by more than $window_ps ps, one $cell added"
       incr added
       incr inserted
@@ -279,7 +284,7 @@ proc delay_early_port_branches {clock window_ps cell rounds} {
       break
     }
   }
-  dict for {root corners} [port_offsets $clock] {
+  dict for {root corners} [port_offsets $clock $grouping] {
     dict for {corner range} $corners {
       lassign $range low high
       if {$low < -$window_ps || $high > $window_ps} {

@@ -25,7 +25,9 @@ set macro_halo {1.0 0.54}
 # layers
 set min_routing_layer M2
 set max_routing_layer M6
-set pin_layers {M5 M3}
+# Edge pins go on M5 alone. An M3 pin at the edge is only 18 nm wide, and the top's M3 via
+# pads beside it broke the corner-to-corner spacing rule (M3.S.6), which the router does not see.
+set pin_layers {M5}
 
 # Over every partition the top owns a third of the M6 tracks, as one band of 3.6 um in
 # each 10.8 um, between the M6 strap pairs.
