@@ -8,11 +8,12 @@ read_constraints func
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 
-# The guides come from a fresh global route of the saved placement.
-foreach {layers value} $grt_adjustments {
-  set_global_routing_layer_adjustment $layers $value
+# The router follows the guides saved with the global route stage, on which that stage's
+# repairs and route gate were judged. A fresh global route of the same placement read XTA's
+# setup 105 ps worse than those guides.
+if {![grt::have_routes]} {
+  error "5_1_grt.odb holds no global route guides"
 }
-global_route {*}$grt_options
 
 # FLOW_DROUTE_END_ITER caps the router's repair iterations, for a first pass that must finish
 # in a set time; the markers left then stand in the report and in sign-off.
