@@ -183,6 +183,12 @@ own sign-off misses by 99 ps. The 2,244 drivers without parasitics were not
 traced to their cause; their delays are the timer's estimate without wire
 load, so the figures are optimistic there.
 
+These figures read the crossing nets without the piece from the other
+level, because the top's parasitics were read last. With the top read first
+and the partitions joined onto it, func SS setup is -93 ps and hold -12 ps,
+func FF hold -21 ps, and shift hold -29 ps at SS and -13 ps at FF
+(``runs/flat_parasitics.rst``).
+
 Not run or still open
 ---------------------
 

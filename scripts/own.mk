@@ -26,7 +26,7 @@ define own_levels
 endef
 
 .PHONY: own-all own-flat own-slvt own-util own-channels own-eco
-.PHONY: own-flat-bad own-slvt-bad own-util-bad own-channels-bad own-eco-bad
+.PHONY: own-flat-bad own-flat-parasitics-bad own-slvt-bad own-util-bad own-channels-bad own-eco-bad
 
 own-flat:
 	@PD=$(PD) OWN_STAGE=$(OWN_STAGE) scripts/own/flat.sh $(OWN_DIR)/flat
@@ -98,3 +98,8 @@ own-flat-bad:
 	else \
 	  echo "$@: the flat run failed for another reason"; exit 1; \
 	fi
+
+# XTA's SPEF without the nets on its pins: the flat run's parasitics item must name the
+# crossing nets that miss a piece. It reads sign-off's parasitics, so it runs after sign-off.
+own-flat-parasitics-bad:
+	@tests/cases/own_flat_missing_pins.sh $(OWN_DIR)/cases/flat_xta_pins

@@ -23,6 +23,12 @@ proc item {name ok detail} {
     puts "FAIL $line"
   }
 }
+proc level_of {name} {
+  if {[regexp {^(u_rqs[0-9]|u_xta)/} $name -> instance]} {
+    return $instance
+  }
+  return top
+}
 proc finish {} {
   puts "own-flat $::mode $::corner: $::items items, $::failures failed$::note"
   exit [expr {$::failures > 0 || $::items == 0}]
@@ -108,18 +114,101 @@ if {$linked || [llength $absent] > 0} {
 }
 
 # parasitics
+# The top's SPEF is read first. Each partition's read then appends its piece of a crossing
+# net to the top's network of that net, joined at the partition pin. Read the other way
+# round, the top's read replaces the joined network with its own piece, so the pieces
+# inside the partitions are lost. The reader drops the coupling capacitors that a
+# partition's SPEF puts on its own pin node, about 0.07% of the crossing nets' capacitance.
 if {!$development} {
+  sta::redirect_string_begin
+  read_spef $spef(rbp)
   dict for {instance level} $partitions {
     read_spef -path $instance $spef($level)
   }
-  read_spef $spef(rbp)
-  sta::redirect_string_begin
-  report_parasitic_annotation
   set log [sta::redirect_string_end]
-  if {[regexp {Found (\d+) unannotated drivers} $log -> unannotated]} {
-    item parasitics [expr {$unannotated == 0}] "$unannotated drivers without parasitics, [dict size $partitions] partitions and the top read"
-  } else {
+  puts -nonewline $log
+  set warnings [regexp -all -inline -line {^.*(Warning|Error).*$} $log]
+  item spef [expr {[llength $warnings] == 0}] "top, then [dict keys $partitions], read with [llength $warnings] warnings[expr {[llength $warnings] ? ": [lindex $warnings 0]" : ""}]"
+
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set log [sta::redirect_string_end]
+  set unannotated {}
+  set partial {}
+  set section ""
+  set unparsed {}
+  foreach line [split $log \n] {
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> unannotated_count]} {
+      set section unannotated
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> partial_count]} {
+      set section partial
+    } elseif {$section eq "unannotated" && [regexp {^ (\S+)$} $line -> driver]} {
+      lappend unannotated $driver
+    } elseif {$section eq "partial" && [regexp {^ (\S+)$} $line -> driver]} {
+      dict set partial $driver {}
+    } elseif {$section eq "partial" && [dict size $partial] > 0 && [regexp {^  (\S+)$} $line -> load]} {
+      dict lappend partial $driver $load
+    } elseif {$line ne ""} {
+      lappend unparsed $line
+    }
+  }
+
+  # Drivers without parasitics, by kind
+  # A driver without loads has no wire for the extraction to write, so it passes. Any other
+  # unannotated or partly annotated driver fails the item.
+  proc driver_kind {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      return [list "unknown pins" 1]
+    } elseif {[$pin is_top_level_port]} {
+      set kind "top ports"
+    } elseif {[regexp {(^|/)clkload\d+/[^/]+$} $name]} {
+      set kind "clock dummy loads"
+    } elseif {[get_property [get_cells -of_objects $pin] ref_name] in $::memories} {
+      set kind "SRAM outputs"
+    } else {
+      set kind "cell outputs"
+    }
+    set loads 0
+    set iterator [$pin connected_pin_iterator]
+    while {[$iterator has_next]} {
+      set other [$iterator next]
+      if {[$other is_leaf] && [$other is_load]} {
+        incr loads
+      }
+    }
+    $iterator finish
+    return [list $kind $loads]
+  }
+  set failing 0
+  set kinds [dict create "without loads" {} "with loads" {} "partly annotated" {}]
+  foreach driver $unannotated {
+    lassign [driver_kind $driver] kind loads
+    if {$loads > 0} {
+      incr failing
+      dict update kinds "with loads" group {dict incr group $kind}
+    } else {
+      dict update kinds "without loads" group {dict incr group $kind}
+    }
+  }
+  dict for {driver loads} $partial {
+    incr failing
+    set crossing [lsearch -exact -not [lmap load $loads {level_of $load}] [level_of $driver]]
+    set kind [expr {$crossing >= 0 ? "crossing nets missing the piece in another level" : "nets within one level"}]
+    dict update kinds "partly annotated" group {dict incr group $kind}
+  }
+  set summary {}
+  dict for {group counts} $kinds {
+    if {[dict size $counts] > 0} {
+      lappend summary "$group: [join [lmap {kind count} $counts {string cat "$count $kind"}] ", "]"
+    }
+  }
+  if {![info exists unannotated_count] || ![info exists partial_count] || [llength $unparsed] > 0
+      || $unannotated_count != [llength $unannotated] || $partial_count != [dict size $partial]} {
     item parasitics 0 "report_parasitic_annotation could not be read: [string range $log 0 200]"
+  } else {
+    item parasitics [expr {$failing == 0}] "$failing drivers with loads lack parasitics in whole or part,\
+      of $unannotated_count unannotated and $partial_count partly annotated drivers ([join $summary "; "])"
   }
 }
 set ::clock_tree_built $tree_built
@@ -159,12 +248,6 @@ foreach {side check} {max setup min hold} {
 # Paths across a partition edge: every path through a data pin of a partition, in or out.
 # The level of each point is the instance that holds it, so a path reads, for example,
 # u_xta > top > u_rqs3.
-proc level_of {name} {
-  if {[regexp {^(u_rqs[0-9]|u_xta)/} $name -> instance]} {
-    return $instance
-  }
-  return top
-}
 set clock_pins {core_clk ring_clk scan_en scan_mode}
 set through {}
 dict for {instance level} $partitions {
