@@ -24,7 +24,10 @@ estimate_parasitics -global_routing
 report_stage 5_0_global_route
 
 # clock and port edits of the level, on the first route's parasitics
+# insert_buffer legalizes through the detailed placer, which crashes (SIGFPE in pointOffMacro)
+# until it has run once in the session.
 if {[file exists flow/$block/grt_eco.tcl]} {
+  detailed_placement
   source flow/$block/grt_eco.tcl
 }
 
