@@ -205,6 +205,10 @@ proc read_constraints {mode} {
   if {[llength $warnings] > 0} {
     error "$sdc: [llength $warnings] warnings while reading constraints"
   }
+  # create_clock makes the clocks ideal again
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc set_parasitic_estimates {} {

@@ -323,3 +323,75 @@ proc speed_late_port_leaves {clock window_ps cell} {
   }
   return $resized
 }
+
+# Port registers later than window_ps after the mean move to a new leaf buffer one level up
+# the tree, a copy of their leaf's driver on the net that feeds the leaf's own parent buffer.
+# That takes one buffer stage out of their latency. Leaves hanging straight off a clock gate
+# stay, since the registers would lose their gating.
+proc tap_late_port_registers {clock window_ps} {
+  set block [ord::get_db_block]
+  set latencies [dict get [::clock_arrival::latencies] $clock]
+  set sums [dict create]
+  set counts [dict create]
+  dict for {pin corners} $latencies {
+    dict for {corner time} $corners {
+      dict incr counts $corner
+      dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0) + $time}]
+    }
+  }
+  set registers [port_registers]
+  set late [dict create]
+  dict for {pin corners} $latencies {
+    set name [get_full_name $pin]
+    if {![dict exists $registers [file dirname $name]]} {
+      continue
+    }
+    set worst -1e9
+    dict for {corner time} $corners {
+      set worst [expr {max($worst, ($time - [dict get $sums $corner] / [dict get $counts $corner]) * 1e12)}]
+    }
+    set iterm [db_iterm $pin]
+    if {$worst > $window_ps && $iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      dict lappend late [[$iterm getNet] getName] $iterm
+    }
+  }
+
+  set count 0
+  set edited {}
+  dict for {name iterms} $late {
+    set net [$block findNet $name]
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      puts "late port registers on $name: the leaf has no buffer driver, left"
+      continue
+    }
+    set parent [[[$driver getInst] findITerm A] getNet]
+    set parent_driver [expr {$parent eq "NULL" ? "NULL" : [net_driver $parent]}]
+    if {$parent_driver eq "NULL" || ![string match BUF* [[[$parent_driver getInst] getMaster] getName]]} {
+      puts "late port registers on $name: the leaf's parent is not a buffer, left"
+      continue
+    }
+    set grandparent [[[$parent_driver getInst] findITerm A] getNet]
+    set xs [lmap iterm $iterms {lindex [inst_centre [$iterm getInst]] 0}]
+    set ys [lmap iterm $iterms {lindex [inst_centre [$iterm getInst]] 1}]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    set master [[$driver getInst] getMaster]
+    set tap [odb::dbInst_create $block $master clock_early_tap_$count]
+    $tap setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $tap setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block clock_early_tap_net_$count]
+    $leaf setSigType CLOCK
+    [$tap findITerm A] connect $grandparent
+    [$tap findITerm Y] connect $leaf
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    lappend edited $net $grandparent $leaf
+    incr count
+    puts "late port registers on $name: [llength $iterms] moved to a tap one level up"
+  }
+  puts "late port registers: $count taps added"
+  return $edited
+}

@@ -29,6 +29,8 @@ report_stage 5_0_global_route
 if {[file exists flow/$block/grt_eco.tcl]} {
   detailed_placement
   source flow/$block/grt_eco.tcl
+  # port budgets count from the mean arrival, which the edits move
+  read_constraints func
 }
 
 # repair

@@ -29,6 +29,16 @@ global_route -end_incremental {*}$grt_options
 estimate_parasitics -global_routing
 read_constraints func
 
+# late port registers
+# The doorbell and refill credit registers still sat 45 to 49 ps after the mean with BUFx12f
+# leaf drivers, and their port paths had no setup slack for delay cells (hold -55 ps at FF), so
+# they move one buffer stage up the tree.
+tap_late_port_registers core_clk 30
+estimate_parasitics -placement
+global_route {*}$grt_options
+estimate_parasitics -global_routing
+read_constraints func
+
 # port hold and setup
 # This estimate read input hold 9 to 14 ps worse than sign-off, and the walk lookup path into
 # the refill PASID 44 ps worse, where the incremental route after repair had read it 64 ps
