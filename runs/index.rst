@@ -48,6 +48,10 @@ pass 3 global route              rbp   global rt  -0.050   -0.37    -6   268    
 pass 3 routed and extracted      rbp   final      -0.065   -0.28    -3   268      0      3,035     top_third.rst
 partition ECO round (stopped)    rqs   ECO        -0.003   -0.003   -17  0        1,704  --        eco_round.rst
 review cases in the bench        all   RTL        --       --       --   --       --     --        review_cases.rst
+pass 4 global route, own edits   rqs   global rt  -0.031   -0.07    -54  0        --     6,451     pass4_rqs.rst
+pass 4 global route, own edits   xta   global rt  -0.019   -0.28    -71  0        --     9,074     pass4_xta.rst
+pass 4 final (ECO=0), M5 pins    xta   final      -0.032   -0.54    -70  0        0      9,074     pass4_xta.rst
+pass 4 sign-off                  xta   sign-off   -0.032   --       -69  0        0      9,074     pass4_xta.rst
 ================================ ===== ========== ======== ======== ==== ======== ====== ========= =======================
 
 Hold (ps, worst of SS and FF) is not judged before the clock trees are

@@ -126,3 +126,23 @@ What was not run
 - Detailed routing, extraction and sign-off of this database.
 - The own ECO room script on the new database.
 - No per-net check was made of why leaf routes grow during the stock repairs.
+
+Late port registers and detailed routing
+----------------------------------------
+
+A later run of the stage added ``tap_late_port_registers``: port registers
+more than 30 ps after the mean move to a new copy of their leaf driver one
+buffer stage up the tree (8 taps, 34 registers). A session that read the
+written database, its constraints and the global route's estimate then gave
+setup -31 ps at SS (``u_refill.pointer[4]``), hold -23 ps at SS and -35 ps at
+FF (``consume_row[3]``), and -26 ps at FF on the doorbell inputs (-55 ps
+before). The stage report of the same run reads hold -54 ps. The two differ
+in when the port budgets were computed, since the reference register's
+latency at that moment sets the input budgets. Reading the constraints again
+after the edits, with the clocks kept propagated, gave a byte-identical
+database, so that was not the cause.
+
+Detailed routing of this database started on 10 threads and had finished
+its first iteration (15,396 markers after iteration 0) when the run was
+stopped at the end of the session, so the slice has no pass 4 database.
+

@@ -1,10 +1,11 @@
 XTA in pass 4: edge pins on M5 and edits at global route
 ========================================================
 
-XTA was run again from the floorplan to global route (``5_1_grt``) on 6
-threads, for two changes. Its edge pins now sit on M5 alone, and the clock
-and port edits of the routed ECO round now run on the first global route,
-ahead of the stock repairs. Detailed routing was not run. The databases of
+XTA was run again from the floorplan, for two changes. Its edge pins now sit
+on M5 alone, and the clock and port edits of the routed ECO round now run on
+the first global route, ahead of the stock repairs. The global route stage
+ran on 6 threads, detailed routing on 12, and the database was finished
+without the routed ECO round (``ECO=0``) and signed off. The databases of
 pass 2 served for calibration.
 
 Edge pins
@@ -129,10 +130,60 @@ rerouted estimate gives these outputs +60 ps. The 37 register paths into
 the ``fill_l0_data`` registers from ``u_fill_bus.credits`` (-45.8 ps at
 sign-off) are placement distance.
 
-Not done
---------
+Detailed routing and sign-off
+-----------------------------
 
-Detailed routing and sign-off were not run. The new hold misses at the
-``refill_`` inputs (-93 ps at FF on the fresh route), the ``u_request``
-backing entries (-124 ps on the fresh route) and the clock pin slew of the
-``u_completion`` leaves are open.
+The router now follows the guides saved with ``5_1_grt.odb`` rather than a
+route of its own (``flow/lib/route.tcl``). It reached no marker after eight
+iterations in 1 h 37 min on 12 threads, at 27.5 GB at most::
+
+    violations by iteration: 25193, 4633, 3284, 158, 28, 9, 9, 0
+
+``signoff run -j 4 --record signoff/xta.toml`` on the final database::
+
+    SIGNOFF FAIL xta (not signed off): 23 passed; failed: electrical; open: slack, clocks
+    fail setup/func/SS: -0.032338 ns (at least 0), u_dtc.u_sram_b.u_ram/rd_out[155]
+      to u_dtc.u_sram_b.u_ram/wd_in[82]; 47 of 23680 endpoints miss
+    fail output_setup/func/SS: -0.00203 ns, refill_credit$_SDFF_PN0_/QN to refill_credit
+    fail hold/func/FF: -0.069442 ns (at least 0), refill_valid to
+      u_fetch.refill_in_valid$_SDFF_PN0_/D; 54 of 23680 endpoints miss
+    fail port_skew/func/SS/core_clk: 0.068537 ns (at most 0.05),
+      translation_enable$_SDFFE_PN0P_/CLK at 0.4431, mean 0.3745; 35 of 982 port registers over
+    pass slew/func/TT: 46.949 ps (at most 60), u_completion.c2_high[2]$_DFF_P_/CLK; 0 of 11403 pins over
+
+Electrical failed only on its pending row, which is removed, since no data
+pin is over its limit any more. DRC and LVS pass, so the edge pins are clean
+on XTA's own windows.
+
+=========================== ============= ============= =========================
+figure                      pass 2        pass 4        note
+=========================== ============= ============= =========================
+setup WNS, SS               -99.1 ps      -32.3 ps      SRAM read into its write
+hold WNS, SS / FF           -63.2/-54.3   -58.6/-69.4   ``refill_`` inputs
+port skew, SS               82 ps         69 ps         ungated port leaves late
+clock pin slew, TT          138 ps        47 ps         passes
+data pins over 320 ps       21            0             passes
+IR drop                     0.59%         0.58%
+power (TT)                  38.6 mW       38.75 mW
+cells                       60,808        61,261
+utilization                 52.5%         52.7%
+router markers              0             0
+=========================== ============= ============= =========================
+
+The flow's own report on the final database (``6_extract``) reads setup
+-32 ps and hold -70 ps, as sign-off does. The global route stage had read
+setup -19 ps on its saved guides, and the session that routed the same
+placement afresh had read -124 ps, so the saved guides were the right guide
+to the routed result.
+
+Still open
+----------
+
+* Hold at the ``refill_`` inputs (-69 ps at FF), whose registers sit on the
+  ungated leaves behind the root's delay buffers, and the port skew of the
+  same leaves (69 ps). The gated and ungated branches of the tree need
+  balancing in ``flow/xta/clock.tcl``, or the routed ECO round has to mend
+  the inputs. Neither was run.
+* Setup at the DTC's second SRAM, where its read data returns to its own
+  write data within the cycle (-32 ps on 47 endpoints), and the
+  ``refill_credit`` output (-2 ps).

@@ -28,19 +28,19 @@ xta,bench_sustained_end_ns,5031.5
 xta,bench_sustained_miss_share,0.32
 xta,bench_sustained_start_ns,3031.5
 xta,bench_sustained_translation_latency_cycles,202.5
-xta,cell_area_um2,9022.09
+xta,cell_area_um2,9074.21
 xta,core_area_um2,25703.8
 xta,die_area_um2,25850.7
 xta,excepted_endpoints,328
 xta,exceptions,12
-xta,hold_slack_ns,-0.063196
+xta,hold_slack_ns,-0.069442
 xta,max_delays_ns,1
 xta,period_ns,1
-xta,power_mw,38.6315
-xta,setup_slack_ns,-0.099067
+xta,power_mw,38.75
+xta,setup_slack_ns,-0.032338
 xta,synth_cells,53711
 xta,timed_endpoints,48400
-xta,wire_length_um,507352
+xta,wire_length_um,510427
 rbp,bench_burst_buffers_per_cycle,2
 rbp,bench_consume_latency_cycles,10
 rbp,bench_cycles,9170
