@@ -142,7 +142,8 @@ latency at that moment sets the input budgets. Reading the constraints again
 after the edits, with the clocks kept propagated, gave a byte-identical
 database, so that was not the cause.
 
-Detailed routing of this database started on 10 threads and had finished
-its first iteration (15,396 markers after iteration 0) when the run was
-stopped at the end of the session, so the slice has no pass 4 database.
+Detailed routing of this database started on 10 threads. It was stopped
+in its second iteration after 56 minutes (15,396 markers after iteration 0,
+against 15,446 in pass 2), since it could not finish within the session, so
+the slice has no pass 4 routed database.
 
