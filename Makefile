@@ -30,9 +30,14 @@ synth: $(addprefix synth-,$(LEVELS))
 
 $(addprefix synth-,$(LEVELS)): synth-%: $(SYNTH_DIR)/%/synth.v
 
+# The slice keeps each compare site's PASID hit, page hit and match as nets, where the
+# Global invalidate ECO taps in. Without them synthesis merged the PASID compare into the
+# page compare trees, and the ECO had to copy 40 of them.
+KEEP_rqs := rqs_pasid_match/hit rqs_slot_match/*page_hit rqs_slot_match/match
+
 $(SYNTH_DIR)/%/synth.v: designs/%.json synth/synth.tcl $(RTL)
 	mkdir -p $(@D)
-	SYNTH_DESIGN=$< SYNTH_OUT=$(@D) SYNTH_ESTIMATE=$(ESTIMATE_$*) \
+	SYNTH_DESIGN=$< SYNTH_OUT=$(@D) SYNTH_ESTIMATE=$(ESTIMATE_$*) SYNTH_KEEP_WIRES="$(KEEP_$*)" \
 	  SYNTH_DEFINES="$(if $(Q),RBP_QUEUES_PER_SLICE=$(Q))" \
 	  yosys -q -l $(@D)/yosys.log -c synth/synth.tcl
 
@@ -40,10 +45,10 @@ $(SYNTH_DIR)/%/synth.v: designs/%.json synth/synth.tcl $(RTL)
 .PHONY: check-synth-guards
 check-synth-guards:
 	@failed=0; \
-	while IFS='|' read -r name vt expected; do \
+	while IFS='|' read -r name vt expected keep; do \
 	  case $$name in ''|'#'*) continue ;; esac; \
-	  out=build/synth/guards/$$name$${vt:+-$${vt// /-}}; mkdir -p $$out; \
-	  SYNTH_DESIGN=tests/cases/synth/$$name.json SYNTH_OUT=$$out SYNTH_ESTIMATE=100 SYNTH_VT="$$vt" \
+	  out=build/synth/guards/$$name$${vt:+-$${vt// /-}}$${keep:+-keep}; mkdir -p $$out; \
+	  SYNTH_DESIGN=tests/cases/synth/$$name.json SYNTH_OUT=$$out SYNTH_ESTIMATE=100 SYNTH_VT="$$vt" SYNTH_KEEP_WIRES="$$keep" \
 	    yosys -q -l $$out/yosys.log -c synth/synth.tcl > $$out/result.txt 2>&1; \
 	  if grep -qF -- "$$expected" $$out/result.txt; then \
 	    echo "ok    $$name $$vt: $$expected"; \
@@ -89,7 +94,7 @@ synth-rqs-eco: $(ECO_DIR)/synth/rqs/synth.v
 
 $(ECO_DIR)/synth/rqs/synth.v: designs/rqs_eco.json synth/synth.tcl $(ECO_DIR)/rtl/patched.txt
 	mkdir -p $(@D)
-	SYNTH_DESIGN=$< SYNTH_OUT=$(@D) SYNTH_ESTIMATE=$(ESTIMATE_rqs) \
+	SYNTH_DESIGN=$< SYNTH_OUT=$(@D) SYNTH_ESTIMATE=$(ESTIMATE_rqs) SYNTH_KEEP_WIRES="$(KEEP_rqs)" \
 	  yosys -q -l $(@D)/yosys.log -c synth/synth.tcl
 
 # physical design

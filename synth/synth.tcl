@@ -192,6 +192,35 @@ foreach name $macros {
 }
 hierarchy -top $top
 
+# Nets kept for ECOs
+# Each listed wire (module/wire, wildcards allowed) stays a net of its own through
+# flattening and ABC, so that a later revision can tap it with a gate or two instead of a
+# copy of the logic around it. A kept wire that aliases another kept one costs a buffer.
+set keep_wires [setting SYNTH_KEEP_WIRES none]
+if {$keep_wires ne "none"} {
+  set kept_wires 0
+  foreach entry $keep_wires {
+    lassign [split $entry /] keep_module keep_wire
+    set found 0
+    foreach module [module_list] {
+      if {[base_name $module] eq $keep_module} {
+        incr found
+        set selection "=[string trimleft $module \\]/w:$keep_wire"
+        set count [select_count $selection]
+        if {$count == 0} {
+          fail SETUP "no wire $keep_wire in $keep_module to keep"
+        }
+        setattr -set keep 1 $selection
+        incr kept_wires $count
+      }
+    }
+    if {$found == 0} {
+      fail SETUP "no module $keep_module to keep $keep_wire in"
+    }
+  }
+  puts "kept: $kept_wires wire(s) of $keep_wires"
+}
+
 # Coarse synthesis
 # The adders stay out of the kit's full-adder map and go to ABC whole, with
 # the carry look-ahead from the flow's Kogge-Stone map.
