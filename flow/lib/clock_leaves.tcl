@@ -386,20 +386,27 @@ proc rejoin_leaf_pairs {firsts max_um halo} {
 }
 
 # Each first stage hangs on the tree builder's net of the gate copy nearest to it, so that it
-# sits at the depth of the copies around it.
-proc hang_first_stages {stages gates} {
+# sits at the depth of the copies around it. A level may bound the first stages on one net,
+# where many ungated leaves sit together.
+proc hang_first_stages {stages gates {max_per_net 0}} {
+  set hung [dict create]
   foreach stage $stages {
     lassign [inst_middle $stage] x y
     set best ""
     foreach gate $gates {
+      set net [[$gate findITerm CLK] getNet]
+      if {$max_per_net > 0 && [dict exists $hung [$net getName]] && [dict get $hung [$net getName]] >= $max_per_net} {
+        continue
+      }
       lassign [inst_middle $gate] gate_x gate_y
       set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
       if {$best eq "" || $distance < $best} {
         set best $distance
-        set nearest $gate
+        set nearest $net
       }
     }
-    [$stage findITerm A] connect [[$nearest findITerm CLK] getNet]
+    [$stage findITerm A] connect $nearest
+    dict incr hung [$nearest getName]
   }
 }
 

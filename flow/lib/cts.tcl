@@ -22,7 +22,8 @@ repair_timing -setup -setup_margin 10
 
 # Hold buffers may use the kit's delay cells, which the repair list bars elsewhere.
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin 15
+source flow/lib/hold.tcl
+repair_hold 15
 detailed_placement
 check_placement -verbose
 set scan_flops {}

@@ -52,9 +52,14 @@ for {set round 0} {$round < $clock_drive_rounds} {incr round} {
 
 # Chains in placement order cross between early and late leaves, and each such shift path
 # took hold buffers (1,013 of the slice's scan inputs missed hold). Stitched again in bands of
-# 20 ps of falling clock arrival, 81 missed, for twice the stitch length.
+# 20 ps of falling clock arrival, 81 missed, for twice the stitch length. A level built from
+# leaf clock gates may follow its tree instead (scan_stitch tree).
 source flow/lib/scan.tcl
-scan_restitch_by_clock $scan_chains 20
+if {[info exists scan_stitch] && $scan_stitch eq "tree"} {
+  scan_restitch_by_tree $scan_chains
+} else {
+  scan_restitch_by_clock $scan_chains 20
+}
 
 # The larger clock buffers overlap their neighbours until legalized.
 detailed_placement

@@ -44,8 +44,8 @@ if {$grt_incremental} {
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10
 unset_dont_use [get_lib_cells HB*]
-repair_timing -hold -hold_margin 15
 source flow/lib/hold.tcl
+repair_hold 15
 mend_hold 15 2
 detailed_placement
 check_placement -verbose

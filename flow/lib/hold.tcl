@@ -18,6 +18,12 @@ proc mend_hold {margin_ps rounds} {
     set count 0
     foreach miss $misses {
       lassign $miss name need
+      if {[info exists ::shift_hold_margin] && [string match */SI $name]} {
+        set need [expr {$need - $margin_ps + $::shift_hold_margin}]
+        if {$need <= 0} {
+          continue
+        }
+      }
       set pin [get_pins $name]
       set setup [get_property $pin slack_max]
       if {$need <= 12} {
@@ -44,4 +50,20 @@ proc mend_hold {margin_ps rounds} {
     }
   }
   return $mended
+}
+
+# Hold repair, with a smaller margin on the shift paths where the level sets one
+# (shift_hold_margin). With the chains along the clock tree, a shift path joins two flops
+# of one leaf or of neighbouring leaves, whose clocks and short wires change little from
+# here to sign-off. Their checks are disabled while the functional paths are repaired.
+proc repair_hold {margin_ps args} {
+  if {![info exists ::shift_hold_margin]} {
+    repair_timing -hold -hold_margin $margin_ps {*}$args
+    return
+  }
+  set scan_cells [get_lib_cells */SDF*]
+  set_disable_timing -from CLK -to SI $scan_cells
+  repair_timing -hold -hold_margin $margin_ps {*}$args
+  unset_disable_timing -from CLK -to SI $scan_cells
+  repair_timing -hold -hold_margin $::shift_hold_margin {*}$args
 }

@@ -468,22 +468,9 @@ proc scan_restitch_by_clock {chains band_ps} {
     dict lappend groups [list $domain $leaf] [list {*}[centre $inst] $arrival $unit]
   }
 
-  # ends: the buffer after the scan input and the buffer before the scan output
   set enable [[$block findBTerm scan_en] getNet]
   dict for {domain chain} $chain_of_domain {
-    set head_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set head_buffer ""
-    foreach iterm [$head_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        set head_buffer [$iterm getInst]
-      }
-    }
-    set tail_driver [driver_iterm [[$block findBTerm "scan_out\[$chain\]"] getNet]]
-    if {$head_buffer eq "" || $tail_driver eq ""} {
-      error "scan chain $chain has no port buffers"
-    }
-    set start_net [[$head_buffer findITerm Y] getNet]
-    set tail_input [[$tail_driver getInst] findITerm A]
+    lassign [chain_ends $chain] head_buffer start_net tail_input
 
     # Leaves in bands of falling mean arrival, each band walked nearest leaf first. A hop
     # inside a band may climb by up to a band, which the flop's clock to output covers.
@@ -525,26 +512,184 @@ proc scan_restitch_by_clock {chains band_ps} {
       }
     }
 
-    # stitch
-    foreach inst $order {
-      foreach pin {SI SE} {
-        if {[has_net [$inst findITerm $pin]]} {
-          [$inst findITerm $pin] disconnect
-        }
-      }
-    }
-    $tail_input disconnect
-    set net $start_net
-    foreach inst $order {
-      [$inst findITerm SI] connect $net
-      [$inst findITerm SE] connect $enable
-      set net [[$inst findITerm QN] getNet]
-    }
-    $tail_input connect $net
+    stitch_chain $order $start_net $tail_input $enable
     puts "scan: chain $chain on $domain stitched again by clock arrival, [llength $order] flops"
   }
+  remove_unloaded_buffers
+}
 
-  # buffers that drive nothing now
+# Once the trees are built, each chain follows its clock tree, a depth-first walk that takes
+# the nearest branch first. Flops on one leaf net stay together, and neighbours in the chain
+# share the tree down to the last branch between them, which keeps the early and late
+# derates on the shift path to the few cells below that branch. Stitched by clock arrival,
+# neighbours had shared no more than the tree's root (CRPR 4 ps against 42 ps of derated
+# skew), and a thousand of XTA's shift paths took delay cells.
+proc scan_restitch_by_tree {chains} {
+  set block [ord::get_db_block]
+  set scan_flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend scan_flops $inst
+    }
+  }
+  set followers [find_scan_pairs $scan_flops]
+
+  # tree: each clock cell under the one that drives it, each unit under its leaf driver
+  array unset ::tree_children
+  array unset ::tree_units
+  array unset ::tree_centre
+  foreach inst $scan_flops {
+    if {[dict exists $followers [$inst getName]]} {
+      continue
+    }
+    set unit [list $inst]
+    if {[dict exists $::scan_pairs [$inst getName]]} {
+      lappend unit [$block findInst [dict get $::scan_pairs [$inst getName]]]
+    }
+    set parent [clock_root $inst]
+    foreach node [clock_path $inst] {
+      if {![info exists ::tree_children($parent)] || [lsearch -exact $::tree_children($parent) $node] < 0} {
+        lappend ::tree_children($parent) $node
+      }
+      set parent $node
+    }
+    lappend ::tree_units($parent) [list {*}[centre $inst] $unit]
+  }
+
+  set enable [[$block findBTerm scan_en] getNet]
+  foreach {chain clock} $chains {
+    lassign [chain_ends $chain] head_buffer start_net tail_input
+    set order {}
+    tree_walk $clock [centre $head_buffer] order
+    stitch_chain $order $start_net $tail_input $enable
+    puts "scan: chain $chain on $clock stitched again along its clock tree, [llength $order] flops"
+  }
+  remove_unloaded_buffers
+}
+
+# Clock cells from the clock port down to a flop's clock pin
+proc clock_path {inst} {
+  set path {}
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return $path
+      }
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq ""} {
+      break
+    }
+    set cell [$driver getInst]
+    set path [linsert $path 0 [$cell getName]]
+    set net [[$cell findITerm [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]] getNet]
+  }
+  error "no clock port found behind [$inst getName]/CLK"
+}
+
+# Mean position of the units below a tree node
+proc tree_centre {node} {
+  if {[info exists ::tree_centre($node)]} {
+    return $::tree_centre($node)
+  }
+  set x 0.0
+  set y 0.0
+  set count 0
+  if {[info exists ::tree_units($node)]} {
+    foreach unit $::tree_units($node) {
+      set x [expr {$x + [lindex $unit 0]}]
+      set y [expr {$y + [lindex $unit 1]}]
+      incr count
+    }
+  }
+  if {[info exists ::tree_children($node)]} {
+    foreach child $::tree_children($node) {
+      lassign [tree_centre $child] child_x child_y child_count
+      set x [expr {$x + $child_x * $child_count}]
+      set y [expr {$y + $child_y * $child_count}]
+      incr count $child_count
+    }
+  }
+  if {$count > 0} {
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+  }
+  set ::tree_centre($node) [list $x $y $count]
+  return $::tree_centre($node)
+}
+
+# Depth-first walk below NODE from the point HERE, nearest unit or branch first
+proc tree_walk {node here order_var} {
+  upvar $order_var order
+  set pending {}
+  if {[info exists ::tree_units($node)]} {
+    foreach unit $::tree_units($node) {
+      lappend pending [list {*}[lrange $unit 0 1] unit [lindex $unit 2]]
+    }
+  }
+  if {[info exists ::tree_children($node)]} {
+    foreach child $::tree_children($node) {
+      lassign [tree_centre $child] x y count
+      if {$count > 0} {
+        lappend pending [list $x $y branch $child]
+      }
+    }
+  }
+  while {[llength $pending] > 0} {
+    set pick [nearest $here $pending 0]
+    lassign [lindex $pending $pick] x y kind item
+    set pending [lreplace $pending $pick $pick]
+    if {$kind eq "unit"} {
+      lappend order {*}$item
+      set here [list $x $y]
+    } else {
+      set here [tree_walk $item $here order]
+    }
+  }
+  return $here
+}
+
+# Ends of a chain: the buffer after its scan input with its output net, and the input of the
+# buffer before its scan output
+proc chain_ends {chain} {
+  set block [ord::get_db_block]
+  set head_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set head_buffer ""
+  foreach iterm [$head_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set head_buffer [$iterm getInst]
+    }
+  }
+  set tail_driver [driver_iterm [[$block findBTerm "scan_out\[$chain\]"] getNet]]
+  if {$head_buffer eq "" || $tail_driver eq ""} {
+    error "scan chain $chain has no port buffers"
+  }
+  return [list $head_buffer [[$head_buffer findITerm Y] getNet] [[$tail_driver getInst] findITerm A]]
+}
+
+# Chain ORDER from START_NET to TAIL_INPUT, every flop shifting when ENABLE is high
+proc stitch_chain {order start_net tail_input enable} {
+  foreach inst $order {
+    foreach pin {SI SE} {
+      if {[has_net [$inst findITerm $pin]]} {
+        [$inst findITerm $pin] disconnect
+      }
+    }
+  }
+  $tail_input disconnect
+  set net $start_net
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    [$inst findITerm SE] connect $enable
+    set net [[$inst findITerm QN] getNet]
+  }
+  $tail_input connect $net
+}
+
+# buffers that drive nothing now
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
   set removed 0
   set again 1
   while {$again} {

@@ -32,7 +32,9 @@ repair_clock_nets
 
 # ungated first stages
 # The tree builder takes no buffer input as a sink, so the first stages join the tree after it.
-hang_first_stages $leaf_stages $leaf_gates
+# Where many ungated leaves sit together, 19 first stages on one gate copy's net gave its
+# clock pins 64 ps at TT, so a net takes three at most.
+hang_first_stages $leaf_stages $leaf_gates 3
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -42,7 +42,13 @@ set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
 # scan: chain 0 on the core clock, chain 1 on the ring clock
+# The chains follow the clock tree, so that neighbours share their clock down to the leaf or
+# the branch above it. 739 of the 11,803 shift paths then read under 15 ps of hold slack at
+# the tree stage and 42 under 5 ps (797 and 189 stitched by clock arrival), so shift paths
+# are repaired to 5 ps and the rest to 15.
 set scan_chains {0 core_clk 1 ring_clk}
+set scan_stitch tree
+set shift_hold_margin 5
 
 # placement
 set place_density 0.65
