@@ -11,7 +11,8 @@ set bank_height [ord::dbu_to_microns [$bank_master_db getHeight]]
 
 # outline
 # The height is two banks and the row gap, in whole rows on the M4 and M6 track grid
-# (2.16 um). The width comes from the area at the utilization target.
+# (2.16 um). The width comes from the area at the utilization target, unless the level
+# holds it (frozen_width).
 set height_step 2.16
 set core_height [expr {ceil((2 * $bank_height + $bank_row_gap) / $height_step) * $height_step}]
 set macro_area [expr {4 * $bank_width * $bank_height}]
@@ -28,6 +29,9 @@ set tap_area [expr {0.108 * $row_height}]
 set width_step 0.432
 set core_width [expr {($macro_area + $cell_area + 4 * $rows * $tap_area) / ($utilization_target * $core_height - $rows * $tap_area / 25.0)}]
 set core_width [expr {ceil($core_width / $width_step) * $width_step}]
+if {[info exists frozen_width]} {
+  set core_width $frozen_width
+}
 puts [format "netlist cell area %.1f um2, planned %.1f um2, core %.3f x %.3f um" $netlist_area $cell_area $core_width $core_height]
 
 # The rows stop one row short of the north and south edges, so that the outer rails get

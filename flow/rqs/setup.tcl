@@ -13,6 +13,9 @@ set cell_area_budget 5000
 # Port buffers and repair add about 1% by placement, and the trees and hold buffers 8 to 10%
 # more by routing, so the outline is sized for 14% over the netlist.
 set area_growth 1.14
+# The width of pass 5 (leaf clock gates) is held, since XTA's width and the top's floorplan
+# follow it.
+set frozen_width 130.032
 
 # macros
 set bank_master fakeram_256x128
