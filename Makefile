@@ -145,7 +145,7 @@ early-rbp: $(PD_VIEWS)
 # Steps in one group run side by side: the partitions' sign-off runs need no top, and the
 # top's flow needs only the partitions' views. The partitions' flows run two at a time inside
 # pd-partitions.
-SIGNOFF_GROUPS := pd-partitions signoff-rqs+signoff-xta+pd-top signoff-rbp pd-handoff+own-all+scan-shift+xcheck
+SIGNOFF_GROUPS := pd-partitions signoff-rqs+signoff-xta+pd-top signoff-rbp handoff,handoff-check-bad+own-all+scan-shift+xcheck
 
 # $(call step_groups,LOG,GROUPS): groups in order, separated by spaces. In a group, queues
 # joined by + run side by side, and each queue's steps, joined by commas, run in order.

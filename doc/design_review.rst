@@ -8,8 +8,9 @@ failing case, and the plan was fixed as stated before the specification was
 written. A second review of the revised plan added DR12 to DR17. A review
 of the two-wide lookup that came with DR17's fix added DR18, and a review of
 the slice's leaf-level clock structure, before it was built, added DR19 to
-DR25. The cases that the two-wide review worked through and refuted follow
-DR25 as checked rows, because the
+DR25. DR26 and DR27 come from the flow's own runs after that. The cases that
+the two-wide review worked through and refuted follow DR27 as checked rows,
+because the
 committed testbench does not reach all of them, and the protocol models still
 hold the one-wide lookup. The last column names the testbench run, model,
 script or run record that covers each row. A testbench run is written
@@ -319,6 +320,29 @@ script or run record that covers each row. A testbench run is written
      - The tap search logs each bank's lead, and the bank input budget is
        taken from it.
      - the tree stage's log, setup at the bank inputs at SS
+   * - DR26
+     - Chains stitched in bands of clock arrival (DR22) put neighbours on
+       leaves whose clocks part at the tree's root. The 5% early and late
+       derates then cost a shift hop up to 42 ps against 4 ps of pessimism
+       removal, and with the 15 ps hold margin 1,016 of XTA's scan inputs
+       took delay cells at global route (about 0.4% of its utilization).
+     - low
+     - XTA's chains follow the clock tree depth-first, so that neighbours
+       share their clock down to one leaf or its branch, and shift paths
+       are repaired to 5 ps of margin, the rest to 15 ps. At the tree stage
+       the scan inputs under 5 ps of hold slack went from 189 to 42.
+     - ``runs/pass6_xta.rst``, sign-off's hold in shift mode at FF
+   * - DR27
+     - The Global invalidate ECO must fit in 300 instances with the clock
+       tree and pins frozen, but the base synthesis merged each compare
+       site's PASID compare into its page compare tree, so a patch had to
+       copy all 40 sites (1,503 instances added, 1,249 removed).
+     - medium
+     - The slice's synthesis keeps each site's PASID hit, page hit and match
+       as nets of their own, where the revision's owner term goes in, and
+       the placement leaves room beside the slot and compare logic.
+     - ``runs/eco_global.rst``, the ECO revision's [frozen] targets,
+       ``make own-eco``
    * - checked
      - A pair of page P issues in the cycle in which the cut for an
        invalidation of P starts. The first reuses the saved hit and the

@@ -10,4 +10,5 @@ a SmartNIC. It is built in ASAP7 for a 1.0 GHz core clock.
    specification
    interface
    integration
+   handoff
    design_review

@@ -121,15 +121,20 @@ $(VIEWS)/%_ff.lib: $(VIEWS)/%.lef flow/lib/timing_model.tcl
 
 PD_VIEWS = $(foreach block,$(PD_PARTITIONS),$(VIEWS)/$(block).lef $(foreach corner,ss tt ff,$(VIEWS)/$(block)_$(corner).lib))
 
-# Hand-off views of every level: abstract, Liberty at each corner, netlist, parasitics and
-# constraints, gathered in one folder each
-PD_HANDOFF = $(foreach block,$(PD_BLOCKS),$(PD)/handoff/$(block))
-$(PD)/handoff/%: $(VIEWS)/%.lef $(VIEWS)/%_ss.lib $(VIEWS)/%_tt.lib $(VIEWS)/%_ff.lib $(PD)/%/6_final.gds
-	@mkdir -p $@
-	cp $(VIEWS)/$*.lef $(VIEWS)/$*_ss.lib $(VIEWS)/$*_tt.lib $(VIEWS)/$*_ff.lib $(PD)/$*/6_final.gds $@/
-	cp $(PD)/$*/6_final.v $@/$*.v
-	cp $(PD)/$*/6_final.spef $@/$*.spef
-	cp constraints/$*.func.sdc constraints/$*.shift.sdc $@/
+# The top has no reserved bands to open in its abstract, so it has a script of its own.
+$(VIEWS)/rbp.lef: $(PD)/rbp/$(ABSTRACT_STAGE).odb flow/lib/top_abstract.tcl
+	@mkdir -p $(VIEWS)
+	$(call flow_run,rbp,flow/lib/top_abstract.tcl,abstract_lef)
+
+# Constraints of each mode for the hand-off, read on the database that the views come from
+# and written out again
+$(PD)/%/$(ABSTRACT_STAGE).func.sdc: export HANDOFF_MODE := func
+$(PD)/%/$(ABSTRACT_STAGE).func.sdc: $(PD)/%/$(ABSTRACT_STAGE).odb constraints/%.func.sdc $(SDC_DEPENDS) flow/lib/handoff_sdc.tcl
+	$(call flow_run,$*,flow/lib/handoff_sdc.tcl,handoff_sdc_func)
+
+$(PD)/%/$(ABSTRACT_STAGE).shift.sdc: export HANDOFF_MODE := shift
+$(PD)/%/$(ABSTRACT_STAGE).shift.sdc: $(PD)/%/$(ABSTRACT_STAGE).odb constraints/%.shift.sdc $(SDC_DEPENDS) flow/lib/handoff_sdc.tcl
+	$(call flow_run,$*,flow/lib/handoff_sdc.tcl,handoff_sdc_shift)
 
 # pictures
 PD_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -169,8 +174,8 @@ $(addprefix pd-,$(PD_BLOCKS)): pd-%: $(PD)/%/3_place.odb $(PD)/%/1_floorplan.png
 pd-views:
 	@$(MAKE) --no-print-directory -j2 $(PD_VIEWS)
 
-# every level to GDS with its hand-off views, partitions two at a time
-.PHONY: pd-partitions pd-top pd-final pd-handoff
+# every level to GDS, partitions two at a time
+.PHONY: pd-partitions pd-top pd-final
 pd-partitions:
 	@$(MAKE) --no-print-directory -j2 $(PD)/rqs/6_final.gds $(PD)/xta/6_final.gds
 	@$(MAKE) --no-print-directory -j2 $(PD_VIEWS)
@@ -178,8 +183,6 @@ pd-top: $(PD)/rbp/6_final.gds
 pd-final:
 	@$(MAKE) --no-print-directory -j2 $(PD)/rqs/6_final.gds $(PD)/xta/6_final.gds
 	@$(MAKE) --no-print-directory $(PD)/rbp/6_final.gds
-pd-handoff: pd-final
-	@$(MAKE) --no-print-directory -j2 $(PD_HANDOFF)
 
 # CI: the slice from its netlist through placement, stopping on an unconstrained endpoint, an
 # SDC name that matches nothing, an illegal macro or an unconnected supply pin. XTA is placed
@@ -280,5 +283,140 @@ $(ECO_PD)/rqs/6_final.gds: $(ECO_PD)/rqs/6_final.odb flow/lib/gds.py
 	  -rd lefs="$(PD_CELL_LEFS)" -rd layout_def=$(ECO_PD)/rqs/6_final.def -rd top=rqs \
 	  -rd gds="$(PD_CELL_GDS)" -rd allow_empty='fakeram.*|fakeregfile.*' -rd blocks="" \
 	  -rd out=$@ > $(ECO_PD)/rqs/logs/6_gds.log 2>&1 || { tail -n 20 $(ECO_PD)/rqs/logs/6_gds.log; exit 1; }
+
+# Views of the Global invalidate revision
+# The revision's slice is the ECO database, and its top is the frozen top's database with
+# the ECO slice's views and GDS under it. XTA's views are the frozen ones, copied beside the
+# slice's so that the top's timing models read both from one folder.
+ECO_VIEWS := $(ECO_PD)/views
+
+# One openroad session on a database of the revision: $(call eco_flow_run,BLOCK,SCRIPT,LOG,CORNER)
+define eco_flow_run
+	@mkdir -p $(ECO_PD)/$(1)/logs $(ECO_VIEWS)
+	@echo "openroad $(2) ($(1), Global invalidate)"
+	@FLOW_BLOCK=$(1) FLOW_BUILD=$(ECO_PD) FLOW_VIEWS=$(ECO_VIEWS) ABSTRACT_STAGE=6_final FLOW_THREADS=$(FLOW_THREADS) \
+	  FLOW_VT="$(FLOW_VT)" FLOW_CORNERS=$(4) FLOW_NETLIST=$(ECO_PD)/$(1)/6_final.v FLOW_SDC_FUNC=$(SDC_FUNC_$(1)) \
+	  FLOW_SDC_SHIFT=$(SDC_SHIFT_$(1)) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(2) \
+	  > $(ECO_PD)/$(1)/logs/$(3).log 2>&1 \
+	  || { tail -n 40 $(ECO_PD)/$(1)/logs/$(3).log; echo "failed: see $(ECO_PD)/$(1)/logs/$(3).log"; exit 1; }
+endef
+
+$(ECO_VIEWS)/%.lef: $(ECO_PD)/%/6_final.odb flow/lib/abstract.tcl
+	$(call eco_flow_run,$*,flow/lib/abstract.tcl,abstract_lef,ss)
+
+$(ECO_VIEWS)/rbp.lef: $(ECO_PD)/rbp/6_final.odb flow/lib/top_abstract.tcl
+	$(call eco_flow_run,rbp,flow/lib/top_abstract.tcl,abstract_lef,ss)
+
+$(ECO_VIEWS)/%_ss.lib: $(ECO_VIEWS)/%.lef flow/lib/timing_model.tcl
+	$(call eco_flow_run,$*,flow/lib/timing_model.tcl,timing_model_ss,ss)
+
+$(ECO_VIEWS)/%_tt.lib: $(ECO_VIEWS)/%.lef flow/lib/timing_model.tcl
+	$(call eco_flow_run,$*,flow/lib/timing_model.tcl,timing_model_tt,tt)
+
+$(ECO_VIEWS)/%_ff.lib: $(ECO_VIEWS)/%.lef flow/lib/timing_model.tcl
+	$(call eco_flow_run,$*,flow/lib/timing_model.tcl,timing_model_ff,ff)
+
+$(ECO_PD)/%/6_final.func.sdc: export HANDOFF_MODE := func
+$(ECO_PD)/%/6_final.func.sdc: $(ECO_PD)/%/6_final.odb constraints/%.func.sdc $(SDC_DEPENDS) flow/lib/handoff_sdc.tcl
+	$(call eco_flow_run,$*,flow/lib/handoff_sdc.tcl,handoff_sdc_func,ss)
+
+$(ECO_PD)/%/6_final.shift.sdc: export HANDOFF_MODE := shift
+$(ECO_PD)/%/6_final.shift.sdc: $(ECO_PD)/%/6_final.odb constraints/%.shift.sdc $(SDC_DEPENDS) flow/lib/handoff_sdc.tcl
+	$(call eco_flow_run,$*,flow/lib/handoff_sdc.tcl,handoff_sdc_shift,ss)
+
+ECO_XTA_VIEWS := $(addprefix $(ECO_VIEWS)/,xta.lef xta_ss.lib xta_tt.lib xta_ff.lib)
+$(ECO_XTA_VIEWS): $(ECO_VIEWS)/%: $(VIEWS)/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The top's timing models read the slice's and XTA's views of the revision.
+$(foreach corner,ss tt ff,$(ECO_VIEWS)/rbp_$(corner).lib): $(foreach corner,ss tt ff,$(ECO_VIEWS)/rqs_$(corner).lib) $(ECO_XTA_VIEWS)
+$(ECO_PD)/rbp/6_final.func.sdc $(ECO_PD)/rbp/6_final.shift.sdc: $(ECO_VIEWS)/rqs_ss.lib $(ECO_VIEWS)/xta_ss.lib
+
+# The slice's pins and outline are frozen, so the top's cells, wires and parasitics stay
+# as they are.
+$(ECO_PD)/rbp/6_final.odb: $(PD)/rbp/6_final.odb
+	@mkdir -p $(@D)/logs
+	cp $(PD)/rbp/6_final.def $(PD)/rbp/6_final.v $(PD)/rbp/6_final.spef $(@D)/
+	cp $< $@
+
+$(ECO_PD)/rbp/6_final.gds: $(ECO_PD)/rbp/6_final.odb $(ECO_PD)/rqs/6_final.gds $(PD)/xta/6_final.gds $(ECO_VIEWS)/rqs.lef \
+    $(VIEWS)/xta.lef flow/lib/gds.py
+	$(KLAYOUT) -zz -r flow/lib/gds.py -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  -rd lefs="$(PD_CELL_LEFS) $(ECO_VIEWS)/rqs.lef $(VIEWS)/xta.lef" -rd layout_def=$(ECO_PD)/rbp/6_final.def -rd top=rbp \
+	  -rd gds="$(PD_CELL_GDS) $(ECO_PD)/rqs/6_final.gds $(PD)/xta/6_final.gds" -rd allow_empty='fakeram.*|fakeregfile.*' \
+	  -rd blocks="$(PD_PARTITIONS)" \
+	  -rd out=$@ > $(ECO_PD)/rbp/logs/6_gds.log 2>&1 || { tail -n 20 $(ECO_PD)/rbp/logs/6_gds.log; exit 1; }
+
+.PHONY: eco-top
+eco-top: $(ECO_PD)/rbp/6_final.gds $(foreach corner,ss tt ff,$(ECO_VIEWS)/rbp_$(corner).lib)
+
+# Hand-off
+# One folder for each revision and level, with its views, its pin order and a manifest of
+# sha256 checksums. XTA's folder is the same in both revisions.
+HANDOFF ?= build/handoff
+HANDOFF_FOLDERS = $(foreach revision,base global_invalidate,$(foreach level,$(PD_BLOCKS),$(HANDOFF)/$(revision)/$(level)))
+
+# $(call handoff_folder,REVISION,LEVEL,BUILD,VIEWS)
+define handoff_folder
+$(HANDOFF)/$(1)/$(2)/manifest.sha256: $(3)/$(2)/6_final.gds $(3)/$(2)/6_final.func.sdc $(3)/$(2)/6_final.shift.sdc \
+    $(4)/$(2).lef $(4)/$(2)_ss.lib $(4)/$(2)_tt.lib $(4)/$(2)_ff.lib scripts/handoff/pin_order.py scripts/handoff/manifest.py
+	rm -rf $$(@D)
+	mkdir -p $$(@D)
+	cp $(3)/$(2)/6_final.gds $$(@D)/$(2).gds
+	cp $(3)/$(2)/6_final.v $$(@D)/$(2).v
+	cp $(3)/$(2)/6_final.spef $$(@D)/$(2).spef
+	cp $(3)/$(2)/6_final.func.sdc $$(@D)/$(2).func.sdc
+	cp $(3)/$(2)/6_final.shift.sdc $$(@D)/$(2).shift.sdc
+	cp $(4)/$(2).lef $(4)/$(2)_ss.lib $(4)/$(2)_tt.lib $(4)/$(2)_ff.lib $$(@D)/
+	python3 scripts/handoff/pin_order.py $(4)/$(2).lef > $$(@D)/$(2).pins
+	python3 scripts/handoff/manifest.py write $$(@D)
+
+endef
+
+$(foreach level,$(PD_BLOCKS),$(eval $(call handoff_folder,base,$(level),$(PD),$(VIEWS))))
+$(eval $(call handoff_folder,global_invalidate,rqs,$(ECO_PD),$(ECO_VIEWS)))
+$(eval $(call handoff_folder,global_invalidate,xta,$(PD),$(VIEWS)))
+$(eval $(call handoff_folder,global_invalidate,rbp,$(ECO_PD),$(ECO_VIEWS)))
+
+.PHONY: handoff handoff-check handoff-check-bad
+handoff:
+	@$(MAKE) --no-print-directory -j2 $(addsuffix /manifest.sha256,$(HANDOFF_FOLDERS))
+	@$(MAKE) --no-print-directory handoff-check
+
+# A folder that is missing, or has a view missing, empty, unlisted or changed, fails.
+handoff-check:
+	python3 scripts/handoff/manifest.py check $(HANDOFF_FOLDERS)
+
+# Each case damages a copy of the slice's base folder, and the check must reject it with
+# the case's own message and pass the folder itself.
+HANDOFF_GOOD := $(HANDOFF)/base/rqs
+handoff-check-bad: $(HANDOFF_GOOD)/manifest.sha256
+	@status=0; \
+	while IFS='|' read -r name action file expected; do \
+	  case $$name in ''|'#'*) continue ;; esac; \
+	  folder=$(HANDOFF)/cases/$$name/rqs; rm -rf $$folder; mkdir -p $$(dirname $$folder); cp -r $(HANDOFF_GOOD) $$folder; \
+	  case $$action in \
+	    remove) rm $$folder/$$file ;; \
+	    empty) : > $$folder/$$file ;; \
+	    add) echo "$$name" > $$folder/$$file ;; \
+	    change) echo >> $$folder/$$file ;; \
+	    unlist) sed -i "/  $$file\$$/d" $$folder/manifest.sha256 ;; \
+	    *) echo "handoff-check-bad: $$name has an unknown action $$action"; status=1; continue ;; \
+	  esac; \
+	  if python3 scripts/handoff/manifest.py check $$folder > $$folder.log 2>&1; then \
+	    echo "MISS  $$name: the check passed"; status=1; \
+	  elif grep -qF -- "$$expected" $$folder.log; then \
+	    echo "ok    $$name: $$expected"; \
+	  else \
+	    cat $$folder.log; echo "MISS  $$name: expected '$$expected'"; status=1; \
+	  fi; \
+	done < tests/cases/handoff_damage.txt; \
+	if python3 scripts/handoff/manifest.py check $(HANDOFF_GOOD); then \
+	  echo "ok    the undamaged folder passes"; \
+	else \
+	  echo "MISS  the undamaged folder fails"; status=1; \
+	fi; \
+	exit $$status
 
 .DEFAULT_GOAL := $(flow_saved_goal)

@@ -8,10 +8,6 @@ file mkdir $views_dir
 # The abstract obstructs every layer the partition uses. Its M6 obstruction is then cut
 # into the strips between the bands, so that the top can route its crossing buses there.
 set lef $views_dir/$block.lef
-if {$level eq "top"} {
-  write_abstract_lef -bloat_occupied_layers $lef
-  return
-}
 write_abstract_lef -bloat_occupied_layers $lef.full
 lassign [ord::get_die_area] x0 y0 x1 y1
 set strips {}

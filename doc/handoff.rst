@@ -1,0 +1,468 @@
+Hand-off views
+==============
+
+Chip integration receives the RBP engine as one hard block, the top ``rbp``,
+together with the views of its two partitions, the queue slice ``rqs``
+(placed four times) and the translation partition ``xta``. The engine ships
+in two revisions, the base revision and the Global invalidate revision, and
+every level is handed over in both. This document describes what each view
+holds, how it was made and what it assumes of the chip around it. Ports,
+fields and registers are given in *RBP engine interface*, and the design and
+its budgets in *RBP engine specification*.
+
+Folders
+-------
+
+``make handoff`` builds the views from each level's final database and
+gathers them in one folder for each revision and level, under
+``build/handoff``. Nothing in these folders is committed, because the Makefile
+rebuilds all of it from the checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Folders
+     - Contents
+   * - base
+     - ``base/rqs``, ``base/xta``, ``base/rbp``
+     - the frozen slice, XTA and top
+   * - Global invalidate
+     - ``global_invalidate/rqs``, ``global_invalidate/xta``,
+       ``global_invalidate/rbp``
+     - the slice after the ECO round, the frozen XTA with the same files as
+       in ``base/xta``, and the frozen top with the ECO slice under it
+
+Each folder holds the files below, named after its level (``rqs`` in the
+examples).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+   * - ``rqs.gds``
+     - layout
+   * - ``rqs.v``
+     - netlist
+   * - ``rqs.lef``
+     - abstract
+   * - ``rqs_ss.lib``, ``rqs_tt.lib``, ``rqs_ff.lib``
+     - timing model, one for each corner
+   * - ``rqs.spef``
+     - extracted parasitics
+   * - ``rqs.func.sdc``, ``rqs.shift.sdc``
+     - constraints, one for each mode
+   * - ``rqs.pins``
+     - pin order
+   * - ``manifest.sha256``
+     - the sha256 checksum of every other file, in the format of ``sha256sum``
+
+``make handoff`` ends with ``make handoff-check``, which reads every folder
+and fails if a view is missing or empty, if a file is not in the manifest or
+if a checksum differs from it. A folder can also be checked where it is
+received, with ``sha256sum -c manifest.sha256``.
+
+Views
+-----
+
+Every view is made from the level's final database, after detailed route, the
+ECO round and fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Made from
+     - Corner
+     - Mode
+   * - GDS
+     - final DEF with the kit's cell layouts merged in, and at the top the
+       partitions' GDS
+     -
+     -
+   * - Netlist
+     - final database, scan chains stitched
+     -
+     -
+   * - LEF
+     - abstract of the final database, every used layer obstructed
+     -
+     -
+   * - Liberty
+     - timing model of the final database on its extracted parasitics
+     - SS, TT or FF, one corner in each session
+     - functional, with scan enable free
+   * - SPEF
+     - extraction with the kit's rules
+     - the kit's one RC corner
+     -
+   * - SDC
+     - sign-off constraints, read on the final database and written out
+     - every corner
+     - ``func`` or ``shift``
+   * - Pin order
+     - LEF abstract
+     -
+     -
+
+The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C).
+The kit characterizes its SRAMs at the typical corner only, so every SRAM arc
+has the same delay in the three Liberty views, and figures that rest on them
+are estimates.
+
+The kit's SRAMs (``fakeram_256x128``, ``fakeram_256x64``,
+``fakeregfile_128x64``, ``fakeram7_64x256``) are abstracts without a layout.
+Their cells in the GDS are empty.
+
+The Liberty views are written at nominal delay, without the 5% derate of
+sign-off, because the level above applies its own. Each clock is propagated
+with a source latency of 0, so the arcs from a clock pin include the level's
+own insertion delay. An output that the level ties off has no arc and is
+given its constant value as a function. Every pin carries the kit's slew
+limit, and every output carries its SDC load as its capacitance limit, so
+that the level above repeats a net that loads the output beyond its budget.
+
+The partitions' LEF obstructs M1 to M6 over the whole outline, except for the
+reserved M6 bands, which are a third of the M6 tracks as a band of 3.6 um in
+every 10.8 um. The top routes the buses that cross a partition in those
+bands. The top's own LEF obstructs every layer up to M9.
+
+The SDC files are the project's sign-off constraints for each mode, as the
+timer reads them on the final database. Written out again, they hold every
+budget as a number and name the reference register of each port delay, so
+they source no other file. Times are in ps and loads in fF. Each file ends
+with the mean clock arrival at the level's registers at SS as a comment.
+
+Pin order
+~~~~~~~~~
+
+``make handoff`` writes the pin order from the level's LEF abstract, in the
+level's own frame (R0). Signal pins are listed by edge (N, E, S, W) and along
+each edge from its west or south end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - name
+     - pin name, bus bits one by one
+   * - direction
+     - ``input``, ``output`` or ``inout``
+   * - layer
+     - metal layer of the pin shape
+   * - edge
+     - ``N``, ``E``, ``S`` or ``W``
+   * - index
+     - position along the edge, from 1
+   * - offset_um
+     - distance along the edge from its west or south end
+   * - x_um, y_um
+     - centre of the pin shape
+
+The supply pins follow in a second list, one line for each strap on the
+pin's top layer, with its orientation, length and centre. The rails on M1
+and M2 that end at the outline are left out. A slice has all its signal pins
+on its east edge on M4 and M6, so an east slice, placed MY, presents them on
+its west edge in the top.
+
+Placement in the top
+--------------------
+
+The top is a rectangle. XTA spans its north end, and the four slices sit
+below it, two on each side of a 12 um spine, with 10 um channels between the
+slice rows and between the north row and XTA. The east slices are mirrored
+so that every slice's pins face the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Master
+     - Origin (um)
+     - Orientation
+   * - ``u_rqs0``
+     - ``rqs``
+     - 5.022, 224.064
+     - R0
+   * - ``u_rqs1``
+     - ``rqs``
+     - 147.054, 224.064
+     - MY
+   * - ``u_rqs2``
+     - ``rqs``
+     - 5.022, 24.000
+     - R0
+   * - ``u_rqs3``
+     - ``rqs``
+     - 147.054, 24.000
+     - MY
+   * - ``u_xta``
+     - ``xta``
+     - 5.040, 424.128
+     - R0
+
+The top's floorplan script derives these origins from the partitions'
+outlines and puts them on the M4 and M6 pin tracks of the slices and the M3
+and M5 pin tracks of XTA. With the slice's frozen outline of 130.032 x
+190.08 um and XTA's outline of 271.998 x 95.04 um from its latest views, it
+gives the origins above in a die of 282.096 x 522.72 um, as the top's
+placement on those views shows. No routed top exists yet, so the top's LEF
+and GDS in the hand-off hold the final figures.
+
+The top's ports sit on its edges by interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Layers
+   * - north
+     - host interface (``dr_``, ``tr_``, ``inv_``) above XTA's pins, and
+       ``db_``, ``core_clk`` and ``core_rst_n`` over the spine's north end
+     - layer of the XTA pin below (host), M7
+   * - south
+     - consume channels (``cons_``) at the spine
+     - M5 and M7
+   * - west
+     - register ring (``rr_``), ``ring_clk`` and ``ring_rst_n``, in the
+       channel between ``u_rqs0`` and ``u_rqs2``
+     - M4 and M6
+   * - east
+     - scan (``scan_``), in the channel between ``u_rqs1`` and ``u_rqs3``
+     - M4 and M6
+
+Port budgets
+------------
+
+The top's port delays are the specification's limits outside the engine. They
+count from the mean clock arrival at the port registers, which each SDC names
+as a reference register pin. The minimum delay of every port is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top ports
+     - Clock
+     - Delay outside
+     - Load
+   * - host interface and doorbell (``db_``, ``dr_``, ``tr_``, ``inv_``)
+     - ``core_clk``
+     - 400 ps
+     - 5 fF
+   * - consume channels (``cons_``)
+     - ``core_clk``
+     - 500 ps
+     - 10 fF
+   * - register ring (``rr_``)
+     - ``ring_clk``
+     - 1.8 ns
+     - 5 fF
+   * - scan and resets
+     - own clock of each pin
+     - 500 ps
+     - 5 fF
+   * - every port in scan shift
+     - own clock of each pin
+     - 3.0 ns
+     - as in functional mode
+
+Every input is driven by a ``BUFx4_ASAP7_75t_R``. The partitions' views
+assume the budgets below at their pins, which the top meets with its own
+wires and registers. Each boundary path runs flop, pin, top wire, pin, flop,
+and the top keeps 530 ps of the core period for its wires, repeaters and
+logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition pins
+     - Input and output delay
+     - Output load
+   * - core-domain pins between partitions and top
+     - 770 ps
+     - 48 fF
+   * - slice ``fill_`` inputs, which the slot registers load directly
+     - 230 ps
+     -
+   * - XTA host pins (``dr_``, ``tr_``, ``inv_req_``, ``inv_cpl_``)
+     - 500 ps
+     - 7 fF
+   * - ring-domain pins (``rr_``, ``ring_rst_n``, odd scan chains)
+     - 2.88 ns
+     - 48 fF
+   * - ``core_rst_n``, synchronized in the top
+     - 370 ps
+     -
+   * - every pin in scan shift
+     - 4.0 ns
+     - 48 fF
+
+Every partition output keeps a slew of at most 160 ps, half the kit's limit,
+so the top's wire up to its first repeater has the other half. The crossings
+between ``core_clk`` and ``ring_clk`` inside each level are bounded to 1.0 ns
+from the launching clock pin and have no hold check.
+
+Clock latencies
+---------------
+
+``core_clk`` enters at the north edge and ``ring_clk`` at the west edge. Each
+partition has its own tree from its clock pin on the spine edge, and the top
+balances its own spine registers to the partitions' insertion delay. The
+views assume no source latency.
+
+The insertion delay of each level is in its Liberty views, in the arcs from
+its clock pins, and the mean clock arrival at its registers at SS is the
+last comment of each of its SDC files. The port delays of the level's SDC
+count from that mean. The top's figures depend on the routed top, which does
+not exist yet, so the top's SDC files in the hand-off hold them. At global
+route in its leaf clock gate run, the slice's core registers arrived between
+299 and 367 ps at SS (run record *Slice clock structure with leaf clock
+gates*).
+
+Power
+-----
+
+The engine has one supply, VDD and VSS, at 0.7 V typical. The partitions
+have M1 and M2 rails and M5 and M6 straps, and their supply pins are the M6
+straps, which the pin order lists. The top drops M7 straps onto those pins
+and carries an M8 and M9 mesh above them. We assume that the package feeds
+the mesh from bumps on a regular grid, one every 43.2 um in both directions
+for each rail, with VSS offset from VDD by half a pitch. The top's sign-off
+configuration lists the feed points (84 for VDD and 66 for VSS). A real bump
+map will differ.
+
+The specification's 3% static IR drop (21 mV at 0.7 V) is shared out between
+the levels, whose drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - IR drop share
+     - Macro power assumed
+     - Measured
+   * - top (bumps to the partitions' M6 pins)
+     - 2.0%, 14 mV
+     -
+     - no routed top yet
+   * - slice (M6 pins to the M1 rails)
+     - 1.0%, 7 mV
+     - 3.0 mW per ``fakeram_256x128``
+     - 0.56% at 28.7 mW (TT), slice sign-off of pass 5 after its ECO round
+   * - XTA
+     - 1.0%, 7 mV
+     - 3.0 mW per ``fakeram7_64x256``, 1.5 mW per ``fakeram_256x64`` and
+       ``fakeregfile_128x64``
+     - 0.58%, XTA sign-off of pass 4
+
+Each figure comes from the IR-drop check of the level's own sign-off run
+(run records *Slice clock structure with leaf clock gates* and *XTA in pass
+4: edge pins on M5 and edits at global route*). The figures of the handed
+over databases are those of their sign-off runs, which are recorded in
+``runs/``.
+
+Revisions
+---------
+
+The two revisions have the same ports, pins, macros and outlines. The Global
+invalidate revision changes the queue slices alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Global bit of an invalidation
+     - ``SLICE_CTRL[9]``
+   * - base
+     - ignored in the slices, where an entry matches by page range and PASID
+     - reserved, reads 0 and ignores writes
+   * - Global invalidate
+     - with the enable set, also matches entries in the range whose Global
+       flag is set, in any PASID
+     - Global enable, RW, reset 0
+
+``SLICE_CTRL`` is at address 0x000 of each slice's ring node (hops 2 to 5).
+With the enable at 0 the Global invalidate revision behaves exactly as the
+base revision. A slot takes the enable when its broadcast loads it and keeps
+that value until it retires, so a change of the enable never alters a pending
+invalidation or a walk in progress. A core reset clears the enable. Software
+writes the bit with the threshold and refill enable in one ``SLICE_CTRL``
+write to each of the four slices before it enables translation, and reads it
+back to tell the revisions apart. *Integration notes* (Revisions) give the
+sequence.
+
+In the hand-off the revisions differ as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Global invalidate revision
+   * - ``rqs``
+     - every view from the slice after the ECO round, which adds nine flops
+       and about 100 gates on the frozen layout. The pins and outline are
+       the same, so the pin order is the same as in the base revision.
+   * - ``xta``
+     - the base revision's files
+   * - ``rbp``
+     - the frozen top's netlist, parasitics and constraints. The GDS takes
+       the ECO slice's GDS, and the Liberty views are written over the ECO
+       slice's views.
+
+Open items
+----------
+
+The engine is not signed off. The slice has passed sign-off in its base
+revision. XTA and the top have not, and no level has been built in the Global
+invalidate revision, so ``make handoff`` has not yet produced a complete set
+of folders. The rows open in the sign-off pending list are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Open figure
+   * - ``xta:slack``
+     - XTA pass 4: setup -32 ps at SS on 47 endpoints (DTC SRAM read data
+       into its own write data), hold -59 ps at SS and -69 ps at FF on the
+       refill inputs. These figures are of the RTL before the DTC by page
+       parity, whose pass 5 stopped at global route at setup -156 ps and
+       hold -135 ps.
+   * - ``xta:clocks``
+     - XTA pass 4: port skew 69 ps at SS against 50 ps, on 35 of 982 port
+       registers.
+   * - ``eco_room``
+     - density near the slots 75.6% and near the compare sites 88.6%
+       against 70%, on pass 5's final slice.
+   * - ``rbp:slack``
+     - top pass 3: setup -55 ps at SS on 8 endpoints (XTA's fill lanes into
+       the spine flops), hold -12 ps at FF, removal -26 ps in shift mode.
+   * - ``rbp:clocks``
+     - top pass 3: port skew 80 ps at SS against 50 ps, clock pin slew
+       127 ps at TT on 39 pins.
+   * - ``rbp:electrical``
+     - top pass 3: 27 pins over the 320 ps slew limit at SS, worst 489 ps.
+   * - ``rbp:macros``
+     - top pass 3: the recorded final database holds the partitions'
+       abstracts without their M6 obstruction, which the finish stage now
+       puts back.
+   * - ``rbp:levels``
+     - XTA has no passing run, and the top has not been rebuilt on the
+       slice's pass 5 views.
+   * - ``flat_timing``
+     - pass 3 across the hierarchy: setup -93 ps at SS, hold -21 ps at FF,
+       shift hold -29 ps at SS.
+   * - ``rbp:drc``
+     - top pass 3: four M3.S.6 markers at XTA's north-edge M3 pins. XTA's
+       pass 4 has these pins on M5, and the top has not been built on it.
+
+The top's Liberty views also lack what the partitions' views give for their
+tied outputs. A host output of the top that XTA ties (reserved bits of
+``dr_req_data``, ``tr_req_data`` and ``inv_cpl_data``) has neither an arc
+nor a constant value in them, because the timing model follows a tie only
+through buffers and inverters of the level itself. A trial of the hand-off
+rules on the top's placed database found 105 such outputs. Their values are
+in XTA's Liberty views and in *RBP engine interface*.
