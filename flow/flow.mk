@@ -257,19 +257,29 @@ eco-patch: $(ECO_PD)/rqs/patch.txt
 eco-grt: $(ECO_PD)/rqs/6_0_eco.odb
 eco-pd: $(ECO_PD)/rqs/6_final.gds
 
+# The wires that the slice's synthesis keeps are the patch's cut points where both netlists
+# hold them under one name.
+ECO_KEEP_WIRES = $(foreach entry,$(KEEP_rqs),'$(notdir $(entry))')
+
 $(ECO_PD)/rqs/patch.txt: $(PD)/rqs/6_final.odb $(ECO_DIR)/synth/rqs/synth.v flow/lib/eco_patch.py
 	@mkdir -p $(ECO_PD)/rqs/logs
 	python3 flow/lib/eco_patch.py $(PD)/rqs/6_final.v $(ECO_DIR)/synth/rqs/synth.v \
-	  $(FLOW_HOME)/platforms/asap7/lib/NLDM $@ > $(ECO_PD)/rqs/logs/eco_patch.log 2>&1 \
+	  $(FLOW_HOME)/platforms/asap7/lib/NLDM $@ $(ECO_KEEP_WIRES) > $(ECO_PD)/rqs/logs/eco_patch.log 2>&1 \
 	  || { tail -n 20 $(ECO_PD)/rqs/logs/eco_patch.log; rm -f $@; exit 1; }
 	@tail -n 1 $(ECO_PD)/rqs/logs/eco_patch.log
 
+# The patched database's netlist must leave nothing to patch against the revision.
 $(ECO_PD)/rqs/6_0_eco.odb: $(ECO_PD)/rqs/patch.txt flow/rqs/eco_global.tcl flow/lib/eco_netlist.tcl flow/lib/eco_round.tcl \
     flow/lib/scan.tcl $(PD)/rqs/6_final.spef
 	@echo "openroad flow/rqs/eco_global.tcl (rqs, Global invalidate)"
 	@$(ECO_ENV) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/rqs/eco_global.tcl \
 	  > $(ECO_PD)/rqs/logs/6_0_eco.log 2>&1 || { tail -n 40 $(ECO_PD)/rqs/logs/6_0_eco.log; exit 1; }
 	@cat $(ECO_PD)/rqs/reports/eco_checks.txt
+	@python3 flow/lib/eco_patch.py --verify $(ECO_PD)/rqs/6_0_eco.v $(ECO_DIR)/synth/rqs/synth.v \
+	  $(FLOW_HOME)/platforms/asap7/lib/NLDM $(ECO_PD)/rqs/reports/patch_left.txt $(ECO_KEEP_WIRES) \
+	  > $(ECO_PD)/rqs/logs/eco_verify.log 2>&1 \
+	  || { tail -n 20 $(ECO_PD)/rqs/logs/eco_verify.log; mv $@ $(ECO_PD)/rqs/6_0_eco.unverified.odb; exit 1; }
+	@echo "patched netlist against the revision: $$(tail -n 1 $(ECO_PD)/rqs/logs/eco_verify.log)"
 
 $(ECO_PD)/rqs/6_final.odb: $(ECO_PD)/rqs/6_0_eco.odb flow/rqs/eco_global_route.tcl
 	@echo "openroad flow/rqs/eco_global_route.tcl (rqs, Global invalidate)"

@@ -57,3 +57,59 @@ frozen compare tree with the PASID pieces held at 1 and ORs it in under the
 Global condition, which we estimate at about 6 cells a site. Alternatively
 the base synthesis could keep the PASID hit as a net of its own, which would
 mean a new base netlist.
+
+Second patch stage: kept compare nets
+-------------------------------------
+
+The slice's synthesis now keeps each compare site's PASID hit, page hit and
+match as nets (DR27), in the base and the revision alike, and
+``eco_patch.py`` takes the kept nets that both netlists hold under one name
+as cut points. Each gets the same random values in both netlists, and its
+own cone is compared on its own, so logic behind an unchanged kept net is not
+copied. Of the 96 kept nets, the 40 ``match`` nets change. A changed kept net
+that drives loads is driven from the revision's cone (a ``drive`` line in the
+patch), and its old driver is swept. The base synthesis had duplicated the
+AND behind the 32 walker ``match`` nets, which drive nothing, so each walker
+register input takes the cheaper of a copy of the revision's cone and a move
+of one input pin of its frozen cone onto a copy of a revision net. A move
+must agree on two random stimuli and show on at least 64 patterns, or the
+input falls back to a copy. Nets that are rarely active (fewer than 64 ones
+or zeros in the signature, such as the register address decode) are never
+matched to a frozen net; without that rule sign-off's equivalence failed on
+``global_enable`` and ``rsp_rdata[9]``. The revision's clock gates map to the
+frozen leaf gate copies of the registers that they clock. After the patch,
+``eco_patch.py --verify`` runs on the patched netlist and must find nothing
+left to patch, and the stage fails otherwise.
+
+The stage ran on a stand-in: the global route database of slice pass 6 (the
+new base netlist, not yet routed), with parasitics estimated from its global
+routes in place of a routed SPEF. Sign-off ran only its equivalence and
+frozen items on a copy of the revision's configuration that named the
+patched database.
+
+================================== ===================== ==================
+item                               patched (6_0_eco)     limit or frozen
+================================== ===================== ==================
+instances added / removed / moved  116 / 12 / 0          300 added or moved
+patch                              9 registers, 107      --
+                                   gates, 8 kept nets
+                                   driven, 42 pins
+                                   reconnected
+flops                              7,154                 7,145 + 9
+clock buffers                      181                   181 (frozen)
+core chain / ring chain            7,033 / 121           7,024 + 9 / 121
+equivalence to the revision        pass (6 of 6)         ``--only equiv``
+frozen clock tree                  pass                  ``--only frozen``
+frozen placement                   fail: 12 removed      needs ``except``
+setup / hold, estimated parasitics -5.1 / -26.5 ps       --
+================================== ===================== ==================
+
+The 12 removed cells are the eight consume ``match`` drivers and four cells
+of the ``rsp_rdata[9]`` read-back path. Their names depend on the base
+netlist, so the revision's ``[frozen] except`` list is written once the base
+of record is routed. The hold miss is on the new ``global_q`` flops behind the
+``fill_inv_global`` port (an AND2 and a short wire), and the route stage has
+no hold repair yet. Left as they are: the 32 walker ``match`` nets keep their
+frozen driver and function, because nothing reads them; driving them as well
+gave 116 added and 52 removed. Not run: detailed route, fill, GDS, scan shift
+and the revision's sign-off on a routed base.

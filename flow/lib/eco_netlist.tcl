@@ -50,7 +50,7 @@ proc quietest_leaf {neighbours} {
 }
 
 # New registers: the scan twin of the revision's flop, on its neighbours' quietest leaf, with
-# SE on the scan enable. The chain is stitched later.
+# SE on the neighbour's branch of the scan enable. The chain is stitched later.
 proc eco_add_flops {lines insts} {
   set block [ord::get_db_block]
   set enable [[$block findBTerm scan_en] getNet]
@@ -72,7 +72,10 @@ proc eco_add_flops {lines insts} {
     lassign [quietest_leaf $neighbours] leaf beside
     set flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFH${drive}_$suffix] [database_name $name]]
     [$flop findITerm CLK] connect $leaf
-    [$flop findITerm SE] connect $enable
+    # The port net itself reaches only the scan enable's first buffers, and an SE pin on it
+    # missed hold by 56 ps at global route.
+    set branch [[$beside findITerm SE] getNet]
+    [$flop findITerm SE] connect [expr {$branch ne "NULL" ? $branch : $enable}]
     [$flop findITerm QN] connect [odb::dbNet_create $block [database_name ${name}_qn]]
     $flop setLocation {*}[$beside getLocation]
     $flop setPlacementStatus PLACED
@@ -100,8 +103,9 @@ proc patch_net {reference insts nets} {
   return $net
 }
 
-# New gates first, each with its own output net, then their inputs, then the pins that the
-# patch moves onto new nets. Returns the nets that the moved pins left.
+# New gates first, each with its own output net, then the kept nets that new gates drive,
+# then the gates' inputs, then the pins that the patch moves onto new nets. Returns the nets
+# that the moved pins and the replaced drivers left.
 proc eco_add_gates {lines insts_var} {
   upvar $insts_var insts
   set block [ord::get_db_block]
@@ -114,6 +118,39 @@ proc eco_add_gates {lines insts_var} {
     [$inst findITerm $output] connect [odb::dbNet_create $block ${name}_y]
     dict set insts $name $inst
   }
+
+  # The frozen driver of a kept net moves to a net of its own, which the sweep then removes
+  # with the gates behind it. The new gate takes over the kept net and its routed loads.
+  set nets [name_index [$block getNets]]
+  set left {}
+  foreach line $lines {
+    lassign $line kind name reference
+    if {$kind ne "drive"} {
+      continue
+    }
+    if {![dict exists $nets $name]} {
+      error "the patch drives net $name, which the database does not hold"
+    }
+    set net [dict get $nets $name]
+    set driver [driver_iterm $net]
+    if {$driver eq "" || [[[$driver getInst] getMaster] isSequential] || [llength [$net getBTerms]] > 0} {
+      error "kept net $name has no gate driving it"
+    }
+    if {![regexp {^new:(eco_[0-9]+)/(\w+)$} $reference -> cell pin]} {
+      error "kept net $name is to be driven by $reference, which is not a new gate"
+    }
+    set old [odb::dbNet_create $block ${cell}_replaced]
+    $driver disconnect
+    $driver connect $old
+    lappend left $old
+    set output [[dict get $insts $cell] findITerm $pin]
+    set placeholder [$output getNet]
+    $output disconnect
+    odb::dbNet_destroy $placeholder
+    $output connect $net
+    puts "eco: $name driven by $cell in place of [[$driver getInst] getName]"
+  }
+
   set nets [name_index [$block getNets]]
   foreach line $lines {
     lassign $line kind name master output
@@ -127,7 +164,6 @@ proc eco_add_gates {lines insts_var} {
         [patch_net [string range $pair [expr {$equals + 1}] end] $insts $nets]
     }
   }
-  set left {}
   foreach line $lines {
     lassign $line kind name pin reference
     if {$kind ne "connect"} {

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 # Functional patch of the frozen netlist from the revision's synthesis:
-# eco_patch.py FROZEN.v REVISION.v LIBERTY_DIR PATCH.txt
+# eco_patch.py [--verify] FROZEN.v REVISION.v LIBERTY_DIR PATCH.txt [KEPT_WIRE...]
+# --verify: FROZEN.v is the patched netlist, and anything left to patch is an error.
 
+import fnmatch
 import gzip
 import random
 import re
@@ -198,7 +200,7 @@ class Netlist:
 class Design:
     """A netlist with its drivers, loads, registers and the evaluation order."""
 
-    def __init__(self, netlist, functions, sequential):
+    def __init__(self, netlist, functions, sequential, kept=()):
         self.netlist = netlist
         self.functions = functions
         self.driver = {}
@@ -239,6 +241,15 @@ class Design:
         for port in netlist.inputs:
             self.driver[port] = ("port", port)
             self.cuts[port] = port
+
+        # A kept net is cut like a register output: its loads read the cut, and its driver
+        # writes the net's own cone under another name.
+        self.cone = {}
+        for net in sorted(kept):
+            self.cone[net] = "cone:" + net
+            self.driver[self.cone[net]] = self.driver[net]
+            self.driver[net] = ("kept", net)
+            self.cuts[net] = "kept:" + net
         self.order = self.topological()
 
     def net(self, cell, pin):
@@ -294,7 +305,8 @@ class Design:
                 scope = {"MASK": MASK}
                 for name in names:
                     scope[name] = nets.get(self.netlist.resolve(pins[name][0]), 0) if pins.get(name) else 0
-                nets[self.netlist.resolve(pins[pin][0])] = eval(code, scope)
+                output = self.netlist.resolve(pins[pin][0])
+                nets[self.cone.get(output, output)] = eval(code, scope)
         return nets
 
     def flop_key(self, cell):
@@ -341,6 +353,24 @@ class Design:
         return [self.netlist.resolve(bits[0]) for pin, bits in pins.items() if pin not in outputs and bits]
 
 
+def kept_nets(netlist, functions, sequential, wires):
+    """Nets that a combinational cell drives and whose own wire name (the last part of the
+    hierarchical name, without a bit index) matches one of WIRES"""
+    nets = set()
+    for name, (master, pins) in netlist.cells.items():
+        base = SUFFIX.sub("", master)
+        if base in sequential or base not in functions:
+            continue
+        for pin in functions[base]:
+            if not pins.get(pin):
+                continue
+            net = netlist.resolve(pins[pin][0])
+            wire = re.sub(r"\[\d+\]$", "", net.rsplit(".", 1)[-1])
+            if "." in net and any(fnmatch.fnmatchcase(wire, pattern) for pattern in wires):
+                nets.add(net)
+    return nets
+
+
 def stimulus(keys, seed):
     """A third uniform, a third sparse ones and a third sparse zeros, so that equality
     compares of wide fields hit often enough to tell their nets apart."""
@@ -376,7 +406,34 @@ def endpoints(design):
     for port in design.netlist.outputs:
         if not port.startswith("scan_out"):
             points[("port", port)] = design.netlist.resolve(port)
+    for net, cone in design.cone.items():
+        points[("kept", net)] = cone
     return points
+
+
+def clocked_cells(design):
+    """Each clock gate with the registers and macros that it clocks, through clock buffers
+    and inverters"""
+    gate_of = {}
+    for cell, (master, pins) in design.netlist.cells.items():
+        if SUFFIX.sub("", master).startswith("ICG") and pins.get("GCLK"):
+            gate_of[design.netlist.resolve(pins["GCLK"][0])] = cell
+    gated = {}
+    for cell, (master, pins) in design.netlist.cells.items():
+        bits = pins.get("CLK") if cell in design.flops else pins.get("clk")
+        if not bits or (cell not in design.flops and SUFFIX.sub("", master) in design.functions):
+            continue
+        net = design.netlist.resolve(bits[0])
+        for _ in range(64):
+            if net in gate_of:
+                gated.setdefault(gate_of[net], set()).add(cell)
+                break
+            driver = design.driver.get(net)
+            sources = design.inputs_of(driver[0]) if driver and driver[0] in design.gates else []
+            if len(sources) != 1:
+                break
+            net = sources[0]
+    return gated
 
 
 def all_keys(designs):
@@ -390,15 +447,206 @@ def all_keys(designs):
     return keys
 
 
-def main(base_path, revision_path, liberty_dir, patch_path):
+def informative(value, least=64):
+    ones = bin(value).count("1")
+    return least <= ones <= WIDTH - least
+
+
+class Builder:
+    """Copies revision nets into the frozen netlist, down to the frozen nets with the same
+    signature over the same cuts. REFERENCE names a frozen net in the patch, or is None for
+    a net that the patch may not use."""
+
+    def __init__(self, frozen, frozen_nets, revision, revision_nets, functions, new_flops, cells, made, reference):
+        self.frozen = frozen
+        self.revision = revision
+        self.revision_nets = revision_nets
+        self.functions = functions
+        self.new_flops = new_flops
+        self.cells = cells
+        self.made = made
+        self.reference = reference
+        self.redirect = {}
+        self.frozen_memo = {}
+        self.revision_memo = {}
+        self.by_signature = {}
+        for net, value in frozen_nets.items():
+            if net in frozen.driver and not net.startswith("1'b") and reference(net):
+                self.by_signature.setdefault(value, []).append(net)
+
+    def build(self, net):
+        made = self.made
+        if net in made:
+            return made[net]
+        if net in self.redirect:
+            made[net] = self.build(self.redirect[net])
+            return made[net]
+        revision = self.revision
+        cut = revision.cuts.get(net)
+        if isinstance(cut, tuple) and cut[0] in self.new_flops:
+            made[net] = f"new:{cut[0]}/{cut[1]}"
+            return made[net]
+        if net in ("1'b0", "1'b1"):
+            raise SystemExit(f"eco_patch: a constant input is not handled")
+        # A signature that random values seldom move, such as a register address decode,
+        # tells nets apart too poorly to stand for the net, so the gate is copied instead.
+        value = self.revision_nets.get(net, 0)
+        support = revision.support(net, self.revision_memo)
+        candidates = self.by_signature.get(value, []) if informative(value) else []
+        for candidate in candidates[:64]:
+            if self.frozen.support(candidate, self.frozen_memo) == support:
+                made[net] = self.reference(candidate)
+                return made[net]
+        # The frozen netlist may hold the complement, which costs one inverter.
+        candidates = self.by_signature.get(value ^ MASK, []) if informative(value) else []
+        for candidate in candidates[:64]:
+            if self.frozen.support(candidate, self.frozen_memo) == support:
+                made[net] = self.add("INVx1_ASAP7_75t_R", "Y", {"A": self.reference(candidate)})
+                return made[net]
+        driver = revision.driver.get(net)
+        if not driver or driver[0] not in revision.gates:
+            raise SystemExit(f"eco_patch: {net} has no counterpart and no gate to copy")
+        cell = driver[0]
+        master, pins = revision.netlist.cells[cell]
+        outputs = self.functions[revision.gates[cell]]
+        # Buffers of the revision are left out: the copy drives what the frozen netlist
+        # drove, or a few new loads.
+        if revision.gates[cell].startswith(("BUF", "HB")):
+            source = [bits for pin, bits in pins.items() if pin not in outputs and bits]
+            made[net] = self.build(revision.netlist.resolve(source[0][0]))
+            return made[net]
+        connections = {}
+        for pin, bits in pins.items():
+            if pin not in outputs and bits:
+                connections[pin] = self.build(revision.netlist.resolve(bits[0]))
+        made[net] = self.add(master, driver[1], connections)
+        return made[net]
+
+    def add(self, master, output, connections):
+        name = f"eco_{len(self.cells)}"
+        self.cells.append((name, master, output, connections))
+        return f"new:{name}/{output}"
+
+    def cost(self, net):
+        """Gates that a copy of NET would add, with nothing kept"""
+        cells = len(self.cells)
+        made = dict(self.made)
+        try:
+            self.build(net)
+            added = len(self.cells) - cells
+        except SystemExit:
+            added = len(self.revision.gates)
+        del self.cells[cells:]
+        self.made.clear()
+        self.made.update(made)
+        return added
+
+
+def cone(design, net, limit):
+    """The gates between NET and the cuts, or None past LIMIT gates; and the nets on the way"""
+    gates = set()
+    nets = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in nets:
+            continue
+        nets.add(current)
+        if current in design.cuts:
+            continue
+        driver = design.driver.get(current)
+        if driver and driver[0] in design.gates:
+            gates.add(driver[0])
+            if len(gates) > limit:
+                return None, nets
+            stack.extend(design.inputs_of(driver[0]))
+    return gates, nets
+
+
+def outputs_of(design, cell):
+    master, pins = design.netlist.cells[cell]
+    outputs = design.functions[design.gates[cell]]
+    return [design.netlist.resolve(bits[0]) for pin, bits in pins.items() if pin in outputs and bits]
+
+
+def sinks(design, cell, limit=64):
+    """Register, clock gate, macro and port pins that CELL's output reaches through gates"""
+    found = set()
+    seen = set()
+    ports = set(design.netlist.resolve(port) for port in design.netlist.outputs)
+    stack = outputs_of(design, cell)
+    while stack and len(found) < limit:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in design.cuts:
+            found.add(("kept", net))
+            continue
+        if net in ports:
+            found.add(("port", net))
+        for load, pin in design.loads.get(net, []):
+            if load in design.gates:
+                stack.extend(outputs_of(design, load))
+            else:
+                found.add((load, pin))
+    return found
+
+
+def forced(design, compiled, order, nets, cell, pin, value, target):
+    """TARGET's value with CELL's input PIN held at VALUE; ORDER is the cone from CELL on"""
+    local = {}
+    for gate in order:
+        master, pins = design.netlist.cells[gate]
+        for output, (names, code) in compiled[design.gates[gate]].items():
+            if not pins.get(output):
+                continue
+            scope = {"MASK": MASK}
+            for name in names:
+                if gate == cell and name == pin:
+                    scope[name] = value
+                elif pins.get(name):
+                    source = design.netlist.resolve(pins[name][0])
+                    scope[name] = local.get(source, nets.get(source, 0))
+                else:
+                    scope[name] = 0
+            net = design.netlist.resolve(pins[output][0])
+            local[design.cone.get(net, net)] = eval(code, scope)
+    return local.get(target, nets.get(target, 0))
+
+
+def freed(design, net):
+    """Gates that go when NET loses one load: its driver, if that was the last, and so on"""
+    loads = len(design.loads.get(net, []))
+    driver = design.driver.get(net)
+    if loads != 1 or net in design.cuts or not driver or driver[0] not in design.gates:
+        return 0
+    return 1 + sum(freed(design, source) for source in design.inputs_of(driver[0]))
+
+
+def main(base_path, revision_path, liberty_dir, patch_path, *kept_wires, verify=False):
     groups = ["AO", "OA", "INVBUF", "SIMPLE"]
     paths = [f"{liberty_dir}/asap7sc7p5t_{group}_RVT_SS_nldm_{'220122' if group == 'INVBUF' else '211120'}.lib.gz"
              for group in groups] + [f"{liberty_dir}/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"]
     functions, sequential = read_liberty(paths)
     compiled = {cell: {pin: compile_function(text) for pin, text in pins.items()} for cell, pins in functions.items()}
 
-    base = Design(Netlist(base_path), functions, sequential)
-    revision = Design(Netlist(revision_path), functions, sequential)
+    # Nets that both syntheses kept under one name are cut like registers, so that a change
+    # to a kept net's own cone stops there and the frozen logic behind it stays.
+    base_netlist = Netlist(base_path)
+    revision_netlist = Netlist(revision_path)
+    base_kept = kept_nets(base_netlist, functions, sequential, kept_wires)
+    revision_kept = kept_nets(revision_netlist, functions, sequential, kept_wires)
+    kept = base_kept & revision_kept
+    if kept_wires:
+        print(f"kept nets: {len(base_kept)} frozen, {len(revision_kept)} revision, {len(kept)} in both")
+        for net in sorted(base_kept ^ revision_kept)[:10]:
+            print(f"kept net {net} is in one netlist only")
+        if not kept:
+            raise SystemExit(f"eco_patch: no net of the kept wires {' '.join(kept_wires)} is in both netlists")
+
+    base = Design(base_netlist, functions, sequential, kept)
+    revision = Design(revision_netlist, functions, sequential, kept)
     base.keys = {}
     revision.keys = {}
     print(f"frozen netlist: {len(base.netlist.cells)} cells, {len(base.flops)} registers")
@@ -427,121 +675,276 @@ def main(base_path, revision_path, liberty_dir, patch_path):
             revision.keys[cell] = partner
             print(f"register {cell} pairs with {partner} by its input")
     new_flops = [cell for cell in revision.flops if cell not in base.flops and cell not in revision.keys]
-    print(f"new registers: {len(new_flops)}")
-
-    values = stimulus(all_keys([base, revision]), 2)
-    base_nets = base.simulate(values, compiled)
-    revision_nets = revision.simulate(values, compiled)
-
-    # changed endpoints
-    base_memo = {}
-    revision_memo = {}
     new_keys = {revision.flop_key(cell) for cell in new_flops}
-    base_points = endpoints(base)
-    revision_points = endpoints(revision)
-    changed = []
-    for point, net in revision_points.items():
-        kind, cell = point
-        name = revision.keys.get(cell, cell) if kind == "D" else cell
-        if cell in new_flops:
-            changed.append(point)
-            continue
-        if (kind, name) not in base_points:
-            raise SystemExit(f"eco_patch: {kind} {cell} of the revision has no counterpart in the frozen netlist")
-        # A difference that the random values miss still shows as a new register in the
-        # input's fan-in.
-        base_net = base_points[(kind, name)]
-        if revision_nets.get(net) != base_nets.get(base_net) or \
-                revision.support(net, revision_memo) & new_keys:
-            changed.append(point)
-    for point in base_points:
+    print(f"new registers: {len(new_flops)}")
+    for point in endpoints(base):
         kind, cell = point
         if kind == "D" and cell not in revision.flops and cell not in revision.keys.values():
             raise SystemExit(f"eco_patch: register {cell} is gone from the revision")
-    if any(kind not in ("D", "ENA") for kind, cell in changed):
-        raise SystemExit("eco_patch: changed ports or macro pins are not handled")
-    print(f"changed endpoints: {len(changed)}")
 
-    # Both netlists take the same random values at every register, macro output and input
-    # port, so each net gets a signature. A revision net has a frozen counterpart when the
-    # signatures agree over the same registers and ports.
-    by_signature = {}
-    for net, value in base_nets.items():
-        if net in base.driver and not net.startswith("1'b"):
-            by_signature.setdefault(value, []).append(net)
+    # The clock tree may replace a clock gate of the netlist by leaf gates of its own, so a
+    # clock gate of the revision stands for the frozen gates of the registers it clocks.
+    frozen_gates = {cell for cell in base.netlist.cells if SUFFIX.sub("", base.netlist.cells[cell][0]).startswith("ICG")}
+    frozen_gate_of = {cell: gate for gate, cells in clocked_cells(base).items() for cell in cells}
+    clones = {}
+    for gate, cells in clocked_cells(revision).items():
+        if gate not in frozen_gates:
+            names = {revision.keys.get(cell, cell) for cell in cells}
+            clones[gate] = sorted({frozen_gate_of[name] for name in names if name in frozen_gate_of})
+    if clones:
+        print(f"clock gates standing for frozen leaf gates: {len(clones)}, "
+              f"{sum(len(gates) for gates in clones.values())} frozen gates")
+
+    def counterparts(kind, cell):
+        """The frozen endpoints of a revision endpoint, as (kind, name)"""
+        if kind == "D":
+            return [(kind, revision.keys.get(cell, cell))]
+        if kind == "ENA" and cell in clones:
+            return [(kind, gate) for gate in clones[cell]]
+        return [(kind, cell)]
+
+    # Changed kept nets
+    # Both netlists take the same random values at every register, kept net, macro output
+    # and input port, so each net gets a signature. A kept net has changed when its own
+    # cone's signature differs or a new register lies in it.
+    values = stimulus(all_keys([base, revision]), 2)
+    base_nets = base.simulate(values, compiled)
+    revision_nets = revision.simulate(values, compiled)
+    revision_memo = {}
+    changed_kept = set()
+    for net in kept:
+        if revision_nets.get(revision.cone[net]) != base_nets.get(base.cone[net]) or \
+                revision.support(revision.cone[net], revision_memo) & new_keys:
+            changed_kept.add(net)
+    unloaded = {net for net in changed_kept if not base.loads.get(net)}
+    print(f"changed kept nets: {len(changed_kept)} of {len(kept)}, {len(unloaded)} of them without loads")
+
+    # A changed kept net is driven by a copy of the revision's cone, in place of its frozen
+    # driver, so the frozen logic behind it stays. One that drives nothing in the frozen
+    # netlist keeps its driver and its old function, since replacing the driver would only
+    # remove a placed cell. A revision net has a frozen counterpart when the signatures agree
+    # over the same cuts; the cone of an unchanged kept net is the kept net itself.
+    def frozen_reference(net):
+        kept_net = net[5:] if net.startswith("cone:") else net
+        if kept_net in unloaded or (net.startswith("cone:") and kept_net in changed_kept):
+            return None
+        return "net:" + kept_net
 
     cells = []
     made = {}
-
-    def build(net):
-        if net in made:
-            return made[net]
-        cut = revision.cuts.get(net)
-        if isinstance(cut, tuple) and cut[0] in new_flops:
-            made[net] = f"new:{cut[0]}/{cut[1]}"
-            return made[net]
-        value = revision_nets.get(net)
-        if net in ("1'b0", "1'b1"):
-            raise SystemExit(f"eco_patch: a constant input is not handled")
-        support = revision.support(net, revision_memo)
-        for candidate in by_signature.get(value, [])[:64]:
-            if base.support(candidate, base_memo) == support:
-                made[net] = f"net:{candidate}"
-                return made[net]
-        # The frozen netlist may hold the complement, which costs one inverter.
-        for candidate in by_signature.get(value ^ MASK, [])[:64]:
-            if base.support(candidate, base_memo) == support:
-                name = f"eco_{len(cells)}"
-                made[net] = f"new:{name}/Y"
-                cells.append((name, "INVx1_ASAP7_75t_R", "Y", {"A": f"net:{candidate}"}))
-                return made[net]
-        driver = revision.driver.get(net)
-        if not driver or driver[0] not in revision.gates:
-            raise SystemExit(f"eco_patch: {net} has no counterpart and no gate to copy")
-        cell = driver[0]
-        master, pins = revision.netlist.cells[cell]
-        outputs = functions[revision.gates[cell]]
-        connections = {}
-        for pin, bits in pins.items():
-            if pin not in outputs and bits:
-                connections[pin] = build(revision.netlist.resolve(bits[0]))
-        name = f"eco_{len(cells)}"
-        made[net] = f"new:{name}/{driver[1]}"
-        cells.append((name, master, driver[1], connections))
-        return made[net]
-
-    def patched_net(reference):
+    builder = Builder(base, base_nets, revision, revision_nets, functions, new_flops, cells, made, frozen_reference)
+    for net in unloaded:
+        builder.redirect[net] = revision.cone[net]
+    drives = {}
+    for net in sorted(changed_kept - unloaded):
+        reference = builder.build(revision.cone[net])
         kind, rest = reference.split(":", 1)
-        return rest if kind == "net" else "eco_net:" + rest
+        owned = kind == "new" and rest.split("/")[0].startswith("eco_") and reference not in drives.values()
+        if not owned:
+            reference = builder.add("BUFx2_ASAP7_75t_R", "Y", {"A": reference})
+        drives[net] = reference
 
-    def patched_design(rewires):
-        """The frozen netlist with the cells made so far and REWIRES: (cell, pin) -> reference"""
+    def patched_design(rewires, cut):
+        """The frozen netlist with the patch so far, cut at the kept nets CUT"""
+        driven = {reference.split(":", 1)[1]: net for net, reference in drives.items()}
+
+        def patched_net(reference):
+            kind, rest = reference.split(":", 1)
+            return rest if kind == "net" else driven.get(rest, "eco_net:" + rest)
+
         patched = Netlist.__new__(Netlist)
         patched.cells = dict(base.netlist.cells)
         patched.ranges = base.netlist.ranges
         patched.inputs = list(base.netlist.inputs)
         patched.outputs = base.netlist.outputs
         patched.alias = base.netlist.alias
+        for net in drives:
+            cell, pin = base.driver[base.cone[net]]
+            master, pins = patched.cells[cell]
+            patched.cells[cell] = (master, dict(pins, **{pin: ["eco_dead:" + net]}))
         for name, master, output, connections in cells:
             pins = {pin: [patched_net(source)] for pin, source in connections.items()}
-            pins[output] = [f"eco_net:{name}/{output}"]
+            pins[output] = [patched_net(f"new:{name}/{output}")]
             patched.cells[name] = (master, pins)
         for cell in new_flops:
             master = revision.netlist.cells[cell][0]
             patched.cells[cell] = (master, {"D": ["eco_float:" + cell], "QN": [f"eco_net:{cell}/QN"]})
         for (cell, pin), source in rewires.items():
             master, pins = patched.cells[cell]
-            pins = dict(pins)
-            pins[pin] = [patched_net(source)]
-            patched.cells[cell] = (master, pins)
-        design = Design(patched, functions, sequential)
+            patched.cells[cell] = (master, dict(pins, **{pin: [patched_net(source)]}))
+        design = Design(patched, functions, sequential, cut)
         design.keys = {}
         return design
 
-    # Each changed input takes a copy of its cone, down to the nets that the frozen netlist has.
-    rewires = {}
-    for kind, cell in changed:
-        rewires[(revision.keys.get(cell, cell), kind)] = build(revision.net(cell, kind))
+    # Changed endpoints
+    # The frozen netlist with the kept nets driven anew is compared with the revision, cut
+    # only at the unchanged kept nets with no kept net behind them. Logic that computes a
+    # changed kept net's function without reading the net then shows up, and logic that
+    # reads a match and its page hit side by side is not taken as changed.
+    base_memo = {}
+
+    def leaf(design, memo, net):
+        return not any(isinstance(key, str) and key.startswith("kept:") for key in design.support(design.cone[net], memo))
+
+    unchanged = {net for net in kept - changed_kept if leaf(base, base_memo, net) and leaf(revision, revision_memo, net)}
+    print(f"cut points for the endpoints: {len(unchanged)} unchanged kept nets")
+    first = patched_design({}, unchanged)
+    whole = Design(revision.netlist, functions, sequential, unchanged)
+    whole.keys = revision.keys
+    values = stimulus(all_keys([first, whole]), 2)
+    first_nets = first.simulate(values, compiled)
+    whole_nets = whole.simulate(values, compiled)
+    first_memo = {}
+    whole_memo = {}
+    first_points = endpoints(first)
+    whole_points = endpoints(whole)
+    changed = []
+    for point, net in whole_points.items():
+        kind, cell = point
+        if cell in new_flops:
+            changed.append(point)
+            continue
+        targets = counterparts(kind, cell)
+        if not targets or any(target not in first_points for target in targets):
+            raise SystemExit(f"eco_patch: {kind} {cell} of the revision has no counterpart in the frozen netlist")
+        # A difference that the random values miss still shows as a new register in the
+        # input's fan-in.
+        for target in targets:
+            first_net = first_points[target]
+            if whole_nets.get(net) != first_nets.get(first_net) or \
+                    whole.support(net, whole_memo) & new_keys - first.support(first_net, first_memo):
+                changed.append(point)
+                break
+    if any(kind not in ("D", "ENA") for kind, cell in changed):
+        raise SystemExit("eco_patch: changed ports or macro pins are not handled")
+    print(f"changed endpoints: {len(changed)}")
+
+    def first_reference(net):
+        if net.startswith(("eco_dead:", "eco_float:")):
+            return None
+        if net.startswith("eco_net:"):
+            return "new:" + net[8:]
+        return "net:" + (net[5:] if net.startswith("cone:") else net)
+
+    builder = Builder(first, first_nets, whole, whole_nets, functions, new_flops, cells, made, first_reference)
+    position = {cell: index for index, cell in enumerate(first.order)}
+    values = stimulus(all_keys([first, whole]), 4)
+    first_spare = first.simulate(values, compiled)
+    whole_spare = whole.simulate(values, compiled)
+
+    # Each changed input takes the cheaper of a copy of the revision's cone and one input pin
+    # of its frozen cone moved onto a revision net. A pin qualifies when the gate feeds this
+    # input alone and the revision net gives the input's new value wherever the pin matters,
+    # on two sets of random values. Removed gates count as much as added ones.
+    def patch_endpoints(barred):
+        rewires = {}
+        moved = {}
+        for kind, cell in changed:
+            targets = counterparts(kind, cell)
+            name = targets[0][1]
+            target_net = whole_points[(kind, cell)]
+            target = whole_nets.get(target_net)
+            required = whole.support(target_net, whole_memo) & new_keys
+            best = (builder.cost(target_net), (name, kind), target_net, False)
+            first_net = first_points.get((kind, name)) if len(targets) == 1 else None
+            gates = None
+            # A pin moves only where the change shows on enough random values.
+            shown = first_net is not None and bin(target ^ first_nets.get(first_net, 0)).count("1") >= 64
+            if shown and (kind, cell) not in barred:
+                best = (best[0] + freed(first, first_net),) + best[1:]
+                gates = cone(first, first_net, 400)[0]
+                candidates = sorted(net for net in cone(whole, target_net, 400)[1] if not net.startswith("1'b"))
+            for gate in sorted(gates or (), key=position.get):
+                if gate not in base.netlist.cells or sinks(first, gate) != {(name, kind)}:
+                    continue
+                order = sorted((other for other in gates if position[other] >= position[gate]), key=position.get)
+                master, pins = first.netlist.cells[gate]
+                outputs = functions[first.gates[gate]]
+                for pin, bits in pins.items():
+                    if pin in outputs or not bits:
+                        continue
+                    low = forced(first, compiled, order, first_nets, gate, pin, 0, first_net)
+                    high = forced(first, compiled, order, first_nets, gate, pin, MASK, first_net)
+                    care = low ^ high
+                    if bin(care).count("1") < 64 or (target ^ low) & ~care & MASK:
+                        continue
+                    wanted = ~(target ^ high) & care & MASK
+                    removed = freed(first, first.netlist.resolve(bits[0]))
+                    for candidate in candidates:
+                        value = whole_nets.get(candidate, 0)
+                        if (value ^ wanted) & care == 0:
+                            inverted = False
+                        elif (value ^ MASK ^ wanted) & care == 0:
+                            inverted = True
+                        else:
+                            continue
+                        if required - whole.support(candidate, whole_memo) - first.support(first_net, first_memo):
+                            continue
+                        spare = whole_spare.get(candidate, 0) ^ (MASK if inverted else 0)
+                        if forced(first, compiled, order, first_spare, gate, pin, spare, first_net) != \
+                                whole_spare.get(target_net):
+                            continue
+                        cost = builder.cost(candidate) + inverted + removed
+                        if cost < best[0]:
+                            best = (cost, (gate, pin), candidate, inverted)
+            cost, key, source, inverted = best
+            reference = builder.build(source)
+            if inverted:
+                reference = builder.add("INVx1_ASAP7_75t_R", "Y", {"A": reference})
+            rewires[key] = reference
+            for other in targets[1:]:
+                rewires[(other[1], kind)] = reference
+            if key != (name, kind):
+                moved[(kind, cell)] = f"pin {key[1]} of {key[0]} moves to a copy of {source}"
+        return rewires, moved
+
+    # The patched netlist against the revision on fresh values, once cut at the unchanged kept
+    # nets, where the changed ones are compared too, and once whole. Random values rarely
+    # reach a register address decode, so this catches slips, and sign-off's equivalence is
+    # the proof. An input whose moved pin fails here takes a copy of its cone instead.
+    def mismatches(rewires):
+        found = {}
+        for cut in ([unchanged] if unchanged else []) + [set()]:
+            check = patched_design(rewires, cut)
+            reference = Design(revision.netlist, functions, sequential, cut)
+            reference.keys = revision.keys
+            values = stimulus(all_keys([check, reference]), 3)
+            check_nets = check.simulate(values, compiled)
+            reference_nets = reference.simulate(values, compiled)
+            check_points = endpoints(check)
+            reference_points = endpoints(reference)
+            for net in changed_kept - unloaded:
+                reference_points[("net", net)] = net
+                check_points[("net", net)] = net
+            state = "unchanged kept nets cut" if cut else "whole"
+            for point, net in reference_points.items():
+                kind, cell = point
+                for target in counterparts(kind, cell):
+                    if reference_nets.get(net) != check_nets.get(check_points.get(target)):
+                        found[point] = state
+            if not found:
+                print(f"patched netlist agrees with the revision at {len(reference_points)} endpoints on fresh values ({state})")
+        return found, check
+
+    start = (len(cells), dict(made))
+    barred = set()
+    while True:
+        rewires, moved = patch_endpoints(barred)
+        found, check = mismatches(rewires)
+        if not found:
+            break
+        for (kind, cell), state in sorted(found.items())[:10]:
+            print(f"mismatch at {kind} of {cell} ({state}){' after a moved pin' if (kind, cell) in moved else ''}")
+        if not set(found) <= set(moved):
+            raise SystemExit(f"eco_patch: the patched netlist differs from the revision at {len(found)} endpoints")
+        barred |= set(found)
+        del cells[start[0]:]
+        made.clear()
+        made.update(start[1])
+    for (kind, cell), text in sorted(moved.items()):
+        print(f"{kind} of {cell}: {text}")
+    print(f"changed endpoints patched by one pin of their frozen cone: {len(moved)} of {len(changed)}, "
+          f"{len(barred)} taken back after the check")
 
     # neighbours of each new register: paired registers on the same clock net, those that
     # share most of its input's support first
@@ -558,24 +961,22 @@ def main(base_path, revision_path, liberty_dir, patch_path):
         ranked.sort()
         neighbours[cell] = [revision.keys.get(other, other) for score, other in ranked[:8]]
 
-    # The patched netlist against the revision on fresh values. Random values rarely reach a
-    # register address decode, so this catches slips, and sign-off's equivalence is the proof.
-    check = patched_design(rewires)
-    values = stimulus(all_keys([check, revision]), 3)
-    check_nets = check.simulate(values, compiled)
-    revision_nets = revision.simulate(values, compiled)
-    check_points = endpoints(check)
-    mismatches = 0
-    for point, net in revision_points.items():
-        kind, cell = point
-        name = revision.keys.get(cell, cell) if kind == "D" else cell
-        if revision_nets.get(net) != check_nets.get(check_points[(kind, name)]):
-            mismatches += 1
-            if mismatches < 10:
-                print(f"mismatch at {kind} of {cell}")
-    if mismatches:
-        raise SystemExit(f"eco_patch: the patched netlist differs from the revision at {mismatches} endpoints")
-    print(f"patched netlist agrees with the revision at {len(revision_points)} endpoints on fresh values")
+    # Frozen gates that the patch leaves without loads, as the database sweep will find them
+    gone = set()
+    left = [first.netlist.resolve(first.netlist.cells[cell][1][pin][0])
+            for cell, pin in rewires if cell in base.netlist.cells and first.netlist.cells[cell][1].get(pin)]
+    left += ["eco_dead:" + net for net in drives]
+    loads = {net: len(items) for net, items in check.loads.items()}
+    while left:
+        net = left.pop()
+        driver = check.driver.get(net)
+        if loads.get(net, 0) or not driver or driver[0] not in check.gates or driver[0] in gone \
+                or driver[0] not in base.netlist.cells:
+            continue
+        gone.add(driver[0])
+        for source in check.inputs_of(driver[0]):
+            loads[source] = loads.get(source, 0) - 1
+            left.append(source)
 
     with open(patch_path, "w") as out:
         out.write(f"# Generated by flow/lib/eco_patch.py from {base_path} and {revision_path}\n")
@@ -585,10 +986,17 @@ def main(base_path, revision_path, liberty_dir, patch_path):
         for name, master, output, connections in cells:
             pins = " ".join(f"{pin}={source}" for pin, source in sorted(connections.items()))
             out.write(f"cell {name} {master} {output} {pins}\n")
+        for net, source in sorted(drives.items()):
+            out.write(f"drive {net} {source}\n")
         for (cell, pin), source in sorted(rewires.items()):
             out.write(f"connect {cell} {pin} {source}\n")
-    print(f"patch: {len(new_flops)} registers, {len(cells)} gates, {len(rewires)} pins reconnected")
+    summary = f"{len(new_flops)} registers, {len(cells)} gates, {len(drives)} kept nets driven anew, " \
+        f"{len(rewires)} pins reconnected, {len(gone)} frozen gates left without loads"
+    if verify and (new_flops or cells or drives or rewires):
+        raise SystemExit(f"eco_patch: the patched netlist still differs from the revision: {summary}")
+    print(f"patch: {summary}")
 
 
 if __name__ == "__main__":
-    main(*sys.argv[1:5])
+    arguments = sys.argv[1:]
+    main(*[argument for argument in arguments if argument != "--verify"], verify="--verify" in arguments)

@@ -78,7 +78,9 @@ puts $out "cells_added $added"
 puts $out "cells_removed $gone"
 puts $out "cells_moved $moved"
 puts $out "eco_instances_changed [expr {$added + $moved}] (limit 300)"
+puts $out "eco_instances_changed_with_removed [expr {$added + $moved + $gone}]"
 puts $out "registers $registers (frozen [expr {$registers - [llength $flops]}], limit 9 added)"
+puts $out "kept_nets_driven [llength [lsearch -all -index 0 $lines drive]]"
 puts $out "clock_buffers $clock_buffers_after (frozen $clock_buffers_before)"
 foreach pair $flops {
   set flop [lindex $pair 0]
