@@ -3,15 +3,15 @@
 # repair_timing -hold leaves some endpoints behind (RSZ-0064), such as the doorbell's port
 # registers, which have setup slack to spare. Each such pin gets a delay cell of its own in
 # front of it, sized to the miss, for as long as its setup slack covers one and a half times
-# the delay.
-proc mend_hold {margin_ps rounds} {
+# the delay. ONLY, where given, limits the mending to those pins.
+proc mend_hold {margin_ps rounds {only {}}} {
   set mended 0
   for {set round 0} {$round < $rounds} {incr round} {
     # The path ends go stale at the first edit, so the pins are collected first.
     set misses {}
     foreach end [find_timing_paths -path_delay min -slack_max $margin_ps -group_path_count 5000 -endpoint_path_count 1] {
       set name [get_full_name [get_property $end endpoint]]
-      if {[string first / $name] >= 0} {
+      if {[string first / $name] >= 0 && ([llength $only] == 0 || $name in $only)} {
         lappend misses [list $name [expr {$margin_ps - [get_property $end slack]}]]
       }
     }

@@ -60,6 +60,25 @@ set nets [eco_changed_nets $before]
 destroy_wires $nets
 global_route -end_incremental -allow_congestion
 
+# hold of the new flops
+# The Global flags load from the fill_inv_global pin through one AND, like the slot registers
+# from the other fill_ pins. Only the new flops are mended, so that no frozen path gains a
+# cell, and the delay cells are placed and routed like the rest of the patch. The stage's
+# figures stay on the global routes' parasitics: with the frozen extraction read back, a leaf
+# net that gained a new flop kept its old parasitics, and the first trial read a false hold
+# miss of 26.5 ps at the new flops.
+source flow/lib/hold.tcl
+estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells HB*]
+set new_pins [lmap pair $flops {string cat [string map {\\ {}} [[lindex $pair 0] getName]] /D}]
+global_route -start_incremental -allow_congestion
+set mended [mend_hold 10 3 $new_pins]
+puts "eco: $mended delay cells ahead of the new flops"
+set_repair_dont_use
+eco_place $before
+destroy_wires [eco_changed_nets $before]
+global_route -end_incremental -allow_congestion
+
 # The router takes the patched database in the route step (eco_global_route.tcl).
 write_db $build_dir/6_0_eco.odb
 write_verilog $build_dir/6_0_eco.v
