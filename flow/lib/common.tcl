@@ -309,6 +309,67 @@ proc write_stage {name} {
   write_verilog $::build_dir/$name.v
 }
 
+# Room for a planned ECO: the level names the cells by pattern (eco_room_cells), and they and
+# eco_room_fanin levels of the gates that feed them get eco_room_padding sites on each side.
+# The padding lives in the session only, so each stage from placement to global route sets it
+# again, and the ECO stages leave it off so that the ECO can take those sites. The global
+# placer takes no padding per instance, only the detailed placer does.
+proc pad_eco_room {} {
+  if {![info exists ::eco_room_cells]} {
+    return
+  }
+  set padded [dict create]
+  set front {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $::eco_room_cells {
+      if {[regexp $pattern $name]} {
+        dict set padded $inst 1
+        lappend front $inst
+        break
+      }
+    }
+  }
+  set named [llength $front]
+
+  # Gates on nets of a few loads only, so that no buffer tree or enable is taken in.
+  for {set level 0} {$level < $::eco_room_fanin} {incr level} {
+    set next {}
+    foreach inst $front {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        set driver ""
+        set loads 0
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [$other getInst]
+          } else {
+            incr loads
+          }
+        }
+        if {$driver eq "" || $loads > 8 || [dict exists $padded $driver]} {
+          continue
+        }
+        set master [$driver getMaster]
+        if {![$master isCore] || [$master isSequential]} {
+          continue
+        }
+        dict set padded $driver 1
+        lappend next $driver
+      }
+    }
+    set front $next
+  }
+
+  foreach inst [dict keys $padded] {
+    dpl::set_padding_inst $inst $::eco_room_padding $::eco_room_padding
+  }
+  puts "eco room: $named named cells and [expr {[dict size $padded] - $named}] gates feeding them padded by $::eco_room_padding sites"
+}
+
 # The kit bars its smallest drives to ease routing. Clock gates come from the netlist only,
 # every flop is a scan flop by now, and DFFHQx4 has no scan twin.
 proc set_repair_dont_use {} {

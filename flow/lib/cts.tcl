@@ -8,6 +8,7 @@ source flow/lib/scan.tcl
 load_stage $build_dir/4_1_tree.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_repair_dont_use
+pad_eco_room
 
 # Port budgets count from the mean clock arrival.
 set ::clock_tree_built 1

@@ -5,6 +5,7 @@ source flow/lib/report.tcl
 load_stage $build_dir/3_place.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_repair_dont_use
+pad_eco_room
 estimate_parasitics -placement
 
 source flow/$block/clock.tcl

@@ -8,6 +8,7 @@ read_constraints func
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_repair_dont_use
+pad_eco_room
 
 # hardened blocks' M6 obstructions, once (see routing_view)
 if {[llength $block_views] > 0 && [llength [[ord::get_db_block] getObstructions]] == 0} {

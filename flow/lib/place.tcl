@@ -5,6 +5,7 @@ source flow/lib/report.tcl
 load_stage $build_dir/2_pdn.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_repair_dont_use
+pad_eco_room
 
 # Every endpoint must be timed before the placer weighs paths.
 check_constraints

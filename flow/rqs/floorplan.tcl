@@ -57,6 +57,10 @@ set channel_west [expr {$bank_width + [lindex $macro_halo 0]}]
 set channel_east_edge [expr {$channel_east - [lindex $macro_halo 0]}]
 create_blockage -region [list $channel_west 0 $channel_east_edge $core_height] -max_density $channel_max_density
 
+# pin edge density
+create_blockage -region [list [expr {$core_width - $pin_edge_depth}] 0 $core_width $core_height] \
+  -max_density $pin_edge_max_density
+
 # reserved M6 bands
 set m6 [[ord::get_db_tech] findLayer M6]
 foreach band [band_intervals] {

@@ -26,6 +26,12 @@ set macro_halo {1.0 0.54}
 # The channel keeps room for the Global ECO beside the slot and compare logic.
 set channel_max_density 70
 
+# Port registers, port buffers and later their leaves and delay cells crowd the pin edge,
+# among compare registers of u_consume. Uncapped, 10 um windows there reached 89% after the
+# trees, so the placer keeps the edge at a lower density.
+set pin_edge_depth 12.0
+set pin_edge_max_density 55
+
 # layers
 set min_routing_layer M2
 set max_routing_layer M6
@@ -42,7 +48,24 @@ set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 
 # scan: chain 0 on the core clock, chain 1 on the ring clock
+# The chains follow the clock tree and shift paths are repaired to 5 ps, the rest to 15.
+# Stitched by clock arrival on the same placement, 610 delay cells sat on scan inputs after
+# the tree repairs and 716 at global route, of 2,347 in all (49.92% utilization). Along the
+# tree, 16 and 27, of 1,701 (49.65%).
 set scan_chains {0 core_clk 1 ring_clk}
+set scan_stitch tree
+set shift_hold_margin 5
 
 # placement
-set place_density 0.62
+# The Global ECO adds its gates beside the slot registers and the compare sites, whose hit
+# and match nets synthesis keeps for it. At a density of 0.62 the slot registers and their
+# compare gates packed to 68% in 10 um windows at placement and 78% after the trees, against
+# 70% for the ECO's room. At 0.50 they reach 54% and 64%.
+set place_density 0.50
+
+# Those cells and two levels of the gates feeding them are padded from placement to global
+# route, which keeps free sites among them.
+set eco_room_cells {{^slot_(page|mask|pasid|loaded)\[} {^u_slots\.} {^u_consume\.check_}
+  {^u_consume\.build_status} {^u_walk\.update_match} {^u_walk\.u_pasid_match\.}}
+set eco_room_fanin 2
+set eco_room_padding 3
