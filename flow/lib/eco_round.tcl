@@ -99,7 +99,18 @@ proc eco_detailed_route {report attempts} {
     set failed [catch {detailed_route -output_drc $report -verbose 1} message]
     set log [utl::teeStringEnd]
     if {!$failed} {
-      return
+      # XTA's round, after a DRT-1231 retry, left 1,569 markers that 60 iterations did not
+      # move. The nets in them are routed again from their guides.
+      set marked [marked_nets $report]
+      if {[llength $marked] == 0} {
+        return
+      }
+      if {$attempt >= $attempts} {
+        error "detailed routing left markers on [llength $marked] nets (see $report)"
+      }
+      puts "detailed routing left markers on [llength $marked] nets, routing them again"
+      destroy_wires $marked
+      continue
     }
     set nets {}
     foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $log] {
@@ -116,6 +127,23 @@ proc eco_detailed_route {report attempts} {
     puts "detailed routing stopped at [llength $nets] pins without access (DRT-1231), routing their nets again"
     destroy_wires $nets
   }
+}
+
+# Signal nets named in a router marker report
+proc marked_nets {report} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set in [open $report]
+  while {[gets $in line] >= 0} {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets $name $net
+      }
+    }
+  }
+  close $in
+  return [dict values $nets]
 }
 
 proc find_net_or_pin_net {name} {
@@ -135,4 +163,16 @@ proc find_net_or_pin_net {name} {
     }
   }
   return NULL
+}
+
+# Fill and decaps. Each threshold flavour has its own implant layer, so each needs fillers of
+# its own.
+proc place_fill {} {
+  set fillers {}
+  foreach tag {R L SL} {
+    foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+      lappend fillers ${master}_ASAP7_75t_$tag
+    }
+  }
+  filler_placement $fillers
 }

@@ -38,14 +38,7 @@ if {[llength $nets] > 0} {
 }
 
 # fill
-# Each threshold flavour has its own implant layer, so each needs fillers of its own.
-set fillers {}
-foreach tag {R L SL} {
-  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${master}_ASAP7_75t_$tag
-  }
-}
-filler_placement $fillers
+place_fill
 global_connect
 check_placement -verbose
 

@@ -16,13 +16,7 @@ if {![grt::have_routes]} {
 eco_detailed_route $build_dir/reports/eco_drc.rpt 3
 
 # fill
-set fillers {}
-foreach tag {R L SL} {
-  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${master}_ASAP7_75t_$tag
-  }
-}
-filler_placement $fillers
+place_fill
 global_connect
 check_placement -verbose
 
