@@ -198,3 +198,48 @@ Not run or still open
   place). Sign-off's macros check sees the difference from the hand-off LEF.
 * The partitions' views are those of pass 2's final databases; the
   partitions' ECO round did not finish (``runs/eco_round.rst``).
+
+Pass 4 to global route
+----------------------
+
+Pass 4 builds the top's own clock from leaf clock gates, as the partitions'
+(214 gate copies of the 34 gates, 34 ungated first stages, one tree builder
+run over ``core_clk`` and ``ring_clk``). Leaves more than 15 ps ahead of the
+90th percentile leaf input take BUFx4 pads (242), and the partition taps no
+longer take leaf, tap or delay chain nets as candidates; a tap takes the
+latest candidate that is not late, and early taps take pads. The
+synchronizer pair trace runs through up to eight cells at the top (hold
+cells on a shift path out of a first stage had hidden its second stage),
+and ``scan_mode`` gets one electrical repair with its case analysis off
+(its wire to the reset bypass muxes had 570 ps of slew). The run used the
+slice's pass 5 views and views of XTA's global route database of its leaf
+gate trial (``ABSTRACT_STAGE=5_1_grt``), 1 to 2 threads.
+
+=================== ====== ========== =============== ================ ========
+stage               cells  cell area  setup WNS / TNS hold WNS / TNS   overflow
+=================== ====== ========== =============== ================ ========
+placed              17,002 2,614 um2  -116 ps         +40 ps           --
+trees, repaired     18,660 2,936 um2  -41 / -0.18     -13.5 / -0.09    --
+first global route  --     --         -48             -60 / -4.06      363
+global route        18,750 2,954 um2  -17.3 / -0.06   -60.2 / -4.97    403
+=================== ====== ========== =============== ================ ========
+
+At the placement estimate of the global route database, the core registers
+arrive between 639 and 670 ps at SS (5th to 95th percentile; the first tree
+gave 531 to 623 ps), the slice taps at 365 to 376 ps against 372 ps and
+XTA's at 419 ps against 416 ps. 19 port registers are over 50 ps of skew,
+most on the ring clock, whose tree carries the partitions' ring pins as
+sinks; two ring clock pins read over 60 ps at TT (worst 256 ps at
+``u_ring_egress.skid_data[0]``). The hold misses are on the consume request
+inputs into the south strip (-60 ps), ``u_inv_gather`` (-57 ps) and the
+refill spine (-56 ps), 16 pins are over 320 ps (worst 462 ps on
+``cons_rsp_data`` from the north slices to the response muxes), and 378 of
+the 403 overflows are M6 gcells of no capacity at the north slices'
+spine-side edges, nearly all at the access to one ``cons_rsp_data`` pin.
+Four other trials were stopped or dropped: ring taps of a BUFx16f and a
+BUFx24 at each partition's ring pin (705 ps of slew at the taps), 143
+BUFx12f repeaters at partition outputs over 150 um from their loads (the
+``cons_rsp`` pins kept 501 ps), trunk repeaters every 70 um (no gain at the
+south slices) and leaves balanced to the latest leaf (792 pads, setup
+-78 ps at the first global route). The top was not routed: its hold, port
+skew, slew and overflow are open.

@@ -95,11 +95,12 @@ proc clock_root {inst} {
 }
 
 # The flops whose D a flop reaches through at most three cells, such as a synchronizer's
-# reset gating
+# reset gating, or through as many as the level sets in scan_pair_levels
 proc next_flops {inst} {
   set found {}
   set frontier [list [[$inst findITerm QN] getNet]]
-  for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
+  set levels [expr {[info exists ::scan_pair_levels] ? $::scan_pair_levels : 3}]
+  for {set depth 0} {$depth < $levels && [llength $frontier]} {incr depth} {
     set next {}
     foreach net $frontier {
       foreach iterm [$net getITerms] {

@@ -5,16 +5,40 @@
 # a partition's whole clock net (785 fF on a slice, 1,356 fF on XTA in the placed views) with
 # a leaf buffer. Each pin then gets a strong buffer of its own beside it, hung on the top's
 # tree where that buffer's output meets the partition's target arrival.
+source flow/lib/clock_leaves.tcl
 source flow/lib/clock_taps.tcl
 set detached [detach_macro_clocks {{rqs core_clk {}} {xta core_clk {}}}]
 
-# top tree
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L} \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -apply_ndr root_only -no_insertion_delay
+# leaves
+# The top's registers get the partitions' structure: one copy of the clock gate (or an ungated
+# first stage) and a BUFx12f leaf buffer per leaf of at most 20 registers in 30 x 30 um.
+lassign [build_clock_leaves core_clk BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_R 20 30.0 {} $macro_halo] \
+  leaf_gates leaf_stages leaf_buffers
+detailed_placement
+rejoin_leaf_pairs [concat $leaf_gates $leaf_stages] 3.0 $macro_halo
+check_leaf_pairs [concat $leaf_gates $leaf_stages] 3.0
+
+# tree builder
+# The gate copies are the core tree's only sinks, and the tree builder is kept off the leaf
+# nets, where it had added two more levels under some leaves. The partitions' ring clock pins
+# stay on the ring clock's tree without their views' insertion delay. The die is 520 um tall,
+# and with the long wires buffered after the tree (three of them on the branch to the south
+# strip) the core arrivals spread over 180 ps, so the tree builder places those buffers itself.
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets {core_clk ring_clk} -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 5 -sink_clustering_max_diameter 30 \
+  -distance_between_buffers 100 -apply_ndr root_only -no_insertion_delay
 repair_clock_nets
+
+# ungated first stages
+hang_first_stages $leaf_stages $leaf_gates 3
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+puts "gate copy clock pin slew: [gate_pin_slews $leaf_gates]"
+match_first_stages $leaf_stages $leaf_gates {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R \
+  BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
 # Mean core_clk arrival (ps) at the given register clock pins, or at every one
 proc mean_register_arrival {{pins {}}} {
@@ -39,62 +63,45 @@ proc sta_pin {iterm} {
   return [get_pins [string map {[ \[ ] \]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
 }
 
-# free leaves
-# The tree builder leaves the registers on the free tree about 170 ps ahead of those behind
-# the gates, whose own trees are three or four levels deep. Each free leaf's registers move
-# behind a buffer chain of their own, grown until they reach the gated registers' mean. The
-# gates keep their place on the tree, so the delay goes below the root and not below them.
-set db_block [ord::get_db_block]
-set free_leaves {}
-dict for {net_name unused} [buffered_tree [$db_block findNet core_clk]] {
-  if {[driver_of [$db_block findNet $net_name]] eq ""} {
-    continue
-  }
-  set pins {}
-  set clock_terms {}
-  foreach iterm [[$db_block findNet $net_name] getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
-      lappend pins [sta_pin $iterm]
-      lappend clock_terms $iterm
+# leaf balance
+# The tree builder reaches the south strip through one long branch, whose wire repair adds
+# three buffers, and the leaves' clock inputs spread over 150 ps at SS. Each leaf more than
+# 15 ps ahead of the latest tenth gets BUFx4 stages ahead of its first stage.
+proc leaf_input {first} {
+  return [$first findITerm [expr {[string match ICG* [[$first getMaster] getName]] ? "CLK" : "A"}]]
+}
+set leaf_firsts [concat $leaf_gates $leaf_stages]
+set arrivals [lsort -real [lmap first $leaf_firsts {get_property [sta_pin [leaf_input $first]] arrival_max_rise}]]
+set leaf_goal [lindex $arrivals [expr {[llength $arrivals] * 9 / 10}]]
+set leaf_pads 0
+for {set round 0} {$round < 3} {incr round} {
+  set count 0
+  foreach first $leaf_firsts {
+    set arrival [get_property [sta_pin [leaf_input $first]] arrival_max_rise]
+    if {$arrival >= $leaf_goal - 15.0} {
+      continue
+    }
+    set target $first
+    lassign [$first getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    for {set stage 0} {$stage < max(1, int(($leaf_goal - $arrival) / 35.0))} {incr stage} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [sta_pin [leaf_input $target]] -location $location \
+        -buffer_name leaf_pad_$leaf_pads -net_name leaf_pad_net_$leaf_pads
+      set target [driver_of [[leaf_input $target] getNet]]
+      incr leaf_pads
+      incr count
     }
   }
-  if {[llength $pins] > 0} {
-    lappend free_leaves $net_name $pins $clock_terms
-  }
-}
-set free_pins {}
-foreach {net_name pins clock_terms} $free_leaves {
-  lappend free_pins {*}$pins
-}
-set gated_pins {}
-foreach pin [sta::all_registers -clock_pins] {
-  if {$pin ni $free_pins} {
-    lappend gated_pins $pin
-  }
-}
-set gated_mean [mean_register_arrival $gated_pins]
-puts [format "registers: %d free at %.1f ps, %d gated at %.1f ps" [llength $free_pins] [mean_register_arrival $free_pins] [llength $gated_pins] $gated_mean]
-set index 0
-foreach {net_name pins clock_terms} $free_leaves {
-  set leaf [$db_block findNet $net_name]
-  lassign [[driver_of $leaf] getLocation] x y
-  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-  insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $net_name -load_pins $pins -location $location \
-    -buffer_name clock_pad_$index -net_name clock_pad_$index
-  set first [driver_of [[lindex $clock_terms 0] getNet]]
   estimate_parasitics -placement
-  set stages 1
-  while {[mean_register_arrival $pins] < $gated_mean - 15.0 && $stages < 12} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [sta_pin [$first findITerm A]] -location $location \
-      -buffer_name clock_pad_$index -net_name clock_pad_$index
-    set first [driver_of [[$first findITerm A] getNet]]
-    estimate_parasitics -placement
-    incr stages
+  set arrivals [lsort -real [lmap first $leaf_firsts {get_property [sta_pin [leaf_input $first]] arrival_max_rise}]]
+  puts [format "leaf balance round %d: %d pads, leaf inputs %.1f to %.1f ps, goal %.1f ps" $round $count \
+    [lindex $arrivals 0] [lindex $arrivals end] $leaf_goal]
+  if {$count == 0} {
+    break
   }
-  puts [format "  %s: %d registers behind %d buffers, %.1f ps" $net_name [llength $pins] $stages [mean_register_arrival $pins]]
-  incr index
 }
+
+set db_block [ord::get_db_block]
 
 # Internal insertion delay of a partition's view (ps)
 # A placed partition has an ideal clock, so its view's arcs start at its clock pin and the
@@ -138,18 +145,6 @@ foreach entry $detached {
   lappend taps [list $inst $clock_pin $buffer $pin_x $pin_y]
 }
 
-proc connect_supplies {inst} {
-  set db_block [ord::get_db_block]
-  foreach power [$inst getITerms] {
-    set type [[$power getMTerm] getSigType]
-    if {$type eq "POWER"} {
-      $power connect [$db_block findNet VDD]
-    } elseif {$type eq "GROUND"} {
-      $power connect [$db_block findNet VSS]
-    }
-  }
-}
-
 # spine trunk, north to south
 set trunk_nets {}
 set previous [$db_block findNet core_clk]
@@ -174,8 +169,12 @@ foreach net $trunk_nets {
 }
 
 # Candidates are the trunk's nets, the tree builder's own nets driven within 150 um of the pin,
-# and every net on the way from the nearest of them up to the root. Returns how late the
-# latest tap comes after its target (ps).
+# and every net on the way from the nearest of them up to the root. The delay buffers ahead of
+# the root are BUFx4s, and a tap's stub of up to 190 um on one of them moves the taps chosen
+# before it (u_rqs0 ended 59 ps after its target), so their nets are no candidates. A tap
+# takes the latest candidate that is not late, since the tree's levels lie about 50 ps apart
+# and XTA's pin otherwise came 51 ps late. Returns how late the latest tap comes after its
+# target (ps).
 proc choose_taps {taps trunk_nets reference} {
   set db_block [ord::get_db_block]
   set tree [buffered_tree [$db_block findNet core_clk]]
@@ -189,8 +188,8 @@ proc choose_taps {taps trunk_nets reference} {
     foreach net_name [dict keys $tree] {
       set net [$db_block findNet $net_name]
       set driver [driver_of $net]
-      if {$driver eq "" || [string match clock_pad_* [$driver getName]] || [string match clock_trunk_* [$driver getName]] \
-          || [string match clock_delay_* [$driver getName]]} {
+      if {$driver eq "" || [string match leaf_* [$driver getName]] || [string match clock_trunk_* [$driver getName]] \
+          || [string match clock_delay_* [$driver getName]] || [string match clock_tap_* [$driver getName]]} {
         continue
       }
       lassign [$driver getLocation] driver_x driver_y
@@ -206,12 +205,24 @@ proc choose_taps {taps trunk_nets reference} {
     set net $nearest
     while {$net ne "" && [driver_of $net] ne ""} {
       set net [[clock_input [driver_of $net]] getNet]
-      if {[dict exists $tree [$net getName]] && [driver_of $net] ne "" && $net ni $candidates} {
+      if {[dict exists $tree [$net getName]] && [driver_of $net] ne "" && $net ni $candidates \
+          && ![string match clock_delay_* [[driver_of $net] getName]]} {
         lappend candidates $net
       }
     }
+
+    # Each trial estimates every net again, so only the eight candidates whose own arrival
+    # lies nearest the target, less about 40 ps for the tap buffer and its wire, are tried.
+    set ranked {}
+    foreach net $candidates {
+      set arrival [get_property [sta_pin [[driver_of $net] findITerm Y]] arrival_max_rise]
+      lappend ranked [list [expr {abs($arrival + 40.0 - $target)}] $net]
+    }
+    set candidates [lmap pair [lrange [lsort -real -index 0 $ranked] 0 7] {lindex $pair 1}]
+
     set best ""
     set best_error ""
+    set early ""
     foreach net $candidates {
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect $net
@@ -223,6 +234,14 @@ proc choose_taps {taps trunk_nets reference} {
         set best_error $miss
         set best_arrival $arrival
       }
+      if {$arrival <= $target + 5.0 && ($early eq "" || $arrival > $early_arrival)} {
+        set early $net
+        set early_arrival $arrival
+      }
+    }
+    if {$early ne ""} {
+      set best $early
+      set best_arrival $early_arrival
     }
     if {$best eq ""} {
       error "no net of the top's tree can feed [$inst getName]/$clock_pin"
@@ -268,5 +287,33 @@ if {$late > 10.0} {
   puts [format "top tree delayed by %d buffers: mean core_clk arrival %.1f ps" $stages $reference]
   set late [choose_taps $taps $trunk_nets $reference]
 }
+
+# early taps
+# An early tap gets BUFx4 stages ahead of its pin buffer until it comes within 10 ps of its
+# target.
+foreach tap $taps {
+  lassign $tap inst clock_pin buffer
+  set pin [get_pins [$inst getName]/$clock_pin]
+  set target [expr {$reference - [view_insertion [[$inst getMaster] getName]]}]
+  set first $buffer
+  set pads 0
+  while {[get_property $pin arrival_max_rise] < $target - 10.0 && $pads < 6} {
+    lassign [$buffer getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [sta_pin [$first findITerm A]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name clock_pad_[$inst getName]_$pads -net_name clock_pad_net_[$inst getName]_$pads
+    set first [driver_of [[$first findITerm A] getNet]]
+    estimate_parasitics -placement
+    incr pads
+  }
+  set late [expr {max($late, [get_property $pin arrival_max_rise] - $target)}]
+  puts [format "%s/%s behind %d pads: %.1f ps, target %.1f ps" [$inst getName] $clock_pin $pads \
+    [get_property $pin arrival_max_rise] $target]
+}
 puts [format "latest partition tap: %.1f ps after its target" $late]
 estimate_parasitics -placement
+
+check_register_clocks
+
+# The leaves are sized for slew as they are built, so the tree stage resizes no clock buffer.
+set clock_drive_rounds 0

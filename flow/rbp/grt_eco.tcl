@@ -12,3 +12,10 @@ foreach domain {core ring} {
   insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins $pins -buffer_name ${domain}_reset_delay \
     -net_name ${domain}_reset_delay_net
 }
+
+# scan mode
+# Repair skips a net under case analysis, and scan mode is held low in func, which left its
+# wire to the reset bypass muxes at 570 ps of slew. Its case comes off for one electrical
+# repair here, and the stage reads the constraints again afterwards.
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 20 -cap_margin 20

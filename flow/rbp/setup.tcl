@@ -39,6 +39,9 @@ set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
 
 # scan: the top's own flops on chains 10 and 11; chains 0 to 9 run through the partitions
 set scan_chains {10 core_clk 11 ring_clk}
+# Hold repair on the shift path out of a synchronizer's first stage can put its delay cells
+# ahead of the second stage as well, so the pair is traced through up to eight cells.
+set scan_pair_levels 8
 
 # placement
 set place_density 0.55
