@@ -33,7 +33,7 @@ define flow_run
 	@echo "openroad $(2) ($(1))"
 	@FLOW_BLOCK=$(1) FLOW_BUILD=$(PD) FLOW_VIEWS=$(VIEWS) ABSTRACT_STAGE=$(ABSTRACT_STAGE) FLOW_THREADS=$(FLOW_THREADS) FLOW_VT="$(FLOW_VT)" FLOW_CORNERS="$(or $(4),ss)" \
 	  FLOW_NETLIST=$(NETLIST_$(1)) FLOW_SDC_FUNC=$(SDC_FUNC_$(1)) FLOW_SDC_SHIFT=$(SDC_SHIFT_$(1)) FLOW_DROUTE_END_ITER=$(or $(DROUTE_END_ITER),64) FLOW_ECO=$(or $(ECO),1) \
-	  $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(2) > $(PD)/$(1)/logs/$(3).log 2>&1 \
+	  $(5) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(2) > $(PD)/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -n 40 $(PD)/$(1)/logs/$(3).log; echo "failed: see $(PD)/$(1)/logs/$(3).log"; exit 1; }
 endef
 
@@ -78,11 +78,17 @@ $(PD)/%/5_route.spef: export FLOW_STAGE := 5_route
 $(PD)/%/5_route.spef: $(PD)/%/5_route.odb flow/lib/eco_extract.tcl
 	$(call flow_run,$*,flow/lib/eco_extract.tcl,5_extract,ss ff)
 
+# XTA's first round repaired setup to +10 ps on its estimate, and the nets that its router
+# markers sent back to the router came out 53 ps short on their extraction (u_dtc.u_sram_a
+# write data, leaf gate enables), so XTA takes a second round on the first one's parasitics.
+ECO_SECOND_xta := 1
 $(PD)/%/6_final.odb: export FLOW_STAGE := 6_final
 $(PD)/%/6_final.odb: $(PD)/%/5_route.odb $(PD)/%/5_route.spef flow/lib/finish.tcl flow/lib/eco_round.tcl \
     flow/lib/eco_clock.tcl flow/lib/eco_hold.tcl flow/lib/eco_extract.tcl flow/%/eco.tcl
 	$(call flow_run,$*,flow/lib/finish.tcl,6_final,ss ff)
 	$(call flow_run,$*,flow/lib/eco_extract.tcl,6_extract,ss ff)
+	$(if $(ECO_SECOND_$*),$(call flow_run,$*,flow/lib/finish.tcl,6_final_2,ss ff,FLOW_FINISH_FROM=6_final))
+	$(if $(ECO_SECOND_$*),$(call flow_run,$*,flow/lib/eco_extract.tcl,6_extract_2,ss ff))
 
 # GDS: the final DEF with the cells' layouts and, at the top, the partitions' GDS. The kit's
 # SRAMs are abstracts with no layout.

@@ -3,7 +3,10 @@
 source flow/lib/common.tcl
 source flow/lib/report.tcl
 source flow/lib/eco_round.tcl
-load_stage $build_dir/5_route.odb
+
+# A second round starts from the first round's final database (FLOW_FINISH_FROM=6_final).
+set from [expr {[info exists ::env(FLOW_FINISH_FROM)] ? $::env(FLOW_FINISH_FROM) : "5_route"}]
+load_stage $build_dir/$from.odb
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
@@ -16,9 +19,9 @@ unset_dont_use [get_lib_cells HB*]
 # round adds or changes.
 estimate_parasitics -placement
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/5_route.spef
+  read_spef -corner $corner $build_dir/$from.spef
 }
-report_stage 5_route
+report_stage $from
 
 # ECO round
 # FLOW_ECO=0 leaves the edits out, for a first pass that must finish in a set time.
