@@ -16,7 +16,9 @@ unset_dont_use [get_lib_cells HB*]
 
 # Routed nets are timed on their parasitics as extracted in a session of their own (see
 # eco_extract.tcl). The placement estimate goes in first, and it serves the nets that the
-# round adds or changes.
+# round adds or changes. A final database's fill goes first, since removing it after the
+# estimate left the resizer with an inconsistent parasitics state (EST-0104).
+remove_fillers
 estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $build_dir/$from.spef
@@ -25,7 +27,6 @@ report_stage $from
 
 # ECO round
 # FLOW_ECO=0 leaves the edits out, for a first pass that must finish in a set time.
-remove_fillers
 set before [eco_snapshot]
 global_route -start_incremental -allow_congestion
 if {![info exists ::env(FLOW_ECO)] || $::env(FLOW_ECO) ne "0"} {

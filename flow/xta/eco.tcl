@@ -3,6 +3,25 @@
 # The leaf clock gates leave no clock or port branch edits to make here.
 source flow/lib/hold.tcl
 
+# leaf drive
+# After the first round, five register clock pins of one leaf read 60.9 ps at TT against
+# 60 ps. Leaf buffers whose sinks see more than 60 ps at SS take the next size in place,
+# which moves their leaf's arrival by the change of slew alone.
+source flow/lib/eco_clock.tcl
+set upsized 0
+foreach net [clock_leaves] {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [worst_sink_slew_ps $net] <= 60.0} {
+    continue
+  }
+  set driver [$driver getInst]
+  if {[[$driver getMaster] getName] eq "BUFx12f_ASAP7_75t_L"} {
+    $driver swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+    incr upsized
+  }
+}
+puts "clock leaves: $upsized leaf buffers one size up"
+
 # electrical
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 70
 
