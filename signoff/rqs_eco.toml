@@ -14,8 +14,10 @@ gds = "build/eco/pd/rqs/6_final.gds"
 [frozen]
 start = "build/pd/rqs/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_slots.g_slot*.global_q*", "global_enable*"]
-reason = "the eight slot Global flops join their slot's existing clock leaf and the enable flop joins the SLICE_CTRL leaf, so each is a new sink on an unchanged tree"
+except = ["u_slots.g_slot*.global_q*", "global_enable*",
+  "_44318_", "_44405_", "_44492_", "_44579_", "_44666_", "_44753_", "_44840_", "_44927_",
+  "place3362", "place3363", "place3364", "_63423_", "_63424_", "_63425_"]
+reason = "the eight slot Global flops join their slot's existing clock leaf and the enable flop joins the SLICE_CTRL leaf, so each is a new sink on an unchanged tree; the patch removes the eight consume match drivers (each match net is driven again through the Global owner term) and six cells that it sweeps from the register read-back path of bit 9 (names of the pass 6 base)"
 
 # ECO size, against the frozen slice's 7,145 flops
 [[goal]]

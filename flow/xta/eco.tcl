@@ -22,6 +22,15 @@ foreach net [clock_leaves] {
 }
 puts "clock leaves: $upsized leaf buffers one size up"
 
+# A cell swapped through the database leaves its nets' parasitics invalid, which stops the
+# resizer (EST-0104), so the estimate and the extraction are read again.
+if {$upsized > 0} {
+  estimate_parasitics -placement
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/$from.spef
+  }
+}
+
 # electrical
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 70
 
