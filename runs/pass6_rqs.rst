@@ -68,3 +68,33 @@ leaf split (``flow/rqs/grt_eco.tcl``) put a copy of a bank channel leaf
 buffer on a gate copy's output net 23 um from the gate, and the port offset
 read +95.6 ps at SS. Pass 6 does not show it, but the same split ran on 9
 leaves there.
+
+Route, ECO round and sign-off
+-----------------------------
+
+The global route database of the table above was routed on 12 threads in
+16 min 51 s at 20.8 GB, with no violation after 6 iterations (11,752,
+1,712, 966, 26, 3, 3, 0). Its extraction read setup -17.1 ps and hold
++3.4 ps. The routed ECO round (flow of ae75222, 10 threads, 14 min 44 s,
+21.2 GB) resized 82 cells and added 8 hold buffers, and its incremental
+route ended clean after 5 iterations. The final database reads utilization
+49.66%, setup +9.8 ps and hold +5.3 ps in the flow's own extraction.
+
+``signoff run -j 5 signoff/rqs.toml --record`` on the final database
+(23 min 25 s) gave ``SIGNOFF PASS rqs``, 27 checks:
+
+====================================== ==========================
+figure                                 pass 6, sign-off
+====================================== ==========================
+setup slack / hold slack               +10.4 ps / +5.3 ps
+port skew / clock pin slew             18.1 ps / 38.8 ps
+cell area, utilization (own script)    6,519.7 um2, 49.66%
+IR drop / power (TT workload)          0.56% / 28.6 mW
+coverage, lines and branches           98.9% / 97.4%
+mutants, all and control               90% / 85%
+====================================== ==========================
+
+The project's own ECO room check passes all nine items on the final
+database with the sign-off's TT parasitics: 64.2% in the densest window
+near the slots and near the compare sites, slot leaves 27.7 ps and the
+slice control leaves 20.2 ps of clock pin slew at TT against the 52 ps bar.

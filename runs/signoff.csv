@@ -29,19 +29,19 @@ rqs,bench_sustained_end_ns,5032.5
 rqs,bench_sustained_miss_share,0.317
 rqs,bench_sustained_start_ns,3032.5
 rqs,bench_sustained_translation_latency_cycles,200.1
-rqs,cell_area_um2,6511.37
+rqs,cell_area_um2,6519.71
 rqs,core_area_um2,24646.3
 rqs,die_area_um2,24716.5
-rqs,excepted_endpoints,14060
+rqs,excepted_endpoints,14112
 rqs,exceptions,12
-rqs,hold_slack_ns,0.010852
+rqs,hold_slack_ns,0.005345
 rqs,max_delays_ns,1
 rqs,period_ns,1
-rqs,power_mw,28.6619
-rqs,setup_slack_ns,0.004086
-rqs,synth_cells,38784
-rqs,timed_endpoints,31454
-rqs,wire_length_um,362165
+rqs,power_mw,28.6203
+rqs,setup_slack_ns,0.010381
+rqs,synth_cells,38316
+rqs,timed_endpoints,31496
+rqs,wire_length_um,370546
 xta,bench_burst_buffers_per_cycle,2
 xta,bench_consume_latency_cycles,10
 xta,bench_cycles,9170
