@@ -17,6 +17,8 @@ foreach net [clock_leaves] {
   set driver [$driver getInst]
   if {[[$driver getMaster] getName] eq "BUFx12f_ASAP7_75t_L"} {
     $driver swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+    # The leaf pairs are fixed, and the wider buffer must be legalized beside its neighbours.
+    $driver setPlacementStatus PLACED
     incr upsized
   }
 }
