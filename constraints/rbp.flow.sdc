@@ -5,9 +5,16 @@ source [file join [file dirname [info script]] rbp.func.sdc]
 # The mean clock arrivals that the constraints count from need wire parasitics on propagated
 # clocks, and a flow session has none when it first reads this file (the reset bounds came out
 # 330 ps short after the trees). So the file is read again once they are estimated.
+# After global route the estimate comes from the route, since the placement estimate here
+# replaced the route's parasitics under the repairs of that stage, and they left hold at -60 ps
+# on the south strip, whose clock the route makes later.
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  if {[grt::have_routes] && ![grt::have_detailed_routes]} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
   source [file join [file dirname [info script]] rbp.func.sdc]
 }
 

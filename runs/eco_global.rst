@@ -113,3 +113,28 @@ no hold repair yet. Left as they are: the 32 walker ``match`` nets keep their
 frozen driver and function, because nothing reads them; driving them as well
 gave 116 added and 52 removed. Not run: detailed route, fill, GDS, scan shift
 and the revision's sign-off on a routed base.
+
+Third run: the pass 6 base, routed
+----------------------------------
+
+The stage ran on slice pass 6's final database (``runs/pass6_rqs.rst``,
+``SIGNOFF PASS rqs``), flow of 7d2bc10 and after, 4 threads for the patch
+and 12 for the route. ``make eco-grt`` added 116 instances and removed 14,
+moved none, added the nine flops on existing leaves (clock buffers 188, as
+frozen) and left nothing to patch (``--verify``). No new flop was under
+10 ps of hold on the global routes' parasitics, so no delay cell was added.
+``make eco-pd`` then routed the patched database in 14 min 44 s at 21.4 GB
+(markers 1,377, 151, 129, 10, 0) and wrote its fill, GDS and extraction.
+
+==================================== =================== ==================
+item                                 ECO revision, final base (pass 6)
+==================================== =================== ==================
+instances added / removed / moved    116 / 14 / 0        --
+setup / hold (flow's extraction)     +1.9 ps / +4.9 ps   +9.8 / +5.3 ps
+utilization                          49.70%              49.66%
+scan shift, final netlist            pass, 7,033 and     pass, 7,024 and
+                                     121 flops           121 flops
+==================================== =================== ==================
+
+The 14 removed cells are listed by name under the revision's ``[frozen]
+except`` with the new flops.

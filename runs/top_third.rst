@@ -243,3 +243,41 @@ BUFx12f repeaters at partition outputs over 150 um from their loads (the
 south slices) and leaves balanced to the latest leaf (792 pads, setup
 -78 ps at the first global route). The top was not routed: its hold, port
 skew, slew and overflow are open.
+
+Pass 4, second round at global route
+------------------------------------
+
+The top's flow constraint file estimated parasitics from placement when the
+global route stage read it again after the top's edits, so every repair of
+that stage ran on placement figures: it saw -13 ps of hold where the route
+gave -60 ps. The file now takes the global routes' parasitics once a global
+route exists. The ring clock pins of the partitions come off the ring tree,
+which then carries only the top's 272 ring registers, and get a trunk of
+their own (port, channel, spine, then branches to the north and south
+slices and XTA) with a buffer beside each pin padded to its target; ring
+tree nets over 150 ps of sink slew take a BUFx12f among their far sinks,
+and ring leaves more than 20 ps early take pads. Run I used the final views
+of slice pass 6 and views of XTA pass 6's first ECO round; figures of port
+skew, clock pin slew and slew pins come from a scratch script outside the
+repository, on the global routes' parasitics.
+
+=================== ====== ========== =============== ================ ========
+stage (run I)       cells  cell area  setup WNS / TNS hold WNS / TNS   overflow
+=================== ====== ========== =============== ================ ========
+trees, repaired     18,472 2,918 um2  -3.8 / -0.01    +0.8 / 0         --
+global route        18,698 2,950 um2  +1.4 / 0        -19.4 / -0.65    374
+=================== ====== ========== =============== ================ ========
+
+The ring clock now meets its targets at global route (ring port registers
+within 25.3 ps at SS, worst clock pin slew 54.7 ps at TT); one core port
+register (``u_header_response.g_store[0].entry[45]``) is 95 ps late. Hold
+misses are those that repair left (RSZ-0064) on the refill spine entries,
+where the hand mending finds too little setup slack. The overflow sits at
+the north slices' spine-side edges: every ``cons_rsp_data`` M6 pin of the
+slice lies outside the reserved M6 bands, the spine is about 85% full
+vertically there, and the top's M7 strap pair beside the west slices' pin
+edge leaves four M7 columns. Trials of a plain reroute (548) and the other
+global router (502) did not help, and trimming the M6 blockage at the pin
+edge (246) is not legal. 18 pins are over 320 ps, on the same
+``cons_rsp_data`` nets, routed around the congestion. A clock wire repair
+limited to 80 um made hold worse (-30 ps) and was taken out. Not routed.

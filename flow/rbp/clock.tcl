@@ -7,7 +7,11 @@
 # tree where that buffer's output meets the partition's target arrival.
 source flow/lib/clock_leaves.tcl
 source flow/lib/clock_taps.tcl
+source flow/lib/eco_clock.tcl
 set detached [detach_macro_clocks {{rqs core_clk {}} {xta core_clk {}}}]
+# The ring clock pins come off as well. On the ring clock's tree they had pulled the top's
+# ring registers into a tree across the die (55 ps of port skew, 256 ps of clock pin slew).
+set ring_detached [detach_macro_clocks {{rqs ring_clk {}} {xta ring_clk {}}}]
 
 # leaves
 # The top's registers get the partitions' structure: one copy of the clock gate (or an ungated
@@ -20,8 +24,7 @@ check_leaf_pairs [concat $leaf_gates $leaf_stages] 3.0
 
 # tree builder
 # The gate copies are the core tree's only sinks, and the tree builder is kept off the leaf
-# nets, where it had added two more levels under some leaves. The partitions' ring clock pins
-# stay on the ring clock's tree without their views' insertion delay. The die is 520 um tall,
+# nets, where it had added two more levels under some leaves. The die is 520 um tall,
 # and with the long wires buffered after the tree (three of them on the branch to the south
 # strip) the core arrivals spread over 180 ps, so the tree builder places those buffers itself.
 estimate_parasitics -placement
@@ -40,8 +43,8 @@ puts "gate copy clock pin slew: [gate_pin_slews $leaf_gates]"
 match_first_stages $leaf_stages $leaf_gates {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R \
   BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 
-# Mean core_clk arrival (ps) at the given register clock pins, or at every one
-proc mean_register_arrival {{pins {}}} {
+# Mean arrival (ps) of a clock at the given register clock pins, or at every one
+proc mean_register_arrival {{pins {}} {clock core_clk}} {
   if {[llength $pins] == 0} {
     set pins [sta::all_registers -clock_pins]
   }
@@ -50,7 +53,7 @@ proc mean_register_arrival {{pins {}}} {
   foreach pin $pins {
     set clocks [get_property $pin clocks]
     set arrival [get_property $pin arrival_max_rise]
-    if {[llength $clocks] == 1 && [get_name $clocks] eq "core_clk" && $arrival ne "INF"} {
+    if {[llength $clocks] == 1 && [get_name $clocks] eq $clock && $arrival ne "INF"} {
       set total [expr {$total + $arrival}]
       incr count
     }
@@ -107,15 +110,17 @@ set db_block [ord::get_db_block]
 # A placed partition has an ideal clock, so its view's arcs start at its clock pin and the
 # pin must match the top's registers. A view with a built tree carries the tree's delay in
 # its arcs, and the pin comes that much earlier.
-proc view_insertion {master} {
+proc view_insertion {master {clock_pin core_clk}} {
   if {[string index $::env(ABSTRACT_STAGE) 0] < 4} {
     return 0.0
   }
   set file [open $::views_dir/${master}_[lindex $::corners 0].lib]
   set text [read $file]
   close $file
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> delay]} {
-    error "no max_clock_tree_path in the $master view"
+  set start [string first "pin(\"$clock_pin\")" $text]
+  if {$start < 0 || ![regexp -start $start {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} \
+      $text -> delay]} {
+    error "no max_clock_tree_path on $clock_pin in the $master view"
   }
   return $delay
 }
@@ -312,6 +317,176 @@ foreach tap $taps {
 }
 puts [format "latest partition tap: %.1f ps after its target" $late]
 estimate_parasitics -placement
+
+# ring clock taps
+# The partitions' ring clock pins hang on a trunk of their own: from the port along the
+# channel to the spine, and from there one branch to the north slices' pins beside it, one
+# down the spine to the south slices' and one up to XTA's. A single buffer had driven 200 um
+# stubs to the taps (705 ps of slew), so no trunk net runs much over 100 um. Each pin gets a
+# buffer of its own beside it, and BUFx4 stages ahead of it until it comes within 10 ps of
+# its target, the top's ring registers' mean less the view's ring insertion delay.
+proc place_clock_buffer {master name input x y} {
+  set db_block [ord::get_db_block]
+  set buffer [odb::dbInst_create $db_block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $db_block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $buffer setPlacementStatus PLACED
+  connect_supplies $buffer
+  return $net
+}
+
+# The 30 link registers beside XTA draw the ring tree's middle level up the spine, 115 um from
+# the channel's leaves, whose net came to 342 ps of slew. The far sinks of such a net get a
+# BUFx12f of their own among them.
+estimate_parasitics -placement
+set ring_split 0
+foreach net_name [dict keys [buffered_tree [$db_block findNet ring_clk]]] {
+  set net [$db_block findNet $net_name]
+  set driver [driver_of $net]
+  if {$driver eq "" || [worst_sink_slew_ps $net] <= 150.0} {
+    continue
+  }
+  lassign [inst_centre $driver] driver_x driver_y
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [inst_centre [$iterm getInst]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > [ord::microns_to_dbu 60.0]} {
+      lappend far [sta_pin $iterm]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $far \
+    -location [list [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]] \
+    -buffer_name ring_split_$ring_split -net_name ring_split_net_$ring_split
+  incr ring_split
+}
+estimate_parasitics -placement
+puts "ring tree: $ring_split nets split at their far sinks"
+
+# ring leaf balance
+# The ring egress registers' leaves came 50 ps ahead of the ring registers' mean at the tree
+# stage and 63 ps at global route. A ring leaf more than 20 ps ahead of the mean gets BUFx4
+# stages ahead of its buffer, one for each 30 ps.
+set ring_mean [mean_register_arrival {} ring_clk]
+set ring_pads 0
+foreach net_name [dict keys [buffered_tree [$db_block findNet ring_clk]]] {
+  set net [$db_block findNet $net_name]
+  set pins [lmap sink [register_sinks $net] {sta_pin [lindex $sink 0]}]
+  set driver [driver_of $net]
+  if {[llength $pins] == 0 || $driver eq ""} {
+    continue
+  }
+  set early [expr {$ring_mean - [mean_register_arrival $pins ring_clk]}]
+  if {$early <= 20.0} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  set target $driver
+  for {set stage 0} {$stage < max(1, int(round($early / 30.0)))} {incr stage} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [sta_pin [clock_input $target]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ring_leaf_pad_$ring_pads -net_name ring_leaf_pad_net_$ring_pads
+    set target [driver_of [[clock_input $target] getNet]]
+    incr ring_pads
+  }
+}
+estimate_parasitics -placement
+puts [format "ring leaf balance: %d pads, ring registers' mean %.1f ps before" $ring_pads $ring_mean]
+
+set channel_y [ord::dbu_to_microns [expr {([[[lindex $slices 2] getBBox] yMax] + [[[lindex $slices 0] getBBox] yMin]) / 2}]]
+set spine_um [ord::dbu_to_microns $spine_x]
+set ring_port [$db_block findNet ring_clk]
+set ring_west [place_clock_buffer BUFx12f_ASAP7_75t_L ring_trunk_west $ring_port [expr {$spine_um / 2}] $channel_y]
+set ring_centre [place_clock_buffer BUFx16f_ASAP7_75t_L ring_trunk_centre $ring_west $spine_um $channel_y]
+set ring_branches [dict create]
+foreach entry $ring_detached {
+  lassign $entry inst clock_pin
+  set pin_y [ord::dbu_to_microns [[[$inst findITerm $clock_pin] getBBox] yMin]]
+  set branch [expr {$pin_y < $channel_y - 50.0 ? "south" : ($pin_y > $channel_y + 50.0 ? "north" : "centre")}]
+  if {$branch ne "centre" && ![dict exists $ring_branches $branch]} {
+    set middle [expr {($pin_y + $channel_y) / 2}]
+    dict set ring_branches $branch [place_clock_buffer BUFx12f_ASAP7_75t_L ring_trunk_$branch $ring_centre $spine_um $middle]
+  }
+}
+foreach entry $ring_detached {
+  lassign $entry inst clock_pin
+  set pin_box [[$inst findITerm $clock_pin] getBBox]
+  set pin_x [ord::dbu_to_microns [$pin_box xMin]]
+  set pin_y [ord::dbu_to_microns [$pin_box yMin]]
+  set branch [expr {$pin_y < $channel_y - 50.0 ? "south" : ($pin_y > $channel_y + 50.0 ? "north" : "centre")}]
+  set feed [expr {$branch eq "centre" ? $ring_centre : [dict get $ring_branches $branch]}]
+  set tap_net [place_clock_buffer BUFx6f_ASAP7_75t_L ring_tap_[$inst getName] $feed $pin_x $pin_y]
+  [$inst findITerm $clock_pin] connect $tap_net
+}
+estimate_parasitics -placement
+set ring_reference [mean_register_arrival {} ring_clk]
+
+# A tap that comes late delays the top's ring tree by that much, with BUFx4 stages between the
+# port and the tree's root.
+set ring_late -1e9
+foreach entry $ring_detached {
+  lassign $entry inst clock_pin
+  set target [expr {$ring_reference - [view_insertion [[$inst getMaster] getName] $clock_pin]}]
+  set ring_late [expr {max($ring_late, [get_property [get_pins [$inst getName]/$clock_pin] arrival_max_rise] - $target)}]
+}
+if {$ring_late > 5.0} {
+  set root ""
+  foreach iterm [$ring_port getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "ring_trunk_west"} {
+      set root [$iterm getInst]
+    }
+  }
+  if {$root eq ""} {
+    error "no root buffer of the top's tree on ring_clk"
+  }
+  set goal [expr {$ring_reference + $ring_late}]
+  set stages 0
+  while {[mean_register_arrival {} ring_clk] < $goal && $stages < 12} {
+    lassign [$root getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [sta_pin [clock_input $root]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ring_delay_$stages -net_name ring_delay_net_$stages
+    set root [driver_of [[clock_input $root] getNet]]
+    estimate_parasitics -placement
+    incr stages
+  }
+  set ring_reference [mean_register_arrival {} ring_clk]
+  puts [format "ring tree delayed by %d buffers: mean ring_clk arrival %.1f ps" $stages $ring_reference]
+}
+
+set ring_late -1e9
+foreach entry $ring_detached {
+  lassign $entry inst clock_pin
+  set pin [get_pins [$inst getName]/$clock_pin]
+  set target [expr {$ring_reference - [view_insertion [[$inst getMaster] getName] $clock_pin]}]
+  set first [$db_block findInst ring_tap_[$inst getName]]
+  lassign [$first getLocation] x y
+  set pads 0
+  while {[get_property $pin arrival_max_rise] < $target - 10.0 && $pads < 8} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [sta_pin [$first findITerm A]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ring_pad_[$inst getName]_$pads -net_name ring_pad_net_[$inst getName]_$pads
+    set first [driver_of [[$first findITerm A] getNet]]
+    estimate_parasitics -placement
+    incr pads
+  }
+  set ring_late [expr {max($ring_late, [get_property $pin arrival_max_rise] - $target)}]
+  puts [format "%s/%s behind %d pads: %.1f ps, target %.1f ps (ring registers' mean %.1f ps)" [$inst getName] $clock_pin \
+    $pads [get_property $pin arrival_max_rise] $target $ring_reference]
+}
+puts [format "latest ring tap: %.1f ps after its target" $ring_late]
 
 check_register_clocks
 
