@@ -415,49 +415,11 @@ In the hand-off the revisions differ as follows.
 Open items
 ----------
 
-The engine is not signed off. The slice has passed sign-off in its base
-revision. XTA and the top have not, and no level has been built in the Global
-invalidate revision, so ``make handoff`` has not yet produced a complete set
-of folders. The rows open in the sign-off pending list are these.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Row
-     - Open figure
-   * - ``xta:slack``
-     - XTA pass 4: setup -32 ps at SS on 47 endpoints (DTC SRAM read data
-       into its own write data), hold -59 ps at SS and -69 ps at FF on the
-       refill inputs. These figures are of the RTL before the DTC by page
-       parity, whose pass 5 stopped at global route at setup -156 ps and
-       hold -135 ps.
-   * - ``xta:clocks``
-     - XTA pass 4: port skew 69 ps at SS against 50 ps, on 35 of 982 port
-       registers.
-   * - ``eco_room``
-     - density near the slots 75.6% and near the compare sites 88.6%
-       against 70%, on pass 5's final slice.
-   * - ``rbp:slack``
-     - top pass 3: setup -55 ps at SS on 8 endpoints (XTA's fill lanes into
-       the spine flops), hold -12 ps at FF, removal -26 ps in shift mode.
-   * - ``rbp:clocks``
-     - top pass 3: port skew 80 ps at SS against 50 ps, clock pin slew
-       127 ps at TT on 39 pins.
-   * - ``rbp:electrical``
-     - top pass 3: 27 pins over the 320 ps slew limit at SS, worst 489 ps.
-   * - ``rbp:macros``
-     - top pass 3: the recorded final database holds the partitions'
-       abstracts without their M6 obstruction, which the finish stage now
-       puts back.
-   * - ``rbp:levels``
-     - XTA has no passing run, and the top has not been rebuilt on the
-       slice's pass 5 views.
-   * - ``flat_timing``
-     - pass 3 across the hierarchy: setup -93 ps at SS, hold -21 ps at FF,
-       shift hold -29 ps at SS.
-   * - ``rbp:drc``
-     - top pass 3: four M3.S.6 markers at XTA's north-edge M3 pins. XTA's
-       pass 4 has these pins on M5, and the top has not been built on it.
+The engine is not signed off. The slice passes sign-off in its base
+revision (pass 6); XTA, the top and the Global invalidate revision do not,
+so ``make handoff`` does not yet produce a complete set of folders. The rows
+that stay open, each with its figure and cause, are listed in
+``signoff/pending`` and in the README.
 
 The top's Liberty views also lack what the partitions' views give for their
 tied outputs. A host output of the top that XTA ties (reserved bits of

@@ -43,15 +43,17 @@ Runs
 The run restarted from the trial's placement (same netlist, floorplan and
 placement), on 8 threads to global route and 10 for the router.
 
-======================= ======== ===== ================ ====== =========================
-stage                   util (%) cells setup WNS / TNS  hold   HB4 cells (scan inputs)
-======================= ======== ===== ================ ====== =========================
-trial, tree repairs     54.13    62,052 -2.3 ps / --    -33.9  --
-pass 6, tree repairs    53.81    61,260 -3.6 ps / --    -34.5  --
-trial, global route     54.43    62,611 -22.1 / -0.63   +12.2  1,745 (1,016)
-pass 6, global route    54.17    61,746 -43.5 / -0.30   +4.8   841 (60)
-pass 6, routed          54.17    61,746 -63.4 / -5.69   +1.8   --
-======================= ======== ===== ================ ====== =========================
+======================= ======== ====== ================ ====== ========================
+stage                   util (%) cells  setup WNS / TNS  hold   HB4 cells (scan inputs)
+======================= ======== ====== ================ ====== ========================
+trial, tree repairs     54.13    62,052 -2.3 ps / --     -33.9  --
+pass 6, tree repairs    53.81    61,260 -3.6 ps / --     -34.5  --
+trial, global route     54.43    62,611 -22.1 / -0.63    +12.2  1,745 (1,016)
+pass 6, global route    54.17    61,746 -43.5 / -0.30    +4.8   841 (60)
+pass 6, routed          54.17    61,746 -63.4 / -5.69    +1.8   --
+first ECO round         54.21    61,803 -53.0 / -2.65    +3.0   --
+second ECO round        54.21    61,806 -29.1 / -1.18    +2.9   --
+======================= ======== ====== ================ ====== ========================
 
 At global route the worst setup path ended at ``fill_l0_qid[1]``, whose last
 gate drove 23 fF of wire at 373 ps of slew, and the stage left 15 pins over
@@ -59,3 +61,36 @@ the 320 ps limit (worst 496 ps). The hold figure at global route is that of
 the scan inputs at their 5 ps margin. The router finished with no violation
 after 7 iterations (4,179, 3,568, 124, 3, 1, 1, 0) in 52 min 50 s on 10
 threads, at 26.2 GB at most.
+
+ECO rounds and sign-off
+-----------------------
+
+The first routed ECO round (10 threads) repaired setup to +10 ps on its
+estimate with 143 resized cells, 37 repair buffers and 20 hold buffers. Its
+incremental route stopped at a pin without access (DRT-1231), and the retry
+left 1,569 markers that 60 iterations did not move, beside the DTC SRAM's
+pin edge. The nets under them (955) were routed again from their guides
+(``flow/lib/route_markers.tcl``, now also inside every routed ECO round) and
+came out clean in 5 iterations, and extraction then read setup -53 ps. Its
+sign-off (``signoff run -j 5``) failed on slack alone (setup -53.0 ps at
+``u_dtc.u_sram_a`` write data, 238 endpoints) and on clock pin slew (5 pins
+at 60.9 ps at TT, one leaf); every other check passed, electrical and port
+skew included.
+
+The second round starts from the first one's final database and extraction
+(``ECO_SECOND_xta``). Two trials stopped on the way: fill removed after the
+parasitics estimate left the resizer in an inconsistent state (EST-0104),
+and so did the leaf buffer swapped through the database, until the
+estimate and extraction were read again; the wider leaf buffer then
+overlapped a neighbour, because the leaf pairs are fixed, and is now
+legalized. The third trial upsized one leaf buffer, resized 55 cells and
+routed clean in 6 iterations (23 min 15 s, 28.8 GB). Its sign-off
+(``signoff run -j 8``, 26 min) gives ``SIGNOFF FAIL xta``: 24 checks pass
+(clocks, port skew and clock pin slew among them, DRC, LVS, routing, bench,
+gate-level, coverage, mutants, IR, power 41.3 mW), setup misses by 29.1 ps
+on 135 endpoints (leaf gate copy enables from ``u_staging`` and
+``in_use``), and one pin reads 320.1 ps against 320 ps. Each round's repair
+ended at +10 ps on its estimate and lost 40 ps or more to the route and the
+extraction of the nets that it touched, so a further round is not expected
+to converge; the enables of the leaf gate copies are the cause to work on.
+Utilization is 54.21% against 54%.

@@ -42,24 +42,49 @@ rqs,setup_slack_ns,0.010381
 rqs,synth_cells,38316
 rqs,timed_endpoints,31496
 rqs,wire_length_um,370546
+rqs_eco,bench_burst_buffers_per_cycle,2
+rqs_eco,bench_consume_latency_cycles,10
+rqs_eco,bench_cycles,9214
+rqs_eco,bench_refill_descriptors_per_cycle,1.327
+rqs_eco,bench_sustained_buffers_per_cycle,1.106
+rqs_eco,bench_sustained_end_ns,5032.5
+rqs_eco,bench_sustained_miss_share,0.317
+rqs_eco,bench_sustained_start_ns,3032.5
+rqs_eco,bench_sustained_translation_latency_cycles,200.1
+rqs_eco,cell_area_um2,6530.97
+rqs_eco,core_area_um2,24646.3
+rqs_eco,die_area_um2,24716.5
+rqs_eco,eco_instances_changed,116
+rqs_eco,eco_registers_added,9
+rqs_eco,excepted_endpoints,14120
+rqs_eco,exceptions,12
+rqs_eco,hold_slack_ns,0.004943
+rqs_eco,max_delays_ns,1
+rqs_eco,period_ns,1
+rqs_eco,power_mw,28.6269
+rqs_eco,setup_slack_ns,0.00185
+rqs_eco,synth_cells,38875
+rqs_eco,timed_endpoints,31532
+rqs_eco,wire_length_um,375649
 xta,bench_burst_buffers_per_cycle,2
 xta,bench_consume_latency_cycles,10
-xta,bench_cycles,9170
-xta,bench_sustained_buffers_per_cycle,1.086
-xta,bench_sustained_end_ns,5031.5
-xta,bench_sustained_miss_share,0.32
-xta,bench_sustained_start_ns,3031.5
-xta,bench_sustained_translation_latency_cycles,202.5
-xta,cell_area_um2,9074.21
+xta,bench_cycles,9214
+xta,bench_refill_descriptors_per_cycle,1.327
+xta,bench_sustained_buffers_per_cycle,1.106
+xta,bench_sustained_end_ns,5032.5
+xta,bench_sustained_miss_share,0.317
+xta,bench_sustained_start_ns,3032.5
+xta,bench_sustained_translation_latency_cycles,200.1
+xta,cell_area_um2,9471.23
 xta,core_area_um2,25703.8
 xta,die_area_um2,25850.7
 xta,excepted_endpoints,328
 xta,exceptions,12
-xta,hold_slack_ns,-0.069442
+xta,hold_slack_ns,0.003459
 xta,max_delays_ns,1
 xta,period_ns,1
-xta,power_mw,38.75
-xta,setup_slack_ns,-0.032338
-xta,synth_cells,53711
-xta,timed_endpoints,48400
-xta,wire_length_um,510427
+xta,power_mw,41.3437
+xta,setup_slack_ns,-0.029071
+xta,synth_cells,54934
+xta,timed_endpoints,50972
+xta,wire_length_um,594909
