@@ -390,3 +390,62 @@ proc check_constraints {} {
     }
   }
 }
+
+# Partition outputs whose net takes more than the given share of the output's capacitance
+# limit (its budget, as the view states it) get a BUFx6f beside the pin, driving every load.
+# Returns how many.
+proc buffer_partition_outputs {share} {
+  set limits [dict create]
+  foreach view $::block_views {
+    set in [open $::views_dir/${view}_[lindex $::corners 0].lib]
+    set pin ""
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+        continue
+      }
+      if {[regexp {^\s*max_capacitance\s*:\s*([0-9.]+)} $line -> value]} {
+        dict set limits $view $pin $value
+      }
+    }
+    close $in
+  }
+
+  set buffered 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $limits $master]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set term [[$iterm getMTerm] getName]
+      if {![dict exists $limits $master $term]} {
+        error "the $master view gives $term no capacitance limit"
+      }
+      set sta_net [get_nets -of_objects [get_pins [string map {[ \[ ] \]} [$inst getName]/$term]]]
+      set load [expr {[$sta_net capacitance [sta::cmd_scene] max] * 1e15}]
+      if {$load <= $share * [dict get $limits $master $term]} {
+        continue
+      }
+      set loads {}
+      foreach other [$net getITerms] {
+        if {[$other isInputSignal]} {
+          lappend loads [get_pins [string map {[ \[ ] \]} [[$other getInst] getName]/[[$other getMTerm] getName]]]
+        }
+      }
+      foreach port [$net getBTerms] {
+        lappend loads [get_ports [string map {[ \[ ] \]} [$port getName]]]
+      }
+      lassign [$iterm getAvgXY] ok x y
+      insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $loads \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name partition_out_$buffered -net_name partition_out_net_$buffered
+      incr buffered
+    }
+  }
+  puts "partition outputs: $buffered over [expr {round($share * 100)}]% of their limit given a buffer beside the pin"
+  return $buffered
+}

@@ -44,9 +44,22 @@ set nets [eco_changed_nets $before]
 destroy_wires $nets
 global_route -end_incremental -allow_congestion
 report_stage 6_0_eco
+
+# A level that sets eco_route_all routes every signal net again from its guides. The top's
+# round with only the changed nets stopped at a pin without access (DRT-1231) 3 minutes in,
+# with 1,028 markers made, and every later attempt started from those: the third left 3,468
+# markers that 60 iterations did not move.
+if {[llength $nets] > 0 && [info exists eco_route_all] && $eco_route_all} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      lappend nets $net
+    }
+  }
+  puts "eco: every signal net routed again, [llength $nets] nets"
+  destroy_wires $nets
+}
 if {[llength $nets] > 0} {
-  # The top's round spent two attempts on pins without access, and its third left 3,468
-  # markers that 60 iterations did not move, so the markers' nets need attempts of their own.
   eco_detailed_route $build_dir/reports/eco_drc.rpt 5
 }
 

@@ -69,6 +69,19 @@ if {$level eq "partition"} {
   puts "output buffers: $sized sized to [$output_buffer getName]"
 }
 estimate_parasitics -placement
+
+# partition outputs
+# The resizer leaves alone a net that a partition drives. A north slice's response bit ran
+# 204 um to the south strip unbuffered, 37 fF on the placement estimate and 56 fF and 451 ps
+# of slew at SS once routed, so at the top each partition output whose net already takes 60%
+# of its capacitance limit gets a buffer beside its pin, and repair then sees a cell of the
+# top as the driver. insert_buffer legalizes through the detailed placer, which crashes
+# (SIGFPE in pointOffMacro) until it has run once in the session.
+if {$level eq "top"} {
+  detailed_placement
+  buffer_partition_outputs 0.6
+  estimate_parasitics -placement
+}
 repair_design
 
 # legalization

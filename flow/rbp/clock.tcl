@@ -69,15 +69,18 @@ proc sta_pin {iterm} {
 # leaf balance
 # The tree builder reaches the south strip through one long branch, whose wire repair adds
 # three buffers, and the leaves' clock inputs spread over 150 ps at SS. Each leaf more than
-# 15 ps ahead of the latest tenth gets BUFx4 stages ahead of its first stage.
+# 15 ps ahead of the latest one gets BUFx4 stages ahead of its first stage. Balanced to the
+# latest tenth instead, the header response store's leaves at the south edge stayed 60 ps
+# late, and at sign-off its port registers came 100 ps after the mean and its return data
+# missed hold by 16 ps at FF.
 proc leaf_input {first} {
   return [$first findITerm [expr {[string match ICG* [[$first getMaster] getName]] ? "CLK" : "A"}]]
 }
 set leaf_firsts [concat $leaf_gates $leaf_stages]
 set arrivals [lsort -real [lmap first $leaf_firsts {get_property [sta_pin [leaf_input $first]] arrival_max_rise}]]
-set leaf_goal [lindex $arrivals [expr {[llength $arrivals] * 9 / 10}]]
+set leaf_goal [lindex $arrivals end]
 set leaf_pads 0
-for {set round 0} {$round < 3} {incr round} {
+for {set round 0} {$round < 4} {incr round} {
   set count 0
   foreach first $leaf_firsts {
     set arrival [get_property [sta_pin [leaf_input $first]] arrival_max_rise]

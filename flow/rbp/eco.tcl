@@ -36,8 +36,10 @@ read_extraction
 # As in the partitions' routed rounds, setup is repaired by sizing, threshold swaps and pin
 # swaps only (buffer removal crashed the slice's setup repair, and rebuffering stopped XTA's
 # third round at RSZ-0074), and a pin over the slew limit at the end of a long wire gets a
-# buffer half way along it.
+# buffer half way along it. Repair leaves a net that a partition drives alone, so a partition
+# output near its capacitance limit gets a buffer beside its pin first.
 repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_gate_cloning -skip_buffering
+buffer_partition_outputs 0.95
 repair_design -slew_margin 10 -cap_margin 10
 split_slow_wires BUFx4f_ASAP7_75t_L
 repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_gate_cloning -skip_buffering

@@ -30,9 +30,11 @@ set east_x [expr {$west_x + $slice_width + $spine_width}]
 set spine_centre [expr {$west_x + $slice_width + $spine_width / 2}]
 puts [format "die %.3f x %.3f um, spine centre at x = %.3f um" $die_width $die_height $spine_centre]
 
-# The rows stop one row short of the north and south edges, as in the partitions.
+# The rows stop two rows short of the north and south edges. With one row, as in the
+# partitions, the outermost rails ran under the ports' pins, the grid dropped the stacked vias
+# there, and the north rail, fed from its west end alone, dropped 57 mV (8.1%) at the east end.
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
+  -core_area [list 0 [expr {2 * $row_height}] $die_width [expr {$die_height - 2 * $row_height}]]
 source $platform/openRoad/make_tracks.tcl
 
 # partitions

@@ -31,6 +31,9 @@ set grt_adjustments {M2 0.5 M3 0.3 M4-M5 0.15 M6-M7 0.0}
 set grt_options {-congestion_iterations 10 -allow_congestion -verbose}
 set grt_incremental 0
 
+# routed ECO round: every signal net routed again from its guides
+set eco_route_all 1
+
 # power grid
 set pdn_grid flow/rbp/pdn.tcl
 set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
