@@ -34,22 +34,26 @@ if {[info exists ::env(FLOW_ECO_UNTIL_CLEAN)] && [eco_clean]} {
 
 # ECO round
 # FLOW_ECO=0 leaves the edits out, for a first pass that must finish in a set time.
+# A level that sets eco_route_all routes every signal net again: the round's edits run without
+# the incremental global router, and a full global route gives every net its guides. The top's
+# round on the changed nets alone stopped at a pin without access (DRT-1231) 3 minutes in,
+# with 1,028 markers made, and every later attempt started from those: the third left 3,468
+# markers that 60 iterations did not move. With the incremental router running, removing a
+# delay cell stopped the round (GRT-0703).
+set route_all [expr {[info exists eco_route_all] && $eco_route_all}]
 set before [eco_snapshot]
-global_route -start_incremental -allow_congestion
+if {!$route_all} {
+  global_route -start_incremental -allow_congestion
+}
 if {![info exists ::env(FLOW_ECO)] || $::env(FLOW_ECO) ne "0"} {
   source flow/$block/eco.tcl
 }
 eco_place $before
 set nets [eco_changed_nets $before]
-destroy_wires $nets
-global_route -end_incremental -allow_congestion
-report_stage 6_0_eco
-
-# A level that sets eco_route_all routes every signal net again from its guides. The top's
-# round with only the changed nets stopped at a pin without access (DRT-1231) 3 minutes in,
-# with 1,028 markers made, and every later attempt started from those: the third left 3,468
-# markers that 60 iterations did not move.
-if {[llength $nets] > 0 && [info exists eco_route_all] && $eco_route_all} {
+if {!$route_all} {
+  destroy_wires $nets
+  global_route -end_incremental -allow_congestion
+} elseif {[llength $nets] > 0} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -58,7 +62,12 @@ if {[llength $nets] > 0 && [info exists eco_route_all] && $eco_route_all} {
   }
   puts "eco: every signal net routed again, [llength $nets] nets"
   destroy_wires $nets
+  foreach {layers value} $grt_adjustments {
+    set_global_routing_layer_adjustment $layers $value
+  }
+  global_route {*}$grt_options -congestion_report_file $build_dir/reports/congestion_eco.rpt
 }
+report_stage 6_0_eco
 if {[llength $nets] > 0} {
   eco_detailed_route $build_dir/reports/eco_drc.rpt 5
 }

@@ -31,7 +31,7 @@ set grt_adjustments {M2 0.5 M3 0.3 M4-M5 0.15 M6-M7 0.0}
 set grt_options {-congestion_iterations 10 -allow_congestion -verbose}
 set grt_incremental 0
 
-# routed ECO round: every signal net routed again from its guides
+# routed ECO round: every signal net routed again
 set eco_route_all 1
 
 # power grid
