@@ -10,7 +10,6 @@ file mkdir $views_dir
 set lef $views_dir/$block.lef
 write_abstract_lef -bloat_occupied_layers $lef.full
 lassign [ord::get_die_area] x0 y0 x1 y1
-set db_block [ord::get_db_block]
 set m6 [[ord::get_db_tech] findLayer M6]
 
 # M6 pin edges
@@ -21,70 +20,7 @@ set m6 [[ord::get_db_tech] findLayer M6]
 # shapes is obstructed across the whole edge region and joined to its strip, so that the top
 # sees no piece of a wire or via pad. As single shapes, the via
 # pads' corners left the top's router with 2,264 M6 end-of-line keepout markers.
-set strip_x0 $x0
-set strip_x1 $x1
-foreach term [$db_block getBTerms] {
-  if {[$term getSigType] in {POWER GROUND}} {
-    continue
-  }
-  foreach bpin [$term getBPins] {
-    foreach box [$bpin getBoxes] {
-      if {[$box getTechLayer] ne $m6} {
-        continue
-      }
-      if {abs([ord::dbu_to_microns [$box xMax]] - $x1) < 0.001} {
-        set strip_x1 [expr {$x1 - $m6_pin_access_depth}]
-      } elseif {abs([ord::dbu_to_microns [$box xMin]] - $x0) < 0.001} {
-        set strip_x0 [expr {$x0 + $m6_pin_access_depth}]
-      }
-    }
-  }
-}
-
-# M6 boxes of the partition's wires, vias and straps
-proc m6_boxes {} {
-  set boxes {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      foreach swire [$net getSWires] {
-        foreach sbox [$swire getWires] {
-          if {[m6_shape $sbox]} {
-            lappend boxes [lmap value [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] {ord::dbu_to_microns $value}]
-          }
-        }
-      }
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set itr [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set path_shape [odb::dbWirePathShape]
-    $itr begin $wire
-    while {[$itr getNextPath $path]} {
-      while {[$itr getNextShape $path_shape]} {
-        set shape [$path_shape cget -shape]
-        if {[m6_shape $shape]} {
-          lappend boxes [lmap value [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {ord::dbu_to_microns $value}]
-        }
-      }
-    }
-  }
-  return $boxes
-}
-
-proc m6_shape {shape} {
-  if {![$shape isVia]} {
-    return [expr {[$shape getTechLayer] eq $::m6}]
-  }
-  set via [$shape getTechVia]
-  if {$via eq "NULL"} {
-    set via [$shape getBlockVia]
-  }
-  return [expr {$via ne "NULL" && ([$via getTopLayer] eq $::m6 || [$via getBottomLayer] eq $::m6)}]
-}
+lassign [m6_strip_ends] strip_x0 strip_x1
 
 proc inside {y intervals} {
   foreach interval $intervals {
@@ -96,10 +32,21 @@ proc inside {y intervals} {
 }
 
 # rows in use along each pin edge
+# Each M6 pin's row is in use too, as tall as an M5-M6 via pad on its track (54 nm), also
+# where the partition leaves the pin unconnected. The Global invalidate revision connects
+# fill_inv_global, which the base leaves open, by such a via, and its abstract must equal
+# the base's, on which the top was laid out.
+set via_pad_half 0.027
+set pin_rows {}
+foreach box [m6_pin_boxes] {
+  lassign $box bx0 by0 bx1 by1
+  set centre [expr {($by0 + $by1) / 2}]
+  lappend pin_rows [list $bx0 [expr {min($by0, $centre - $via_pad_half)}] $bx1 [expr {max($by1, $centre + $via_pad_half)}]]
+}
 set left_rows {}
 set right_rows {}
 if {$strip_x0 > $x0 || $strip_x1 < $x1} {
-  foreach box [m6_boxes] {
+  foreach box [concat [m6_boxes] $pin_rows] {
     lassign $box bx0 by0 bx1 by1
     set row [list $by0 $by1]
     if {$bx0 < $strip_x0} {

@@ -268,6 +268,88 @@ proc widen {intervals margin} {
   return $wider
 }
 
+# M6 at the pin edges
+# The abstract and the ECO route both take the slice's M6 pins and shapes from here, so
+# that the route keeps clear of exactly the rows that the abstract leaves open.
+proc m6_pin_boxes {} {
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set boxes {}
+  foreach term [[ord::get_db_block] getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$term getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box getTechLayer] eq $m6} {
+          lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+# Ends of the M6 strips, m6_pin_access_depth short of each edge with M6 pins
+proc m6_strip_ends {} {
+  lassign [ord::get_die_area] x0 y0 x1 y1
+  set strip_x0 $x0
+  set strip_x1 $x1
+  foreach box [m6_pin_boxes] {
+    if {abs([lindex $box 2] - $x1) < 0.001} {
+      set strip_x1 [expr {$x1 - $::m6_pin_access_depth}]
+    } elseif {abs([lindex $box 0] - $x0) < 0.001} {
+      set strip_x0 [expr {$x0 + $::m6_pin_access_depth}]
+    }
+  }
+  return [list $strip_x0 $strip_x1]
+}
+
+# M6 boxes of the partition's wires, vias and straps
+proc m6_boxes {} {
+  set m6 [[ord::get_db_tech] findLayer M6]
+  set boxes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[m6_shape $sbox $m6]} {
+            lappend boxes [lmap value [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] {ord::dbu_to_microns $value}]
+          }
+        }
+      }
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set itr [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    $itr begin $wire
+    while {[$itr getNextPath $path]} {
+      while {[$itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[m6_shape $shape $m6]} {
+          lappend boxes [lmap value [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {ord::dbu_to_microns $value}]
+        }
+      }
+    }
+  }
+  return $boxes
+}
+
+proc m6_shape {shape m6} {
+  if {![$shape isVia]} {
+    return [expr {[$shape getTechLayer] eq $m6}]
+  }
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getBlockVia]
+  }
+  return [expr {$via ne "NULL" && ([$via getTopLayer] eq $m6 || [$via getBottomLayer] eq $m6)}]
+}
+
 # Instances of one master, in name order (bank 0 first)
 proc instances_of {master} {
   set found {}
