@@ -215,12 +215,14 @@ proc split_slow_wires {buffer_cell} {
     if {![regexp {^\s*(\S+/\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} {
       continue
     }
-    set slash [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
+    # The report prints bus bits with bare brackets, which the database escapes and the
+    # timer reads as a pattern. Looked up by name, every such pin had been skipped, and the
+    # top's spine registers kept 666 ps of slew.
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {[llength $pin] != 1} {
       continue
     }
-    set load [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    set load [sta::sta_to_db_pin $pin]
     if {$load eq "NULL" || ![$load isInputSignal] || [$load getNet] eq "NULL"} {
       continue
     }
@@ -232,7 +234,7 @@ proc split_slow_wires {buffer_cell} {
     lassign [$driver getAvgXY] ok driver_x driver_y
     set x [ord::dbu_to_microns [expr {($load_x + $driver_x) / 2}]]
     set y [ord::dbu_to_microns [expr {($load_y + $driver_y) / 2}]]
-    insert_buffer -buffer_cell $buffer_cell -load_pins [list [get_pins $name]] -location [list $x $y] \
+    insert_buffer -buffer_cell $buffer_cell -load_pins [list $pin] -location [list $x $y] \
       -buffer_name eco_wire_$split -net_name eco_wire_net_$split
     incr split
   }

@@ -30,6 +30,19 @@ repair_timing -hold -hold_margin 10
 mend_hold 10 2
 read_extraction
 
+# port input hold
+# Sign-off read the host inputs into XTA 25 ps worse at FF than this round did (92 endpoints
+# at -12.1 ps, which the round had read at +12.6 ps), since its port budgets count from the
+# mean clock arrival of a session with one corner, and the flow's session holds two. Paths
+# from the top's inputs are mended to a margin of 40 ps.
+set port_ends {}
+foreach end [find_timing_paths -from [all_inputs] -path_delay min -slack_max 40 -group_path_count 5000 -endpoint_path_count 1] {
+  lappend port_ends [get_full_name [get_property $end endpoint]]
+}
+puts "port input endpoints under 40 ps of hold slack: [llength [lsort -unique $port_ends]]"
+mend_hold 40 2 [lsort -unique $port_ends]
+read_extraction
+
 # setup and electrical
 # The partitions count as cell area, 87% of the top's core, so the round sets no utilization
 # cap (repair_design stopped at RSZ-0025 with the partitions' 70%).
