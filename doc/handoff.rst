@@ -126,7 +126,13 @@ that the level above repeats a net that loads the output beyond its budget.
 The partitions' LEF obstructs M1 to M6 over the whole outline, except for the
 reserved M6 bands, which are a third of the M6 tracks as a band of 3.6 um in
 every 10.8 um. The top routes the buses that cross a partition in those
-bands. The top's own LEF obstructs every layer up to M9.
+bands. Along an edge with M6 pins the M6 obstruction stops 10 um short of
+the edge, and in that region each row that holds a wire, via pad, strap or
+pin of the partition is obstructed across the region (a pin's row as tall as
+an M5-M6 via pad, also where the pin is left unconnected), with rows less
+than three tracks apart joined. The top routes to the M6 pins in the rows
+between. The Global invalidate revision of the slice has the same LEF as
+the base revision. The top's own LEF obstructs every layer up to M9.
 
 The SDC files are the project's sign-off constraints for each mode, as the
 timer reads them on the final database. Written out again, they hold every
@@ -330,9 +336,13 @@ have M1 and M2 rails and M5 and M6 straps, and their supply pins are the M6
 straps, which the pin order lists. The top drops M7 straps onto those pins
 and carries an M8 and M9 mesh above them. We assume that the package feeds
 the mesh from bumps on a regular grid, one every 43.2 um in both directions
-for each rail, with VSS offset from VDD by half a pitch. The top's sign-off
-configuration lists the feed points (84 for VDD and 66 for VSS). A real bump
-map will differ.
+for each rail, with VSS offset from VDD by half a pitch, each on a 16 um pad
+over one M9 strap of its net. The top's sign-off configuration lists the
+feed points, eleven along the strap under each pad (924 for VDD and 792 for
+VSS on the 282.096 x 522.72 um die, written by ``scripts/bump_sources.py``
+from the top's DEF). A real bump map will differ. The top's rows stop two rows short
+of the north and south edges, so that the outermost rails lie clear of the
+port pins and keep their stacked vias to the M7 straps.
 
 The specification's 3% static IR drop (21 mV at 0.7 V) is shared out between
 the levels, whose drops add.

@@ -777,11 +777,12 @@ for the spine buses that cross (the ring, doorbell and test nets). Partition
 grids have M1 and M2 rails and M5 and M6 straps, with M6 supply pins. The top
 grid has M7 straps down to the partitions' M6 pins and an M8 and M9 mesh. We
 assume the package feeds that mesh from bumps on a regular grid over the die:
-each rail has a bump every 43.2 um in both directions, over one of its own M9
-straps, and the VSS grid is offset from the VDD grid by half a pitch in both
-directions. That gives 84 feed points for VDD and 72 for VSS on the 282 x 523 um top, and
-the top's sign-off configuration lists them (``scripts/bump_sources.py``
-writes the list from the top's DEF). A real package will differ, so the top's IR-drop figure is
+each rail has a bump every 43.2 um in both directions, on a 16 um pad over
+one of its own M9 straps, and the VSS grid is offset from the VDD grid by
+half a pitch in both directions. That gives 84 bumps for VDD and 72 for VSS
+on the 282 x 523 um top, each fed at eleven points along its strap, and the
+top's sign-off configuration lists them (``scripts/bump_sources.py`` writes
+the list from the top's DEF). A real package will differ, so the top's IR-drop figure is
 an estimate until the bump map is known.
 
 Clocking
