@@ -356,23 +356,26 @@ the levels, whose drops add.
      - Measured
    * - top (bumps to the partitions' M6 pins)
      - 2.0%, 14 mV
-     -
-     - no routed top yet
+     - the partitions' own sign-off powers
+     - 2.20% (VDD) and 2.26% (VSS) at 160.7 mW, top sign-off of pass 7 (open)
    * - slice (M6 pins to the M1 rails)
      - 1.0%, 7 mV
      - 3.0 mW per ``fakeram_256x128``
-     - 0.56% at 28.7 mW (TT), slice sign-off of pass 5 after its ECO round
+     - 0.56% at 28.6 mW (TT), slice sign-off of pass 6
    * - XTA
      - 1.0%, 7 mV
      - 3.0 mW per ``fakeram7_64x256``, 1.5 mW per ``fakeram_256x64`` and
        ``fakeregfile_128x64``
-     - 0.58%, XTA sign-off of pass 4
+     - 0.68% at 41.4 mW (TT), XTA sign-off of pass 6 after its fourth ECO
+       round
 
 Each figure comes from the IR-drop check of the level's own sign-off run
-(run records *Slice clock structure with leaf clock gates* and *XTA in pass
-4: edge pins on M5 and edits at global route*). The figures of the handed
-over databases are those of their sign-off runs, which are recorded in
-``runs/``.
+(run records *Slice pass 6: kept compare nets and room for the Global ECO*,
+*XTA pass 6: chains along the clock tree* and *The top in
+passes 6 and 7*). The drops of the levels add: taken at their worst, the
+top's 2.26% and XTA's 0.68% make 2.94% of the specification's 3%, while the
+top alone is over its 2% share. The figures of the handed over databases
+are those of their sign-off runs, which are recorded in ``runs/``.
 
 Revisions
 ---------
@@ -425,9 +428,10 @@ In the hand-off the revisions differ as follows.
 Open items
 ----------
 
-The engine is not signed off. The slice passes sign-off in its base
-revision (pass 6); XTA, the top and the Global invalidate revision do not,
-so ``make handoff`` does not yet produce a complete set of folders. The rows
+The engine is not signed off. The slice and XTA pass sign-off in both
+revisions (pass 6); the top fails in both on slack, slew and its IR-drop
+share (pass 7), so its folders hold views of a database that is not signed
+off. The rows
 that stay open, each with its figure and cause, are listed in
 ``signoff/pending`` and in the README.
 

@@ -221,3 +221,31 @@ Setup slack is +1.6 ps at SS and hold slack +4.9 ps at FF.
 With that row removed, the same sign-off run again (``signoff run -j 4``,
 about 30 min) gives ``SIGNOFF PASS rqs_eco`` with 28 checks passed, at the
 same setup (+1.6 ps) and hold (+4.9 ps) slack.
+
+Abstract of the revision
+------------------------
+
+The top's revision (``rbp_eco``), the pass 5 top on the revision's slice
+views, failed its macros check on one M6 row: the revision connects
+``fill_inv_global``, which the base leaves open, and its route put an M6
+wire and an M5-M6 via pad (126.453 to 126.507 um) in a row of the pin edge
+region that the base abstract left to the top. Any connection to that M6
+pin puts a shape in its row. Two changes close it (0658449):
+
+* The slice abstract takes each M6 pin's row as in use, as tall as an M5-M6
+  via pad on its track (54 nm), connected or not. The base abstract gains
+  six rectangles (271 in all), so the top was laid out again on it (pass 7,
+  ``runs/top_fifth.rst``).
+* The revision's route obstructs, for its route only, every M6 row of the
+  pin edge region that the abstract leaves open, 72 nm clear of the shapes
+  and pins beside them (127 obstructions), and removes them before the
+  database is written.
+
+The revision's route stage ran again from its patched database with the
+obstructions (4 threads, 28 min 33 s, 18.6 GB; markers 1,484, 180, 149,
+14, 0), and its routed DEF is identical to the previous run's. The abstracts
+written by ``flow/lib/abstract.tcl`` from the base and the revision
+databases are identical, and sign-off of the revision gave ``SIGNOFF PASS
+rqs_eco`` (29 checks; setup +1.6 ps, hold +4.9 ps; 130 instances added, 14
+removed, none moved; 9 flops). The top's revision on pass 7 passes its
+macros check.

@@ -77,6 +77,10 @@ pass 4 global route, run I       rbp   global rt  +0.001   0.00     -19  374    
 pass 5 global route, 10 um rows  rbp   global rt  -0.017   -0.03    -22  3        --     2,954     top_fourth.rst
 pass 5 routed and extracted      rbp   final      -0.058   -0.40    +13  3        0      2,954     top_fourth.rst
 pass 5 sign-off (FAIL)           rbp   sign-off   -0.012   --       -17  3        0      2,954     top_fourth.rst
+pass 6 global route, edge rows   rbp   global rt  -0.014   -0.02    -5   0        --     --        top_fifth.rst
+pass 6 sign-off (FAIL)           rbp   sign-off   -0.006   --       -12  0        0      2,993     top_fifth.rst
+pass 7 global route, pin rows    rbp   global rt  -0.056   -0.36    -30  7        --     --        top_fifth.rst
+pass 7 sign-off (FAIL)           rbp   sign-off   -0.006   --       -12  7        0      3,020     top_fifth.rst
 ================================ ===== ========== ======== ======== ==== ======== ====== ========= =======================
 
 Hold (ps, worst of SS and FF) is not judged before the clock trees are

@@ -8,19 +8,19 @@ rbp,bench_sustained_end_ns,5032.5
 rbp,bench_sustained_miss_share,0.317
 rbp,bench_sustained_start_ns,3032.5
 rbp,bench_sustained_translation_latency_cycles,200.1
-rbp,cell_area_um2,2953.67
-rbp,core_area_um2,147305
+rbp,cell_area_um2,3020.06
+rbp,core_area_um2,147153
 rbp,die_area_um2,147457
 rbp,excepted_endpoints,48
 rbp,exceptions,11
-rbp,hold_slack_ns,-0.017305
-rbp,max_delays_ns,3.9012
+rbp,hold_slack_ns,-0.01177
+rbp,max_delays_ns,3.91015
 rbp,period_ns,1
-rbp,power_mw,4.67793
-rbp,setup_slack_ns,-0.011809
+rbp,power_mw,160.666
+rbp,setup_slack_ns,-0.006285
 rbp,synth_cells,14296
-rbp,timed_endpoints,20446
-rbp,wire_length_um,396978
+rbp,timed_endpoints,20448
+rbp,wire_length_um,405118
 rqs,bench_burst_buffers_per_cycle,2
 rqs,bench_consume_latency_cycles,10
 rqs,bench_cycles,9214
