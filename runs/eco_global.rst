@@ -247,5 +247,16 @@ obstructions (4 threads, 28 min 33 s, 18.6 GB; markers 1,484, 180, 149,
 written by ``flow/lib/abstract.tcl`` from the base and the revision
 databases are identical, and sign-off of the revision gave ``SIGNOFF PASS
 rqs_eco`` (29 checks; setup +1.6 ps, hold +4.9 ps; 130 instances added, 14
-removed, none moved; 9 flops). The top's revision on pass 7 passes its
-macros check.
+removed, none moved; 9 flops).
+
+The top's revision on pass 7 (``signoff run signoff/rbp_eco.toml -j 5``,
+87 min beside the base top's run) gave ``SIGNOFF FAIL rbp_eco`` with 25
+checks passing, among them macros, DRC, LVS, clocks and the level check (on
+the revision's slice and XTA runs). It fails on the base top's open items
+(slack, electrical and IR drop, with the same figures) and on ``frozen``,
+which stopped because its start database, the frozen top's, is the
+revision's final layout itself: the revision changes only the slice views
+and GDS under the top. As for XTA's revision, the configuration now has no
+``[frozen]`` table (a run of that check alone gives N/A); the full run was
+not repeated. Pending rows ``rbp_eco:slack``, ``rbp_eco:electrical`` and
+``rbp_eco:ir`` stand for the open items.

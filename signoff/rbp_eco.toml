@@ -13,11 +13,11 @@ synth = "build/synth/rbp/synth.v"
 odb = "build/eco/pd/rbp/6_final.odb"
 gds = "build/eco/pd/rbp/6_final.gds"
 
-# The slice's pins and outline are frozen, so the top's own cells, wires and
-# tree stay as they are and only the slice views change under them.
-[frozen]
-start = "build/pd/rbp/6_final.odb"
-keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
+# The slice's pins, outline and abstract are frozen, so the top's own cells,
+# wires and tree stay as they are and only the slice views and GDS change under
+# them. Its database is the frozen top's itself (make copies it), so, as for
+# XTA, there is no [frozen] table: the check stops on a start that is the
+# final layout itself.
 
 [[mode]]
 name = "func"
