@@ -140,12 +140,16 @@ $(addprefix early-,$(LEVELS)): early-%:
 	$(SIGNOFF) signoff/$*.toml --early $(EARLY_$*) $(if $(filter rbp,$*),-D views=$(VIEWS))
 early-rbp: $(PD_VIEWS)
 
-# Every level from its netlist to GDS and its full sign-off run, then the project's own
-# scripts on the final databases. Every step runs, and the target fails if any of them failed.
-# Steps in one group run side by side: the partitions' sign-off runs need no top, and the
-# top's flow needs only the partitions' views. The partitions' flows run two at a time inside
-# pd-partitions.
-SIGNOFF_GROUPS := pd-partitions signoff-rqs+signoff-xta+pd-top signoff-rbp handoff,handoff-check-bad+own-all+scan-shift+xcheck
+# Every level of both revisions from its netlist to GDS and its full sign-off run, then the
+# hand-off folders and the project's own scripts on the final databases. Every step runs, and
+# the target fails if any of them failed. Steps in one group run side by side: the partitions'
+# sign-off runs need no top, and the top's flow needs only the partitions' views. The
+# partitions' flows run two at a time inside pd-partitions. A revision's top is judged after
+# its partitions, whose sign-off folders its level check reads. The Global invalidate slice is
+# routed beside the top's sign-off rather than beside the top's route, which both take about
+# 20 GB.
+SIGNOFF_GROUPS := pd-partitions signoff-rqs+signoff-xta,signoff-xta-eco+pd-top \
+  signoff-rbp+eco-pd,signoff-rqs-eco,eco-top,signoff-rbp-eco handoff,handoff-check-bad+own-all+scan-shift+xcheck
 
 # $(call step_groups,LOG,GROUPS): groups in order, separated by spaces. In a group, queues
 # joined by + run side by side, and each queue's steps, joined by commas, run in order.
@@ -179,6 +183,14 @@ signoff-xta: $(PD)/xta/6_final.gds
 	$(SIGNOFF) signoff/xta.toml
 signoff-rbp: $(PD)/rbp/6_final.gds $(PD_VIEWS)
 	$(SIGNOFF) signoff/rbp.toml
+
+.PHONY: signoff-rqs-eco signoff-xta-eco signoff-rbp-eco
+signoff-rqs-eco: eco-pd
+	$(SIGNOFF) signoff/rqs_eco.toml
+signoff-xta-eco: $(PD)/xta/6_final.gds
+	$(SIGNOFF) signoff/xta_eco.toml
+signoff-rbp-eco: eco-top
+	$(SIGNOFF) signoff/rbp_eco.toml
 
 # CI: every step runs, and the run fails if any of them failed. The RTL checks share no files
 # with the flow, so the two queues run side by side.

@@ -97,6 +97,10 @@ $(PD)/%/6_final.odb: $(PD)/%/5_route.odb $(PD)/%/5_route.spef flow/lib/finish.tc
 	$(call flow_run,$*,flow/lib/eco_extract.tcl,6_extract,ss ff)
 	$(foreach round,$(ECO_ROUNDS_$*),$(call eco_round,$*,$(round)))
 
+# The final extraction writes the parasitics beside the final database.
+$(PD)/%/6_final.spef: $(PD)/%/6_final.odb
+	@test -f $@ || { echo "$@ was not written with $<"; exit 1; }
+
 # GDS: the final DEF with the cells' layouts and, at the top, the partitions' GDS. The kit's
 # SRAMs are abstracts with no layout.
 PD_CELL_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
