@@ -5,10 +5,12 @@ Chip integration receives the RBP engine as one hard block, the top ``rbp``,
 together with the views of its two partitions, the queue slice ``rqs``
 (placed four times) and the translation partition ``xta``. The engine ships
 in two revisions, the base revision and the Global invalidate revision, and
-every level is handed over in both. This document describes what each view
-holds, how it was made and what it assumes of the chip around it. Ports,
-fields and registers are given in *RBP engine interface*, and the design and
-its budgets in *RBP engine specification*.
+every level is handed over in both. The top is routed (top pass 7, run
+record *The top in passes 6 and 7*), so every folder holds the views of a
+final database. This document describes what each view holds, how it was
+made and what it assumes of the chip around it. Ports, fields and registers
+are given in *RBP engine interface*, and the design and its budgets in *RBP
+engine specification*.
 
 Folders
 -------
@@ -30,8 +32,41 @@ rebuilds all of it from the checkout.
    * - Global invalidate
      - ``global_invalidate/rqs``, ``global_invalidate/xta``,
        ``global_invalidate/rbp``
-     - the slice after the ECO round, the frozen XTA with the same files as
-       in ``base/xta``, and the frozen top with the ECO slice under it
+     - the slice after the Global invalidate ECO, the frozen XTA with the
+       same files as in ``base/xta``, and the frozen top with the ECO slice
+       under it
+
+The folders are built from these databases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folders
+     - Final database
+     - Sign-off run
+   * - ``base/rqs``
+     - slice pass 6
+     - ``SIGNOFF PASS rqs``
+   * - ``base/xta``, ``global_invalidate/xta``
+     - XTA pass 6 after its fourth ECO round
+     - ``SIGNOFF PASS xta``
+   * - ``base/rbp``
+     - top pass 7, on the views of the two partitions above
+     - ``SIGNOFF FAIL rbp``, open rows below
+   * - ``global_invalidate/rqs``
+     - the Global invalidate slice, its ECO stage on slice pass 6 with the
+       route that keeps out of the abstract's open M6 rows
+     - ``SIGNOFF PASS rqs_eco``
+   * - ``global_invalidate/rbp``
+     - top pass 7 with the revision slice's views and GDS under it
+     - ``SIGNOFF FAIL rbp_eco``, open rows below
+
+Each final database and partition view in a folder has the checksum that its
+level's sign-off run recorded for it. On these databases ``make handoff``
+(``THREADS=2``) ran 18 openroad sessions, two at a time: both modes'
+constraints for each level of each revision, and the top's abstract and its
+three timing models for each revision. It took 3 min 19 s. The partitions'
+abstracts and timing models are those that the top was built on.
 
 Each folder holds the files below, named after its level (``rqs`` in the
 examples).
@@ -140,6 +175,55 @@ budget as a number and name the reference register of each port delay, so
 they source no other file. Times are in ps and loads in fF. Each file ends
 with the mean clock arrival at the level's registers at SS as a comment.
 
+Views of the top
+~~~~~~~~~~~~~~~~
+
+The top's views come from its final database of top pass 7, and those of the
+Global invalidate revision from the same database with the revision slice's
+views under it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+     - Corner and mode
+   * - GDS
+     - the top's cells and wires, with the GDS of the four slices and XTA
+       merged in (205.3 MB)
+     -
+   * - Netlist
+     - the top's own cells, with ``u_rqs0`` to ``u_rqs3`` and ``u_xta`` as
+       instances of ``rqs`` and ``xta``, and chains 10 and 11 stitched
+     -
+   * - LEF
+     - outline of 282.096 x 522.72 um, 1,222 signal pins (621 inputs, 601
+       outputs) on M4 to M7 at the edges, VDD and VSS on M9, and M1 to M9
+       obstructed over the whole die
+     -
+   * - Liberty
+     - timing model of the top with the partitions' views at the same corner
+       under it, on the top's extracted parasitics. Every port of *RBP
+       engine interface* (Top ports) is in it with its direction and width.
+     - SS, TT or FF, one corner in each session; functional, with scan
+       enable free
+   * - SPEF
+     - the top's own nets. Each partition's parasitics are in its own
+       folder.
+     - the kit's one RC corner
+   * - SDC
+     - the top's sign-off constraints of each mode, with the port budgets
+       below
+     - every corner; ``func`` or ``shift``
+
+The Liberty view gives each of the 601 outputs its SDC load as its
+capacitance limit, 10 fF on the consume channels and 5 fF elsewhere. A port
+wired to a partition is timed on the partition's view, so its arcs include
+that partition's insertion delay and its path to or from its register. The
+two revisions give the same LEF, pin order and SDC files. Their Liberty views
+differ on ``core_clk`` and the scan chains that run through the slices, by
+at most 1.3 ps on an arc, and in the area (hand-off build on top pass 7).
+
 Pin order
 ~~~~~~~~~
 
@@ -169,9 +253,12 @@ each edge from its west or south end.
 
 The supply pins follow in a second list, one line for each strap on the
 pin's top layer, with its orientation, length and centre. The rails on M1
-and M2 that end at the outline are left out. A slice has all its signal pins
-on its east edge on M4 and M6, so an east slice, placed MY, presents them on
-its west edge in the top.
+and M2 that end at the outline are left out, and so are the short stubs that
+the abstract repeats at each end of a strap. The top lists 13 M9 straps for
+each of VDD and VSS, 1.6 um wide across the die's full height at a pitch of
+21.6 um, the first centred at x = 4.0 um (VSS) and 7.2 um (VDD). A slice has
+all its signal pins on its east edge on M4 and M6, so an east slice, placed
+MY, presents them on its west edge in the top.
 
 Placement in the top
 --------------------
@@ -209,15 +296,15 @@ so that every slice's pins face the spine.
      - 5.040, 424.128
      - R0
 
-The top's floorplan script derives these origins from the partitions'
-outlines and puts them on the M4 and M6 pin tracks of the slices and the M3
-and M5 pin tracks of XTA. With the slice's frozen outline of 130.032 x
-190.08 um and XTA's outline of 271.998 x 95.04 um from its latest views, it
-gives the origins above in a die of 282.096 x 522.72 um, as the top's
-placement on those views shows. No routed top exists yet, so the top's LEF
-and GDS in the hand-off hold the final figures.
+The origins are those of the partitions' fixed instances in the final DEF
+of top pass 7, in a die of 282.096 x 522.72 um, and the revision's top places
+them alike. The top's floorplan script derives them from the partitions'
+outlines, the slice's frozen 130.032 x 190.08 um and XTA's 271.998 x 95.04 um,
+and puts them on the M4 and M6 pin tracks of the slices and the M3 and M5 pin
+tracks of XTA.
 
-The top's ports sit on its edges by interface.
+The top's ports sit on its edges by interface. The pin counts are those of
+the top's pin order (top pass 7).
 
 .. list-table::
    :header-rows: 1
@@ -225,20 +312,25 @@ The top's ports sit on its edges by interface.
    * - Edge
      - Ports
      - Layers
+     - Pins
    * - north
      - host interface (``dr_``, ``tr_``, ``inv_``) above XTA's pins, and
        ``db_``, ``core_clk`` and ``core_rst_n`` over the spine's north end
-     - layer of the XTA pin below (host), M7
+     - layer of the XTA pin below (host, M5 throughout), M7
+     - 812 and 36
    * - south
      - consume channels (``cons_``) at the spine
      - M5 and M7
+     - 278
    * - west
      - register ring (``rr_``), ``ring_clk`` and ``ring_rst_n``, in the
        channel between ``u_rqs0`` and ``u_rqs2``
      - M4 and M6
+     - 70
    * - east
      - scan (``scan_``), in the channel between ``u_rqs1`` and ``u_rqs3``
      - M4 and M6
+     - 26
 
 Port budgets
 ------------
@@ -320,13 +412,38 @@ balances its own spine registers to the partitions' insertion delay. The
 views assume no source latency.
 
 The insertion delay of each level is in its Liberty views, in the arcs from
-its clock pins, and the mean clock arrival at its registers at SS is the
-last comment of each of its SDC files. The port delays of the level's SDC
-count from that mean. The top's figures depend on the routed top, which does
-not exist yet, so the top's SDC files in the hand-off hold them. At global
-route in its leaf clock gate run, the slice's core registers arrived between
-299 and 367 ps at SS (run record *Slice clock structure with leaf clock
-gates*).
+its clock pins. The port delays of the level's SDC count from the mean clock
+arrival at its registers, which its sign-off run reports at each corner, and
+the SDC files end with the figure at SS as a comment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``core_clk`` at SS, TT, FF
+     - ``ring_clk`` at SS, TT, FF
+     - Run
+   * - top
+     - 595.2, 469.1, 400.1 ps
+     - 314.9, 243.6, 203.8 ps
+     - top pass 7 sign-off (the revision's run gives the same)
+   * - slice
+     - 284.8, 210.6, 170.4 ps
+     - 83.6, 61.2, 49.0 ps
+     - slice pass 6 sign-off
+   * - slice, Global invalidate
+     - 284.7, 210.4, 170.1 ps
+     - 83.6, 61.2, 49.0 ps
+     - sign-off of the revision's rerouted slice
+   * - XTA
+     - 267.7, 199.7, 162.6 ps
+     - 98.9, 74.6, 61.3 ps
+     - XTA pass 6 sign-off after its fourth ECO round
+
+The top's port budgets assume that the logic outside sees each clock edge
+when the top's registers do, on average. The chip's tree therefore has to
+bring ``core_clk`` to the engine's pin about 595 ps, and ``ring_clk`` about
+315 ps, ahead of the registers at the far end of the ports at SS.
 
 Power
 -----
@@ -334,15 +451,16 @@ Power
 The engine has one supply, VDD and VSS, at 0.7 V typical. The partitions
 have M1 and M2 rails and M5 and M6 straps, and their supply pins are the M6
 straps, which the pin order lists. The top drops M7 straps onto those pins
-and carries an M8 and M9 mesh above them. We assume that the package feeds
-the mesh from bumps on a regular grid, one every 43.2 um in both directions
-for each rail, with VSS offset from VDD by half a pitch, each on a 16 um pad
-over one M9 strap of its net. The top's sign-off configuration lists the
-feed points, eleven along the strap under each pad (924 for VDD and 792 for
-VSS on the 282.096 x 522.72 um die, written by ``scripts/bump_sources.py``
-from the top's DEF). A real bump map will differ. The top's rows stop two rows short
-of the north and south edges, so that the outermost rails lie clear of the
-port pins and keep their stacked vias to the M7 straps.
+and carries an M8 and M9 mesh above them, and its own supply pins are the M9
+straps. We assume that the package feeds the mesh from bumps on a regular
+grid, one every 43.2 um in both directions for each rail, with VSS offset
+from VDD by half a pitch, each on a 16 um pad over one M9 strap of its net.
+The top's sign-off configuration lists the feed points, eleven along the
+strap under each pad (924 for VDD and 792 for VSS on the 282.096 x 522.72 um
+die, written by ``scripts/bump_sources.py`` from the top's DEF). A real bump
+map will differ. The top's rows stop two rows short of the north and south
+edges, so that the outermost rails lie clear of the port pins and keep their
+stacked vias to the M7 straps.
 
 The specification's 3% static IR drop (21 mV at 0.7 V) is shared out between
 the levels, whose drops add.
@@ -415,15 +533,16 @@ In the hand-off the revisions differ as follows.
    * - Level
      - Global invalidate revision
    * - ``rqs``
-     - every view from the slice after the ECO round, which adds nine flops
-       and about 100 gates on the frozen layout. The pins and outline are
-       the same, so the pin order is the same as in the base revision.
+     - every view from the slice after the ECO stage, which adds 130
+       instances, among them nine flops, and removes 14 on the frozen layout.
+       The pins and outline are the same, and so are the LEF and the pin
+       order.
    * - ``xta``
      - the base revision's files
    * - ``rbp``
-     - the frozen top's netlist, parasitics and constraints. The GDS takes
-       the ECO slice's GDS, and the Liberty views are written over the ECO
-       slice's views.
+     - the frozen top's netlist, parasitics, LEF, pin order and
+       constraints. The GDS takes the ECO slice's GDS, and the Liberty
+       views are written over the ECO slice's views.
 
 Open items
 ----------
@@ -431,14 +550,44 @@ Open items
 The engine is not signed off. The slice and XTA pass sign-off in both
 revisions (pass 6); the top fails in both on slack, slew and its IR-drop
 share (pass 7), so its folders hold views of a database that is not signed
-off. The rows
-that stay open, each with its figure and cause, are listed in
-``signoff/pending`` and in the README.
+off. These rows stay open in the pending list of sign-off
+(``signoff/pending``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Figure
+   * - ``rbp:slack``
+     - top pass 7: setup -6.3 ps at SS on one endpoint, the consume request
+       input ``cons_hdr_req_qid[0]`` into ``cons_hdr_req_ready``, and hold
+       -11.8 ps at FF on 18 doorbell inputs into ``slice_db_tail`` in both
+       modes
+   * - ``rbp:electrical``
+     - top pass 7: 37 pins over the 320 ps slew limit at SS, worst 546.3 ps
+       on north slice response data, and ``u_rqs1/cons_rsp_data[20]`` at
+       48.07 fF against its 48 fF budget
+   * - ``rbp:ir``
+     - top pass 7: static IR drop 2.20% on VDD (15.4 mV, at the slice clock
+       tap in the spine) and 2.26% on VSS (15.8 mV, at XTA) against the
+       top's 2% share
+   * - ``rbp_eco:slack``, ``rbp_eco:electrical``, ``rbp_eco:ir``
+     - the same figures as the base top's rows, from the pass 7 run of the
+       revision's top
+   * - ``flat_timing``
+     - the project's flat timing of top pass 7: setup -12 ps at SS on one
+       endpoint, hold -3 ps at FF on 16 endpoints (XTA fill data into the
+       top's ``fill_data`` registers), shift hold -2 ps at FF on 4
+       endpoints, and 5 crossing nets over 320 ps at SS, worst 379.2 ps
+   * - ``utilization``
+     - the project's utilization check: XTA pass 6 after its fourth ECO
+       round at 54.25% against the specification's 54%
 
 The top's Liberty views also lack what the partitions' views give for their
 tied outputs. A host output of the top that XTA ties (reserved bits of
 ``dr_req_data``, ``tr_req_data`` and ``inv_cpl_data``) has neither an arc
 nor a constant value in them, because the timing model follows a tie only
-through buffers and inverters of the level itself. A trial of the hand-off
-rules on the top's placed database found 105 such outputs. Their values are
-in XTA's Liberty views and in *RBP engine interface*.
+through buffers and inverters of the level itself. On top pass 7 there are
+105 such outputs in every corner's view, 16 bits of ``dr_req_data``, 57 of
+``tr_req_data`` and 32 of ``inv_cpl_data`` (hand-off build on top pass 7).
+Their values are in XTA's Liberty views and in *RBP engine interface*.

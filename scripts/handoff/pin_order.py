@@ -82,13 +82,17 @@ def main():
 
     # Supply pins are straps. Only those on the pin's top layer are listed, where the level
     # above connects; the rail ends on M1 and M2 are left out. The abstract gives each strap
-    # as its full length and a stub at each end, so shapes on one track are merged.
+    # as its full length and a stub at each end. The stubs are dropped, since each lies across
+    # its track and those along an edge would read as one more strap, and shapes on one track
+    # are merged.
     print("# supply straps on the top supply layer: name direction layer orientation length_um x_um y_um")
     for pin_name, pin in sorted(supplies):
         top_layer = max((rect[0] for rect in pin["rects"]), key=layer_number)
+        shapes = sorted({rect for rect in pin["rects"] if rect[0] == top_layer})
         tracks = {}
-        for layer, x0, y0, x1, y1 in pin["rects"]:
-            if layer != top_layer:
+        for layer, x0, y0, x1, y1 in shapes:
+            if any(other != (layer, x0, y0, x1, y1) and other[1] <= x0 and other[2] <= y0
+                   and other[3] >= x1 and other[4] >= y1 for other in shapes):
                 continue
             if x1 - x0 >= y1 - y0:
                 key = (layer, "horizontal", y0, y1)
