@@ -583,11 +583,10 @@ off. These rows stay open in the pending list of sign-off
      - the project's utilization check: XTA pass 6 after its fourth ECO
        round at 54.25% against the specification's 54%
 
-The top's Liberty views also lack what the partitions' views give for their
-tied outputs. A host output of the top that XTA ties (reserved bits of
-``dr_req_data``, ``tr_req_data`` and ``inv_cpl_data``) has neither an arc
-nor a constant value in them, because the timing model follows a tie only
-through buffers and inverters of the level itself. On top pass 7 there are
-105 such outputs in every corner's view, 16 bits of ``dr_req_data``, 57 of
-``tr_req_data`` and 32 of ``inv_cpl_data`` (hand-off build on top pass 7).
-Their values are in XTA's Liberty views and in *RBP engine interface*.
+A host output of the top that XTA ties (reserved bits of ``dr_req_data``,
+``tr_req_data`` and ``inv_cpl_data``) carries XTA's constant as its function
+in the top's Liberty views, as a tied output of a partition does in the
+partition's views: 105 outputs in every corner's view, 16 bits of
+``dr_req_data``, 57 of ``tr_req_data`` and 32 of ``inv_cpl_data`` (timing
+model of top pass 7 at SS with the partition constants followed). The
+hand-off folders of top pass 7 were built before this and lack them.

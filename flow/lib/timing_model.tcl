@@ -27,6 +27,23 @@ write_timing_model -library_name ${block}_$corner -cell_name $block $lib.full
 # Constant outputs
 # An output tied off in the netlist has no arc in the model, so the top would see it as an
 # unconstrained endpoint. The view states its value instead, as a tie cell's Liberty does.
+# At the top an output can also come straight from a partition output that its own view
+# states as constant (105 of XTA's request and completion data bits).
+set view_constants [dict create]
+foreach view $block_views {
+  set in [open $views_dir/${view}_$corner.lib]
+  set pin ""
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
+      continue
+    }
+    if {[regexp {^\s*function\s*:\s*"([01])"} $line -> value] && $pin ne ""} {
+      dict set view_constants $view $pin $value
+    }
+  }
+  close $in
+}
+
 proc tie_value {net} {
   set inverted 0
   while {$net ne "NULL"} {
@@ -40,7 +57,10 @@ proc tie_value {net} {
       return ""
     }
     set master [[[$driver getInst] getMaster] getName]
-    if {[string match TIELO* $master]} {
+    set term [[$driver getMTerm] getName]
+    if {[dict exists $::view_constants $master $term]} {
+      return [expr {$inverted ? 1 - [dict get $::view_constants $master $term] : [dict get $::view_constants $master $term]}]
+    } elseif {[string match TIELO* $master]} {
       return [expr {$inverted ? 1 : 0}]
     } elseif {[string match TIEHI* $master]} {
       return [expr {$inverted ? 0 : 1}]
