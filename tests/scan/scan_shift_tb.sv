@@ -51,6 +51,8 @@ module scan_shift_tb;
   int                seed;
   int unsigned       cycles;
   int unsigned       failed;
+  int unsigned       run;
+  bit                subset;
   logic              expected;
 
   initial begin
@@ -81,13 +83,26 @@ module scan_shift_tb;
       invert[chain] = chain_invert[0];
     end
     $fclose(fd);
+
+    // With +subset the file lists only this run's chains, and the others are left to a
+    // second run over the same netlist.
+    subset = $test$plusargs("subset");
     cycles = 0;
+    run = 0;
     foreach (length[c]) begin
+      if (length[c] == 0 && subset) begin
+        continue;
+      end
       if (length[c] == 0) begin
         $display("SCAN SHIFT FAIL: chain %0d has no length in %s", c, chain_file);
         $finish;
       end
       cycles = (length[c] + CHECKS > cycles) ? length[c] + CHECKS : cycles;
+      run++;
+    end
+    if (run == 0) begin
+      $display("SCAN SHIFT FAIL: no chain in %s", chain_file);
+      $finish;
     end
 
     seed = 32'h5ca7;
@@ -106,7 +121,7 @@ module scan_shift_tb;
       @(posedge core_clk);
       #1;
       for (int c = 0; c < CHAINS; c++) begin
-        if (k >= length[c] && k < length[c] + CHECKS) begin
+        if (length[c] != 0 && k >= length[c] && k < length[c] + CHECKS) begin
           word = pattern[k - length[c]];
           expected = word[c] ^ length[c][0] ^ invert[c];
           checked[c]++;
@@ -122,15 +137,18 @@ module scan_shift_tb;
     end
 
     for (int c = 0; c < CHAINS; c++) begin
+      if (length[c] == 0) begin
+        continue;
+      end
       $display("chain %0d: %0d flops, %0d checks, %0d mismatches", c, length[c], checked[c], mismatches[c]);
       if (mismatches[c] != 0 || checked[c] < CHECKS) begin
         failed++;
       end
     end
     if (failed == 0) begin
-      $display("SCAN SHIFT PASS: %0d chains, %0d shift cycles", CHAINS, cycles);
+      $display("SCAN SHIFT PASS: %0d chains, %0d shift cycles", run, cycles);
     end else begin
-      $display("SCAN SHIFT FAIL: %0d of %0d chains", failed, CHAINS);
+      $display("SCAN SHIFT FAIL: %0d of %0d chains", failed, run);
     end
     $finish;
   end
