@@ -15,6 +15,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set_repair_dont_use
 unset_dont_use [get_lib_cells HB*]
 
+# A level that routes every signal net again in its round (eco_route_all) drops the global
+# route guides saved with the database, since the round routes every net from a fresh global
+# route and the resizer would otherwise build buffer trees on the old one.
+set route_all [expr {[info exists eco_route_all] && $eco_route_all}]
+if {$route_all} {
+  foreach net [[ord::get_db_block] getNets] {
+    $net clearGuides
+  }
+  grt::clear_route_guides
+}
+
 # Routed nets are timed on their parasitics as extracted in a session of their own (see
 # eco_extract.tcl). The placement estimate goes in first, and it serves the nets that the
 # round adds or changes. A final database's fill goes first, since removing it after the
@@ -40,7 +51,6 @@ if {[info exists ::env(FLOW_ECO_UNTIL_CLEAN)] && [eco_clean]} {
 # with 1,028 markers made, and every later attempt started from those: the third left 3,468
 # markers that 60 iterations did not move. With the incremental router running, removing a
 # delay cell stopped the round (GRT-0703).
-set route_all [expr {[info exists eco_route_all] && $eco_route_all}]
 set before [eco_snapshot]
 if {!$route_all} {
   global_route -start_incremental -allow_congestion

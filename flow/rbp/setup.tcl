@@ -35,10 +35,13 @@ set grt_incremental 0
 set eco_route_all 1
 
 # power grid
+# The M8 and M9 straps repeat every 10.8 um. At 21.6 um pass 7 read 2.20% (VDD) and 2.26% (VSS)
+# of static drop against the top's 2%, and its placed design 1.97% and 2.26%; the same placed
+# cells on the 10.8 um grid read 1.40% and 1.50%.
 set pdn_grid flow/rbp/pdn.tcl
 set m7_strap {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
-set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
-set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set m8_strap {width 1.6 spacing 1.6 pitch 10.8 offset 4.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 10.8 offset 4.0}
 
 # scan: the top's own flops on chains 10 and 11; chains 0 to 9 run through the partitions
 set scan_chains {10 core_clk 11 ring_clk}
