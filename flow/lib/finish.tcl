@@ -7,7 +7,15 @@ source flow/lib/eco_clock.tcl
 
 # A second round starts from the first round's final database (FLOW_FINISH_FROM=6_final).
 set from [expr {[info exists ::env(FLOW_FINISH_FROM)] ? $::env(FLOW_FINISH_FROM) : "5_route"}]
-load_stage $build_dir/$from.odb
+# A final database holds the blocks' M6 boxes in their masters, where the global router also
+# takes away M7 over the blocks: a second top round that routed on one had 1.47 M M7 tracks
+# against 3.57 M, left 54,592 overflows and took the core clock trunk from 205 to 638 um.
+# A later round of a level with blocks starts from the final database as the router saw it.
+if {$from ne "5_route" && [llength $block_views] > 0} {
+  load_stage $build_dir/${from}_routing.odb
+} else {
+  load_stage $build_dir/$from.odb
+}
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
@@ -88,6 +96,7 @@ global_connect
 check_placement -verbose
 
 if {[llength $block_views] > 0} {
+  write_db $build_dir/6_final_routing.odb
   restore_block_obstructions
 }
 
