@@ -86,8 +86,10 @@ $(PD)/%/5_route.spef: $(PD)/%/5_route.odb flow/lib/eco_extract.tcl
 ECO_ROUNDS_xta := 2 3 4
 # The top's round routes every signal net again, and on pass 7 its reroute took 37 pins over the
 # slew limit (north slice response nets, 546 ps at worst) that its repair had read within it. A
-# second round repairs on the rerouted parasitics.
-ECO_ROUNDS_rbp := 2
+# second round repairs on the rerouted parasitics. Pass 8's second round routed with the blocks'
+# M6 boxes in their masters and came out worse than its first, so the top takes none until a
+# second round from the routing database has run.
+ECO_ROUNDS_rbp :=
 define eco_round
 	$(call flow_run,$(1),flow/lib/finish.tcl,6_final_$(2),ss ff,FLOW_FINISH_FROM=6_final FLOW_ECO_UNTIL_CLEAN=1)
 	$(call flow_run,$(1),flow/lib/eco_extract.tcl,6_extract_$(2),ss ff)

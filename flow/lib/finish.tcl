@@ -23,11 +23,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set_repair_dont_use
 unset_dont_use [get_lib_cells HB*]
 
-# A level that routes every signal net again in its round (eco_route_all) drops the global
-# route guides saved with the database, since the round routes every net from a fresh global
-# route and the resizer would otherwise build buffer trees on the old one.
+# A later round of a level that routes every signal net again (eco_route_all) drops the
+# global route guides saved with the database, since the round routes every net from a fresh
+# global route and the resizer would otherwise build buffer trees on the old one.
 set route_all [expr {[info exists eco_route_all] && $eco_route_all}]
-if {$route_all} {
+if {$route_all && $from ne "5_route"} {
   foreach net [[ord::get_db_block] getNets] {
     $net clearGuides
   }

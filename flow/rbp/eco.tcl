@@ -96,12 +96,14 @@ repair_timing -setup -setup_margin 5 -skip_buffer_removal -skip_gate_cloning -sk
 # pin buffer to its loads, within the limit on the estimate) and one slice output to 0.07 fF
 # over its 48 fF budget, so outputs over 80% of their limit get the buffer and longer wires
 # are cut at 150 um.
-# In the second round repair_design stopped at RSZ-0074 when it followed the setup repair
+# In a second round repair_design stopped at RSZ-0074 when it followed the setup repair
 # directly (a buffer tree built on a global route that no longer reached all the pins of a
 # net changed earlier in the round). With the estimate and the extraction read again first
-# it ran through, so they go in here, and a net that still stops it is held as it is for
-# the repair's length.
-read_extraction
+# it ran through, so a later round reads them here, and a net that still stops the repair is
+# held as it is for the repair's length.
+if {$from ne "5_route"} {
+  read_extraction
+}
 buffer_partition_outputs 0.80
 set held {}
 while {1} {
