@@ -5,9 +5,9 @@ Chip integration receives the RBP engine as one hard block, the top ``rbp``,
 together with the views of its two partitions, the queue slice ``rqs``
 (placed four times) and the translation partition ``xta``. The engine ships
 in two revisions, the base revision and the Global invalidate revision, and
-every level is handed over in both. The top is routed (top pass 7, run
-record *The top in passes 6 and 7*), so every folder holds the views of a
-final database. This document describes what each view holds, how it was
+every level is handed over in both. The top is routed (top pass 8, run
+record *The top in pass 8*), so every folder holds the views of a final
+database. This document describes what each view holds, how it was
 made and what it assumes of the chip around it. Ports, fields and registers
 are given in *RBP engine interface*, and the design and its budgets in *RBP
 engine specification*.
@@ -51,22 +51,29 @@ The folders are built from these databases.
      - XTA pass 6 after its fourth ECO round
      - ``SIGNOFF PASS xta``
    * - ``base/rbp``
-     - top pass 7, on the views of the two partitions above
-     - ``SIGNOFF FAIL rbp``, open rows below
+     - top pass 8 after its first routed round, on the views of the two
+       partitions above
+     - ``SIGNOFF FAIL rbp``, open on slack and electrical (rows below)
    * - ``global_invalidate/rqs``
      - the Global invalidate slice, its ECO stage on slice pass 6 with the
        route that keeps out of the abstract's open M6 rows
      - ``SIGNOFF PASS rqs_eco``
    * - ``global_invalidate/rbp``
-     - top pass 7 with the revision slice's views and GDS under it
-     - ``SIGNOFF FAIL rbp_eco``, open rows below
+     - top pass 8 after its first routed round, with the revision slice's
+       views and GDS under it
+     - ``SIGNOFF FAIL rbp_eco``, open on slack and electrical (rows
+       below)
 
 Each final database and partition view in a folder has the checksum that its
-level's sign-off run recorded for it. On these databases ``make handoff``
-(``THREADS=2``) ran 18 openroad sessions, two at a time: both modes'
-constraints for each level of each revision, and the top's abstract and its
-three timing models for each revision. It took 3 min 19 s. The partitions'
-abstracts and timing models are those that the top was built on.
+level's sign-off run recorded for it. A full ``make handoff`` runs 18
+openroad sessions, two at a time: both modes' constraints for each level of
+each revision, and the top's abstract and its three timing models for each
+revision. On top pass 8 the top's 12 sessions were run again, with
+``THREADS=2``, and took 1 min 44 s together with the copies, pin orders and
+checksums of all six folders. The partitions' constraints are those of the
+build on top pass 7, which ran all 18 sessions in 3 min 19 s on the same
+partition databases. The partitions' abstracts and timing models are those
+that the top was built on.
 
 Each folder holds the files below, named after its level (``rqs`` in the
 examples).
@@ -178,7 +185,7 @@ with the mean clock arrival at the level's registers at SS as a comment.
 Views of the top
 ~~~~~~~~~~~~~~~~
 
-The top's views come from its final database of top pass 7, and those of the
+The top's views come from its final database of top pass 8, and those of the
 Global invalidate revision from the same database with the revision slice's
 views under it.
 
@@ -190,7 +197,7 @@ views under it.
      - Corner and mode
    * - GDS
      - the top's cells and wires, with the GDS of the four slices and XTA
-       merged in (205.3 MB)
+       merged in (205.4 MB, 205.9 MB in the Global invalidate revision)
      -
    * - Netlist
      - the top's own cells, with ``u_rqs0`` to ``u_rqs3`` and ``u_xta`` as
@@ -222,7 +229,14 @@ wired to a partition is timed on the partition's view, so its arcs include
 that partition's insertion delay and its path to or from its register. The
 two revisions give the same LEF, pin order and SDC files. Their Liberty views
 differ on ``core_clk`` and the scan chains that run through the slices, by
-at most 1.3 ps on an arc, and in the area (hand-off build on top pass 7).
+at most 1.3 ps on an arc, and in the area (hand-off build on top pass 8).
+
+A host output of the top that XTA ties (reserved bits of ``dr_req_data``,
+``tr_req_data`` and ``inv_cpl_data``) carries XTA's constant as its function
+in the top's Liberty views, as a tied output of a partition does in the
+partition's views: 105 outputs in every corner's view of both revisions,
+16 bits of ``dr_req_data``, 57 of ``tr_req_data`` and 32 of
+``inv_cpl_data`` (hand-off build on top pass 8).
 
 Pin order
 ~~~~~~~~~
@@ -254,9 +268,9 @@ each edge from its west or south end.
 The supply pins follow in a second list, one line for each strap on the
 pin's top layer, with its orientation, length and centre. The rails on M1
 and M2 that end at the outline are left out, and so are the short stubs that
-the abstract repeats at each end of a strap. The top lists 13 M9 straps for
+the abstract repeats at each end of a strap. The top lists 26 M9 straps for
 each of VDD and VSS, 1.6 um wide across the die's full height at a pitch of
-21.6 um, the first centred at x = 4.0 um (VSS) and 7.2 um (VDD). A slice has
+10.8 um, the first centred at x = 4.0 um (VSS) and 7.2 um (VDD). A slice has
 all its signal pins on its east edge on M4 and M6, so an east slice, placed
 MY, presents them on its west edge in the top.
 
@@ -297,14 +311,14 @@ so that every slice's pins face the spine.
      - R0
 
 The origins are those of the partitions' fixed instances in the final DEF
-of top pass 7, in a die of 282.096 x 522.72 um, and the revision's top places
+of top pass 8, in a die of 282.096 x 522.72 um, and the revision's top places
 them alike. The top's floorplan script derives them from the partitions'
 outlines, the slice's frozen 130.032 x 190.08 um and XTA's 271.998 x 95.04 um,
 and puts them on the M4 and M6 pin tracks of the slices and the M3 and M5 pin
 tracks of XTA.
 
 The top's ports sit on its edges by interface. The pin counts are those of
-the top's pin order (top pass 7).
+the top's pin order (top pass 8).
 
 .. list-table::
    :header-rows: 1
@@ -424,9 +438,9 @@ the SDC files end with the figure at SS as a comment.
      - ``ring_clk`` at SS, TT, FF
      - Run
    * - top
-     - 595.2, 469.1, 400.1 ps
-     - 314.9, 243.6, 203.8 ps
-     - top pass 7 sign-off (the revision's run gives the same)
+     - 593.7, 466.8, 397.3 ps
+     - 312.0, 240.6, 200.8 ps
+     - top pass 8 sign-off
    * - slice
      - 284.8, 210.6, 170.4 ps
      - 83.6, 61.2, 49.0 ps
@@ -440,10 +454,14 @@ the SDC files end with the figure at SS as a comment.
      - 98.9, 74.6, 61.3 ps
      - XTA pass 6 sign-off after its fourth ECO round
 
+The shift SDC of the top's folders ends with 595.9 ps for ``core_clk`` at
+SS, where sign-off reports 593.7 ps in both modes; the difference was not
+looked into.
+
 The top's port budgets assume that the logic outside sees each clock edge
 when the top's registers do, on average. The chip's tree therefore has to
-bring ``core_clk`` to the engine's pin about 595 ps, and ``ring_clk`` about
-315 ps, ahead of the registers at the far end of the ports at SS.
+bring ``core_clk`` to the engine's pin about 594 ps, and ``ring_clk`` about
+312 ps, ahead of the registers at the far end of the ports at SS.
 
 Power
 -----
@@ -475,7 +493,8 @@ the levels, whose drops add.
    * - top (bumps to the partitions' M6 pins)
      - 2.0%, 14 mV
      - the partitions' own sign-off powers
-     - 2.20% (VDD) and 2.26% (VSS) at 160.7 mW, top sign-off of pass 7 (open)
+     - 1.95% (VDD, 13.6 mV) and 1.59% (VSS, 11.1 mV), top sign-off of
+       pass 8, passes
    * - slice (M6 pins to the M1 rails)
      - 1.0%, 7 mV
      - 3.0 mW per ``fakeram_256x128``
@@ -489,11 +508,11 @@ the levels, whose drops add.
 
 Each figure comes from the IR-drop check of the level's own sign-off run
 (run records *Slice pass 6: kept compare nets and room for the Global ECO*,
-*XTA pass 6: chains along the clock tree* and *The top in
-passes 6 and 7*). The drops of the levels add: taken at their worst, the
-top's 2.26% and XTA's 0.68% make 2.94% of the specification's 3%, while the
-top alone is over its 2% share. The figures of the handed over databases
-are those of their sign-off runs, which are recorded in ``runs/``.
+*XTA pass 6: chains along the clock tree* and *The top in pass 8*). The
+drops of the levels add. Taken at their worst, the top's 1.95% and XTA's
+0.68% make 2.63% of the specification's 3%, and the top stays within its 2%
+share. The figures of the handed over databases are those of their sign-off
+runs, which are recorded in ``runs/``.
 
 Revisions
 ---------
@@ -548,10 +567,10 @@ Open items
 ----------
 
 The engine is not signed off. The slice and XTA pass sign-off in both
-revisions (pass 6); the top fails in both on slack, slew and its IR-drop
-share (pass 7), so its folders hold views of a database that is not signed
-off. These rows stay open in the pending list of sign-off
-(``signoff/pending``).
+revisions (pass 6). The top fails in both on slack and slew (pass 8), so its
+folders hold views of a database that is not signed off, while its static IR
+drop is now within its share. These rows stay open in the pending list of
+sign-off (``signoff/pending``).
 
 .. list-table::
    :header-rows: 1
@@ -559,34 +578,25 @@ off. These rows stay open in the pending list of sign-off
    * - Row
      - Figure
    * - ``rbp:slack``
-     - top pass 7: setup -6.3 ps at SS on one endpoint, the consume request
-       input ``cons_hdr_req_qid[0]`` into ``cons_hdr_req_ready``, and hold
-       -11.8 ps at FF on 18 doorbell inputs into ``slice_db_tail`` in both
-       modes
+     - top pass 8 after its first routed round: setup -5.5 ps at SS on one
+       endpoint, ``u_xta/fill_l0_valid`` into the top's ``fill_data[58]``
+       (a crossing path from XTA's output register), and hold met at SS and
+       FF in both modes. Passes 5 to 8 each missed setup by 5.5 to 12 ps.
    * - ``rbp:electrical``
-     - top pass 7: 37 pins over the 320 ps slew limit at SS, worst 546.3 ps
-       on north slice response data, and ``u_rqs1/cons_rsp_data[20]`` at
-       48.07 fF against its 48 fF budget
-   * - ``rbp:ir``
-     - top pass 7: static IR drop 2.20% on VDD (15.4 mV, at the slice clock
-       tap in the spine) and 2.26% on VSS (15.8 mV, at XTA) against the
-       top's 2% share
-   * - ``rbp_eco:slack``, ``rbp_eco:electrical``, ``rbp_eco:ir``
-     - the same figures as the base top's rows, from the pass 7 run of the
+     - top pass 8: 32 pins over the 320 ps slew limit at SS, worst 402.9 ps
+       at ``_15522_/B2`` on north slice response data, and
+       ``u_rqs0/cons_rsp_data[44]`` at 48.4 fF against its 48 fF budget.
+       Both follow from the routed round's full reroute after its repair. A
+       second round from the routing database has not run.
+   * - ``rbp_eco:slack``, ``rbp_eco:electrical``
+     - the same figures as the base top's rows, from the pass 8 run of the
        revision's top
    * - ``flat_timing``
-     - the project's flat timing of top pass 7: setup -12 ps at SS on one
-       endpoint, hold -3 ps at FF on 16 endpoints (XTA fill data into the
-       top's ``fill_data`` registers), shift hold -2 ps at FF on 4
-       endpoints, and 5 crossing nets over 320 ps at SS, worst 379.2 ps
+     - the project's flat timing of top pass 8: func setup -13 ps at SS on 12
+       endpoints (the core reset synchronizer into 11 of XTA's registers,
+       and ``u_xta/fill_l0_valid`` into ``fill_data[58]``), hold met at SS
+       and FF in both modes, and 4 crossing nets over 320 ps at SS, worst
+       407.9 ps
    * - ``utilization``
      - the project's utilization check: XTA pass 6 after its fourth ECO
        round at 54.25% against the specification's 54%
-
-A host output of the top that XTA ties (reserved bits of ``dr_req_data``,
-``tr_req_data`` and ``inv_cpl_data``) carries XTA's constant as its function
-in the top's Liberty views, as a tied output of a partition does in the
-partition's views: 105 outputs in every corner's view, 16 bits of
-``dr_req_data``, 57 of ``tr_req_data`` and 32 of ``inv_cpl_data`` (timing
-model of top pass 7 at SS with the partition constants followed). The
-hand-off folders of top pass 7 were built before this and lack them.

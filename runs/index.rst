@@ -81,6 +81,9 @@ pass 6 global route, edge rows   rbp   global rt  -0.014   -0.02    -5   0      
 pass 6 sign-off (FAIL)           rbp   sign-off   -0.006   --       -12  0        0      2,993     top_fifth.rst
 pass 7 global route, pin rows    rbp   global rt  -0.056   -0.36    -30  7        --     --        top_fifth.rst
 pass 7 sign-off (FAIL)           rbp   sign-off   -0.006   --       -12  7        0      3,020     top_fifth.rst
+pass 8 first routed round        rbp   final      -0.016   -0.03    +5   5        0      --        top_sixth.rst
+pass 8 second round (not used)   rbp   final      --       --       --   54592    0      --        top_sixth.rst
+pass 8 sign-off (OPEN)           rbp   sign-off   -0.006   -0.01    +9   5        0      3,040     top_sixth.rst
 clock figures, final databases   all   final      --       --       --   --       --     --        clock_levels.rst
 ================================ ===== ========== ======== ======== ==== ======== ====== ========= =======================
 

@@ -8,19 +8,19 @@ rbp,bench_sustained_end_ns,5032.5
 rbp,bench_sustained_miss_share,0.317
 rbp,bench_sustained_start_ns,3032.5
 rbp,bench_sustained_translation_latency_cycles,200.1
-rbp,cell_area_um2,3020.06
+rbp,cell_area_um2,3040.03
 rbp,core_area_um2,147153
 rbp,die_area_um2,147457
 rbp,excepted_endpoints,48
 rbp,exceptions,11
-rbp,hold_slack_ns,-0.01177
-rbp,max_delays_ns,3.91015
+rbp,hold_slack_ns,0.009452
+rbp,max_delays_ns,3.90569
 rbp,period_ns,1
-rbp,power_mw,160.666
-rbp,setup_slack_ns,-0.006285
+rbp,power_mw,160.665
+rbp,setup_slack_ns,-0.005529
 rbp,synth_cells,14296
 rbp,timed_endpoints,20448
-rbp,wire_length_um,405118
+rbp,wire_length_um,403595
 rqs,bench_burst_buffers_per_cycle,2
 rqs,bench_consume_latency_cycles,10
 rqs,bench_cycles,9214
@@ -120,16 +120,16 @@ rbp_eco,bench_sustained_end_ns,5032.5
 rbp_eco,bench_sustained_miss_share,0.317
 rbp_eco,bench_sustained_start_ns,3032.5
 rbp_eco,bench_sustained_translation_latency_cycles,200.1
-rbp_eco,cell_area_um2,3020.06
+rbp_eco,cell_area_um2,3040.03
 rbp_eco,core_area_um2,147153
 rbp_eco,die_area_um2,147457
 rbp_eco,excepted_endpoints,48
 rbp_eco,exceptions,11
-rbp_eco,hold_slack_ns,-0.01177
-rbp_eco,max_delays_ns,3.91015
+rbp_eco,hold_slack_ns,0.009452
+rbp_eco,max_delays_ns,3.90569
 rbp_eco,period_ns,1
-rbp_eco,power_mw,160.696
-rbp_eco,setup_slack_ns,-0.006285
+rbp_eco,power_mw,160.695
+rbp_eco,setup_slack_ns,-0.005529
 rbp_eco,synth_cells,14296
 rbp_eco,timed_endpoints,20456
-rbp_eco,wire_length_um,405118
+rbp_eco,wire_length_um,403595
