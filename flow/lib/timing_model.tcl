@@ -13,16 +13,142 @@ if {[string index $stage 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
 
-# The top derates the view's arcs with its own OCV, so the view is written at nominal delay.
-unset_timing_derate
-set_clock_latency -source 0 [all_clocks]
+# The top derates the view's delay arcs with its own OCV, so the view is written at nominal
+# delay. Its setup and hold values are checks, which the top does not derate, and the model
+# gives them as scalars at one input transition. Flat timing of pass 8 read the core reset
+# into XTA 83 ps worse than the top's sign-off did through XTA's view: 50 ps came from the
+# 172 ps transition at the pin (the view assumed a sharp edge) and 35 ps from the derates on
+# XTA's own path and clock tree. So the model is written once for each of check_slews, and
+# each check becomes a table over the pin's transition, raised at each transition by the
+# slack that the pin's worst path loses when the derates go in (its OCV).
+set check_slews {0 40 80 160 320}
 if {$stage eq "6_final"} {
   read_spef $build_dir/6_final.spef
 } else {
   estimate_parasitics -placement
 }
+set_clock_latency -source 0 [all_clocks]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_full_name $port] ni $clock_ports} {
+    lappend data_inputs $port
+  }
+}
+
+# A port's slack is that of its worst path, as each path from an input starts at it.
+proc port_slacks {ports} {
+  set slacks [dict create]
+  foreach port $ports {
+    set max [get_property $port slack_max]
+    set min [get_property $port slack_min]
+    if {abs($max) < 1e6 && abs($min) < 1e6} {
+      dict set slacks [get_full_name $port] [list $max $min]
+    }
+  }
+  return $slacks
+}
+
+# The models are written first, under the constraints' derates, which the writer does not
+# apply: on XTA's pass 6 database, models written with and without them were the same. Once
+# the timer had run in on-chip-variation mode, a model gave XTA's outputs 40 ps more clock to
+# output than their paths have (fill_l0_valid, 394 ps against 358 ps in report_checks at the
+# same load), and a model written at the session's end had every check 15 ps lower than the
+# first. The first models are the ones whose outputs agree with report_checks, and whose
+# checks with OCV added gave the core reset into XTA within 4 ps of flat timing (setup
+# 327 ps at 172 ps against 323.5 ps flat).
 set lib $views_dir/${block}_$corner.lib
-write_timing_model -library_name ${block}_$corner -cell_name $block $lib.full
+foreach slew $check_slews {
+  set_input_transition $slew $data_inputs
+  write_timing_model -library_name ${block}_$corner -cell_name $block $lib.$slew
+}
+sta::set_analysis_type_cmd on_chip_variation
+set derated [dict create]
+foreach slew $check_slews {
+  set_input_transition $slew $data_inputs
+  dict set derated $slew [port_slacks $data_inputs]
+}
+unset_timing_derate
+set nominal [dict create]
+foreach slew $check_slews {
+  set_input_transition $slew $data_inputs
+  dict set nominal $slew [port_slacks $data_inputs]
+}
+
+# The raise of a pin's setup and hold checks at one transition. A pin without checks in the
+# model (an input that reaches no register) can read an odd slack, and is never asked.
+proc ocv_raise {port slew type} {
+  foreach slacks [list $::nominal $::derated] {
+    if {![dict exists $slacks $slew $port]} {
+      error "$port: a check in the model, but no slack at $slew ps with and without the derates"
+    }
+  }
+  lassign [dict get $::nominal $slew $port] max min
+  lassign [dict get $::derated $slew $port] derated_max derated_min
+  if {[string match setup_* $type]} {
+    return [expr {max(0.0, $max - $derated_max)}]
+  } elseif {[string match hold_* $type]} {
+    return [expr {max(0.0, $min - $derated_min)}]
+  }
+  error "$port: check type $type has no OCV raise"
+}
+
+# The scalar checks of each model, by pin, related pin, check and edge
+proc read_checks {path} {
+  set checks [dict create]
+  set in [open $path]
+  set pin ""
+  set related ""
+  set type ""
+  set edge ""
+  while {[gets $in line] >= 0} {
+    if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin]} {
+    } elseif {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type\s*:\s*(\S+);} $line -> type]} {
+    } elseif {[regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge]} {
+    } elseif {$edge ne "" && [regexp {^\s*values\("([-0-9.eE+]+)"\);} $line -> value]} {
+      dict set checks "$pin $related $type $edge" $value
+      set edge ""
+    } elseif {[regexp {_constraint\(} $line]} {
+      error "$path: check table not in scalar form: $line"
+    }
+  }
+  close $in
+  return $checks
+}
+foreach slew $check_slews {
+  set checks($slew) [read_checks $lib.$slew]
+}
+# Apart from its check values, each model must equal the first.
+proc model_frame {path} {
+  set in [open $path]
+  set frame {}
+  set previous ""
+  while {[gets $in line] >= 0} {
+    if {![regexp {^\s*values\(} $line] || ![regexp {^\s*(rise|fall)_constraint\(} $previous]} {
+      lappend frame $line
+    }
+    set previous $line
+  }
+  close $in
+  return $frame
+}
+set base [lindex $check_slews 0]
+set base_frame [model_frame $lib.$base]
+foreach slew $check_slews {
+  if {[lsort [dict keys $checks($slew)]] ne [lsort [dict keys $checks($base)]]} {
+    error "$lib.$slew: its checks differ from those of $lib.$base"
+  }
+  if {[model_frame $lib.$slew] ne $base_frame} {
+    error "$lib.$slew: differs from $lib.$base in more than its check values"
+  }
+}
+set index [join [lmap slew $check_slews {format %.5f $slew}] ", "]
 
 # Constant outputs
 # An output tied off in the netlist has no arc in the model, so the top would see it as an
@@ -103,12 +229,44 @@ foreach port [all_outputs] {
   dict set load_limits [get_full_name $port] [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
 }
 
-set in [open $lib.full]
+set in [open $lib.$base]
 set out [open $lib w]
 set marked 0
 set limited 0
+set tabled 0
+set worst_raise {0 ""}
 set pin ""
+set related ""
+set type ""
+set edge ""
 while {[gets $in line] >= 0} {
+  if {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+  } elseif {[regexp {^\s*timing_type\s*:\s*(\S+);} $line -> type]} {
+  } elseif {[regexp {^(\s*)(rise|fall)_constraint\(scalar\)} $line -> indent edge]} {
+    puts $out "$indent${edge}_constraint(check_template) \{"
+    continue
+  } elseif {$edge ne "" && [regexp {^(\s*)values\(} $line -> indent]} {
+    set key "$pin $related $type $edge"
+    set values {}
+    foreach slew $check_slews {
+      set raise [ocv_raise $pin $slew $type]
+      if {$raise > [lindex $worst_raise 0]} {
+        set worst_raise [list $raise "$pin $type at $slew ps"]
+      }
+      lappend values [format %.5f [expr {[dict get $checks($slew) $key] + $raise}]]
+    }
+    puts $out "${indent}index_1(\"$index\");"
+    puts $out "${indent}values(\"[join $values {, }]\");"
+    set edge ""
+    incr tabled
+    continue
+  }
+  if {[regexp {^\s*lu_table_template\(template_1\)} $line]} {
+    puts $out "  lu_table_template(check_template) \{"
+    puts $out "    variable_1 : constrained_pin_transition;"
+    puts $out "    index_1(\"$index\");"
+    puts $out "  \}"
+  }
   puts $out $line
   if {[regexp {^\s*time_unit\s*:} $line]} {
     puts $out "  default_max_transition : $slew_limit;"
@@ -124,11 +282,16 @@ while {[gets $in line] >= 0} {
 }
 close $in
 close $out
-file delete $lib.full
+foreach slew $check_slews {
+  file delete $lib.$slew
+}
+if {$tabled != [dict size $checks($base)]} {
+  error "$lib: made tables of $tabled of [dict size $checks($base)] checks"
+}
 if {$marked != [dict size $constants]} {
   error "$lib: marked $marked of [dict size $constants] constant outputs"
 }
 if {$limited != [dict size $load_limits]} {
   error "$lib: gave $limited of [dict size $load_limits] outputs their capacitance limit"
 }
-puts "$lib: [dict size $constants] constant outputs, slew limit $slew_limit ps, capacitance limits on $limited outputs"
+puts "$lib: [dict size $constants] constant outputs, slew limit $slew_limit ps, capacitance limits on $limited outputs, $tabled checks over [llength $check_slews] input transitions, largest OCV raise [format %.1f [lindex $worst_raise 0]] ps ([lindex $worst_raise 1])"
