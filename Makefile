@@ -3,8 +3,12 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := synth
 
+# Sign-off's jobs. The flow's stages run at fixed thread counts, since the placer and the
+# router repeat a result exactly only at one count: 4 threads, and ROUTE_THREADS for the
+# detailed routes and routed rounds.
 THREADS ?= 4
-export FLOW_THREADS := $(THREADS)
+export FLOW_THREADS := 4
+export ROUTE_THREADS := 8
 
 # build/ is a link to a cache on the team's machines; a fresh checkout gets a folder.
 $(shell [ -e build ] || mkdir -p build)
@@ -142,14 +146,15 @@ early-rbp: $(PD_VIEWS)
 
 # Every level of both revisions from its netlist to GDS and its full sign-off run, then the
 # hand-off folders and the project's own scripts on the final databases. Every step runs, and
-# the target fails if any of them failed. Steps in one group run side by side: the partitions'
-# sign-off runs need no top, and the top's flow needs only the partitions' views. The
-# partitions' flows run two at a time inside pd-partitions. A revision's top is judged after
-# its partitions, whose sign-off folders its level check reads. The Global invalidate slice is
-# routed beside the top's sign-off rather than beside the top's route, which both take about
-# 20 GB.
-SIGNOFF_GROUPS := pd-partitions signoff-rqs+signoff-xta,signoff-xta-eco+pd-top \
-  signoff-rbp+eco-pd,signoff-rqs-eco,eco-top,signoff-rbp-eco handoff,handoff-check-bad+own-all+scan-shift+xcheck
+# the target fails if any of them failed. Steps in one group run side by side. After both
+# floorplans, the slice's queue (its flow, its sign-off, the Global invalidate revision and
+# that revision's sign-off) runs beside XTA's flow, which is the longest. The top's flow needs
+# only the partitions' views; XTA's sign-offs run beside it. The two top sign-offs run side
+# by side, each after its partitions' sign-offs, whose folders their level checks read. The
+# detailed routes take the flow's route lock, so that two never run at once.
+SIGNOFF_GROUPS := floorplans final-rqs,signoff-rqs,eco-pd,signoff-rqs-eco+final-xta \
+  pd-top+signoff-xta,signoff-xta-eco signoff-rbp+eco-top,signoff-rbp-eco \
+  handoff,handoff-check-bad+own-all+scan-shift+xcheck
 
 # $(call step_groups,LOG,GROUPS): groups in order, separated by spaces. In a group, queues
 # joined by + run side by side, and each queue's steps, joined by commas, run in order.

@@ -3,6 +3,11 @@
 flow_saved_goal := $(.DEFAULT_GOAL)
 
 FLOW_THREADS ?= 4
+ROUTE_THREADS ?= 8
+
+# Detailed routes take 20 to 28 GB each (slice, XTA, top, slice revision), so on one machine
+# they run one at a time, whatever else runs beside them: each holds this lock.
+ROUTE_LOCK = flock $(PD)/.route.lock
 FLOW_VT ?= LVT RVT SLVT
 OPENROAD ?= openroad
 KLAYOUT ?= klayout
@@ -27,13 +32,21 @@ SDC_SHIFT_rbp ?= constraints/rbp.shift.sdc
 
 FLOW_LIB := flow/lib/common.tcl flow/lib/report.tcl flow/lib/pins.tcl flow/lib/scan.tcl
 
+# The stages that route in detail run with ROUTE_THREADS under the route lock, and their
+# extractions with ROUTE_THREADS too. The settings are private, so that the stages that make
+# builds on the way to these take none of them.
+FLOW_RUN_THREADS = $(FLOW_THREADS)
+FLOW_RUN_LOCK =
+$(PD)/%/5_route.odb $(PD)/%/5_route.spef $(PD)/%/6_final.odb: private FLOW_RUN_THREADS = $(ROUTE_THREADS)
+$(PD)/%/5_route.odb $(PD)/%/6_final.odb: private FLOW_RUN_LOCK = $(ROUTE_LOCK)
+
 # One openroad session per stage, logged beside its database: $(call flow_run,BLOCK,SCRIPT,LOG[,CORNERS])
 define flow_run
 	@mkdir -p $(PD)/$(1)/logs
 	@echo "openroad $(2) ($(1))"
-	@FLOW_BLOCK=$(1) FLOW_BUILD=$(PD) FLOW_VIEWS=$(VIEWS) ABSTRACT_STAGE=$(ABSTRACT_STAGE) FLOW_THREADS=$(FLOW_THREADS) FLOW_VT="$(FLOW_VT)" FLOW_CORNERS="$(or $(4),ss)" \
+	@$(FLOW_RUN_LOCK) env FLOW_BLOCK=$(1) FLOW_BUILD=$(PD) FLOW_VIEWS=$(VIEWS) ABSTRACT_STAGE=$(ABSTRACT_STAGE) FLOW_THREADS=$(FLOW_RUN_THREADS) FLOW_VT="$(FLOW_VT)" FLOW_CORNERS="$(or $(4),ss)" \
 	  FLOW_NETLIST=$(NETLIST_$(1)) FLOW_SDC_FUNC=$(SDC_FUNC_$(1)) FLOW_SDC_SHIFT=$(SDC_SHIFT_$(1)) FLOW_DROUTE_END_ITER=$(or $(DROUTE_END_ITER),64) FLOW_ECO=$(or $(ECO),1) \
-	  $(5) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit $(2) > $(PD)/$(1)/logs/$(3).log 2>&1 \
+	  $(5) $(OPENROAD) -no_init -no_splash -threads $(FLOW_RUN_THREADS) -exit $(2) > $(PD)/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -n 40 $(PD)/$(1)/logs/$(3).log; echo "failed: see $(PD)/$(1)/logs/$(3).log"; exit 1; }
 endef
 
@@ -203,6 +216,15 @@ pd-partitions:
 	@$(MAKE) --no-print-directory -j2 $(PD)/rqs/6_final.gds $(PD)/xta/6_final.gds
 	@$(MAKE) --no-print-directory -j2 $(PD_VIEWS)
 pd-top: $(PD)/rbp/6_final.gds
+
+# One partition to GDS and its views, for make signoff, whose partitions' flows run in queues
+# of their own once both floorplans exist (XTA's outline follows the slice's).
+.PHONY: floorplans $(addprefix final-,$(PD_PARTITIONS))
+floorplans:
+	@$(MAKE) --no-print-directory -j2 $(PD)/rqs/1_floorplan.odb $(PD)/xta/1_floorplan.odb
+$(addprefix final-,$(PD_PARTITIONS)): final-%:
+	@$(MAKE) --no-print-directory $(PD)/$*/6_final.gds
+	@$(MAKE) --no-print-directory -j2 $(VIEWS)/$*.lef $(foreach corner,ss tt ff,$(VIEWS)/$*_$(corner).lib)
 pd-final:
 	@$(MAKE) --no-print-directory -j2 $(PD)/rqs/6_final.gds $(PD)/xta/6_final.gds
 	@$(MAKE) --no-print-directory $(PD)/rbp/6_final.gds
@@ -306,7 +328,7 @@ $(ECO_PD)/rqs/6_0_eco.odb: $(ECO_PD)/rqs/patch.txt flow/rqs/eco_global.tcl flow/
 
 $(ECO_PD)/rqs/6_final.odb: $(ECO_PD)/rqs/6_0_eco.odb flow/rqs/eco_global_route.tcl
 	@echo "openroad flow/rqs/eco_global_route.tcl (rqs, Global invalidate)"
-	@$(ECO_ENV) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/rqs/eco_global_route.tcl \
+	@$(ROUTE_LOCK) env $(ECO_ENV) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/rqs/eco_global_route.tcl \
 	  > $(ECO_PD)/rqs/logs/6_final.log 2>&1 || { tail -n 40 $(ECO_PD)/rqs/logs/6_final.log; exit 1; }
 	@$(ECO_ENV) FLOW_STAGE=6_final $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/lib/eco_extract.tcl \
 	  > $(ECO_PD)/rqs/logs/6_extract.log 2>&1 || { tail -n 40 $(ECO_PD)/rqs/logs/6_extract.log; exit 1; }
