@@ -229,10 +229,40 @@ foreach port [all_outputs] {
   dict set load_limits [get_full_name $port] [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
 }
 
+# An input's net runs on inside the partition to its loads, and its slew grows on the way: up
+# to 53 ps in the slice of pass 6 (fill_data[23] 50 ps), so that flat timing of pass 8 read
+# 408 ps at a slice's first load where the top read its pin within reach of 320 ps. Each input
+# whose slew grows by more than 1 ps inside takes the kit's limit less that growth as its own,
+# which the top's repair and its sign-off both read from the view.
+set_input_transition $slew_limit [all_inputs]
+set input_limits [dict create]
+set worst_growth {0 ""}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  set net [get_nets -quiet $name]
+  if {$net eq ""} {
+    continue
+  }
+  set growth 0.0
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set slew [get_property $load slew_max]
+    if {$slew ne "" && abs($slew) < 1e6} {
+      set growth [expr {max($growth, $slew - $slew_limit)}]
+    }
+  }
+  if {$growth > 1.0} {
+    dict set input_limits $name [expr {$slew_limit - $growth}]
+  }
+  if {$growth > [lindex $worst_growth 0]} {
+    set worst_growth [list $growth $name]
+  }
+}
+
 set in [open $lib.$base]
 set out [open $lib w]
 set marked 0
 set limited 0
+set input_limited 0
 set tabled 0
 set worst_raise {0 ""}
 set pin ""
@@ -278,6 +308,9 @@ while {[gets $in line] >= 0} {
   } elseif {[regexp {^\s*direction : output;} $line] && [dict exists $load_limits $pin]} {
     puts $out [format "      max_capacitance : %.4f;" [dict get $load_limits $pin]]
     incr limited
+  } elseif {[regexp {^\s*direction : input;} $line] && [dict exists $input_limits $pin]} {
+    puts $out [format "      max_transition : %.2f;" [dict get $input_limits $pin]]
+    incr input_limited
   }
 }
 close $in
@@ -291,7 +324,10 @@ if {$tabled != [dict size $checks($base)]} {
 if {$marked != [dict size $constants]} {
   error "$lib: marked $marked of [dict size $constants] constant outputs"
 }
+if {$input_limited != [dict size $input_limits]} {
+  error "$lib: gave $input_limited of [dict size $input_limits] inputs their slew limit"
+}
 if {$limited != [dict size $load_limits]} {
   error "$lib: gave $limited of [dict size $load_limits] outputs their capacitance limit"
 }
-puts "$lib: [dict size $constants] constant outputs, slew limit $slew_limit ps, capacitance limits on $limited outputs, $tabled checks over [llength $check_slews] input transitions, largest OCV raise [format %.1f [lindex $worst_raise 0]] ps ([lindex $worst_raise 1])"
+puts "$lib: [dict size $constants] constant outputs, slew limit $slew_limit ps, capacitance limits on $limited outputs, slew limits on $input_limited inputs (largest growth inside [format %.1f [lindex $worst_growth 0]] ps, [lindex $worst_growth 1]), $tabled checks over [llength $check_slews] input transitions, largest OCV raise [format %.1f [lindex $worst_raise 0]] ps ([lindex $worst_raise 1])"
