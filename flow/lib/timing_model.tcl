@@ -229,11 +229,11 @@ foreach port [all_outputs] {
   dict set load_limits [get_full_name $port] [expr {[sta::port_ext_pin_cap $port max] * 1e15}]
 }
 
-# An input's net runs on inside the partition to its loads, and its slew grows on the way: up
-# to 53 ps in the slice of pass 6 (fill_data[23] 50 ps), so that flat timing of pass 8 read
-# 408 ps at a slice's first load where the top read its pin within reach of 320 ps. Each input
-# whose slew grows by more than 1 ps inside takes the kit's limit less that growth as its own,
-# which the top's repair and its sign-off both read from the view.
+# Liberty's default_max_transition reaches output pins only, so the top's timer judged no slew
+# at a block's inputs: on pass 8 u_rqs2/fill_data[20] had 405 ps. And an input's net runs on
+# inside the partition to its loads, its slew growing on the way (up to 53 ps in the slice of
+# pass 6), where flat timing of pass 8 read 408 ps. So every input takes the kit's limit less
+# that growth as its own max_transition, which the top's repair and its sign-off both read.
 set_input_transition $slew_limit [all_inputs]
 set input_limits [dict create]
 set worst_growth {0 ""}
@@ -250,9 +250,7 @@ foreach port [all_inputs] {
       set growth [expr {max($growth, $slew - $slew_limit)}]
     }
   }
-  if {$growth > 1.0} {
-    dict set input_limits $name [expr {$slew_limit - $growth}]
-  }
+  dict set input_limits $name [expr {$slew_limit - $growth}]
   if {$growth > [lindex $worst_growth 0]} {
     set worst_growth [list $growth $name]
   }
