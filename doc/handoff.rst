@@ -157,13 +157,29 @@ The kit's SRAMs (``fakeram_256x128``, ``fakeram_256x64``,
 ``fakeregfile_128x64``, ``fakeram7_64x256``) are abstracts without a layout.
 Their cells in the GDS are empty.
 
-The Liberty views are written at nominal delay, without the 5% derate of
-sign-off, because the level above applies its own. Each clock is propagated
-with a source latency of 0, so the arcs from a clock pin include the level's
-own insertion delay. An output that the level ties off has no arc and is
-given its constant value as a function. Every pin carries the kit's slew
-limit, and every output carries its SDC load as its capacitance limit, so
-that the level above repeats a net that loads the output beyond its budget.
+The Liberty views' delay arcs are written at nominal delay, without the 5%
+derate of sign-off, because the level above applies its own to cell delays.
+Each clock is propagated with a source latency of 0, so the arcs from a clock
+pin include the level's own insertion delay. An output that the level ties
+off has no arc and is given its constant value as a function.
+
+The setup and hold values at the inputs are checks, which the level above
+does not derate. Each is a table over the input pin's transition (0, 40, 80,
+160 and 320 ps), and each entry includes the level's own on-chip variation:
+the slack that the pin's worst path inside the level loses when the 5%
+derates go in, up to 60 ps at SS. So a setup or hold check across a
+partition edge reads in the level above as it does in flat timing: on the
+core reset into XTA, 327 ps at the pin's 172 ps in the view against 323.5 ps
+in flat timing (pass 8 database; views of 3baccbb).
+
+Every output carries the kit's slew limit and its SDC load as its
+capacitance limit, so that the level above repeats a net that loads the
+output beyond its budget. Every input carries its own slew limit: the kit's
+320 ps less the growth of its slew on the net inside the level (up to 54 ps
+on a slice's inputs and 40 ps on XTA's), so that a slew that the level above
+holds at the pin stays within the kit's limit at the first load inside.
+Liberty's default limit reaches outputs only, so without a limit on each
+input the level above judges no slew there.
 
 The partitions' LEF obstructs M1 to M6 over the whole outline, except for the
 reserved M6 bands, which are a third of the M6 tracks as a band of 3.6 um in

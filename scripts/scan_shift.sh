@@ -13,7 +13,7 @@ cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$out"
 
 fail() {
-  echo "SCAN SHIFT FAIL: $*"
+  echo "SCAN SHIFT FAIL: $*" >&2
   exit 1
 }
 
@@ -37,13 +37,18 @@ done
 
 # Expected chains: the top's chains 2k and 2k+1 are u_rqs{k}'s 0 and 1, and 8 and 9 are u_xta's.
 # Chains are stitched again once the trees are built, so later netlists take that report.
+case ${SCAN_STAGE:-3_place} in
+  3_place) chain_report=scan_chains.txt ;;
+  4_cts|5_1_grt|5_route|6_final) chain_report=scan_chains_4_cts.txt ;;
+  *) fail "SCAN_STAGE ${SCAN_STAGE} is not 3_place, 4_cts, 5_1_grt, 5_route or 6_final" ;;
+esac
 chain_rows() {
-  local report=$pd/$1/reports/scan_chains.txt
-  if [ "${SCAN_STAGE:-3_place}" != 3_place ]; then
-    report=$pd/$1/reports/scan_chains_4_cts.txt
-  fi
+  local report=$pd/$1/reports/$chain_report
   [ -f "$report" ] || fail "no chain report $report"
-  awk -v first="$2" '$1 ~ /^[0-9]+$/ { print $1 + first, $3, ($4 == "yes") }' "$report"
+  awk -v first="$2" '$1 ~ /^[0-9]+$/ {
+      if ($4 != "yes" && $4 != "no") { print "bad inverting column: " $0 > "/dev/stderr"; exit 1 }
+      print $1 + first, $3, ($4 == "yes")
+    }' "$report" || fail "$report: a chain row whose inverting column is neither yes nor no"
 }
 {
   if [ "$level" = rbp ]; then
