@@ -241,3 +241,80 @@ proc split_slow_wires {buffer_cell} {
   puts "slow wires: $split load pins given a buffer half way"
   return $split
 }
+
+# Long wires by distance
+# The round's reroute takes a net between the slices along the spine or through the M6
+# bands, which made 56 fF of a partition output's net on pass 8's second round: 208 um from
+# its pin buffer to its two loads, 478 ps at the loads. The estimate saw 37 fF, and
+# repair_design did not count the net among its long wires at a limit of 150 um. So a load
+# farther than limit um from its net's driver gets a buffer half way, together with the
+# net's other loads within group um of it, until no load is that far or passes run out.
+# With dry set, it only counts the loads. Returns the number of buffers (or loads).
+proc split_long_wires {buffer_cell limit {group 20} {dry 0}} {
+  set block [ord::get_db_block]
+  set limit_dbu [ord::microns_to_dbu $limit]
+  set group_dbu [ord::microns_to_dbu $group]
+  set split 0
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set work {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} {
+        continue
+      }
+      # clock nets keep their tree
+      set driver_pin [get_pins [string map {[ \[ ] \]} [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+      if {[sta::is_clock $driver_pin]} {
+        continue
+      }
+      lassign [$driver getAvgXY] ok dx dy
+      set far {}
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        lassign [$iterm getAvgXY] ok x y
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        lappend loads [list $iterm $x $y]
+        if {$distance > $limit_dbu} {
+          lappend far [list $distance $iterm $x $y]
+        }
+      }
+      if {[llength $far] == 0} {
+        continue
+      }
+      lassign [lindex [lsort -integer -decreasing -index 0 $far] 0] distance farthest fx fy
+      set taken {}
+      set sx 0
+      set sy 0
+      foreach load $loads {
+        lassign $load iterm x y
+        if {abs($x - $fx) + abs($y - $fy) <= $group_dbu} {
+          lappend taken $iterm
+          incr sx $x
+          incr sy $y
+        }
+      }
+      set cx [expr {$sx / [llength $taken]}]
+      set cy [expr {$sy / [llength $taken]}]
+      lappend work [list $taken [ord::dbu_to_microns [expr {($cx + $dx) / 2}]] [ord::dbu_to_microns [expr {($cy + $dy) / 2}]]]
+    }
+    if {[llength $work] == 0 || $dry} {
+      incr split [llength $work]
+      break
+    }
+    foreach item $work {
+      lassign $item taken x y
+      set pins [lmap iterm $taken {get_pins [string map {[ \[ ] \]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]}]
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
+        -buffer_name long_wire_$split -net_name long_wire_net_$split
+      incr split
+    }
+    puts "long wires, pass $pass: [llength $work] loads beyond $limit um given a buffer half way"
+  }
+  return $split
+}

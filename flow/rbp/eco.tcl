@@ -124,6 +124,12 @@ while {1} {
 foreach net $held {
   unset_dont_touch $net
 }
+# The reroute lays long nets in the spine's dense bundles, where their coupling made up to
+# 2.1 times the estimate's capacitance per um (pass 8's second round: 49 fF on 134 um from a
+# spine buffer to fill_data[77], 442 ps; 56 fF on 208 um from a partition output's pin buffer,
+# 478 ps, a net that repair_design did not count as long at 150 um). So every load beyond
+# 120 um of its driver gets a buffer half way: 476 on that round's database.
+split_long_wires BUFx4f_ASAP7_75t_L 120
 split_slow_wires BUFx4f_ASAP7_75t_L
 repair_timing -setup -setup_margin 10 -skip_buffer_removal -skip_gate_cloning -skip_buffering
 
