@@ -9,10 +9,14 @@ load_stage $build_dir/$stage.odb
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/$stage.spef
 
-foreach corner $corners {
-  read_spef -corner $corner $build_dir/$stage.spef
-}
+# The constraints go in again with the clocks propagated, for the port budgets, and the
+# parasitics after them: read the other way round, the timer kept the nets' models from
+# before, and pass 8's second round read 316 ps at a pin with 478 ps on its parasitics (as
+# sign-off read it). Sign-off too reads its parasitics after its constraints.
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/$stage.spef
+}
 report_stage $stage
