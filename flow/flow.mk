@@ -99,9 +99,10 @@ $(PD)/%/5_route.spef: $(PD)/%/5_route.odb flow/lib/eco_extract.tcl
 ECO_ROUNDS_xta := 2 3 4
 # The top's round routes every signal net again, and on pass 7 its reroute took 37 pins over the
 # slew limit (north slice response nets, 546 ps at worst) that its repair had read within it. A
-# second round repairs on the rerouted parasitics. Pass 8's second round routed with the blocks'
-# M6 boxes in their masters and came out worse than its first, so the top takes none until a
-# second round from the routing database has run.
+# second round repairs on the rerouted parasitics, from the routing database (pass 8's first
+# trial, from the final database, lost M7 over the blocks). On pass 9 it left the slews worse
+# than the first round had (720 ps against 449 ps at worst, every net routed again once more)
+# and setup as it was, so the top takes one round.
 ECO_ROUNDS_rbp :=
 define eco_round
 	$(call flow_run,$(1),flow/lib/finish.tcl,6_final_$(2),ss ff,FLOW_FINISH_FROM=6_final FLOW_ECO_UNTIL_CLEAN=1)
