@@ -42,14 +42,16 @@ foreach port [all_inputs] {
 }
 
 # A port's slack is that of its worst path, as each path from an input starts at it.
+# A side without a constrained path (the top's core reset has no hold path, for one) is empty.
 proc port_slacks {ports} {
   set slacks [dict create]
   foreach port $ports {
-    set max [get_property $port slack_max]
-    set min [get_property $port slack_min]
-    if {abs($max) < 1e6 && abs($min) < 1e6} {
-      dict set slacks [get_full_name $port] [list $max $min]
+    set pair {}
+    foreach side {max min} {
+      set slack [get_property $port slack_$side]
+      lappend pair [expr {[string is double -strict $slack] && abs($slack) < 1e6 ? $slack : ""}]
     }
+    dict set slacks [get_full_name $port] $pair
   }
   return $slacks
 }
@@ -82,20 +84,31 @@ foreach slew $check_slews {
 
 # The raise of a pin's setup and hold checks at one transition. A pin without checks in the
 # model (an input that reaches no register) can read an odd slack, and is never asked.
+# A check on a side that the session constrains on neither timing gets no raise, and is
+# counted; one constrained on only one of them stops the script.
+set unraised 0
 proc ocv_raise {port slew type} {
   foreach slacks [list $::nominal $::derated] {
     if {![dict exists $slacks $slew $port]} {
-      error "$port: a check in the model, but no slack at $slew ps with and without the derates"
+      error "$port: a check in the model, but not among the session's inputs at $slew ps"
     }
   }
-  lassign [dict get $::nominal $slew $port] max min
-  lassign [dict get $::derated $slew $port] derated_max derated_min
   if {[string match setup_* $type]} {
-    return [expr {max(0.0, $max - $derated_max)}]
+    set side 0
   } elseif {[string match hold_* $type]} {
-    return [expr {max(0.0, $min - $derated_min)}]
+    set side 1
+  } else {
+    error "$port: check type $type has no OCV raise"
   }
-  error "$port: check type $type has no OCV raise"
+  set nominal [lindex [dict get $::nominal $slew $port] $side]
+  set derated [lindex [dict get $::derated $slew $port] $side]
+  if {$nominal eq "" && $derated eq ""} {
+    incr ::unraised
+    return 0.0
+  } elseif {$nominal eq "" || $derated eq ""} {
+    error "$port: $type constrained at $slew ps with[expr {$nominal eq "" ? "" : "out"}] the derates only"
+  }
+  return [expr {max(0.0, $nominal - $derated)}]
 }
 
 # The scalar checks of each model, by pin, related pin, check and edge
@@ -328,4 +341,4 @@ if {$input_limited != [dict size $input_limits]} {
 if {$limited != [dict size $load_limits]} {
   error "$lib: gave $limited of [dict size $load_limits] outputs their capacitance limit"
 }
-puts "$lib: [dict size $constants] constant outputs, slew limit $slew_limit ps, capacitance limits on $limited outputs, slew limits on $input_limited inputs (largest growth inside [format %.1f [lindex $worst_growth 0]] ps, [lindex $worst_growth 1]), $tabled checks over [llength $check_slews] input transitions, largest OCV raise [format %.1f [lindex $worst_raise 0]] ps ([lindex $worst_raise 1])"
+puts "$lib: [dict size $constants] constant outputs, slew limit $slew_limit ps, capacitance limits on $limited outputs, slew limits on $input_limited inputs (largest growth inside [format %.1f [lindex $worst_growth 0]] ps, [lindex $worst_growth 1]), $tabled checks over [llength $check_slews] input transitions, largest OCV raise [format %.1f [lindex $worst_raise 0]] ps ([lindex $worst_raise 1]), $unraised table entries unraised for want of a constrained path"
