@@ -5,9 +5,10 @@ Chip integration receives the RBP engine as one hard block, the top ``rbp``,
 together with the views of its two partitions, the queue slice ``rqs``
 (placed four times) and the translation partition ``xta``. The engine ships
 in two revisions, the base revision and the Global invalidate revision, and
-every level is handed over in both. The top is routed (top pass 8, run
-record *The top in pass 8*), so every folder holds the views of a final
-database. This document describes what each view holds, how it was
+every level is handed over in both. The top is routed (top pass 9, run
+record *The top in pass 9*), so every folder holds the views of a final
+database. Figures below that name top pass 8 were measured on pass 8's
+database and have not been measured again on pass 9. This document describes what each view holds, how it was
 made and what it assumes of the chip around it. Ports, fields and registers
 are given in *RBP engine interface*, and the design and its budgets in *RBP
 engine specification*.
@@ -51,16 +52,17 @@ The folders are built from these databases.
      - XTA pass 6 after its fourth ECO round
      - ``SIGNOFF PASS xta``
    * - ``base/rbp``
-     - top pass 8 after its first routed round, on the views of the two
+     - top pass 9 after its routed round, on the views of the two
        partitions above
-     - ``SIGNOFF FAIL rbp``, open on slack and electrical (rows below)
+     - ``SIGNOFF FAIL rbp``, open on slack and electrical (rows below), and
+       its record check failing against pass 8's recorded figures
    * - ``global_invalidate/rqs``
      - the Global invalidate slice, its ECO stage on slice pass 6 with the
        route that keeps out of the abstract's open M6 rows
      - ``SIGNOFF PASS rqs_eco``
    * - ``global_invalidate/rbp``
-     - top pass 8 after its first routed round, with the revision slice's
-       views and GDS under it
+     - top pass 9 after its routed round, with the revision slice's views
+       and GDS under it
      - ``SIGNOFF FAIL rbp_eco``, open on slack and electrical (rows
        below)
 
@@ -68,9 +70,10 @@ Each final database and partition view in a folder has the checksum that its
 level's sign-off run recorded for it. A full ``make handoff`` runs 18
 openroad sessions, two at a time: both modes' constraints for each level of
 each revision, and the top's abstract and its three timing models for each
-revision. On top pass 8 the top's 12 sessions were run again, with
-``THREADS=2``, and took 1 min 44 s together with the copies, pin orders and
-checksums of all six folders. The partitions' constraints are those of the
+revision. On top pass 9 the top's 12 sessions were run again and took
+6 min 38 s together with the copies, pin orders and checksums of all six
+folders (each timing model now writes five models); ``handoff-check``
+passes on them. The partitions' constraints are those of the
 build on top pass 7, which ran all 18 sessions in 3 min 19 s on the same
 partition databases. The partitions' abstracts and timing models are those
 that the top was built on.
@@ -583,7 +586,7 @@ Open items
 ----------
 
 The engine is not signed off. The slice and XTA pass sign-off in both
-revisions (pass 6). The top fails in both on slack and slew (pass 8), so its
+revisions (pass 6). The top fails in both on slack and slew (pass 9), so its
 folders hold views of a database that is not signed off, while its static IR
 drop is now within its share. These rows stay open in the pending list of
 sign-off (``signoff/pending``).
@@ -594,25 +597,23 @@ sign-off (``signoff/pending``).
    * - Row
      - Figure
    * - ``rbp:slack``
-     - top pass 8 after its first routed round: setup -5.5 ps at SS on one
-       endpoint, ``u_xta/fill_l0_valid`` into the top's ``fill_data[58]``
-       (a crossing path from XTA's output register), and hold met at SS and
-       FF in both modes. Passes 5 to 8 each missed setup by 5.5 to 12 ps.
+     - top pass 9 after its routed round: setup -37.1 ps at SS on 14
+       endpoints (``u_rqs1/cons_rsp_chan`` into the top's leaf clock gate
+       enables), hold -3.5 ps at FF on 4 endpoints (the ring link into
+       ``u_xta/rr_in_data``). Passes 5 to 9 each missed.
    * - ``rbp:electrical``
-     - top pass 8: 32 pins over the 320 ps slew limit at SS, worst 402.9 ps
-       at ``_15522_/B2`` on north slice response data, and
-       ``u_rqs0/cons_rsp_data[44]`` at 48.4 fF against its 48 fF budget.
-       Both follow from the routed round's full reroute after its repair. A
-       second round from the routing database has not run.
+     - top pass 9: 13 pins over their slew limit at SS, worst 448.8 ps at
+       ``u_refill_spine.entry[84]``, and ``u_rqs1/cons_rsp_data[64]`` at
+       48.05 fF against its 48 fF budget. The routed round routes every
+       signal net again after its repair; a second round left them worse.
    * - ``rbp_eco:slack``, ``rbp_eco:electrical``
-     - the same figures as the base top's rows, from the pass 8 run of the
-       revision's top
+     - as the base top's rows, the revision's top being the same database on
+       the revision slice's views
    * - ``flat_timing``
-     - the project's flat timing of top pass 8: func setup -13 ps at SS on 12
-       endpoints (the core reset synchronizer into 11 of XTA's registers,
-       and ``u_xta/fill_l0_valid`` into ``fill_data[58]``), hold met at SS
-       and FF in both modes, and 4 crossing nets over 320 ps at SS, worst
-       407.9 ps
+     - the project's flat timing of top pass 9: func setup -38 ps at SS on 12
+       endpoints (the same paths as ``rbp:slack``), hold -7 ps at FF in both
+       modes (the ring link into XTA), and 2 crossing nets over 320 ps at
+       SS, worst 363.7 ps
    * - ``utilization``
      - the project's utilization check: XTA pass 6 after its fourth ECO
        round at 54.25% against the specification's 54%

@@ -85,6 +85,11 @@ pass 8 first routed round        rbp   final      -0.016   -0.03    +5   5      
 pass 8 second round (not used)   rbp   final      --       --       --   54592    0      --        top_sixth.rst
 pass 8 sign-off (OPEN)           rbp   sign-off   -0.006   -0.01    +9   5        0      3,040     top_sixth.rst
 clock figures, final databases   all   final      --       --       --   --       --     --        clock_levels.rst
+pass 8 second round, routing db  rbp   final      -0.040   -0.13    +8   2        0      --        top_seventh.rst
+pass 9 global route, check views rbp   global rt  -0.055   -0.49    -9   6        --     --        top_seventh.rst
+pass 9 routed round              rbp   final      -0.045   -0.46    -4   23       0      --        top_seventh.rst
+pass 9 second round (not used)   rbp   final      -0.044   -0.20    +6   20       0      --        top_seventh.rst
+pass 9 sign-off (OPEN, record)   rbp   sign-off   -0.037   -0.24    -4   23       0      3,089     top_seventh.rst
 ================================ ===== ========== ======== ======== ==== ======== ====== ========= =======================
 
 Hold (ps, worst of SS and FF) is not judged before the clock trees are
