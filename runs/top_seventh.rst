@@ -148,6 +148,13 @@ other checks                DRC (0 markers), LVS, routing, macros, levels, power
                             equivalence pass; cell area 3,089.4 um2
 =========================== ==========================================================
 
+The Global invalidate revision's top (the same database on the revision
+slice's views and GDS, ``signoff run signoff/rbp_eco.toml -j 5``, 1 h 31 min
+16 s, 13.6 GB) gives ``SIGNOFF FAIL rbp_eco`` with the same result: 26 checks
+pass, slack (-37.6 ps on 14 endpoints, hold -3.5 ps at FF) and electrical
+(the same 13 pins and one output) open, and record failing against pass 8's
+recorded figures.
+
 Against pass 8 (``runs/top_sixth.rst``): pass 8's -5.5 ps and 32 slew misses
 were read through views whose checks had no OCV and no transition and whose
 inputs had no slew limit; through the new views the pass 8 database has a
