@@ -8,7 +8,10 @@ source [file join [file dirname [info script]] rbp.func.sdc]
 # After global route the estimate comes from the route, since the placement estimate here
 # replaced the route's parasitics under the repairs of that stage, and they left hold at -60 ps
 # on the south strip, whose clock the route makes later.
-if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+# A session that has read extracted parasitics (flow_sdc_keep_parasitics) keeps them, so that
+# the budgets count from the registers that sign-off counts from: the top's fix stage, whose
+# constraints read on the estimate chose a register 30 ps later at SS than sign-off's choice.
+if {[info exists ::clock_tree_built] && $::clock_tree_built && ![info exists ::flow_sdc_keep_parasitics]} {
   set_propagated_clock [all_clocks]
   if {[grt::have_routes] && ![grt::have_detailed_routes]} {
     estimate_parasitics -global_routing

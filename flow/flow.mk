@@ -109,13 +109,23 @@ define eco_round
 	$(call flow_run,$(1),flow/lib/eco_extract.tcl,6_extract_$(2),ss ff)
 
 endef
+# The top's last violations are mended on the routed round's database by a stage that routes
+# only the nets that it touches (eco_fix.tcl): on pass 9 the round's full reroute left sign-off
+# with setup, hold, slew and load misses that the round had read as met.
+ECO_FIX_LEVELS := rbp
+define eco_fix
+	$(call flow_run,$(1),flow/lib/eco_fix.tcl,6_fix,ss ff)
+	$(call flow_run,$(1),flow/lib/eco_extract.tcl,6_extract_fix,ss ff)
+
+endef
 
 $(PD)/%/6_final.odb: export FLOW_STAGE := 6_final
 $(PD)/%/6_final.odb: $(PD)/%/5_route.odb $(PD)/%/5_route.spef flow/lib/finish.tcl flow/lib/eco_round.tcl \
-    flow/lib/eco_clock.tcl flow/lib/eco_hold.tcl flow/lib/eco_extract.tcl flow/%/eco.tcl
+    flow/lib/eco_clock.tcl flow/lib/eco_hold.tcl flow/lib/eco_extract.tcl flow/lib/eco_fix.tcl flow/%/eco.tcl
 	$(call flow_run,$*,flow/lib/finish.tcl,6_final,ss ff)
 	$(call flow_run,$*,flow/lib/eco_extract.tcl,6_extract,ss ff)
 	$(foreach round,$(ECO_ROUNDS_$*),$(call eco_round,$*,$(round)))
+	$(if $(filter $*,$(ECO_FIX_LEVELS)),$(call eco_fix,$*))
 
 # The final extraction writes the parasitics beside the final database.
 $(PD)/%/6_final.spef: $(PD)/%/6_final.odb

@@ -230,6 +230,11 @@ proc split_slow_wires {buffer_cell} {
     if {$driver eq "NULL"} {
       continue
     }
+    # clock nets keep their tree (a first trial of the top's fix stage put a buffer on one)
+    set driver_pin [get_pins [string map {[ \[ ] \]} [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+    if {[sta::is_clock $driver_pin]} {
+      continue
+    }
     lassign [$load getAvgXY] ok load_x load_y
     lassign [$driver getAvgXY] ok driver_x driver_y
     set x [ord::dbu_to_microns [expr {($load_x + $driver_x) / 2}]]
