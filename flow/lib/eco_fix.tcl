@@ -90,6 +90,13 @@ set fix_start [clock seconds]
 fix_summary "6_final as routed, scan enable low"
 report_stage 6_fix_start
 
+# The incremental global router routes the nets that change while it runs. Started after all
+# the edits (a trial, to spare the resizer a router run after each inserted buffer), it left
+# the 39 nets that the edits had made without guides, and the detailed router left them open:
+# sign-off's routing check found them. Buffer removal under it stopped XTA's round at
+# GRT-0703, so the setup repair and the buffer chains (below) go first, the router starts
+# after them with the nets that they changed reconnected at one pin, which marks them for it,
+# and the edits that add cells run under it.
 set before [eco_snapshot]
 
 # setup: sizing, threshold and pin swaps only, so that no new net crosses a routed region.
@@ -105,6 +112,73 @@ proc repair_fix_setup {margin} {
 }
 repair_fix_setup $fix_setup_margin
 fix_time "setup repair"
+
+# Buffer chains that sizing cannot mend. On pass 9 the one path left after sizing (-7.1 ps)
+# ran from the scan input scan_in[4] through seven BUFx16f to u_rqs2/scan_in[0], four of them
+# within 32 um of the port, each about 20 ps. A buffer on a path under the margin, driven by
+# another buffer within max_um and driving one load, comes out (partition output buffers and
+# clock nets stay).
+proc thin_buffer_chains {margin max_um} {
+  set_case_analysis 0 [get_ports scan_en]
+  set block [ord::get_db_block]
+  set max_dbu [ord::microns_to_dbu $max_um]
+  set remove [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $margin -sort_by_slack -group_path_count 200 -endpoint_path_count 1] {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
+        set previous [expr {[$pin is_top_level_port] ? "" : $previous}]
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set inst [$block findInst [get_full_name $cell]]
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] || [string match partition_out_* [$inst getName]] || [$inst isDoNotTouch]
+          || [sta::is_clock $pin]} {
+        set previous ""
+        continue
+      }
+      set loads [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]]
+      if {$previous ne "" && $loads == 1 && ![dict exists $remove [$previous getName]]} {
+        lassign [$previous getLocation] px py
+        lassign [$inst getLocation] x y
+        if {abs($x - $px) + abs($y - $py) <= $max_dbu} {
+          dict set remove [$inst getName] [get_full_name $cell]
+          set previous ""
+          continue
+        }
+      }
+      set previous $inst
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set names [dict values $remove]
+  puts "buffer chains: [llength $names] buffers within $max_um um of a driving buffer removed: $names"
+  if {[llength $names] > 0} {
+    remove_buffers {*}$names
+  }
+  return [llength $names]
+}
+if {[thin_buffer_chains $fix_setup_margin 20.0] > 0} {
+  read_extraction
+  repair_fix_setup $fix_setup_margin
+}
+fix_time "buffer chains"
+
+set early [eco_changed_nets $before]
+global_route -start_incremental -allow_congestion
+foreach net $early {
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm ne ""} {
+    $iterm disconnect
+    $iterm connect $net
+  } else {
+    set bterm [lindex [$net getBTerms] 0]
+    $bterm disconnect
+    $bterm connect $net
+  }
+}
 
 # electrical: a partition output near its budget gets a buffer beside its pin, and every load
 # pin whose slew passes fix_slew_limit a buffer half way along its wire. The limit is set on
@@ -130,25 +204,10 @@ fix_time "setup repair"
 read_extraction
 fix_summary "after the edits, new nets on their estimate, scan enable low"
 
-# Routing of the touched nets alone. With the incremental global router on during the edits,
-# the resizer runs the global router after every inserted buffer (seen in a first trial), so
-# the router starts after them, and each touched net is reconnected at one pin, which marks it
-# for the router as an edit under it would have.
+# routing of the touched nets alone
 eco_place $before
 set nets [eco_changed_nets $before]
 destroy_wires $nets
-global_route -start_incremental -allow_congestion
-foreach net $nets {
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm ne ""} {
-    $iterm disconnect
-    $iterm connect $net
-  } else {
-    set bterm [lindex [$net getBTerms] 0]
-    $bterm disconnect
-    $bterm connect $net
-  }
-}
 global_route -end_incremental -allow_congestion
 report_stage 6_fix_eco
 
@@ -174,6 +233,16 @@ if {[llength $nets] > 0} {
 foreach item $ndr_nets {
   lassign $item net rule
   $net setNonDefaultRule $rule
+}
+# Every touched net with two pins or more has wires again.
+set open {}
+foreach net $nets {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    lappend open [$net getName]
+  }
+}
+if {[llength $open] > 0} {
+  error "[llength $open] touched nets have no wires after routing: [lrange $open 0 9]"
 }
 
 place_fill

@@ -219,6 +219,11 @@ proc split_slow_wires {buffer_cell} {
     # timer reads as a pattern. Looked up by name, every such pin had been skipped, and the
     # top's spine registers kept 666 ps of slew.
     set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    # A partition's bus input is a pin of a library cell, whose bit the escaped name does not
+    # find: the top's fix stage on pass 9 left u_rqs3/fill_index[15] at 368 ps that way.
+    if {[llength $pin] != 1} {
+      set pin [get_pins -quiet $name]
+    }
     if {[llength $pin] != 1} {
       continue
     }
