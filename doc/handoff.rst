@@ -52,28 +52,26 @@ The folders are built from these databases.
      - XTA pass 6 after its fourth ECO round
      - ``SIGNOFF PASS xta``
    * - ``base/rbp``
-     - top pass 9 after its routed round, on the views of the two
-       partitions above
-     - ``SIGNOFF FAIL rbp``, open on slack and electrical (rows below), and
-       its record check failing against pass 8's recorded figures
+     - top pass 9 after its routed round and its fix stage, on the views of
+       the two partitions above
+     - ``SIGNOFF PASS rbp``
    * - ``global_invalidate/rqs``
      - the Global invalidate slice, its ECO stage on slice pass 6 with the
        route that keeps out of the abstract's open M6 rows
      - ``SIGNOFF PASS rqs_eco``
    * - ``global_invalidate/rbp``
-     - top pass 9 after its routed round, with the revision slice's views
-       and GDS under it
-     - ``SIGNOFF FAIL rbp_eco``, open on slack and electrical (rows
-       below)
+     - top pass 9 after its routed round and its fix stage, with the
+       revision slice's views and GDS under it
+     - ``SIGNOFF PASS rbp_eco``
 
 Each final database and partition view in a folder has the checksum that its
 level's sign-off run recorded for it. A full ``make handoff`` runs 18
 openroad sessions, two at a time: both modes' constraints for each level of
 each revision, and the top's abstract and its three timing models for each
-revision. On top pass 9 the top's 12 sessions were run again and took
-6 min 38 s together with the copies, pin orders and checksums of all six
-folders (each timing model now writes five models); ``handoff-check``
-passes on them. The partitions' constraints are those of the
+revision. On top pass 9 after its fix stage the top's 12 sessions were run
+again and took 5 min 6 s together with the copies, pin orders and checksums
+of all six folders (each timing model writes five models);
+``handoff-check`` passes on them. The partitions' constraints are those of the
 build on top pass 7, which ran all 18 sessions in 3 min 19 s on the same
 partition databases. The partitions' abstracts and timing models are those
 that the top was built on.
@@ -585,35 +583,21 @@ In the hand-off the revisions differ as follows.
 Open items
 ----------
 
-The engine is not signed off. The slice and XTA pass sign-off in both
-revisions (pass 6). The top fails in both on slack and slew (pass 9), so its
-folders hold views of a database that is not signed off, while its static IR
-drop is now within its share. These rows stay open in the pending list of
-sign-off (``signoff/pending``).
+Every level of both revisions passes sign-off on the databases above. The
+two rows below stay open in the pending list of sign-off
+(``signoff/pending``); both are the project's own checks.
 
 .. list-table::
    :header-rows: 1
 
    * - Row
      - Figure
-   * - ``rbp:slack``
-     - top pass 9 after its routed round: setup -37.1 ps at SS on 14
-       endpoints (``u_rqs1/cons_rsp_chan`` into the top's leaf clock gate
-       enables), hold -3.5 ps at FF on 4 endpoints (the ring link into
-       ``u_xta/rr_in_data``). Passes 5 to 9 each missed.
-   * - ``rbp:electrical``
-     - top pass 9: 13 pins over their slew limit at SS, worst 448.8 ps at
-       ``u_refill_spine.entry[84]``, and ``u_rqs1/cons_rsp_data[64]`` at
-       48.05 fF against its 48 fF budget. The routed round routes every
-       signal net again after its repair; a second round left them worse.
-   * - ``rbp_eco:slack``, ``rbp_eco:electrical``
-     - as the base top's rows, the revision's top being the same database on
-       the revision slice's views
    * - ``flat_timing``
-     - the project's flat timing of top pass 9: func setup -38 ps at SS on 12
-       endpoints (the same paths as ``rbp:slack``), hold -7 ps at FF in both
-       modes (the ring link into XTA), and 2 crossing nets over 320 ps at
-       SS, worst 363.7 ps
+     - the project's flat timing of top pass 9 after its fix stage: hold
+       -4 ps at FF in functional mode on 6 endpoints (XTA's fill outputs
+       into the top's ``fill_data`` registers), where the top's sign-off
+       through XTA's view reads no hold path under +5.3 ps; every other
+       session and the crossing-net slew pass
    * - ``utilization``
      - the project's utilization check: XTA pass 6 after its fourth ECO
        round at 54.25% against the specification's 54%

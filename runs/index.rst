@@ -90,6 +90,9 @@ pass 9 global route, check views rbp   global rt  -0.055   -0.49    -9   6      
 pass 9 routed round              rbp   final      -0.045   -0.46    -4   23       0      --        top_seventh.rst
 pass 9 second round (not used)   rbp   final      -0.044   -0.20    +6   20       0      --        top_seventh.rst
 pass 9 sign-off (OPEN, record)   rbp   sign-off   -0.037   -0.24    -4   23       0      3,089     top_seventh.rst
+pass 9 fix, 5517eef (39 open)    rbp   final      -0.007   -0.01    +6   --       0      3,093     top_eighth.rst
+pass 9 fix stage, 1154177        rbp   final      +0.007   0.00     +5   --       0      3,093     top_eighth.rst
+pass 9 fixed sign-off: PASS      rbp   sign-off   +0.008   --       +5   --       0      3,093     top_eighth.rst
 ================================ ===== ========== ======== ======== ==== ======== ====== ========= =======================
 
 Hold (ps, worst of SS and FF) is not judged before the clock trees are

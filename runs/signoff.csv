@@ -8,19 +8,41 @@ rbp,bench_sustained_end_ns,5032.5
 rbp,bench_sustained_miss_share,0.317
 rbp,bench_sustained_start_ns,3032.5
 rbp,bench_sustained_translation_latency_cycles,200.1
-rbp,cell_area_um2,3040.03
+rbp,cell_area_um2,3092.97
 rbp,core_area_um2,147153
 rbp,die_area_um2,147457
 rbp,excepted_endpoints,48
 rbp,exceptions,11
-rbp,hold_slack_ns,0.009452
-rbp,max_delays_ns,3.90569
+rbp,hold_slack_ns,0.005346
+rbp,max_delays_ns,3.90869
 rbp,period_ns,1
-rbp,power_mw,160.665
-rbp,setup_slack_ns,-0.005529
+rbp,power_mw,160.903
+rbp,setup_slack_ns,0.007719
 rbp,synth_cells,14296
-rbp,timed_endpoints,20448
-rbp,wire_length_um,403595
+rbp,timed_endpoints,20474
+rbp,wire_length_um,410244
+rbp_eco,bench_burst_buffers_per_cycle,2
+rbp_eco,bench_consume_latency_cycles,10
+rbp_eco,bench_cycles,9214
+rbp_eco,bench_refill_descriptors_per_cycle,1.327
+rbp_eco,bench_sustained_buffers_per_cycle,1.106
+rbp_eco,bench_sustained_end_ns,5032.5
+rbp_eco,bench_sustained_miss_share,0.317
+rbp_eco,bench_sustained_start_ns,3032.5
+rbp_eco,bench_sustained_translation_latency_cycles,200.1
+rbp_eco,cell_area_um2,3092.97
+rbp_eco,core_area_um2,147153
+rbp_eco,die_area_um2,147457
+rbp_eco,excepted_endpoints,48
+rbp_eco,exceptions,11
+rbp_eco,hold_slack_ns,0.005346
+rbp_eco,max_delays_ns,3.90869
+rbp_eco,period_ns,1
+rbp_eco,power_mw,160.933
+rbp_eco,setup_slack_ns,0.007719
+rbp_eco,synth_cells,14296
+rbp_eco,timed_endpoints,20482
+rbp_eco,wire_length_um,410244
 rqs,bench_burst_buffers_per_cycle,2
 rqs,bench_consume_latency_cycles,10
 rqs,bench_cycles,9214
@@ -111,25 +133,3 @@ xta_eco,setup_slack_ns,0.005502
 xta_eco,synth_cells,54934
 xta_eco,timed_endpoints,50972
 xta_eco,wire_length_um,594883
-rbp_eco,bench_burst_buffers_per_cycle,2
-rbp_eco,bench_consume_latency_cycles,10
-rbp_eco,bench_cycles,9214
-rbp_eco,bench_refill_descriptors_per_cycle,1.327
-rbp_eco,bench_sustained_buffers_per_cycle,1.106
-rbp_eco,bench_sustained_end_ns,5032.5
-rbp_eco,bench_sustained_miss_share,0.317
-rbp_eco,bench_sustained_start_ns,3032.5
-rbp_eco,bench_sustained_translation_latency_cycles,200.1
-rbp_eco,cell_area_um2,3040.03
-rbp_eco,core_area_um2,147153
-rbp_eco,die_area_um2,147457
-rbp_eco,excepted_endpoints,48
-rbp_eco,exceptions,11
-rbp_eco,hold_slack_ns,0.009452
-rbp_eco,max_delays_ns,3.90569
-rbp_eco,period_ns,1
-rbp_eco,power_mw,160.695
-rbp_eco,setup_slack_ns,-0.005529
-rbp_eco,synth_cells,14296
-rbp_eco,timed_endpoints,20456
-rbp_eco,wire_length_um,403595
