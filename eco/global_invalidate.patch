@@ -16,9 +16,9 @@ Global invalidate revision of the queue slice: slot Global flags and the SLICE_C
    logic                   refill_enable;
 +  logic                   global_enable;
    logic                   config_write;
+   logic                   pasid_change;
    logic                   start_write;
-   logic [LQ_WIDTH-1:0]    write_queue;
-@@ -267,6 +269,7 @@
+@@ -269,6 +271,7 @@
      .slot_page      (slot_page),
      .slot_mask      (slot_mask),
      .slot_pasid     (slot_pasid),
@@ -26,7 +26,7 @@ Global invalidate revision of the queue slice: slot Global flags and the SLICE_C
      .cons_rsp_valid (cons_rsp_valid),
      .cons_rsp_chan  (cons_rsp_chan),
      .cons_rsp_data  (cons_rsp_data)
-@@ -298,46 +301,50 @@
+@@ -300,46 +303,50 @@
    );
  
    rqs_slots u_slots (
@@ -112,7 +112,7 @@ Global invalidate revision of the queue slice: slot Global flags and the SLICE_C
    );
  
    rqs_refill #(
-@@ -387,6 +394,7 @@
+@@ -389,6 +396,7 @@
      .rr_out_credit  (rr_out_credit),
      .threshold      (threshold),
      .refill_enable  (refill_enable),
@@ -153,7 +153,7 @@ Global invalidate revision of the queue slice: slot Global flags and the SLICE_C
    always_comb begin
 --- a/rtl/rqs/rqs_regs.sv
 +++ b/rtl/rqs/rqs_regs.sv
-@@ -26,6 +26,7 @@
+@@ -29,6 +29,7 @@
  
    output logic [5:0]               threshold,
    output logic                     refill_enable,
@@ -161,7 +161,7 @@ Global invalidate revision of the queue slice: slot Global flags and the SLICE_C
    input  logic [SLOTS-1:0]         slot_valid,
    input  logic                     walk_active,
  
-@@ -95,9 +96,11 @@
+@@ -104,9 +105,11 @@
      if (!core_rst_n) begin
        threshold     <= '0;
        refill_enable <= 1'b0;
@@ -173,7 +173,7 @@ Global invalidate revision of the queue slice: slot Global flags and the SLICE_C
      end
    end
  
-@@ -144,7 +147,7 @@
+@@ -164,7 +167,7 @@
        end else if (req_valid) begin
          rsp_error <= ~(control_hit | status_hit | queue_hit);
          if (control_hit) begin

@@ -5,6 +5,8 @@
 // crosses to the core side by a four-phase req/ack handshake, then answered in
 // place; everything else is forwarded with its hop count decremented. While the
 // core side is in reset, requests are answered at once with the in-reset status.
+// armed tells the ring side that the core side has re-armed since the ring
+// side's own reset, so that a request taken from then on reaches the core side.
 module rbp_ring_node
   import rbp_pkg::*;
 (
@@ -24,7 +26,8 @@ module rbp_ring_node
   output logic [31:0] reg_req_wdata,
   input  logic        reg_rsp_valid,
   input  logic [31:0] reg_rsp_rdata,
-  input  logic        reg_rsp_error
+  input  logic        reg_rsp_error,
+  output logic        armed
 );
 
   typedef enum logic [2:0] {
@@ -89,6 +92,7 @@ module rbp_ring_node
   assign header_local   = !head[RING_RESPONSE_BIT] && (head[RING_HOP_LSB +: RING_HOP_WIDTH] == '0);
   assign can_send       = (out_credits != 2'd0);
   assign core_down      = !core_armed_seen;
+  assign armed          = core_armed_seen;
 
   always_comb begin
     send      = 1'b0;

@@ -332,6 +332,7 @@ module rbp
   logic             top_rsp_error;
   logic [SLOTS-1:0] gathering_seen;
   logic             core_up_seen;
+  logic             hop0_armed;
 
   rbp_ring_ingress u_ring_ingress (
     .clk         (ring_clk),
@@ -339,13 +340,16 @@ module rbp
     .rr_in_valid (rr_in_valid),
     .rr_in_data  (rr_in_data),
     .rr_in_ready (rr_in_ready),
+    .node_armed  (hop0_armed),
     .link_valid  (link_valid[0]),
     .link_data   (link_data[0]),
     .link_credit (link_credit[0])
   );
 
   // The top's registers sit in the ring domain, so hop 0 answers and reports
-  // the core state while the core domain is in reset.
+  // the core state while the core domain is in reset. After a ring reset the
+  // node's core side re-arms through its handshake synchronizers, which also
+  // outlasts the status synchronizer, and rr_in_ready waits for it.
   rbp_ring_node u_ring_node (
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_sync_n),
@@ -363,7 +367,8 @@ module rbp
     .reg_req_wdata (top_req_wdata),
     .reg_rsp_valid (top_rsp_valid),
     .reg_rsp_rdata (top_rsp_rdata),
-    .reg_rsp_error (top_rsp_error)
+    .reg_rsp_error (top_rsp_error),
+    .armed         (hop0_armed)
   );
 
   rbp_sync #(.WIDTH(SLOTS + 1)) u_sync_status (

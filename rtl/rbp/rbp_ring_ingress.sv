@@ -1,4 +1,8 @@
 // Register ring input port to credit link
+//
+// rr_in_ready is set only while node_armed, which hop 0's node raises once it has
+// re-armed after a ring reset, so the first request taken after the reset is
+// answered by the registers and not with the in-reset status.
 module rbp_ring_ingress
   import rbp_pkg::*;
 (
@@ -7,6 +11,7 @@ module rbp_ring_ingress
   input  logic        rr_in_valid,
   input  logic [31:0] rr_in_data,
   output logic        rr_in_ready,
+  input  logic        node_armed,
   output logic        link_valid,
   output logic [31:0] link_data,
   input  logic        link_credit
@@ -26,7 +31,7 @@ module rbp_ring_ingress
       link_valid  <= 1'b0;
     end else begin
       credits     <= credits_next;
-      rr_in_ready <= (credits_next != 2'd0);
+      rr_in_ready <= node_armed && (credits_next != 2'd0);
       link_valid  <= accept;
     end
   end

@@ -121,6 +121,7 @@ module rqs
   logic [5:0]             threshold;
   logic                   refill_enable;
   logic                   config_write;
+  logic                   pasid_change;
   logic                   start_write;
   logic [LQ_WIDTH-1:0]    write_queue;
   logic [31:0]            write_data;
@@ -227,6 +228,7 @@ module rqs
     .refill_count   (refill_count_next),
     .refill_drained (refill_drained),
     .config_write   (config_write),
+    .pasid_change   (pasid_change),
     .start_write    (start_write),
     .write_queue    (write_queue),
     .write_data     (write_data),
@@ -390,6 +392,7 @@ module rqs
     .slot_valid     (slot_valid),
     .walk_active    (walk_active),
     .config_write   (config_write),
+    .pasid_change   (pasid_change),
     .start_write    (start_write),
     .write_queue    (write_queue),
     .write_data     (write_data),

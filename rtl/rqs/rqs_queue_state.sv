@@ -1,7 +1,11 @@
 // Per-queue pointers, configuration and entry flags
 //
 // Every queue keeps its PASID, enable, head, tail and occupancy in flops, plus a
-// lap bit and a revoked flag for each of its on-chip entries. The lap bit holds
+// lap bit and a revoked flag for each of its on-chip entries. A write of QCFG
+// that changes the PASID or its valid bit loads the queue's stale count with
+// its occupancy, the entries requested under the old PASID and not yet
+// consumed; the consume check counts them down and reads each as revoked. The
+// lap bit holds
 // bit log2(D) of the index last written to the entry, so the entry is ready for
 // a head of the same lap and a consume needs no clear. Each group of a queue
 // sits behind its own clock gate, opened by the events that can change it. The
@@ -35,7 +39,7 @@ module rqs_queue_state
   input  logic [DIDX_WIDTH-1:0]                 consume_entry,
   input  logic [INDEX_WIDTH-1:0]                advance_head,
   output logic [PASID_WIDTH:0]                  check_pasid,
-  output logic                                  check_revoked,
+  output logic                                  check_revoked,  // revoked flag or stale count
 
   input  logic [BANKS-1:0]                      fill_write,
   input  logic [BANKS-1:0][7:0]                 fill_row,
@@ -51,6 +55,7 @@ module rqs_queue_state
   input  logic                                  refill_drained,
 
   input  logic                                  config_write,
+  input  logic                                  pasid_change,
   input  logic                                  start_write,
   input  logic [LQ_WIDTH-1:0]                   write_queue,
   input  logic [31:0]                           write_data,
@@ -68,7 +73,7 @@ module rqs_queue_state
 );
 
   localparam int unsigned LOOKUP_WIDTH = INDEX_WIDTH + 1 + DEPTH;
-  localparam int unsigned CHECK_WIDTH  = PASID_WIDTH + 1 + DEPTH;
+  localparam int unsigned CHECK_WIDTH  = PASID_WIDTH + 1 + OCC_WIDTH + DEPTH;
   localparam int unsigned READ_WIDTH   = 2 * INDEX_WIDTH + OCC_WIDTH + PASID_WIDTH + 2;
 
   logic [QUEUES_PER_SLICE-1:0]                  enable;
@@ -77,6 +82,9 @@ module rqs_queue_state
   logic [QUEUES_PER_SLICE-1:0][CHECK_WIDTH-1:0] check_data;
   logic [QUEUES_PER_SLICE-1:0][READ_WIDTH-1:0]  read_data;
   logic [DEPTH-1:0]                             check_revoked_vector;
+  logic [OCC_WIDTH-1:0]                         check_stale;
+  logic                                         check_entry_revoked;
+  logic [OCC_WIDTH-1:0]                         stale_next;
   logic [QUEUES_PER_SLICE-1:0]                  doorbell_hits;
   logic [QUEUES_PER_SLICE-1:0]                  advance_hits;
   logic [QUEUES_PER_SLICE-1:0]                  refill_hits;
@@ -108,7 +116,7 @@ module rqs_queue_state
   ) u_check_select (
     .data  (check_data),
     .index (consume_queue),
-    .value ({check_pasid, check_revoked_vector})
+    .value ({check_pasid, check_stale, check_revoked_vector})
   );
 
   rqs_select #(
@@ -117,8 +125,13 @@ module rqs_queue_state
   ) u_revoked_select (
     .data  (check_revoked_vector),
     .index (consume_entry),
-    .value (check_revoked)
+    .value (check_entry_revoked)
   );
+
+  // The queue that advances is the one looked up here, so its stale count
+  // steps down from this read.
+  assign check_revoked = check_entry_revoked | (check_stale != '0);
+  assign stale_next    = (check_stale == '0) ? '0 : check_stale - OCC_WIDTH'(1);
 
   rqs_select #(
     .WIDTH (READ_WIDTH),
@@ -206,6 +219,10 @@ module rqs_queue_state
     logic [DEPTH-1:0]       entry_lap;
     logic [DEPTH-1:0]       entry_mark;
     logic [OCC_WIDTH-1:0]   occupancy_add;
+    logic [OCC_WIDTH-1:0]   occupancy_next;
+    logic                   change_hit;
+    logic [OCC_WIDTH-1:0]   stale_q;
+    logic                   stale_clk;
     logic [PASID_WIDTH:0]   pasid_q;
     logic                   enable_q;
     logic [INDEX_WIDTH-1:0] head_q;
@@ -224,7 +241,7 @@ module rqs_queue_state
     assign enable[q]      = enable_q;
     assign occupancy[q]   = occupancy_q;
     assign lookup_data[q] = {head_q, enable_q, lap_q};
-    assign check_data[q]  = {pasid_q, revoked_q};
+    assign check_data[q]  = {pasid_q, stale_q, revoked_q};
     assign read_data[q]   = {head_q, tail_q, occupancy_q, pasid_q, enable_q};
 
     // reset stage
@@ -283,7 +300,8 @@ module rqs_queue_state
     end
 
     // occupancy
-    assign occupancy_add = refill_hit ? OCC_WIDTH'(refill_count) : '0;
+    assign occupancy_add  = refill_hit ? OCC_WIDTH'(refill_count) : '0;
+    assign occupancy_next = occupancy_q + occupancy_add - OCC_WIDTH'(advance_hit);
 
     rbp_clock_gate u_occupancy_gate (
       .clk     (clk),
@@ -296,7 +314,29 @@ module rqs_queue_state
       if (load_start) begin
         occupancy_q <= '0;
       end else begin
-        occupancy_q <= occupancy_q + occupancy_add - OCC_WIDTH'(advance_hit);
+        occupancy_q <= occupancy_next;
+      end
+    end
+
+    // Stale count. Every entry requested under the old PASID lies ahead of
+    // those requested after the change, and a pick in flight at the write is
+    // cancelled, so the count is the occupancy after this cycle's updates.
+    assign change_hit = config_hit & pasid_change;
+
+    rbp_clock_gate u_stale_gate (
+      .clk     (clk),
+      .enable  (change_hit | advance_hit | load_start),
+      .scan_en (scan_en),
+      .gclk    (stale_clk)
+    );
+
+    always_ff @(posedge stale_clk) begin
+      if (load_start) begin
+        stale_q <= '0;
+      end else if (change_hit) begin
+        stale_q <= occupancy_next;
+      end else begin
+        stale_q <= stale_next;
       end
     end
 

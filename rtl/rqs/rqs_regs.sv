@@ -1,9 +1,12 @@
 // Slice registers behind the ring node
 //
 // Requests arrive from the ring node as one-cycle pulses in the core domain.
-// Writes act in that cycle. Per-queue reads go through the shared queue read
-// port, which the walk and the refill pick may hold, so a read can wait a few
-// cycles before its response is registered.
+// Writes act in that cycle, but for QCFG. Per-queue reads go through the shared
+// queue read port, which the walk and the refill pick may hold, so a read can
+// wait a few cycles before its response is registered. A QCFG write waits for
+// the same port and acts in its grant cycle, where the queue's PASID is read
+// to tell whether the write changes it. The node holds the request's words
+// until the response, so the address and data stay valid meanwhile.
 module rqs_regs
   import rbp_pkg::*;
 #(
@@ -30,6 +33,7 @@ module rqs_regs
   input  logic                     walk_active,
 
   output logic                     config_write,
+  output logic                     pasid_change,
   output logic                     start_write,
   output logic [LQ_WIDTH-1:0]      write_queue,
   output logic [31:0]              write_data,
@@ -57,6 +61,8 @@ module rqs_regs
   logic                 control_hit;
   logic                 status_hit;
   logic                 queue_read;
+  logic                 config_request;
+  logic                 config_wait;
   logic [1:0]           read_field;
   logic [31:0]          queue_rdata;
 
@@ -77,7 +83,8 @@ module rqs_regs
     .reg_req_wdata (req_wdata),
     .reg_rsp_valid (rsp_valid),
     .reg_rsp_rdata (rsp_rdata),
-    .reg_rsp_error (rsp_error)
+    .reg_rsp_error (rsp_error),
+    .armed         ()
   );
 
   // decode
@@ -87,7 +94,9 @@ module rqs_regs
 
   assign write_queue  = req_addr[LQ_WIDTH+1:2];
   assign write_data   = req_wdata;
-  assign config_write = req_valid & req_write & queue_hit & (req_addr[1:0] == 2'd0);
+  assign config_request = req_valid & req_write & queue_hit & (req_addr[1:0] == 2'd0);
+  assign config_write   = config_wait & read_grant;
+  assign pasid_change   = (read_pasid != req_wdata[PASID_WIDTH:0]);
   assign start_write  = req_valid & req_write & queue_hit & (req_addr[1:0] == 2'd1);
 
   // SLICE_CTRL
@@ -119,7 +128,17 @@ module rqs_regs
     end
   end
 
-  assign read_request = queue_read;
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      config_wait <= 1'b0;
+    end else if (config_request) begin
+      config_wait <= 1'b1;
+    end else if (read_grant) begin
+      config_wait <= 1'b0;
+    end
+  end
+
+  assign read_request = queue_read | config_wait;
 
   always_comb begin
     unique case (read_field)
@@ -137,7 +156,8 @@ module rqs_regs
       rsp_rdata <= '0;
       rsp_error <= 1'b0;
     end else begin
-      rsp_valid <= (req_valid & ~(queue_hit & ~req_write)) | (queue_read & read_grant);
+      rsp_valid <= (req_valid & ~(queue_hit & ~req_write) & ~config_request)
+                 | ((queue_read | config_wait) & read_grant);
       if (queue_read) begin
         rsp_rdata <= queue_rdata;
         rsp_error <= 1'b0;

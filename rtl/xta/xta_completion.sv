@@ -6,7 +6,8 @@
 // A completion whose tag was outstanding at a pending invalidation's intake
 // and whose page is in that invalidation's range is discarded and its tag is
 // requested again. Every completion clears its tag in every record. A
-// completion for a tag that has no request outstanding is dropped in C1. A
+// completion for a tag that had no request outstanding when it was
+// transferred is dropped in C1. A
 // miss that reused the miss of the descriptor before it fills nothing, since
 // that descriptor's own completion fills the same page.
 module xta_completion
@@ -110,6 +111,13 @@ module xta_completion
     logic [TAG_WIDTH-1:0]    tag;
   } completion_t;
 
+  // a completion behind the input register, with its tag's outstanding bit
+  // as it stood when the completion was transferred
+  typedef struct packed {
+    logic                    live;
+    completion_t             cpl;
+  } queued_t;
+
   typedef struct packed {
     logic                    retry;
     logic                    fault;
@@ -130,7 +138,7 @@ module xta_completion
   logic [63:0]   read_low;
   logic [63:0]   read_high;
   logic          c0_valid;
-  completion_t   c0;
+  queued_t       c0;
 
   assign write_low.length       = context_length;
   assign write_low.offset       = context_offset;
@@ -150,7 +158,7 @@ module xta_completion
     .waddr (context_tag),
     .wdata (write_low),
     .ren   (c0_valid),
-    .raddr (c0.tag),
+    .raddr (c0.cpl.tag),
     .rdata (read_low)
   );
 
@@ -160,7 +168,7 @@ module xta_completion
     .waddr (context_tag),
     .wdata (64'(write_high)),
     .ren   (c0_valid),
-    .raddr (c0.tag),
+    .raddr (c0.cpl.tag),
     .rdata (read_high)
   );
 
@@ -174,6 +182,11 @@ module xta_completion
   logic        cpl_push;
   logic        buffer_ready;
   logic        buffer_ready_next;
+  logic        cpl_fresh;
+  logic        cpl_live;
+  logic        cpl_live_held;
+  queued_t     cpl_queued;
+  logic [TAGS-1:0] outstanding;
 
   assign pin.global_flag = tr_cpl_data[CPL_GLOBAL_BIT];
   assign pin.write       = tr_cpl_data[CPL_WRITE_BIT];
@@ -185,8 +198,25 @@ module xta_completion
   // and keeps a completion that the buffer behind it cannot take yet. A
   // transfer is seen one cycle late, so the ready counts a completion as
   // taken in every cycle that it was set.
-  assign cpl_present = (cpl_valid_in && cpl_taken) || cpl_held;
+  assign cpl_fresh   = cpl_valid_in && cpl_taken;
+  assign cpl_present = cpl_fresh || cpl_held;
   assign cpl_push    = cpl_present && buffer_ready;
+
+  // The register holds a completion from the cycle after its transfer, and
+  // the outstanding bits then stand as they did at the transfer: a request
+  // is counted from the cycle after its own transfer (request_sent). The
+  // bit is read in that first cycle and kept with a held completion.
+  assign cpl_live = cpl_fresh ? outstanding[cpl_in.tag] : cpl_live_held;
+
+  always_ff @(posedge clk) begin
+    cpl_live_held <= cpl_live;
+  end
+
+  always_comb begin
+    cpl_queued      = '0;
+    cpl_queued.live = cpl_live;
+    cpl_queued.cpl  = cpl_in;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -218,13 +248,13 @@ module xta_completion
   logic        buffer_holding;
 
   xta_skid_buffer #(
-    .WIDTH ($bits(completion_t))
+    .WIDTH ($bits(queued_t))
   ) u_input (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .in_valid      (cpl_present),
-    .in_data       (cpl_in),
+    .in_data       (cpl_queued),
     .in_ready      (buffer_ready),
     .in_ready_next (buffer_ready_next),
     .out_valid     (c0_valid),
@@ -236,7 +266,7 @@ module xta_completion
   // C0 to C1: C2 and E hold two completions, so C0 issues only when the one
   // it sends into C1 is sure to find C2 free in the next cycle.
   logic          c1_valid;
-  completion_t   c1;
+  queued_t       c1;
   logic          c2_valid;
   logic          e_valid;
   result_t       e;
@@ -253,13 +283,12 @@ module xta_completion
     end
   end
 
-  // outstanding requests
-  logic [TAGS-1:0] outstanding;
+  // outstanding requests: set in the cycle after the request's transfer,
+  // cleared in the cycle after its completion's transfer
   logic            c1_live;
 
-  assign c1_live = c1_valid && outstanding[c1.tag];
+  assign c1_live = c1_valid && c1.live;
 
-  // A request sent in the cycle of a C1 check is newer than that completion.
   // The 128 bits take the registered reset to keep them off the pin's net.
   // They see a reset a cycle late, which is safe because no request is sent
   // in the first cycles of a reset or after it.
@@ -269,7 +298,7 @@ module xta_completion
         outstanding[t] <= 1'b0;
       end else if (request_sent && request_sent_tag == TAG_WIDTH'(t)) begin
         outstanding[t] <= 1'b1;
-      end else if (c1_live && c1.tag == TAG_WIDTH'(t)) begin
+      end else if (cpl_fresh && cpl_live && cpl_in.tag == TAG_WIDTH'(t)) begin
         outstanding[t] <= 1'b0;
       end
     end
@@ -278,12 +307,12 @@ module xta_completion
   // C1 range check on the context read
   logic [SLOTS-1:0] range_match;
 
-  assign record_tag = c1.tag;
+  assign record_tag = c1.cpl.tag;
 
   // The record bit is read here and cleared at the same edge, which keeps
   // the clear off the bus entry decision path.
   assign record_clear     = c1_live;
-  assign record_clear_tag = c1.tag;
+  assign record_clear_tag = c1.cpl.tag;
 
   xta_range_match u_range_match (
     .page      (read_low[PAGE_WIDTH-1:0]),
@@ -310,7 +339,7 @@ module xta_completion
     .clk     (clk),
     .enable  (c1_live),
     .scan_en (scan_en),
-    .d       ({read_low, read_high[HIGH_WIDTH-1:0], c1, range_match, record_column}),
+    .d       ({read_low, read_high[HIGH_WIDTH-1:0], c1.cpl, range_match, record_column}),
     .q       ({c2_low, c2_high, c2, c2_match, c2_record})
   );
 

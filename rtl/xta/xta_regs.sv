@@ -81,7 +81,8 @@ module xta_regs
     .reg_req_wdata (reg_req_wdata),
     .reg_rsp_valid (reg_rsp_valid),
     .reg_rsp_rdata (reg_rsp_rdata),
-    .reg_rsp_error (reg_rsp_error)
+    .reg_rsp_error (reg_rsp_error),
+    .armed         ()
   );
 
   // request capture, qualified by the node's synchronized request pulse
