@@ -38,14 +38,15 @@ sdc = ["constraints/rqs.func.sdc"]
 name = "shift"
 sdc = ["constraints/rqs.shift.sdc"]
 
-# Port budgets, derived in constraints/partition_budget.tcl
+# Port budgets, derived in constraints/partition_budget.tcl. Every output drives the top's
+# wire up to its first repeater, 48 fF, the spine_load of that file.
 [[timing.port]]
 name = ["rr_*", "scan_in[1]", "scan_out[1]"]
 modes = ["func"]
 input_ns = [0.0, 2.88]
 output_ns = [0.0, 2.88]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
+load_ff = 48
 
 [[timing.port]]
 name = ["core_rst_n"]
@@ -71,7 +72,7 @@ modes = ["func"]
 input_ns = [0.0, 0.23]
 output_ns = [0.0, 0.23]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
+load_ff = 48
 
 [[timing.port]]
 name = ["*"]
@@ -79,7 +80,7 @@ modes = ["func"]
 input_ns = [0.0, 0.77]
 output_ns = [0.0, 0.77]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
+load_ff = 48
 
 [[timing.port]]
 name = ["*"]
@@ -87,7 +88,7 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
+load_ff = 48
 
 [[macro]]
 name = "fakeram_256x128"

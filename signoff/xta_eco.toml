@@ -18,14 +18,20 @@ sdc = ["constraints/xta.func.sdc"]
 name = "shift"
 sdc = ["constraints/xta.shift.sdc"]
 
-# Port budgets, derived in constraints/partition_budget.tcl
+# Port budgets, derived in constraints/partition_budget.tcl. The host outputs drive the
+# engine's port right above them, 7 fF (host_load), and every other output the top's wire
+# up to its first repeater, 48 fF (spine_load).
+[[timing.port]]
+name = ["dr_*", "tr_*", "inv_req_*", "inv_cpl_*"]
+load_ff = 7
+
 [[timing.port]]
 name = ["rr_*", "scan_in[1]", "scan_out[1]"]
 modes = ["func"]
 input_ns = [0.0, 2.88]
 output_ns = [0.0, 2.88]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
+load_ff = 48
 
 [[timing.port]]
 name = ["core_rst_n"]
@@ -49,7 +55,7 @@ modes = ["func"]
 input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
+load_ff = 7
 
 [[timing.port]]
 name = ["*"]
@@ -57,7 +63,7 @@ modes = ["func"]
 input_ns = [0.0, 0.77]
 output_ns = [0.0, 0.77]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
+load_ff = 48
 
 [[timing.port]]
 name = ["*"]
@@ -65,7 +71,7 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
+load_ff = 48
 
 [[macro]]
 name = "fakeram_256x64"
