@@ -108,11 +108,12 @@ include scripts/own.mk
 # sign-off
 SIGNOFF := signoff run -j $(THREADS)
 
+# The test command: the bench and the coverage of each level's own RTL.
 .PHONY: test $(addprefix bench-,$(LEVELS))
 test: $(addprefix bench-,$(LEVELS))
 
 $(addprefix bench-,$(LEVELS)): bench-%:
-	$(SIGNOFF) signoff/$*.toml --only lock,design,bench --out build/signoff/$*-bench
+	$(SIGNOFF) signoff/$*.toml --only lock,design,bench,coverage --out build/signoff/$*-bench
 
 # Mutants are drawn over the whole RTL from the top's configuration.
 MUTANT_THREADS ?= 8
