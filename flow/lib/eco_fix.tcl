@@ -41,7 +41,7 @@ unset_dont_use [get_lib_cells HB*]
 # 320 ps; the flow's constraints make ps the unit, and a limit given as 0.29 gave 46,642 pins
 # a buffer in a first trial) and the share of a partition output's capacitance budget at
 # which it gets a buffer beside its pin.
-foreach {name value} {fix_setup_margin 10.0 fix_hold_margin 8.0 fix_slew_limit 290.0 fix_output_share 0.90} {
+foreach {name value} {fix_setup_margin 10.0 fix_hold_margin 8.0 fix_partition_hold_margin 18.0 fix_slew_limit 290.0 fix_output_share 0.90} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -194,6 +194,19 @@ fix_time "electrical"
 # mend_hold leaves every net on its estimate, so the extraction goes back in after it.
 read_extraction
 mend_hold $fix_hold_margin 2
+read_extraction
+
+# Flat timing of pass 9 after this stage read hold 9 ps worse at FF than the views did on
+# paths that leave XTA (fill_l1_data into the fill_data registers, -4 ps flat against +5.3 ps),
+# so the ends of paths out of a partition take a larger margin.
+set partition_outputs [get_pins -of_objects [get_cells {u_xta u_rqs*}] -filter "direction == output"]
+set partition_ends {}
+foreach path [find_timing_paths -through $partition_outputs -path_delay min \
+    -slack_max $fix_partition_hold_margin -group_path_count 5000 -endpoint_path_count 1] {
+  lappend partition_ends [get_full_name [get_property $path endpoint]]
+}
+puts "[llength $partition_ends] ends of paths out of a partition under $fix_partition_hold_margin ps of hold"
+mend_hold $fix_partition_hold_margin 2 $partition_ends
 read_extraction
 fix_time "hold"
 repair_fix_setup $fix_setup_margin
