@@ -6,8 +6,10 @@ pins and in the registers. Widths that depend on the size parameter are
 given by name. The engine is built with Q = 32, which makes ``QID_WIDTH`` 7,
 ``LQ_WIDTH`` 5 and ``DIDX_WIDTH`` 5, with 128 queues of 32 on-chip entries
 each. Queue ID fields in the data formats keep 8 bits and carry the queue ID
-zero-extended. Reserved bits are 0 on every output and ignored on every
-input. The field positions are the localparams of ``rtl/common/rbp_pkg.sv``.
+zero-extended. Reserved bits are ignored on every input and are 0 on every
+output, except in a ring packet that a node passes on, which keeps its header
+bits [23:12] as they came and, if it is a request, changes only its hop. The
+field positions are the localparams of ``rtl/common/rbp_pkg.sv``.
 
 Handshakes
 ----------
@@ -159,9 +161,9 @@ after that cycle. Outside reset the readies behave as follows.
        because of a channel conflict, a ``cons_req_hold`` or a full response
        FIFO
    * - ``dr_rsp_ready``
-     - no descriptor read is outstanding, or the staging FIFO cannot take
-       the beat's descriptors. It also toggles while XTA waits for a beat
-       (see below).
+     - no descriptor read is offered on ``dr_req`` or outstanding, or the
+       staging FIFO cannot take the beat's descriptors. It also toggles while
+       XTA waits for a beat (see below).
    * - ``tr_cpl_ready``
      - an invalidation cut is in progress, or the completion path waits for
        a fill lane or a fill credit
@@ -169,17 +171,26 @@ after that cycle. Outside reset the readies behave as follows.
      - the 32-entry intake FIFO is full. Whether a slot is free does not
        matter.
    * - ``rr_in_ready``
-     - the top ring node cannot take a word
+     - the top ring node cannot take a word or, after a ring reset, has not
+       yet re-armed, which ends at the eighth rising edge of ``ring_clk`` at
+       which ``ring_rst_n`` is high. A request taken at the first ready is
+       answered normally.
 
 With its response port ready in every cycle, each consume channel takes a
-request in every cycle that it meets no channel conflict or hold.
+request in every cycle that it meets no channel conflict or hold. A request
+that waits for room in its response FIFO takes no part in the round robin,
+whose bit moves only when both requests can issue, but it still counts as a
+conflict when the top works out the other channel's port ready for the next
+cycle, so while the bit favours the waiting channel the other port takes a
+request for that slice only every other cycle.
 
-``dr_rsp_ready`` toggles while XTA waits for read data. XTA registers
-``dr_rsp_valid`` and the beat at its pins, so it learns only one cycle later
-whether a cycle with ready set carried a beat, and until then counts that
-cycle as a transfer. With a read outstanding and no beat offered, the ready is
-therefore 1 in every other cycle, and a beat offered while it is 0 waits one
-cycle.
+``dr_rsp_ready`` toggles while XTA waits for read data. XTA counts a read
+from the first cycle in which it is offered on ``dr_req``, taken or not. It
+registers ``dr_rsp_valid`` and the beat at its pins, so it learns only one
+cycle later whether a cycle with ready set carried a beat, and until then
+counts that cycle as a transfer. With a read counted and no beat offered, the
+ready is therefore 1 in every other cycle, also while the read waits untaken
+at ``dr_req``, and a beat offered while it is 0 waits one cycle.
 
 Doorbell
 --------
@@ -288,14 +299,15 @@ Translation
    * - others
      - reserved
 
-A tag is outstanding from its request until its completion. The host returns
-exactly one completion for each request, in any order. A completion that
-the engine discards (see Ordering) is followed by a new request with the same
-tag, for the same page and PASID. That repeated request is discarded in turn
-only if an invalidation taken for processing after it covers its page. A
-completion for a tag that is not outstanding is accepted and ignored.
-A completion with an error status, or without write permission, gives a FAULT
-entry.
+A tag is outstanding from the cycle after its request's transfer until its
+completion's transfer. The host returns exactly one completion for each
+request, in any order. A completion that the engine discards (see Ordering)
+is followed by a new request with the same tag, for the same page and PASID.
+That repeated request is discarded in turn only if an invalidation taken for
+processing after it covers its page. A completion is judged against the tags
+outstanding in the cycle of its transfer, and one whose tag is not
+outstanding then is accepted and ignored. A completion with an error status,
+or without write permission, gives a FAULT entry.
 
 Invalidation
 ------------
@@ -345,12 +357,15 @@ Ordering). Completions may leave in a different order from their requests.
 When two slots can complete in one cycle, the lower slot number goes first.
 
 An entry matches an invalidation in a slice when its page lies in the range
-and the queue's PASID and PASID valid bit equal the invalidation's. The base
-revision ignores the Global bit in the slices. In the Global invalidate
-revision an entry in the range also matches, in any PASID and whatever the
-queue's PASID valid bit, when its own Global flag is set and the slice loaded
-the invalidation's slot with Global set while its Global enable
-(``SLICE_CTRL[9]``) was 1 (see Global enable).
+and the invalidation's PASID covers the queue. An invalidation without a PASID
+(PASID valid 0) covers every queue, whatever the queue's PASID and PASID valid
+bit, and one with a PASID covers only a queue whose PASID valid bit is set
+and whose PASID is equal (*PCIe Base Specification*, Address Translation
+Services, Invalidate Request). The base revision ignores the Global bit in the
+slices. In the Global invalidate revision an entry in the range also matches,
+in any PASID and whatever the queue's PASID valid bit, when its own Global
+flag is set and the slice loaded the invalidation's slot with Global set while
+its Global enable (``SLICE_CTRL[9]``) was 1 (see Global enable).
 
 Consume
 -------
@@ -395,8 +410,8 @@ a 128-bit record.
      - queue ID and status, all else 0
    * - REVOKED
      - 2
-     - the entry's revoked flag is set, or it matches a valid slot at the
-       check
+     - the entry's revoked flag is set, it matches a valid slot at the
+       check, or a change of the queue's PASID has marked it (see ``QCFG``)
      - address 0, length, buffer ID, queue ID, status and Global
    * - FAULT
      - 3
@@ -671,8 +686,10 @@ so packets never overtake each other and responses leave in the order of
 their requests.
 
 A register access crosses into the core domain and takes effect there. If the
-core domain is in reset when a request arrives, the node answers at once with
-status 1 and performs no write. If a core reset begins while a request is
+core domain is in reset when a request arrives, a node at hops 1 to 5 answers
+at once with status 1, whatever the address, and performs no write, while the
+top node answers in the ring domain at all times and gives status 2 for an
+address that it does not decode. If a core reset begins while a request is
 pending, the node answers with status 1 as soon as it sees the reset, unless
 the core side's answer is already on its way, which then goes out with status
 0 and the value from before the reset. A write answered with status 1 in this
@@ -720,14 +737,17 @@ is unknown after power-up, so software writes ``CTX_LO`` before the first
      - 0x001
      - ``RBP_STATUS``
      - RO
-     - [7:0] bit k: slot k's broadcast delivered and not yet released to XTA,
-       [8] core ports held for the DTC clear
+     - [7:0] bit k: slot k's walk has ended in at least one slice and the
+       slot is not yet released to XTA, [8] core ports held for the DTC
+       clear, answered in the ring domain, also during a core reset (status
+       0, [8] set)
    * - xta
      - 0x000
      - ``XTA_STATUS``
      - RO
      - [7:0] tags in use (0 to 128), [15:8] bit k: slot k pending until its
-       completion is sent, [16] DTC clear busy
+       completion is loaded into the ``inv_cpl`` output register, [16] DTC
+       clear busy
    * - xta
      - 0x001
      - ``XTA_CTRL``
@@ -748,7 +768,8 @@ is unknown after power-up, so software writes ``CTX_LO`` before the first
      - ``CTX_HI``
      - RW
      - write: writes queue q's row with these bits [63:32] and the held low
-       half. Read: bits [63:32] of the row.
+       half. Read: bits [63:32] of the row as written, reserved bits
+       included.
    * - slice
      - 0x000
      - ``SLICE_CTRL``
@@ -765,7 +786,11 @@ is unknown after power-up, so software writes ``CTX_LO`` before the first
      - 0x100 + 4 lq
      - ``QCFG``
      - RW
-     - [19:0] PASID, [20] PASID valid, [31] enable
+     - [19:0] PASID, [20] PASID valid, [31] enable. A write that changes
+       [19:0] or [20] marks the entries requested under the old value and
+       not yet consumed (the queue's occupancy at the write), and each
+       marked entry returns REVOKED when it is consumed. A write that keeps
+       both marks nothing, and a ``QSTART`` write clears every mark.
    * - slice
      - 0x101 + 4 lq
      - ``QSTART``
@@ -894,8 +919,10 @@ An invalidation and a hit or completion in flight
    before the slot retired has been delivered. After ``inv_cpl`` is
    transferred, no record delivered returns OK for an entry in the range and
    PASID whose translation the engine held or had requested when it took the
-   invalidation. Before ``inv_cpl``, and for entries translated after the
-   cut, OK or REVOKED are both allowed.
+   invalidation, where an invalidation without a PASID covers entries of
+   every PASID and entries without one. This holds across a ``QCFG`` write
+   that changes the queue's PASID. Before ``inv_cpl``, and for entries
+   translated after the cut, OK or REVOKED are both allowed.
 
 An invalidation and the next descriptor of its page
    A descriptor of the same page and PASID as the one looked up before it
@@ -924,11 +951,11 @@ Two invalidations
    either order.
 
 A ring access during a core reset
-   It completes at once with status 1 (see Register ring), and the ring keeps
-   moving. An access already pending at a node when the reset begins completes
-   with status 1, or with status 0 if its answer was on its way, and a write
-   answered with status 1 may have been made. The first access after the
-   reset ends is handled normally.
+   An access to hops 1 to 5 completes at once with status 1 (see Register
+   ring), and the ring keeps moving. An access already pending at one of
+   those nodes when the reset begins completes with status 1, or with status 0
+   if its answer was on its way, and a write answered with status 1 may have
+   been made. The first access after the reset ends is handled normally.
 
 A Global enable write and an invalidation
    A slot takes the Global enable that stands in the cycle of its broadcast

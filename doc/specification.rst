@@ -111,8 +111,8 @@ Refill
 A doorbell carries a queue ID and the software tail index. The top routes it
 to the owning slice, which sets that queue's tail. Each slice keeps, for each
 queue in flops, the PASID, the head (next index to hand out), the tail, the
-occupancy (entries fetched and not yet consumed), and a ready and a revoked
-flag for each of its D entries.
+occupancy (entries fetched and not yet consumed), a stale count (see
+Invalidation), and a ready and a revoked flag for each of its D entries.
 
 The refill pick selects, round robin over the slice's queues, one that is
 enabled, whose occupancy is below the slice's threshold and whose tail is
@@ -166,7 +166,9 @@ and the tag page[35:6], so page[0] is the only bit that neither holds, and
 it equals the SRAM's parity XOR the parity of page[35:1], which the row and
 tag give. Two pages that share the SRAM, the row and the tag are therefore
 the same page. Pages P and P + 1 with P even share a row and a tag and always
-lie in different SRAMs.
+lie in different SRAMs. A lookup hits a valid way whose tag, PASID and PASID
+valid bit equal its own, so a Global translation cached for one PASID misses
+for another.
 
 Page bit 0 chose the SRAM at first, so software that posts 4 KB buffers at an
 8 KB stride sent every lookup to one SRAM, and every even stride gave exactly
@@ -249,7 +251,8 @@ without tags.
      - SRAM read, bank mux, read data register
    * - 5
      - rqs
-     - check against all 8 slots and the revoked flag, check register
+     - check against all 8 slots, the revoked flag and the stale count,
+       check register
    * - 6
      - rqs
      - record build, slice output register
@@ -342,13 +345,19 @@ register or a write buffer, have been written to their banks. The four bank
 walkers step through the rows of one queue on their banks' free cycles, wait
 for each other at the end of the queue and move on together, so one PASID
 lookup serves all four. A walker compares on the SRAM outputs in its read
-cycle. A ready entry matches a slot when the slot is valid, ((entry page ^
-slot page) & ~mask) == 0 and the slot's PASID with its valid bit equals the
-queue's. On a match the entry's revoked flag sets. The slot retires, and the
-slice pulses ``inv_done`` for it, one cycle after the walk's last flag update
-(the cycle after its last compare, whether or not that set a flag), so every
-consume that read its entry before that point has been checked against the
-slot.
+cycle. A ready entry matches a slot, in the walk and in the consume check
+alike, when the slot is valid, ((entry page ^ slot page) & ~mask) == 0, and
+either the slot has no PASID (its PASID valid bit is 0) or the queue's PASID
+valid bit is set and its PASID equals the slot's. An invalidation without a
+PASID therefore revokes its range in every queue, also in queues that request
+their translations with a PASID, because an Invalidate Request without a
+PASID prefix covers every translation in its range, those requested with a
+PASID included (*PCIe Base Specification*, Address Translation Services,
+Invalidate Request). On a match the entry's revoked flag sets. The slot
+retires, and the slice pulses ``inv_done`` for it, one cycle after the walk's
+last flag update (the cycle after its last compare, whether or not that set a
+flag), so every consume that read its entry before that point has been
+checked against the slot.
 
 A walker's flag update to an entry that a consume has already looked up (in
 the consume's cycle 3 or 4) is carried into that consume's check, and a fill
@@ -362,9 +371,28 @@ top at a port that is not ready. When the last ``inv_done`` of a slot
 arrives, the top records for each channel how many requests it has issued to
 the slices and not yet delivered at the port, counting those still inside a
 slice, and releases the slot to XTA once that many have been accepted at the
-ports. XTA sends the invalidation completion once the top has released
-the slot, the purge has finished and the slot's record is empty. The slot is
-then free.
+ports. XTA loads the invalidation completion into the ``inv_cpl`` output
+register once the top has released the slot, the purge has finished and the
+slot's record is empty, and the slot is free from then on, whether or not the
+completion has been transferred.
+
+A ring entry does not record the PASID under which it was requested, and the
+walk and the consume check compare each slot with the queue's PASID as it
+stands. A ``QCFG`` write that changes the queue's PASID or its valid bit
+therefore loads the queue's stale count with its occupancy, which counts the
+entries requested under the old value and not yet consumed, those still in
+flight included. They are the oldest entries of the queue, because a refill
+pick in flight at the write is cancelled. While the count is not zero the
+consume check reads the head entry as revoked, and every consume that takes
+an entry lowers the count by one. A write that keeps the PASID and its valid
+bit leaves the count alone, and ``QSTART`` clears it. To compare the PASID, a
+``QCFG`` write waits for the slice's shared queue read port, which the walk
+and the refill pick also use, and takes effect in the cycle the port is
+granted to it. For example, a queue
+holds eight ready entries of page P for PASID 0x41 and is moved to PASID 0x42.
+An invalidation of P for PASID 0x41 no longer matches the queue and would
+miss the eight entries, so the stale count returns them as REVOKED whether or
+not such an invalidation comes.
 
 Throughput
 ----------
@@ -715,11 +743,19 @@ response.
 
 A ring access to a core-domain register during a core reset completes at
 once with status 1 (core domain in reset), so the ring never stalls. A write
-is then not performed and a read returns 0.
+is then not performed, and the response carries the request's own data word.
 
 A ring reset clears the ring nodes only. ``rr_in_ready`` is 0 while it lasts,
-and the packets on the ring are lost. The core domain keeps running and its
-registers keep their values. A register write whose handshake had reached the
+and the packets on the ring are lost. The top's node runs its core side on
+``ring_clk`` and the ring reset, so after the release it has to re-arm
+through its two handshake synchronizers, and the input port keeps
+``rr_in_ready`` at 0 until the node reports itself armed. Counted from the
+first rising edge of ``ring_clk`` at which ``ring_rst_n`` is high, that takes
+two edges in the reset synchronizer, five for the re-arm and one for the
+ready's flop, so a request taken at the first ready is answered normally.
+The status synchronizer behind ``RBP_STATUS`` restarts with the ring reset
+too and has settled by then. The core domain keeps running and its registers
+keep their values. A register write whose handshake had reached the
 core side before the ring reset may have taken effect, so software reads the
 register back before it relies on it.
 
@@ -895,7 +931,7 @@ The macro areas follow from the LEF outlines. A 256x128 bank is 16.72 x
 the budgeted cell area the slice's utilization is (5,000 + 5,618) / 21,660,
 or 49% before taps, and XTA's is (3,600 + 4,376) / 14,880, or 54%.
 
-A slice at Q = 32 needs about 6,800 flops.
+A slice at Q = 32 needs about 7,000 flops.
 
 .. list-table::
    :header-rows: 1
@@ -904,8 +940,9 @@ A slice at Q = 32 needs about 6,800 flops.
      - Flops
      - Derivation
    * - Queue state
-     - 1,920
-     - 32 queues x (head 16, tail 16, occupancy 6, PASID 21, enable 1)
+     - 2,112
+     - 32 queues x (head 16, tail 16, occupancy 6, stale count 6, PASID 21,
+       enable 1)
    * - Ready and revoked flags
      - 2,048
      - 32 queues x 32 entries x 2
@@ -931,13 +968,13 @@ A slice at Q = 32 needs about 6,800 flops.
      - about 110
      -
 
-The occupancy takes 6 bits because it runs from 0 to D = 32. At Q = 64 the
-queue state is 3,776 flops (64 queues with a 5-bit occupancy) and the total
-about 8,700. At 0.3645 um2 a scan flop (SDFHx1), 6,800 flops take about
-2,500 um2. The write buffers hold 2 entries because each further entry across
-the four banks costs 548 flops. In XTA the intake FIFO's 32 entries of 64
-bits take 2,048 flops, or about 750 um2, on top of the 5,000 flops first
-estimated for XTA.
+The occupancy and the stale count take 6 bits because they run from 0 to
+D = 32. At Q = 64 the queue state is 4,096 flops (64 queues with 5-bit counts)
+and the total about 9,000. At 0.3645 um2 a scan flop (SDFHx1), 7,000 flops
+take about 2,550 um2. The write buffers hold 2 entries because each further
+entry across the four banks costs 548 flops. In XTA the intake FIFO's 32
+entries of 64 bits take 2,048 flops, or about 750 um2, on top of the 5,000
+flops first estimated for XTA.
 
 First synthesis
 ~~~~~~~~~~~~~~~
@@ -996,7 +1033,7 @@ only, and the top counts only its own cells.
 Q = 32 is the nearer of the two to 20,000 cells a slice, so it was chosen.
 Both partition levels still exceed the requirements' estimates by far, the
 slice by 88% at Q = 32 and XTA by 94%, and the top's own logic exceeds its
-estimate by 36%. The slice's 7,084 flops are close to the 6,800 derived
+estimate by 36%. The slice's 7,084 flops are close to the 7,000 derived
 above, so the excess is in logic rather than in state. The synthesized cell
 area, before any repair, already exceeds the budget at every level. It would
 put the slice at (5,229 + 5,618) / 21,660, or 50.1% before taps, and XTA at
@@ -1259,8 +1296,7 @@ PASID. The flag then stays as it is until the slot retires. A ready entry
 matches slot k when the slot is valid, ((entry page ^ slot page) & ~mask) == 0,
 and either
 
-* the slot's PASID with its valid bit equals the queue's, as in the base
-  revision, or
+* the slot's PASID matches the queue's, as in the base revision, or
 * the slot's Global flag and the entry's Global flag (entry bit 120) are both
   set, whatever the queue's PASID and PASID valid bit are.
 
@@ -1355,6 +1391,8 @@ References
      - Sections cited
    * - *Elaboration and Linking* (Part II, Module 21, Chapter 21.5)
      - 2 (The black box), 5 (Then verify what you got)
+   * - *PCIe Base Specification*
+     - Address Translation Services, Invalidate Request
    * - *Yosys: design empty after synthesis* (published in Chinese as "Yosys
        综合后设计为空:模块被优化清理的根因与 stat、assert 两种判空语义")
      - 3.1 (reachability removes a module), 3.3 (soft warning and hard error)
