@@ -92,15 +92,15 @@
       "+test=workload",
       "+test=reset +more=reset_inflight",
       "+test=backpressure +more=intake_entries",
-      "+test=capacity",
-      "+test=dr1 +more=global_match",
+      "+test=capacity +more=stray_completion",
+      "+test=dr1 +more=global_match,pasid_match",
       "+test=dr2 +more=revoked_entries",
       "+test=dr4 +more=slot_ranges",
       "+test=dr5 +more=dtc_ways",
       "+test=dr6",
       "+test=cases +more=inuse_invalidation",
-      "+test=registers +more=global_reset",
-      "+test=murphi +more=global_change"
+      "+test=registers +more=global_reset,ring_rearm",
+      "+test=murphi +more=global_change,pasid_change"
     ]
   },
   "spec": null,

@@ -92,15 +92,15 @@
       "+test=workload",
       "+test=reset +more=reset_inflight",
       "+test=backpressure +more=intake_entries",
-      "+test=capacity",
-      "+test=dr1",
+      "+test=capacity +more=stray_completion",
+      "+test=dr1 +more=pasid_match",
       "+test=dr2 +more=revoked_entries",
       "+test=dr4 +more=slot_ranges",
       "+test=dr5 +more=dtc_ways",
       "+test=dr6",
       "+test=cases +more=inuse_invalidation",
-      "+test=registers",
-      "+test=murphi"
+      "+test=registers +more=ring_rearm",
+      "+test=murphi +more=pasid_change"
     ],
     "instance": "dut.u_xta"
   },

@@ -24,7 +24,7 @@ Global invalidate revision of the testbench: the reference model's Global match,
    typedef struct {
      int tag;
      key_t key;
-@@ -116,7 +129,6 @@
+@@ -123,7 +136,6 @@
      string first_error;
      int error_kinds[string];
      longint seq;
@@ -32,7 +32,7 @@ Global invalidate revision of the testbench: the reference model's Global match,
  
      // run control
      string test_name;
-@@ -209,6 +221,11 @@
+@@ -228,6 +240,11 @@
      int last_completed_tag;
      int trace_queue;
  
@@ -44,15 +44,15 @@ Global invalidate revision of the testbench: the reference model's Global match,
      // doorbells
      doorbell_t db_queue[$];
      int db_pct;
-@@ -224,6 +241,7 @@
+@@ -243,6 +260,7 @@
      int cons_accepted[2];
      int cons_answered[2];
      int status_count[8];
 +    int q_status_count[MAX_QUEUES][8];
+     bit record_logging;
+     record_t record_log[$];
  
-     // register ring
-     ring_req_t ring_send[$];
-@@ -250,6 +268,7 @@
+@@ -271,6 +289,7 @@
      longint ok_total;
      longint records_total;
      logic [39:0] ok_frames_now[$];
@@ -60,7 +60,7 @@ Global invalidate revision of the testbench: the reference model's Global match,
      longint ok_frames_cycle;
      longint last_activity;
  
-@@ -257,7 +276,6 @@
+@@ -278,7 +297,6 @@
        cycle = 0;
        errors = 0;
        seq = 0;
@@ -68,20 +68,20 @@ Global invalidate revision of the testbench: the reference model's Global match,
        last_core_reset = 0;
        core_in_reset = 1;
        ring_in_reset = 1;
-@@ -421,6 +439,9 @@
-       r.check_range = 0;
+@@ -452,6 +470,9 @@
        r.range_low = '0;
        r.range_high = '0;
+       if (write) queue_written(hop, addr, wdata);
 +      if (write && hop >= HOP_SLICE && hop < HOP_SLICE + 4 && addr == REG_SLICE_CTRL)
 +        enable_writes.push_back('{id: r.id, slice: hop - HOP_SLICE, enable: wdata[9], t_request: cycle,
 +                                  t_answer: -1, across_reset: 0, lost: 0});
        if (ring_staging) ring_staged[r.hop < 7 ? r.hop : 7].push_back(r);
        else ring_send.push_back(r);
        return r.id;
-@@ -521,6 +542,47 @@
-       result.status = status;
+@@ -599,6 +620,47 @@
        result.data = data;
        ring_results[r.id] = result;
+       if (r.write) queue_write_answered(r.hop, r.addr);
 +      enable_answered(r.id, status == int'(RING_STATUS_OK), 0);
 +    endfunction
 +
@@ -126,7 +126,7 @@ Global invalidate revision of the testbench: the reference model's Global match,
      endfunction
  
      function bit ring_idle();
-@@ -537,6 +599,7 @@
+@@ -615,6 +677,7 @@
          result.status = -1;
          result.data = '0;
          ring_results[r.id] = result;
@@ -134,7 +134,7 @@ Global invalidate revision of the testbench: the reference model's Global match,
        end
        ring_outstanding.delete();
      endfunction
-@@ -715,11 +778,21 @@
+@@ -793,11 +856,21 @@
        v.cycle = cycle;
        v.fault = page_kind.exists(key) && page_kind[key] != PAGE_MAPPED;
        v.global_bit = $urandom_range(7) == 0;
@@ -156,7 +156,7 @@ Global invalidate revision of the testbench: the reference model's Global match,
      function void set_page_kind(logic pasid_valid, logic [19:0] pasid, logic [35:0] page, page_kind_e kind);
        key_t key;
        key = make_key(pasid_valid, pasid, page);
-@@ -848,15 +921,55 @@
+@@ -950,16 +1023,56 @@
      endfunction
  
      // invalidations: the host changes its table when it issues one
@@ -170,11 +170,12 @@ Global invalidate revision of the testbench: the reference model's Global match,
 -      page = key[35:0];
        inv = invs[index];
 -      if (((page ^ inv.page) & ~inv.mask) != '0) return 0;
--      if (key[56] == inv.pasid_valid && (!inv.pasid_valid || key[55:36] == inv.pasid)) return 1;
++      if (!inv_in_range(index, key[35:0])) return 0;
+       // without a PASID it covers the range in every PASID
+-      if (!inv.pasid_valid || (key[56] && key[55:36] == inv.pasid)) return 1;
 -      if (global_extends && inv.global_bit) return 1;
 -      return 0;
-+      if (!inv_in_range(index, key[35:0])) return 0;
-+      return key[56] == inv.pasid_valid && (!inv.pasid_valid || key[55:36] == inv.pasid);
++      return !inv.pasid_valid || (key[56] && key[55:36] == inv.pasid);
 +    endfunction
 +
 +    // The slot's Global flag in a slice: the invalidation's Global bit AND
@@ -218,7 +219,7 @@ Global invalidate revision of the testbench: the reference model's Global match,
      endfunction
  
      function int free_itags();
-@@ -891,9 +1004,17 @@
+@@ -995,9 +1108,17 @@
        inv.t_accept = -1;
        inv.t_cpl = -1;
        inv.dropped = 0;
@@ -237,7 +238,7 @@ Global invalidate revision of the testbench: the reference model's Global match,
        foreach (keys[i]) current_frame.delete(keys[i]);
        return index;
      endfunction
-@@ -914,7 +1035,7 @@
+@@ -1018,7 +1139,7 @@
        invs[index].t_accept = cycle;
      endfunction
  
@@ -246,7 +247,7 @@ Global invalidate revision of the testbench: the reference model's Global match,
        by = -1;
        if (v.cycle < last_core_reset) begin
          by = -2;
-@@ -922,7 +1043,7 @@
+@@ -1026,7 +1147,7 @@
        end
        foreach (invs[i]) begin
          if (!invs[i].dropped && invs[i].t_cpl >= 0 && invs[i].t_cpl <= until_cycle &&
@@ -255,7 +256,7 @@ Global invalidate revision of the testbench: the reference model's Global match,
            by = i;
            return 1;
          end
-@@ -966,7 +1087,7 @@
+@@ -1070,7 +1191,7 @@
        if (ok_frames_cycle == cycle) begin
          foreach (ok_frames_now[i]) begin
            v = frames[ok_frames_now[i]];
@@ -264,15 +265,15 @@ Global invalidate revision of the testbench: the reference model's Global match,
              error($sformatf("safety: expected no OK record of the range in the cycle of inv_cpl ITag %0d, saw frame %h",
                              itag, ok_frames_now[i]));
          end
-@@ -1026,6 +1147,7 @@
+@@ -1130,6 +1251,7 @@
        records_total++;
        last_activity = cycle;
        status_count[status]++;
 +      if (q < MAX_QUEUES) q_status_count[q][status]++;
+       if (record_logging) record_log.push_back('{chan: chan, queue: q, cycle: cycle, data: r});
  
        latency = int'(t_valid - t_accept);
-       if (latency_strict) begin
-@@ -1086,16 +1208,18 @@
+@@ -1191,16 +1313,18 @@
                    error($sformatf("record: expected FAULT from a failed translation, saw OK (%s)", where));
                  if (r[RECORD_GLOBAL_BIT] != v.global_bit)
                    error($sformatf("record: expected Global %0d from the completion, saw %0d (%s)", v.global_bit, r[RECORD_GLOBAL_BIT], where));
@@ -292,16 +293,16 @@ Global invalidate revision of the testbench: the reference model's Global match,
                end
                ok_total++;
                if (meas_on) begin
-@@ -1111,7 +1235,7 @@
+@@ -1216,7 +1340,7 @@
                  found = 0;
                  foreach (invs[i]) begin
                    if (invs[i].t_accept >= 0 && invs[i].t_accept >= last_core_reset &&
 -                      inv_overlaps(i, key)) found = 1;
 +                      inv_may_revoke(i, key, slice_of(q))) found = 1;
                  end
-                 if (!found) error($sformatf("record: expected OK with no overlapping invalidation, saw REVOKED (%s)", where));
-               end
-@@ -1181,6 +1305,11 @@
+                 if (!found && !stale_buffer(q, bufid))
+                   error($sformatf("record: expected OK with no overlapping invalidation or PASID change, saw REVOKED (%s)", where));
+@@ -1287,6 +1411,11 @@
        end
        foreach (current_frame[k]) keys.push_back(k);
        foreach (keys[i]) current_frame.delete(keys[i]);
@@ -328,8 +329,8 @@ Global invalidate revision of the testbench: the reference model's Global match,
        reg_write(HOP_SLICE + s, REG_SLICE_CTRL, 32'h0000_0000);
        reg_expect(HOP_SLICE + s, REG_SLICE_CTRL, 32'h0000_0000, 32'hFFFF_FF3F);
      end
-@@ -3348,6 +3348,453 @@
-     drain_and_audit(all);
+@@ -3660,6 +3660,453 @@
+     model.info($sformatf("ring rearm: rr_in_ready first set at ring edge%s after the releases", ready_edges));
    endtask
  
 +  // Global invalidate revision. Each slice gets an owner queue of the
@@ -782,22 +783,22 @@ Global invalidate revision of the testbench: the reference model's Global match,
    task automatic run_more(string name);
      max_cycles = model.cycle + 60000;
      model.info($sformatf("then %s", name));
-@@ -3358,6 +3805,9 @@
-       "revoked_entries":  begin pasid_neighbours(); revoked_entries(); end
-       "inuse_invalidation": inuse_invalidation();
-       "reset_inflight":   reset_inflight();
+@@ -3674,6 +4121,9 @@
+       "pasid_change":     pasid_change();
+       "stray_completion": stray_completion();
+       "ring_rearm":       ring_rearm();
 +      "global_match":     global_match();
 +      "global_change":    global_change();
 +      "global_reset":     global_reset();
        default:            model.error($sformatf("expected a known check name, saw %s", name));
      endcase
    endtask
-@@ -3383,7 +3833,7 @@
-       "registers":    test_registers();
+@@ -3700,7 +4150,7 @@
        "murphi":       test_murphi();
        "dr18":         test_dr18();
--      "inuse_invalidation", "reset_inflight": begin
-+      "inuse_invalidation", "reset_inflight", "global_match", "global_change", "global_reset": begin
+       "inuse_invalidation", "reset_inflight", "pasid_match", "pasid_change", "stray_completion",
+-      "ring_rearm": begin
++      "ring_rearm", "global_match", "global_change", "global_reset": begin
          max_cycles = 60000;
          power_on();
          setup_slices(THRESHOLD, 1);

@@ -95,6 +95,13 @@ package rbp_ref_pkg;
     int latency;
   } latency_record_t;
 
+  typedef struct {
+    int chan;
+    int queue;
+    longint cycle;
+    logic [127:0] data;
+  } record_t;
+
   // range of an invalidation: S = 0 is one page, S = 1 takes the ATS size encoding
   function automatic logic [35:0] range_mask(logic size_bit, logic [35:0] page);
     logic [35:0] next_page;
@@ -140,6 +147,14 @@ package rbp_ref_pkg;
     bit q_delivered[MAX_QUEUES][int];
     logic [63:0] q_posted[MAX_QUEUES][int];
     logic [15:0] q_fetched[MAX_QUEUES];
+
+    // QCFG as written to the engine, and the buffers that a PASID change
+    // may have left on chip under the old PASID, from first up to end
+    logic [20:0] q_written_pasid[MAX_QUEUES];
+    bit q_written_enable[MAX_QUEUES];
+    logic [15:0] q_stale_first[MAX_QUEUES];
+    logic [15:0] q_stale_end[MAX_QUEUES];
+    bit q_stale_open[MAX_QUEUES];
 
     // descriptor generation
     logic [35:0] q_page[MAX_QUEUES];
@@ -193,6 +208,7 @@ package rbp_ref_pkg;
     bit tr_hold_new;
     logic [TAGS-1:0] tag_seen;
     int tag_requests[TAGS];
+    longint tag_request_cycle[TAGS];
     key_t tag_last_key[TAGS];
     longint tag_last_cpl[TAGS];
     longint tr_lat_sum;
@@ -206,6 +222,9 @@ package rbp_ref_pkg;
     bit inv_cpl_pause;
     bit inv_send_pause;
     int spurious_tag;
+    logic [127:0] stray_data;
+    bit stray_with_request;
+    longint stray_cycle;
     int last_completed_tag;
     int trace_queue;
 
@@ -224,6 +243,8 @@ package rbp_ref_pkg;
     int cons_accepted[2];
     int cons_answered[2];
     int status_count[8];
+    bit record_logging;
+    record_t record_log[$];
 
     // register ring
     ring_req_t ring_send[$];
@@ -305,6 +326,10 @@ package rbp_ref_pkg;
       inv_cpl_pause = 0;
       inv_send_pause = 0;
       spurious_tag = -1;
+      stray_data = 128'h0F0F_0000;
+      stray_with_request = 0;
+      stray_cycle = -1;
+      record_logging = 0;
       trace_queue = -1;
       tr_gen_pause = 0;
       tr_deliver_pause = 0;
@@ -324,6 +349,11 @@ package rbp_ref_pkg;
         q_last_bufid[0][q] = -1;
         q_last_bufid[1][q] = -1;
         q_page_left[q] = 0;
+        q_written_pasid[q] = '0;
+        q_written_enable[q] = 0;
+        q_stale_first[q] = '0;
+        q_stale_end[q] = '0;
+        q_stale_open[q] = 0;
       end
     endfunction
 
@@ -421,9 +451,56 @@ package rbp_ref_pkg;
       r.check_range = 0;
       r.range_low = '0;
       r.range_high = '0;
+      if (write) queue_written(hop, addr, wdata);
       if (ring_staging) ring_staged[r.hop < 7 ? r.hop : 7].push_back(r);
       else ring_send.push_back(r);
       return r.id;
+    endfunction
+
+    // The queue behind a slice's queue register, or -1
+    function int queue_register(int hop, logic [11:0] addr, output int offset);
+      int index;
+      offset = int'(addr[1:0]);
+      if (hop < HOP_SLICE || hop >= HOP_SLICE + 4 || addr < REG_QUEUE_BASE) return -1;
+      index = int'(addr - REG_QUEUE_BASE) / 4;
+      if (index >= queues_per_slice) return -1;
+      return queue_of(hop - HOP_SLICE, index);
+    endfunction
+
+    // A QCFG write that changes the PASID or its valid bit turns the entries
+    // then on chip REVOKED, and QSTART of a disabled queue clears them. The
+    // write may land any time up to its answer, so every buffer posted by
+    // then is counted.
+    function void queue_written(int hop, logic [11:0] addr, logic [31:0] wdata);
+      int q;
+      int offset;
+      q = queue_register(hop, addr, offset);
+      if (q < 0) return;
+      if (offset == 0) begin
+        if (wdata[20:0] != q_written_pasid[q]) begin
+          q_stale_first[q] = q_next[q];
+          q_stale_end[q] = q_sw_tail[q];
+          q_stale_open[q] = 1;
+        end
+        q_written_pasid[q] = wdata[20:0];
+        q_written_enable[q] = wdata[31];
+      end else if (offset == 1 && !q_written_enable[q]) begin
+        q_stale_first[q] = q_stale_end[q];
+        q_stale_open[q] = 0;
+      end
+    endfunction
+
+    function void queue_write_answered(int hop, logic [11:0] addr);
+      int q;
+      int offset;
+      q = queue_register(hop, addr, offset);
+      if (q < 0 || offset != 0 || !q_stale_open[q]) return;
+      q_stale_end[q] = q_sw_tail[q];
+      q_stale_open[q] = 0;
+    endfunction
+
+    function bit stale_buffer(int q, logic [15:0] bufid);
+      return 16'(bufid - q_stale_first[q]) < 16'(q_stale_end[q] - q_stale_first[q]);
     endfunction
 
     // Staged requests go out far node first, one node after another, so that
@@ -521,6 +598,7 @@ package rbp_ref_pkg;
       result.status = status;
       result.data = data;
       ring_results[r.id] = result;
+      if (r.write) queue_write_answered(r.hop, r.addr);
     endfunction
 
     function bit ring_idle();
@@ -762,6 +840,7 @@ package rbp_ref_pkg;
       last_activity = cycle;
       tag_busy[tag] = 1;
       tag_requests[tag]++;
+      tag_request_cycle[tag] = cycle;
       tags_in_use++;
       if (tags_in_use > tags_peak) tags_peak = tags_in_use;
       if (tr_requests_for.exists(key)) tr_requests_for[key]++;
@@ -847,6 +926,29 @@ package rbp_ref_pkg;
       return -1;
     endfunction
 
+    // A completion that the host sent for a free tag. A request counts as
+    // outstanding from the cycle after its transfer, so one taken in this
+    // cycle or later leaves the completion ignored. If the tag's request
+    // went out while the completion waited, it answers that request.
+    function void stray_taken(logic [127:0] data);
+      int index;
+      logic [39:0] frame;
+      version_t v;
+      stray_cycle = cycle;
+      last_activity = cycle;
+      index = tr_find_tag(int'(data[CPL_TAG_LSB +: 7]));
+      if (index < 0 || tr_pending[index].t_req >= cycle) return;
+      frame = data[CPL_FRAME_LSB +: 40];
+      v.key = tr_pending[index].key;
+      v.seq = next_seq();
+      v.cycle = cycle;
+      v.fault = data[CPL_STATUS_LSB +: 2] != 2'd0 || !data[CPL_WRITE_BIT];
+      v.global_bit = data[CPL_GLOBAL_BIT];
+      frames[frame] = v;
+      if (v.fault) fault_sent[v.key] = 1;
+      tr_delivered(index);
+    endfunction
+
     // invalidations: the host changes its table when it issues one
     function bit inv_overlaps(int index, key_t key);
       inv_t inv;
@@ -854,7 +956,8 @@ package rbp_ref_pkg;
       page = key[35:0];
       inv = invs[index];
       if (((page ^ inv.page) & ~inv.mask) != '0) return 0;
-      if (key[56] == inv.pasid_valid && (!inv.pasid_valid || key[55:36] == inv.pasid)) return 1;
+      // without a PASID it covers the range in every PASID
+      if (!inv.pasid_valid || (key[56] && key[55:36] == inv.pasid)) return 1;
       if (global_extends && inv.global_bit) return 1;
       return 0;
     endfunction
@@ -867,11 +970,12 @@ package rbp_ref_pkg;
     endfunction
 
     function int inv_issue(logic pasid_valid, logic [19:0] pasid, logic [35:0] page, bit size_bit,
-                           bit global_bit);
+                           bit global_bit, int itag = -1);
       inv_t inv;
       int index;
       key_t keys[$];
       inv.itag = -1;
+      if (itag >= 0 && itag < ITAGS && !itag_busy[itag]) inv.itag = itag;
       for (int i = 0; i < ITAGS; i++) begin
         if (inv.itag < 0 && !itag_busy[i]) inv.itag = i;
       end
@@ -1026,6 +1130,7 @@ package rbp_ref_pkg;
       records_total++;
       last_activity = cycle;
       status_count[status]++;
+      if (record_logging) record_log.push_back('{chan: chan, queue: q, cycle: cycle, data: r});
 
       latency = int'(t_valid - t_accept);
       if (latency_strict) begin
@@ -1113,7 +1218,8 @@ package rbp_ref_pkg;
                   if (invs[i].t_accept >= 0 && invs[i].t_accept >= last_core_reset &&
                       inv_overlaps(i, key)) found = 1;
                 end
-                if (!found) error($sformatf("record: expected OK with no overlapping invalidation, saw REVOKED (%s)", where));
+                if (!found && !stale_buffer(q, bufid))
+                  error($sformatf("record: expected OK with no overlapping invalidation or PASID change, saw REVOKED (%s)", where));
               end
             end
             q_delivered[q][int'(bufid)] = 1;
@@ -1189,6 +1295,11 @@ package rbp_ref_pkg;
         q_last_bufid[1][q] = -1;
         q_delivered[q].delete();
         q_posted[q].delete();
+        q_written_pasid[q] = '0;
+        q_written_enable[q] = 0;
+        q_stale_first[q] = '0;
+        q_stale_end[q] = '0;
+        q_stale_open[q] = 0;
         q_tail[q] = '0;
         q_next[q] = '0;
         q_sw_tail[q] = '0;

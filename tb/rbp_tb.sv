@@ -3348,6 +3348,318 @@ module rbp_tb;
     drain_and_audit(all);
   endtask
 
+  // Consumes of the listed queues on the header channel, count of each in
+  // turn, with their records logged. first gives each queue's head before.
+  task automatic consume_logged(int list[$], int count, output logic [15:0] first[int]);
+    first.delete();
+    foreach (list[i]) first[list[i]] = model.q_next[list[i]];
+    model.record_log.delete();
+    model.record_logging = 1;
+    foreach (list[i]) repeat (count) model.cons_script[CHANNEL_HEADER].push_back(list[i]);
+    wait_consumes();
+    model.record_logging = 0;
+  endtask
+
+  // The logged records of queue q: count of them, from buffer first on, all
+  // with the given status
+  function automatic void expect_records(string run, int q, logic [15:0] first, int count, int status);
+    int seen;
+    logic [127:0] r;
+    seen = 0;
+    foreach (model.record_log[i]) begin
+      if (model.record_log[i].queue != q) continue;
+      r = model.record_log[i].data;
+      if (r[RECORD_STATUS_LSB +: 3] != 3'(status) || r[RECORD_BUFID_LSB +: 16] != first + 16'(seen))
+        model.error($sformatf("%s: expected status %0d from queue %0d, saw buffer %0d with status %0d (expected buffer %0d)",
+                              run, status, q, r[RECORD_BUFID_LSB +: 16], r[RECORD_STATUS_LSB +: 3], first + 16'(seen)));
+      seen++;
+    end
+    if (seen != count)
+      model.error($sformatf("%s: expected %0d records of queue %0d, saw %0d", run, count, q, seen));
+  endfunction
+
+  task automatic expect_occupancy(int list[$], int count);
+    model.ring_staging = 1;
+    foreach (list[i]) reg_expect(slice_hop(list[i]), queue_reg(list[i], 3), 32'(count), '1);
+    model.ring_flush();
+    ring_wait_idle();
+  endtask
+
+  // An invalidation without a PASID covers its range in every queue. Queue 6
+  // holds eight entries of a page under PASID 0x33, then six queues with
+  // PASID valid 0 and the field 0x55 + qid hold six each of another page.
+  // One with a PASID covers only a queue whose PASID is valid and equal, so
+  // of three queues with a third page queue 6 alone is revoked, and queue 7
+  // (field 0x33, valid 0) and queue 5 (0x34, valid 1) return OK.
+  task automatic pasid_match();
+    localparam logic [19:0] PASID = 20'h00033;
+    int owner_list[$];
+    int fields[$];
+    int third[$];
+    int inv;
+    logic [35:0] page;
+    logic [15:0] first[int];
+    setup_slices(THRESHOLD, 1);
+    model.tr_lat_min = 20;
+    model.tr_lat_max = 40;
+    owner_list.push_back(6);
+    configure_queues(owner_list, 6, 0, 0, int'(PASID));
+    for (int q = 8; q < 14; q++) begin
+      fields.push_back(q);
+      model.q_pasid[q] = 20'h00055 + 20'(q);
+      model.q_pasid_valid[q] = 0;
+    end
+    configure_queues(fields, 6, 0, 1);
+
+    // queue 6, invalidated without a PASID in ITag 21
+    page = model.fresh_page();
+    repeat (8) model.post_page(6, page);
+    model.ring_doorbell(6);
+    wait_quiet(5000, 40);
+    expect_occupancy(owner_list, 8);
+    inv = model.inv_issue(0, 20'h0, page, 0, 0, 21);
+    if (model.invs[inv].itag != 21)
+      fail_now($sformatf("pasid match: expected ITag 21 free, saw ITag %0d given", model.invs[inv].itag));
+    wait_invalidations(5000);
+    consume_logged(owner_list, 8, first);
+    expect_records("pasid match", 6, first[6], 8, STATUS_REVOKED);
+
+    // queues without a valid PASID
+    page = model.fresh_page();
+    foreach (fields[i]) begin
+      repeat (6) model.post_page(fields[i], page);
+      model.ring_doorbell(fields[i]);
+    end
+    wait_quiet(5000, 40);
+    expect_occupancy(fields, 6);
+    inv = model.inv_issue(0, 20'h0, page, 0, 0);
+    wait_invalidations(5000);
+    consume_logged(fields, 6, first);
+    foreach (fields[i]) expect_records("pasid match", fields[i], first[fields[i]], 6, STATUS_REVOKED);
+
+    // an invalidation with a PASID
+    model.q_pasid[7] = PASID;
+    model.q_pasid_valid[7] = 0;
+    model.q_pasid[5] = PASID + 20'h1;
+    model.q_pasid_valid[5] = 1;
+    third = '{7, 5};
+    configure_queues(third, 6, 0, 1);
+    third.push_front(6);
+    page = model.fresh_page();
+    foreach (third[i]) begin
+      repeat (4) model.post_page(third[i], page);
+      model.ring_doorbell(third[i]);
+    end
+    wait_quiet(5000, 40);
+    expect_occupancy(third, 4);
+    inv = model.inv_issue(1, PASID, page, 0, 0);
+    wait_invalidations(5000);
+    consume_logged(third, 4, first);
+    expect_records("pasid match", 6, first[6], 4, STATUS_REVOKED);
+    expect_records("pasid match", 7, first[7], 4, STATUS_OK);
+    expect_records("pasid match", 5, first[5], 4, STATUS_OK);
+  endtask
+
+  // A QCFG write that changes a queue's PASID marks the entries then on chip,
+  // which return REVOKED, so an invalidation of the old PASID leaves none of
+  // them OK. The queue is disabled, given the new PASID and enabled again.
+  // Entries requested after the change, and writes that keep the PASID,
+  // leave records OK, and QSTART clears the marks of a change.
+  task automatic pasid_change();
+    localparam logic [19:0] OLD_PASID = 20'h00041;
+    localparam logic [19:0] NEW_PASID = 20'h00042;
+    int single[$];
+    int q;
+    int inv;
+    logic [35:0] page;
+    logic [15:0] first[int];
+    setup_slices(THRESHOLD, 1);
+    model.tr_lat_min = 20;
+    model.tr_lat_max = 40;
+    q = model.queue_of(1, 6);
+    single.push_back(q);
+    configure_queues(single, 6, 0, 0, int'(OLD_PASID));
+    page = model.fresh_page();
+    repeat (8) model.post_page(q, page);
+    model.ring_doorbell(q);
+    wait_quiet(5000, 40);
+    expect_occupancy(single, 8);
+
+    // disabled, given the new PASID, enabled
+    reg_write(slice_hop(q), queue_reg(q, 0), {1'b0, 10'h000, 1'b1, OLD_PASID});
+    reg_write(slice_hop(q), queue_reg(q, 0), {1'b0, 10'h000, 1'b1, NEW_PASID});
+    reg_write(slice_hop(q), queue_reg(q, 0), {1'b1, 10'h000, 1'b1, NEW_PASID});
+    ring_wait_idle();
+    model.q_pasid[q] = NEW_PASID;
+
+    // the old PASID's page invalidated
+    inv = model.inv_issue(1, OLD_PASID, page, 0, 0);
+    wait_invalidations(5000);
+    consume_logged(single, 8, first);
+    expect_records("pasid change", q, first[q], 8, STATUS_REVOKED);
+
+    // requested after the change, and kept through a disable
+    repeat (4) model.post_page(q, page);
+    model.ring_doorbell(q);
+    wait_quiet(5000, 40);
+    reg_write(slice_hop(q), queue_reg(q, 0), {1'b0, 10'h000, 1'b1, NEW_PASID});
+    reg_write(slice_hop(q), queue_reg(q, 0), {1'b1, 10'h000, 1'b1, NEW_PASID});
+    ring_wait_idle();
+    consume_logged(single, 4, first);
+    expect_records("pasid change", q, first[q], 4, STATUS_OK);
+
+    // a change with four entries on chip, then QSTART
+    repeat (4) model.post_page(q, page);
+    model.ring_doorbell(q);
+    wait_quiet(5000, 40);
+    expect_occupancy(single, 4);
+    configure_queues(single, 6, 0, 0, int'(OLD_PASID));
+    repeat (4) model.post_page(q, page);
+    model.ring_doorbell(q);
+    wait_quiet(5000, 40);
+    consume_logged(single, 4, first);
+    expect_records("pasid change", q, first[q], 4, STATUS_OK);
+  endtask
+
+  // Tag 0's request waits at tr_req and tag 1's behind it. In the cycle in
+  // which the host takes tag 0's request it also gives a completion for
+  // tag 1 (frame 0xcdef000001), and tag 1's request goes in the next cycle.
+  // That completion is ignored, so tag 1's buffer gets the frame of the
+  // host's own completion.
+  task automatic stray_completion();
+    int single[$];
+    int q;
+    int t;
+    logic [35:0] pages[2];
+    logic [127:0] stray;
+    logic [39:0] frame;
+    logic [15:0] first[int];
+    key_t key;
+    setup_slices(THRESHOLD, 1);
+    model.tr_lat_min = 20;
+    model.tr_lat_max = 40;
+    q = model.queue_of(2, 6);
+    single.push_back(q);
+    configure_queues(single, 6, 0);
+    if (model.tags_in_use != 0)
+      fail_now($sformatf("stray: expected every tag free, saw %0d in use", model.tags_in_use));
+
+    // both requests wait, tag 0's at tr_req
+    model.tr_ready_pct = 0;
+    cycles(2);
+    foreach (pages[i]) begin
+      pages[i] = model.fresh_page();
+      model.post_page(q, pages[i]);
+    end
+    model.ring_doorbell(q);
+    t = 0;
+    while (tr_req_valid !== 1'b1) begin
+      @(posedge core_clk);
+      t++;
+      if (t > 2000) fail_now("stray: expected a translation request offered within 2000 cycles, saw none");
+    end
+    cycles(40);
+    reg_expect(HOP_XTA, REG_XTA_STATUS, 32'd2, 32'hFF);
+    ring_wait_idle();
+    if (tr_req_data[TR_TAG_LSB +: 7] != 7'd0 || tr_cpl_ready !== 1'b1)
+      fail_now($sformatf("stray: expected tag 0's request offered and tr_cpl_ready 1, saw tag %0d and %b",
+                         tr_req_data[TR_TAG_LSB +: 7], tr_cpl_ready));
+
+    // tag 1's completion in the cycle of tag 0's request
+    stray = '0;
+    stray[CPL_READ_BIT] = 1'b1;
+    stray[CPL_WRITE_BIT] = 1'b1;
+    stray[CPL_FRAME_LSB +: 40] = 40'hCD_EF00_0001;
+    model.stray_data = stray;
+    model.stray_cycle = -1;
+    model.stray_with_request = 1;
+    model.spurious_tag = 1;
+    t = 0;
+    while (model.stray_cycle < 0) begin
+      @(posedge core_clk);
+      t++;
+      if (t > 100) fail_now("stray: expected the completion for tag 1 taken within 100 cycles, saw it waiting");
+    end
+    model.stray_data = 128'h0F0F_0000;
+    wait_quiet(5000, 40);
+    if (model.tag_request_cycle[0] != model.stray_cycle || model.tag_request_cycle[1] != model.stray_cycle + 1)
+      model.error($sformatf("stray: expected tag 0's request taken in the completion's cycle %0d and tag 1's in the next, saw cycles %0d and %0d",
+                            model.stray_cycle, model.tag_request_cycle[0], model.tag_request_cycle[1]));
+
+    // both buffers on the frames of the host's own completions
+    consume_logged(single, 2, first);
+    expect_records("stray", q, first[q], 2, STATUS_OK);
+    for (int i = 0; i < model.record_log.size() && i < 2; i++) begin
+      key = make_key(model.q_pasid_valid[q], model.q_pasid[q], pages[i]);
+      frame = model.record_log[i].data[RECORD_ADDR_LSB + 12 +: 40];
+      if (!model.current_frame.exists(key) || frame != model.current_frame[key])
+        model.error($sformatf("stray: expected the frame of tag %0d's completion for buffer %0d, saw frame %h",
+                              i, first[q] + 16'(i), frame));
+    end
+  endtask
+
+  // Ring edges after a ring reset up to the first with rr_in_ready set, and
+  // whether a word was taken at that edge
+  int ring_ready_edges = -1;
+  int ring_first_ready;
+  bit ring_first_taken;
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_ready_edges = 0;
+    end else if (ring_ready_edges >= 0) begin
+      ring_ready_edges++;
+      if (rr_in_ready === 1'b1) begin
+        ring_first_ready = ring_ready_edges;
+        ring_first_taken = rr_in_valid === 1'b1;
+        ring_ready_edges = -1;
+      end
+    end
+  end
+
+  // Ring resets of 20 ring cycles while the core runs, asserted and released
+  // at four phases of ring_clk. A read of RBP_ID or RBP_STATUS is offered
+  // during the reset, a read of RBP_ID waits behind it, and both must be
+  // answered normally, the first taken at the first rr_in_ready.
+  task automatic ring_rearm();
+    int ids[2];
+    logic [11:0] addr;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] data;
+    int status;
+    string ready_edges;
+    ready_edges = "";
+    ring_wait_idle();
+    for (int round = 0; round < 4; round++) begin
+      addr = round % 2 == 0 ? REG_RBP_ID : REG_RBP_STATUS;
+      value = round % 2 == 0 ? RBP_ID_VALUE : 32'h0;
+      mask = round % 2 == 0 ? 32'hFFFF_FFFF : 32'h0000_01FF;
+      @(posedge ring_clk);
+      #(ring_period_ns * (0.1 + 0.22 * round) * 1ns);
+      ring_rst_n = 1'b0;
+      repeat (4) @(posedge ring_clk);
+      ids[0] = model.ring_read_expect(HOP_TOP, addr, value, mask);
+      ids[1] = model.ring_read_expect(HOP_TOP, REG_RBP_ID, RBP_ID_VALUE, '1);
+      repeat (16) @(posedge ring_clk);
+      #(ring_period_ns * (0.1 + 0.22 * round) * 1ns);
+      ring_rst_n = 1'b1;
+      ring_wait_idle(4000);
+      if (!ring_first_taken)
+        model.error($sformatf("ring rearm: expected the read offered during the reset taken at the first rr_in_ready, edge %0d after the release, saw rr_in_valid 0",
+                              ring_first_ready));
+      ready_edges = {ready_edges, $sformatf(" %0d", ring_first_ready)};
+      foreach (ids[i]) begin
+        status = model.ring_results[ids[i]].status;
+        data = model.ring_results[ids[i]].data;
+        if (status != int'(RING_STATUS_OK) || ((data ^ (i == 0 ? value : RBP_ID_VALUE)) & (i == 0 ? mask : '1)) != '0)
+          model.error($sformatf("ring rearm: expected read %0d of 0x%03x after the ring reset answered with status 0 and %08x, saw status %0d and %08x (round %0d)",
+                                i + 1, i == 0 ? addr : REG_RBP_ID, i == 0 ? value : RBP_ID_VALUE, status, data, round));
+      end
+    end
+    model.info($sformatf("ring rearm: rr_in_ready first set at ring edge%s after the releases", ready_edges));
+  endtask
+
   task automatic run_more(string name);
     max_cycles = model.cycle + 60000;
     model.info($sformatf("then %s", name));
@@ -3358,6 +3670,10 @@ module rbp_tb;
       "revoked_entries":  begin pasid_neighbours(); revoked_entries(); end
       "inuse_invalidation": inuse_invalidation();
       "reset_inflight":   reset_inflight();
+      "pasid_match":      pasid_match();
+      "pasid_change":     pasid_change();
+      "stray_completion": stray_completion();
+      "ring_rearm":       ring_rearm();
       default:            model.error($sformatf("expected a known check name, saw %s", name));
     endcase
   endtask
@@ -3383,7 +3699,8 @@ module rbp_tb;
       "registers":    test_registers();
       "murphi":       test_murphi();
       "dr18":         test_dr18();
-      "inuse_invalidation", "reset_inflight": begin
+      "inuse_invalidation", "reset_inflight", "pasid_match", "pasid_change", "stray_completion",
+      "ring_rearm": begin
         max_cycles = 60000;
         power_on();
         setup_slices(THRESHOLD, 1);
@@ -3391,7 +3708,16 @@ module rbp_tb;
       end
       default:        model.error($sformatf("expected a known run name, saw %s", test_name));
     endcase
-    if ($value$plusargs("more=%s", more_name)) run_more(more_name);
+    // checks that follow the run, with commas between their names
+    if ($value$plusargs("more=%s", more_name)) begin
+      int from = 0;
+      for (int i = 0; i <= more_name.len(); i++) begin
+        if (i == more_name.len() || more_name[i] == ",") begin
+          run_more(more_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
+    end
     finish_run();
   end
 

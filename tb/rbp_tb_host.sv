@@ -78,8 +78,12 @@ module rbp_tb_host (
       if (tr_req_valid && tr_req_ready && int'(tr_req_data[TR_QID_LSB +: 8]) == model.trace_queue)
         model.info($sformatf("trace: tr_req %h", tr_req_data));
       if (tr_cpl_valid && tr_cpl_ready) begin
-        pick = model.tr_find_tag(cpl_tag);
-        if (pick >= 0) model.tr_delivered(pick);
+        if (cpl_tag == -2) begin
+          model.stray_taken(tr_cpl_data);
+        end else begin
+          pick = model.tr_find_tag(cpl_tag);
+          if (pick >= 0) model.tr_delivered(pick);
+        end
         cpl_tag = -1;
       end
       tr_req_ready <= model.chance(model.tr_ready_pct);
@@ -94,8 +98,14 @@ module rbp_tb_host (
           // a completion for a tag that is not outstanding, which the engine ignores
           cpl_tag = -2;
           tr_cpl_valid <= 1'b1;
-          tr_cpl_data <= {64'h0, 24'h00_0000, 16'h0F0F, 8'h00, 1'b0, 7'(model.spurious_tag)};
+          tr_cpl_data <= {model.stray_data[127:7], 7'(model.spurious_tag)};
           model.spurious_tag = -1;
+          // the waiting request is taken in the completion's cycle
+          if (model.stray_with_request) begin
+            tr_req_ready <= 1'b1;
+            model.tr_ready_pct = 100;
+            model.stray_with_request = 0;
+          end
         end else begin
           tr_cpl_valid <= 1'b0;
         end

@@ -15,7 +15,8 @@ kit=$FLOW_HOME/platforms/asap7/verilog
 runs_all="workload reset backpressure capacity dr1 dr2 dr4 dr5 dr6 cases registers murphi"
 # checks that follow a run in the same simulation, as the design files list them
 declare -A more_checks=([backpressure]=intake_entries [dr2]=revoked_entries [dr4]=slot_ranges [dr5]=dtc_ways
-                        [cases]=inuse_invalidation [reset]=reset_inflight)
+                        [cases]=inuse_invalidation [reset]=reset_inflight [capacity]=stray_completion
+                        [dr1]=pasid_match [murphi]=pasid_change [registers]=ring_rearm)
 # Runs that fail on the frozen RTL stay listed here with their figure. None
 # does at present.
 expected_misses=""
