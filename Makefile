@@ -199,8 +199,8 @@ signoff-rbp-eco: eco-top
 	$(SIGNOFF) signoff/rbp_eco.toml
 
 # CI: every step runs, and the run fails if any of them failed. The RTL checks share no files
-# with the flow, so the two queues run side by side.
-CI_GROUPS := check-synth-guards,test,xcheck,xcheck-bad,mutants+synth-all,place-partitions,pd-views,early-rqs,early-xta,early-rbp,check-floorplan,check-floorplan-bad
+# with the flow, so the queues run side by side, the mutants in a queue of their own.
+CI_GROUPS := check-synth-guards,test,xcheck,xcheck-bad+mutants+synth-all,place-partitions,pd-views,early-rqs,early-xta,early-rbp,check-floorplan,check-floorplan-bad
 
 .PHONY: synth-all
 synth-all:
