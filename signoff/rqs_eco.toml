@@ -128,11 +128,11 @@ reason = "read data and error are held from the core's response until the ring s
 
 # Synthesis splits a copy of the read pointer out of the ring buffer as the
 # address register of its read port, and that copy has no name of its own.
-# The ECO round keeps the frozen database's name (_67375_), while the
-# revision's own synthesis calls it _68483_.
+# The ECO round keeps the frozen database's name (_70900_), while the
+# revision's own synthesis calls it _70426_.
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_ring_node.read_pointer$*", "_67375_"]
+from = ["u_regs.u_ring_node.read_pointer$*", "_70900_"]
 reason = "the read pointer selects the held header and data words and moves only on a pop, which waits for the synchronized ack, so it is steady while the core side acts on the synchronized request"
 
 [[inserted]]

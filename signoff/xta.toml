@@ -107,10 +107,10 @@ reason = "read data and error are held from the core's response until the ring s
 
 # Synthesis splits a copy of the read pointer out of the ring buffer as the
 # address register of its read port, and that copy has no name of its own
-# (_92114_). The name can change when the RTL or the synthesis script does.
+# (_92862_). The name can change when the RTL or the synthesis script does.
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_ring_node.read_pointer$*", "_92114_"]
+from = ["u_regs.u_ring_node.read_pointer$*", "_92862_"]
 reason = "the read pointer selects the held header and data words and moves only on a pop, which waits for the synchronized ack, so it is steady while the core side captures the synchronized request"
 
 [[inserted]]
