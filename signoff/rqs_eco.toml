@@ -15,11 +15,12 @@ gds = "build/eco/pd/rqs/6_final.gds"
 start = "build/pd/rqs/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_slots.g_slot*.global_q*", "global_enable*",
-  "_44318_", "_44405_", "_44492_", "_44579_", "_44666_", "_44753_", "_44840_", "_44927_",
-  "place3362", "place3363", "place3364", "_63423_", "_63424_", "_63425_"]
-reason = "the eight slot Global flops join their slot's existing clock leaf and the enable flop joins the SLICE_CTRL leaf, so each is a new sink on an unchanged tree; the patch removes the eight consume match drivers (each match net is driven again through the Global owner term) and six cells that it sweeps from the register read-back path of bit 9 (names of the pass 6 base)"
+  "_49966_", "_50053_", "_50140_", "_50227_", "_50314_", "_50401_", "_50488_", "_50575_",
+  "place4347", "place4348", "place4349", "place4350", "place4351", "place4352", "place4353",
+  "_70434_", "_70435_"]
+reason = "the eight slot Global flops join their slot's existing clock leaf and the enable flop joins the SLICE_CTRL leaf, so each is a new sink on an unchanged tree; the patch removes the eight consume match drivers (each match net is driven again through the Global owner term) and nine cells that it sweeps as left without loads, seven placement buffers and two gates (names of the pass 7 base)"
 
-# ECO size, against the frozen slice's 7,145 flops
+# ECO size, against the frozen slice's 7,338 flops
 [[goal]]
 figure = "eco_instances_changed"
 value = "cells_added + cells_moved"
@@ -27,7 +28,7 @@ max = 300
 
 [[goal]]
 figure = "eco_registers_added"
-value = "registers - 7145"
+value = "registers - 7338"
 max = 9
 
 [[mode]]
