@@ -45,26 +45,26 @@ rbp_eco,timed_endpoints,20482
 rbp_eco,wire_length_um,410244
 rqs,bench_burst_buffers_per_cycle,2
 rqs,bench_consume_latency_cycles,10
-rqs,bench_cycles,9214
+rqs,bench_cycles,9206
 rqs,bench_refill_descriptors_per_cycle,1.327
-rqs,bench_sustained_buffers_per_cycle,1.106
+rqs,bench_sustained_buffers_per_cycle,1.131
 rqs,bench_sustained_end_ns,5032.5
-rqs,bench_sustained_miss_share,0.317
+rqs,bench_sustained_miss_share,0.254
 rqs,bench_sustained_start_ns,3032.5
-rqs,bench_sustained_translation_latency_cycles,200.1
-rqs,cell_area_um2,6519.71
+rqs,bench_sustained_translation_latency_cycles,200.9
+rqs,cell_area_um2,6694.45
 rqs,core_area_um2,24646.3
 rqs,die_area_um2,24716.5
-rqs,excepted_endpoints,14112
+rqs,excepted_endpoints,14652
 rqs,exceptions,12
-rqs,hold_slack_ns,0.005345
+rqs,hold_slack_ns,0.00517
 rqs,max_delays_ns,1
 rqs,period_ns,1
-rqs,power_mw,28.6203
-rqs,setup_slack_ns,0.010381
-rqs,synth_cells,38316
-rqs,timed_endpoints,31496
-rqs,wire_length_um,370546
+rqs,power_mw,28.5557
+rqs,setup_slack_ns,0.004816
+rqs,synth_cells,40223
+rqs,timed_endpoints,32156
+rqs,wire_length_um,390240
 rqs_eco,bench_burst_buffers_per_cycle,2
 rqs_eco,bench_consume_latency_cycles,10
 rqs_eco,bench_cycles,9214
