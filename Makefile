@@ -191,11 +191,11 @@ signoff-rbp: $(PD)/rbp/6_final.gds $(PD_VIEWS)
 	$(SIGNOFF) signoff/rbp.toml
 
 .PHONY: signoff-rqs-eco signoff-xta-eco signoff-rbp-eco
-signoff-rqs-eco: eco-pd
+signoff-rqs-eco: eco-pd eco-rtl
 	$(SIGNOFF) signoff/rqs_eco.toml
-signoff-xta-eco: $(PD)/xta/6_final.gds
+signoff-xta-eco: $(PD)/xta/6_final.gds eco-rtl
 	$(SIGNOFF) signoff/xta_eco.toml
-signoff-rbp-eco: eco-top
+signoff-rbp-eco: eco-top eco-rtl
 	$(SIGNOFF) signoff/rbp_eco.toml
 
 # CI: every step runs, and the run fails if any of them failed. The RTL checks share no files
