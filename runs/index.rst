@@ -93,6 +93,13 @@ pass 9 sign-off (OPEN, record)   rbp   sign-off   -0.037   -0.24    -4   23     
 pass 9 fix, 5517eef (39 open)    rbp   final      -0.007   -0.01    +6   --       0      3,093     top_eighth.rst
 pass 9 fix stage, 1154177        rbp   final      +0.007   0.00     +5   --       0      3,093     top_eighth.rst
 pass 9 fixed sign-off: PASS      rbp   sign-off   +0.008   --       +5   --       0      3,093     top_eighth.rst
+pass 7 global route, 793fbe4     rqs   global rt  -0.018   -0.24    +5   0        --     6,649     pass7.rst
+pass 7 final (ECO round)         rqs   final      +0.011   0.00     +2   0        0      6,694     pass7.rst
+pass 7 sign-off: PASS            rqs   sign-off   +0.005   --       +5   0        0      6,694     pass7.rst
+Global ECO on pass 7 sign-off    rqs   sign-off   -0.036   -0.04    --   0        0      --        pass7.rst
+pass 7 global route, 793fbe4     xta   global rt  -0.015   -0.11    +1   0        --     --        pass7.rst
+pass 7 routed and extracted      xta   final      -0.052   -1.87    +4   0        0      9,404     pass7.rst
+pass 7 first round (stopped)     xta   ECO        --       --       --   --       6,762  --        pass7.rst
 ================================ ===== ========== ======== ======== ==== ======== ====== ========= =======================
 
 Hold (ps, worst of SS and FF) is not judged before the clock trees are

@@ -74,9 +74,13 @@ found the non-default rule of the root clock nets behind them. A second
 trial of XTA's first round lifted that rule from the 6 nets that carried it
 and kept their wires, and stopped at the same pin without access point
 (``u_lookup.l1_read[0]`` scan enable) in its first detailed route, so the rule is
-not the cause here. The trial was stopped and the change was not kept. The
-round's database was not written, so the cells that the round placed beside
-that flop were not read. XTA's pass 7 ends at its routed database.
+not the cause here. The trial was stopped and the change was not kept. A
+third session ran the round's edits alone and wrote their database: beside
+that flop every cell stands where the routed database has it, and its scan
+enable net was not touched by the round. The round's edits include nine
+new wire split buffers from ``split_slow_wires``, whose changes since pass 6
+(clock nets skipped, partition bus inputs found) XTA's rounds had not run
+with before. XTA's pass 7 ends at its routed database.
 
 Slice: own scripts, scan shift and the Global ECO
 -------------------------------------------------
