@@ -37,7 +37,10 @@ rebuilds all of it from the checkout.
        same files as in ``base/xta``, and the frozen top with the ECO slice
        under it
 
-The folders are built from these databases.
+The folders are built from these databases. All of them are of the RTL
+before the mends of 793fbe4 (invalidation match without PASID, PASID change,
+stray completions, ring re-arm), which so far only slice pass 7 has been laid
+out with, so no folder has yet been built from the RTL in ``rtl/``.
 
 .. list-table::
    :header-rows: 1

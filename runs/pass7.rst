@@ -51,6 +51,16 @@ round, which held the route lock, and was run by hand in a copy of the
 slice's folder (1 min 37 s) so that the sign-off and the Global ECO could
 start.
 
+Its sign-off (``signoff run -j 5 signoff/rqs.toml --record``, 26 min 55 s)
+gives ``SIGNOFF PASS rqs`` with 27 checks passed: setup +4.8 ps at SS in
+functional mode (the flow's extraction read +10.5 ps), hold +5.2 ps at FF
+and +14.6 ps at SS, port skew 24.0 ps, clock pin slew 42.7 ps at TT, IR
+drop 0.54% (3.8 mV), 28.6 mW, no DRC marker, lines and branches covered
+98.9% and 97.5%, mutants caught 90% and 85%. A first start failed the
+crossings check, whose entry for the unnamed copy of the ring node's read
+pointer named pass 6's synthesis (``_67375_``); the mended RTL's synthesis
+calls it ``_70900_``, and XTA's ``_92862_``.
+
 The utilization of 50.37% (own script) misses the specification's 50% by
 0.37 points. Pass 6 of the same flow read 49.66%, and the mend's 229 um2
 are 1.74 points of the slice's 13,129 um2 of free area before repair.
@@ -104,3 +114,14 @@ data bit that the revision's ``SLICE_CTRL[9]`` joins with three more gates.
 The base revision's worst setup at sign-off is +4.8 ps. The mend's PASID
 compare also loads the read port's PASID bits, which may be why this path
 has less room than on pass 6; that was not measured.
+
+The revision's sign-off (``signoff run -j 6 signoff/rqs_eco.toml``, 25 min
+36 s) gives ``SIGNOFF FAIL rqs_eco``: 27 checks pass, the frozen check among
+them (17 placement and 9 clock tree changes, all listed), and slack fails on
+that one path at SS, -36.4 ps. The patch's three gates on it (``eco_42``,
+``eco_44``, ``eco_45``) take 97 ps, most of them SLVT already, so sizing
+alone is unlikely to close it. A first start of this sign-off stopped at its
+design check, because ``make eco-pd`` had not written the revision's bench
+copy (``build/eco/tb``); the revision's sign-off targets now make
+``eco-rtl`` first.
+
