@@ -90,7 +90,15 @@ that flop every cell stands where the routed database has it, and its scan
 enable net was not touched by the round. The round's edits include nine
 new wire split buffers from ``split_slow_wires``, whose changes since pass 6
 (clock nets skipped, partition bus inputs found) XTA's rounds had not run
-with before. XTA's pass 7 ends at its routed database.
+with before. XTA's global route picture (``xta_pass7_congestion.png``) shows
+usage near capacity over the block's centre, between about 60 and 240 um
+from its west edge, which is where the 6,762 markers lie (all but 44 of them
+at x 60 to 240 um), so the round's reroute meets the most crowded region.
+XTA's pass 7 ends at its routed database.
+
+The pictures of pass 7 are ``rqs_pass7_density.png``,
+``rqs_pass7_congestion.png`` and ``rqs_pass7_clock.png`` for the slice, and
+the same three with ``xta_`` for XTA (``make pictures-rqs``, ``-xta``).
 
 Slice: own scripts, scan shift and the Global ECO
 -------------------------------------------------
