@@ -117,40 +117,29 @@ proc destroy_wires {nets} {
 }
 
 # The router can stop at a pin without an access point (DRT-1231) on a net that the round did
-# not touch. That net loses its wires too, and the router runs again.
+# not touch. It keeps its state through the stop: on XTA's pass 7 the attempt after one began
+# with the 2,830 markers of the one before, the third with 6,762, and 60 iterations left them
+# all. So the stage stops there, naming the pins, and a rerun of the stage starts clean.
+# Markers left after a finished route are taken up in the same session, since the router then
+# stops in a sound state: the nets in them are routed again from their guides.
 proc eco_detailed_route {report attempts} {
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $report -verbose 1} message]
     set log [utl::teeStringEnd]
-    if {!$failed} {
-      # XTA's round, after a DRT-1231 retry, left 1,569 markers that 60 iterations did not
-      # move. The nets in them are routed again from their guides.
-      set marked [marked_nets $report]
-      if {[llength $marked] == 0} {
-        return
-      }
-      if {$attempt >= $attempts} {
-        error "detailed routing left markers on [llength $marked] nets (see $report)"
-      }
-      puts "detailed routing left markers on [llength $marked] nets, routing them again"
-      destroy_wires $marked
-      continue
+    if {$failed} {
+      set pins [regexp -all -inline -line {^.*DRT-1231.*$} $log]
+      error "detailed routing failed in attempt $attempt: $message [join $pins { }]"
     }
-    set nets {}
-    foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $log] {
-      foreach word [regexp -all -inline {[^\s,;()]+} $line] {
-        set net [find_net_or_pin_net $word]
-        if {$net ne "NULL"} {
-          lappend nets $net
-        }
-      }
+    set marked [marked_nets $report]
+    if {[llength $marked] == 0} {
+      return
     }
-    if {$attempt >= $attempts || [llength $nets] == 0} {
-      error "detailed routing failed: $message"
+    if {$attempt >= $attempts} {
+      error "detailed routing left markers on [llength $marked] nets (see $report)"
     }
-    puts "detailed routing stopped at [llength $nets] pins without access (DRT-1231), routing their nets again"
-    destroy_wires $nets
+    puts "detailed routing left markers on [llength $marked] nets, routing them again"
+    destroy_wires $marked
   }
 }
 
@@ -169,25 +158,6 @@ proc marked_nets {report} {
   }
   close $in
   return [dict values $nets]
-}
-
-proc find_net_or_pin_net {name} {
-  set block [ord::get_db_block]
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    return $net
-  }
-  set slash [string last / $name]
-  if {$slash > 0} {
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    if {$inst ne "NULL"} {
-      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        return [$iterm getNet]
-      }
-    }
-  }
-  return NULL
 }
 
 # Fill and decaps. Each threshold flavour has its own implant layer, so each needs fillers of
@@ -249,6 +219,89 @@ proc split_slow_wires {buffer_cell} {
     incr split
   }
   puts "slow wires: $split load pins given a buffer half way"
+  return $split
+}
+
+# The first free number after the instances named PREFIX and a number, since the rounds'
+# buffers keep their names and a later round adds to them.
+proc next_index {prefix} {
+  set index 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^${prefix}(\\d+)\$" [$inst getName] -> number] && $number >= $index} {
+      set index [expr {$number + 1}]
+    }
+  }
+  return $index
+}
+
+# Late wires
+# The loads that a wire alone makes late on a missing path get a buffer half way along it,
+# together with the net's other loads within group um of them. On XTA's pass 7 the first
+# round's reroute left SRAM read data nets of 337 um and 138 vias from the macro's pin to
+# loads 140 to 180 um away, 328 ps of wire on a path 76 ps short, which no sizing reaches.
+# Returns the number of buffers.
+proc split_late_wires {buffer_cell margin_ps wire_ps {group_um 20}} {
+  set block [ord::get_db_block]
+  set group_dbu [ord::microns_to_dbu $group_um]
+  set late [dict create]
+  foreach path [find_timing_paths -path_delay max -slack_max $margin_ps -group_path_count 2000 -endpoint_path_count 1] {
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      if {$previous ne "" && [get_property $pin direction] eq "input" && ![$pin is_top_level_port]
+          && ![$previous is_top_level_port] && ![sta::is_clock $previous]} {
+        set wire [expr {$arrival - $previous_arrival}]
+        set load [sta::sta_to_db_pin $pin]
+        set net [$load getNet]
+        if {$wire > $wire_ps && $net ne "NULL" && ![$net isDoNotTouch]} {
+          dict set late [$net getName] $load $wire
+        }
+      }
+      set previous [expr {[get_property $pin direction] eq "output" ? $pin : ""}]
+      set previous_arrival $arrival
+    }
+  }
+  set split 0
+  set index [next_index late_wire_]
+  dict for {name loads} $late {
+    set net [[lindex [dict keys $loads] 0] getNet]
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    set pins {}
+    set sx 0
+    set sy 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] ok x y
+      set near 0
+      foreach load [dict keys $loads] {
+        lassign [$load getAvgXY] ok lx ly
+        if {abs($x - $lx) + abs($y - $ly) <= $group_dbu} {
+          set near 1
+        }
+      }
+      if {$near} {
+        lappend pins [get_pins [string map {[ \[ ] \]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]]
+        incr sx $x
+        incr sy $y
+      }
+    }
+    set x [ord::dbu_to_microns [expr {($sx / [llength $pins] + $dx) / 2}]]
+    set y [ord::dbu_to_microns [expr {($sy / [llength $pins] + $dy) / 2}]]
+    insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
+      -buffer_name late_wire_$index -net_name late_wire_net_$index
+    puts [format "late wire: %s, up to %.1f ps, %d loads behind late_wire_%d" $name \
+      [tcl::mathfunc::max {*}[dict values $loads]] [llength $pins] $index]
+    incr split
+    incr index
+  }
+  puts "late wires: $split nets given a buffer half way"
   return $split
 }
 

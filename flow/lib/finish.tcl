@@ -23,10 +23,11 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set_repair_dont_use
 unset_dont_use [get_lib_cells HB*]
 
-# A later round of a level that routes every signal net again (eco_route_all) drops the
-# global route guides saved with the database, since the round routes every net from a fresh
-# global route and the resizer would otherwise build buffer trees on the old one.
-set route_all [expr {[info exists eco_route_all] && $eco_route_all}]
+# A level that sets eco_route_all to 1 routes every signal net again in each round, one that
+# sets it to first only in the round on the routed database. A later round that does so drops
+# the global route guides saved with the database, since the round routes every net from a
+# fresh global route and the resizer would otherwise build buffer trees on the old one.
+set route_all [expr {[info exists eco_route_all] && ($eco_route_all eq "1" || ($eco_route_all eq "first" && $from eq "5_route"))}]
 if {$route_all && $from ne "5_route"} {
   foreach net [[ord::get_db_block] getNets] {
     $net clearGuides
@@ -83,7 +84,11 @@ if {!$route_all} {
   foreach {layers value} $grt_adjustments {
     set_global_routing_layer_adjustment $layers $value
   }
-  global_route {*}$grt_options -congestion_report_file $build_dir/reports/congestion_eco.rpt
+  set options $grt_options
+  if {"-allow_congestion" ni $options} {
+    lappend options -allow_congestion
+  }
+  global_route {*}$options -congestion_report_file $build_dir/reports/congestion_eco.rpt
 }
 report_stage 6_0_eco
 if {[llength $nets] > 0} {

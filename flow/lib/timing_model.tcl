@@ -22,8 +22,8 @@ if {[string index $stage 0] >= 4} {
 # each check becomes a table over the pin's transition, raised at each transition by the
 # slack that the pin's worst path loses when the derates go in (its OCV).
 set check_slews {0 40 80 160 320}
-if {$stage eq "6_final"} {
-  read_spef $build_dir/6_final.spef
+if {[file exists $build_dir/$stage.spef]} {
+  read_spef $build_dir/$stage.spef
 } else {
   estimate_parasitics -placement
 }

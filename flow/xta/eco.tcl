@@ -51,6 +51,11 @@ if {$swapped + $upsized > 0} {
 repair_design -slew_margin 10 -cap_margin 10 -max_utilization 70
 split_slow_wires BUFx4f_ASAP7_75t_L
 
+# late wires
+# The split nets keep the placement estimate from here on, which shows the setup repair what
+# the buffer gains; their extraction returns after routing.
+split_late_wires BUFx4f_ASAP7_75t_L 0 50
+
 # setup, then hold at both corners
 # As on the slice, the round keeps the routed nets' buffering (buffer removal crashed the
 # slice's setup repair, and a third round stopped at RSZ-0074, a net whose global route did

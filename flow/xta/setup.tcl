@@ -52,3 +52,9 @@ set shift_hold_margin 5
 
 # placement
 set place_density 0.65
+
+# routed ECO round
+# The first round routes every signal net again from a fresh global route. On pass 7 the
+# round on the changed nets alone (241 cells, 462 nets) stopped at pins without access
+# (DRT-1231) on flops that it had not touched, twice. Later rounds route the changed nets.
+set eco_route_all first
