@@ -37,17 +37,35 @@ FLOW_LIB := flow/lib/common.tcl flow/lib/report.tcl flow/lib/pins.tcl flow/lib/s
 # builds on the way to these take none of them.
 FLOW_RUN_THREADS = $(FLOW_THREADS)
 FLOW_RUN_LOCK =
+# The ECO rounds' detailed routes (eco_route.tcl) take the lock themselves, so that a round's
+# edits and the extractions run beside another level's route.
 $(PD)/%/5_route.odb $(PD)/%/5_route.spef $(PD)/%/6_final.odb: private FLOW_RUN_THREADS = $(ROUTE_THREADS)
-$(PD)/%/5_route.odb $(PD)/%/6_final.odb: private FLOW_RUN_LOCK = $(ROUTE_LOCK)
+$(PD)/%/5_route.odb: private FLOW_RUN_LOCK = $(ROUTE_LOCK)
 
-# One openroad session per stage, logged beside its database: $(call flow_run,BLOCK,SCRIPT,LOG[,CORNERS])
+# One openroad session per stage, logged beside its database: $(call flow_run,BLOCK,SCRIPT,LOG[,CORNERS[,ENV[,LOCK]]])
+flow_env = FLOW_BLOCK=$(1) FLOW_BUILD=$(PD) FLOW_VIEWS=$(VIEWS) ABSTRACT_STAGE=$(ABSTRACT_STAGE) FLOW_THREADS=$(FLOW_RUN_THREADS) FLOW_VT="$(FLOW_VT)" FLOW_CORNERS="$(or $(2),ss)" \
+  FLOW_NETLIST=$(NETLIST_$(1)) FLOW_SDC_FUNC=$(SDC_FUNC_$(1)) FLOW_SDC_SHIFT=$(SDC_SHIFT_$(1)) FLOW_DROUTE_END_ITER=$(or $(DROUTE_END_ITER),64) FLOW_ECO=$(or $(ECO),1)
 define flow_run
 	@mkdir -p $(PD)/$(1)/logs
 	@echo "openroad $(2) ($(1))"
-	@$(FLOW_RUN_LOCK) env FLOW_BLOCK=$(1) FLOW_BUILD=$(PD) FLOW_VIEWS=$(VIEWS) ABSTRACT_STAGE=$(ABSTRACT_STAGE) FLOW_THREADS=$(FLOW_RUN_THREADS) FLOW_VT="$(FLOW_VT)" FLOW_CORNERS="$(or $(4),ss)" \
-	  FLOW_NETLIST=$(NETLIST_$(1)) FLOW_SDC_FUNC=$(SDC_FUNC_$(1)) FLOW_SDC_SHIFT=$(SDC_SHIFT_$(1)) FLOW_DROUTE_END_ITER=$(or $(DROUTE_END_ITER),64) FLOW_ECO=$(or $(ECO),1) \
+	@$(or $(6),$(FLOW_RUN_LOCK)) env $(call flow_env,$(1),$(4)) \
 	  $(5) $(OPENROAD) -no_init -no_splash -threads $(FLOW_RUN_THREADS) -exit $(2) > $(PD)/$(1)/logs/$(3).log 2>&1 \
 	  || { tail -n 40 $(PD)/$(1)/logs/$(3).log; echo "failed: see $(PD)/$(1)/logs/$(3).log"; exit 1; }
+endef
+
+# The detailed route of a round's edits, under the route lock. A session that stops at a pin
+# without access point exits with status 3 after taking that net's wires too, and a new
+# session routes again, up to three. A round that found its start clean wrote no edits.
+# $(call eco_route_run,BLOCK,LOG)
+define eco_route_run
+	@if [ ! -f $(PD)/$(1)/6_eco_edits.odb ]; then echo "eco route ($(1)): no edits, the round left the database as it was"; fi
+	@if [ -f $(PD)/$(1)/6_eco_edits.odb ]; then for session in 1 2 3; do \
+	  echo "openroad flow/lib/eco_route.tcl ($(1), session $$session)"; \
+	  $(ROUTE_LOCK) env $(call flow_env,$(1),ss ff) $(OPENROAD) -no_init -no_splash -threads $(FLOW_RUN_THREADS) -exit flow/lib/eco_route.tcl \
+	    > $(PD)/$(1)/logs/$(2)_$$session.log 2>&1; status=$$?; \
+	  if [ $$status = 0 ]; then exit 0; fi; \
+	  if [ $$status != 3 ]; then break; fi; \
+	done; tail -n 40 $(PD)/$(1)/logs/$(2)_$$session.log; echo "failed: see $(PD)/$(1)/logs/$(2)_$$session.log"; exit 1; fi
 endef
 
 .SECONDEXPANSION:
@@ -106,6 +124,7 @@ ECO_ROUNDS_xta := 2 3 4
 ECO_ROUNDS_rbp :=
 define eco_round
 	$(call flow_run,$(1),flow/lib/finish.tcl,6_final_$(2),ss ff,FLOW_FINISH_FROM=6_final FLOW_ECO_UNTIL_CLEAN=1)
+	$(call eco_route_run,$(1),6_route_$(2))
 	$(call flow_run,$(1),flow/lib/eco_extract.tcl,6_extract_$(2),ss ff)
 
 endef
@@ -114,15 +133,16 @@ endef
 # with setup, hold, slew and load misses that the round had read as met.
 ECO_FIX_LEVELS := rbp
 define eco_fix
-	$(call flow_run,$(1),flow/lib/eco_fix.tcl,6_fix,ss ff)
+	$(call flow_run,$(1),flow/lib/eco_fix.tcl,6_fix,ss ff,,$(ROUTE_LOCK))
 	$(call flow_run,$(1),flow/lib/eco_extract.tcl,6_extract_fix,ss ff)
 
 endef
 
 $(PD)/%/6_final.odb: export FLOW_STAGE := 6_final
-$(PD)/%/6_final.odb: $(PD)/%/5_route.odb $(PD)/%/5_route.spef flow/lib/finish.tcl flow/lib/eco_round.tcl \
+$(PD)/%/6_final.odb: $(PD)/%/5_route.odb $(PD)/%/5_route.spef flow/lib/finish.tcl flow/lib/eco_route.tcl flow/lib/eco_round.tcl \
     flow/lib/eco_clock.tcl flow/lib/eco_hold.tcl flow/lib/eco_extract.tcl flow/lib/eco_fix.tcl flow/%/eco.tcl
 	$(call flow_run,$*,flow/lib/finish.tcl,6_final,ss ff)
+	$(call eco_route_run,$*,6_route)
 	$(call flow_run,$*,flow/lib/eco_extract.tcl,6_extract,ss ff)
 	$(foreach round,$(ECO_ROUNDS_$*),$(call eco_round,$*,$(round)))
 	$(if $(filter $*,$(ECO_FIX_LEVELS)),$(call eco_fix,$*))

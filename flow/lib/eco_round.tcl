@@ -116,12 +116,10 @@ proc destroy_wires {nets} {
   }
 }
 
-# The router can stop at a pin without an access point (DRT-1231) on a net that the round did
-# not touch. It keeps its state through the stop: on XTA's pass 7 the attempt after one began
-# with the 2,830 markers of the one before, the third with 6,762, and 60 iterations left them
-# all. So the stage stops there, naming the pins, and a rerun of the stage starts clean.
-# Markers left after a finished route are taken up in the same session, since the router then
-# stops in a sound state: the nets in them are routed again from their guides.
+# Detailed route of an ECO. A stop of the router (a pin without access point, DRT-1231) ends
+# it, with the pins in the message, since the router keeps its state into a next attempt in
+# the same session. Markers left after a finished route are taken up in the same session: the
+# nets in them are routed again from their guides.
 proc eco_detailed_route {report attempts} {
   for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
@@ -129,7 +127,7 @@ proc eco_detailed_route {report attempts} {
     set log [utl::teeStringEnd]
     if {$failed} {
       set pins [regexp -all -inline -line {^.*DRT-1231.*$} $log]
-      error "detailed routing failed in attempt $attempt: $message [join $pins { }]"
+      error "detailed routing failed in attempt $attempt: $message\n[join $pins \n]"
     }
     set marked [marked_nets $report]
     if {[llength $marked] == 0} {

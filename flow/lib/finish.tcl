@@ -1,4 +1,4 @@
-# Stage 6: ECO round on the routed database, fill and the final database
+# Stage 6: ECO round on the routed database, up to its global route (eco_route.tcl routes it)
 
 source flow/lib/common.tcl
 source flow/lib/report.tcl
@@ -47,6 +47,7 @@ foreach corner $corners {
 report_stage $from
 
 # A further round stops at once where its starting extraction is clean.
+file delete $build_dir/6_eco_edits.odb
 if {[info exists ::env(FLOW_ECO_UNTIL_CLEAN)] && [eco_clean]} {
   puts "eco: $from is clean, and the round leaves it as it is"
   exit
@@ -72,6 +73,19 @@ set nets [eco_changed_nets $before]
 if {!$route_all} {
   destroy_wires $nets
   global_route -end_incremental -allow_congestion
+  # A level that sets eco_wires_all routes every signal net again in detail, on the guides
+  # that the nets kept and those of the changed nets: XTA's pass 7 rounds on the changed
+  # nets alone stopped at pins without access (DRT-1231) on flops that they had not touched.
+  if {[info exists eco_wires_all] && $eco_wires_all && [llength $nets] > 0} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        lappend nets $net
+      }
+    }
+    puts "eco: every signal net loses its wires, [llength $nets] nets"
+    destroy_wires $nets
+  }
 } elseif {[llength $nets] > 0} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
@@ -91,19 +105,8 @@ if {!$route_all} {
   global_route {*}$options -congestion_report_file $build_dir/reports/congestion_eco.rpt
 }
 report_stage 6_0_eco
-if {[llength $nets] > 0} {
-  eco_detailed_route $build_dir/reports/eco_drc.rpt 5
-}
 
-# fill
-place_fill
-global_connect
-check_placement -verbose
-
-if {[llength $block_views] > 0} {
-  write_db $build_dir/6_final_routing.odb
-  restore_block_obstructions
-}
-
-write_stage 6_final
-write_sdc $build_dir/6_final.sdc
+# The detailed route runs in a session of its own (eco_route.tcl). A router that stops at a pin
+# without access keeps its state into the next attempt in the same session: on XTA's pass 7
+# the attempt after one began with the 2,830 markers of the one before, the third with 6,762.
+write_db $build_dir/6_eco_edits.odb

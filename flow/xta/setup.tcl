@@ -53,8 +53,11 @@ set shift_hold_margin 5
 # placement
 set place_density 0.65
 
-# routed ECO round
-# The first round routes every signal net again from a fresh global route. On pass 7 the
-# round on the changed nets alone (241 cells, 462 nets) stopped at pins without access
-# (DRT-1231) on flops that it had not touched, twice. Later rounds route the changed nets.
+# routed ECO rounds
+# Every round routes every signal net again in detail: the first from a fresh global route,
+# later ones on the guides that the nets kept and those of the changed nets, so that the
+# wires that the round's edits were judged on change little. On pass 7 rounds that routed the
+# changed nets alone (241 cells and 462 nets, then 347 and 775) stopped at pins without
+# access (DRT-1231) on flops that they had not touched.
 set eco_route_all first
+set eco_wires_all 1
