@@ -74,21 +74,21 @@ rqs_eco,bench_sustained_end_ns,5032.5
 rqs_eco,bench_sustained_miss_share,0.254
 rqs_eco,bench_sustained_start_ns,3032.5
 rqs_eco,bench_sustained_translation_latency_cycles,200.9
-rqs_eco,cell_area_um2,6707.11
+rqs_eco,cell_area_um2,6707.35
 rqs_eco,core_area_um2,24646.3
 rqs_eco,die_area_um2,24716.5
-rqs_eco,eco_instances_changed,141
+rqs_eco,eco_instances_changed,142
 rqs_eco,eco_registers_added,9
 rqs_eco,excepted_endpoints,14660
 rqs_eco,exceptions,12
 rqs_eco,hold_slack_ns,0.00517
 rqs_eco,max_delays_ns,1
 rqs_eco,period_ns,1
-rqs_eco,power_mw,28.5655
-rqs_eco,setup_slack_ns,-0.036356
+rqs_eco,power_mw,28.5657
+rqs_eco,setup_slack_ns,0.001007
 rqs_eco,synth_cells,39991
 rqs_eco,timed_endpoints,32192
-rqs_eco,wire_length_um,395095
+rqs_eco,wire_length_um,395157
 xta,bench_burst_buffers_per_cycle,2
 xta,bench_consume_latency_cycles,10
 xta,bench_cycles,9214

@@ -16,9 +16,8 @@ start = "build/pd/rqs/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_slots.g_slot*.global_q*", "global_enable*",
   "_49966_", "_50053_", "_50140_", "_50227_", "_50314_", "_50401_", "_50488_", "_50575_",
-  "place4347", "place4348", "place4349", "place4350", "place4351", "place4352", "place4353",
-  "_70434_", "_70435_"]
-reason = "the eight slot Global flops join their slot's existing clock leaf and the enable flop joins the SLICE_CTRL leaf, so each is a new sink on an unchanged tree; the patch removes the eight consume match drivers (each match net is driven again through the Global owner term) and nine cells that it sweeps as left without loads, seven placement buffers and two gates (names of the pass 7 base)"
+  "place4347", "place4348", "place4349", "place4350", "place4351", "place4352", "place4353"]
+reason = "the eight slot Global flops join their slot's existing clock leaf and the enable flop joins the SLICE_CTRL leaf, so each is a new sink on an unchanged tree; the patch removes the eight consume match drivers (each match net is driven again through the Global owner term) and seven placement buffers that it sweeps as left without loads (names of the pass 7 base)"
 
 # ECO size, against the frozen slice's 7,338 flops
 [[goal]]

@@ -5,6 +5,7 @@
 
 import fnmatch
 import gzip
+import itertools
 import random
 import re
 import sys
@@ -251,6 +252,10 @@ class Design:
             self.driver[net] = ("kept", net)
             self.cuts[net] = "kept:" + net
         self.order = self.topological()
+
+    def output_pin(self, cell):
+        pins = self.netlist.cells[cell][1]
+        return next(pin for pin in self.functions[self.gates[cell]] if pins.get(pin))
 
     def net(self, cell, pin):
         bits = self.netlist.cells[cell][1].get(pin)
@@ -624,6 +629,77 @@ def freed(design, net):
     return 1 + sum(freed(design, source) for source in design.inputs_of(driver[0]))
 
 
+# Truth tables of single cells, one lane for each combination of the named inputs
+def lanes(count):
+    width = 1 << count
+    variables = [sum(1 << lane for lane in range(width) if lane >> index & 1) for index in range(count)]
+    return variables, (1 << width) - 1
+
+
+def evaluate(function, values, full):
+    names, code = function
+    scope = {"MASK": MASK}
+    for name in names:
+        scope[name] = values.get(name, 0)
+    return eval(code, scope) & full
+
+
+def product_term(function, pin):
+    """(the value of PIN that turns the term off, the inputs whose AND with PIN's literal is
+    the term), such that the cell is its output with PIN at that value OR the term"""
+    names = function[0]
+    others = [name for name in names if name != pin]
+    variables, full = lanes(len(names))
+    values = dict(zip(names, variables))
+    output = evaluate(function, values, full)
+    for off in (0, 1):
+        rest = evaluate(function, dict(values, **{pin: full if off else 0}), full)
+        literal = values[pin] ^ full if off else values[pin]
+        for size in range(min(len(others), 4) + 1):
+            for group in itertools.combinations(others, size):
+                term = literal
+                for other in group:
+                    term &= values[other]
+                if rest | term == output:
+                    return off, list(group)
+    return None
+
+
+def polarity(function, pin):
+    """1 or -1 where the cell's output rises or falls with PIN alone, else 0"""
+    variables, full = lanes(len(function[0]))
+    values = dict(zip(function[0], variables))
+    low = evaluate(function, dict(values, **{pin: 0}), full)
+    high = evaluate(function, dict(values, **{pin: full}), full)
+    if not low & ~high:
+        return 1
+    if not high & ~low:
+        return -1
+    return 0
+
+
+def term_edits(function, operation):
+    """Ways to edit the cell's inputs with a term T so that its output becomes output OP T.
+    Each is {input: (operation, inverted)}, the input taking input OPERATION T, or NOT T."""
+    names = function[0]
+    variables, full = lanes(len(names) + 1)
+    values = dict(zip(names, variables))
+    term = variables[-1]
+    output = evaluate(function, values, full)
+    goal = output | term if operation == "or" else output & term
+    choices = (None, ("and", False), ("or", False), ("and", True), ("or", True))
+    found = []
+    for choice in itertools.product(choices, repeat=len(names)):
+        edited = dict(values)
+        for name, edit in zip(names, choice):
+            if edit:
+                source = term ^ full if edit[1] else term
+                edited[name] = values[name] & source if edit[0] == "and" else values[name] | source
+        if evaluate(function, edited, full) == goal:
+            found.append({name: edit for name, edit in zip(names, choice) if edit})
+    return found
+
+
 def main(base_path, revision_path, liberty_dir, patch_path, *kept_wires, verify=False):
     groups = ["AO", "OA", "INVBUF", "SIMPLE"]
     paths = [f"{liberty_dir}/asap7sc7p5t_{group}_RVT_SS_nldm_{'220122' if group == 'INVBUF' else '211120'}.lib.gz"
@@ -832,10 +908,150 @@ def main(base_path, revision_path, liberty_dir, patch_path, *kept_wires, verify=
     first_spare = first.simulate(values, compiled)
     whole_spare = whole.simulate(values, compiled)
 
-    # Each changed input takes the cheaper of a copy of the revision's cone and one input pin
-    # of its frozen cone moved onto a revision net. A pin qualifies when the gate feeds this
-    # input alone and the revision net gives the input's new value wherever the pin matters,
-    # on two sets of random values. Removed gates count as much as added ones.
+    # Split of a changed input by its new registers
+    # A change behind a register address decode seldom shows on random values, so no pin move
+    # can be judged there, and a copy of the revision's cone puts the frozen input's late logic
+    # behind the revision's gates. Such an input keeps its frozen cone where the revision's
+    # cone splits at the gate that the new registers enter: that gate is its output with their
+    # pin off OR a product term, the gates after it are unate, and with the pin off the
+    # revision's input equals the frozen one on random values. The input is then the frozen
+    # one OR (or AND) the gates after the split fed by the product term alone, and that term
+    # enters the frozen gates on their earliest pins, down the single-load chain. The cells'
+    # truth tables make each step exact but the equality, which sign-off's equivalence proves.
+    levels = {}
+    for gate in first.order:
+        level = 1 + max([levels.get(net, 0) for net in first.inputs_of(gate)], default=0)
+        for net in outputs_of(first, gate):
+            levels[net] = level
+    def split_plan(target_net, first_net):
+        frozen = (first_nets.get(first_net, 0), first_spare.get(first_net, 0))
+        if not informative(frozen[0]):
+            return None
+        chain = []
+        walked = []
+        net = target_net
+        while True:
+            driver = whole.driver.get(net)
+            if not driver or driver[0] not in whole.gates or net in whole.cuts:
+                return None
+            gate, output = driver
+            function = compiled[whole.gates[gate]][output]
+            pins = whole.netlist.cells[gate][1]
+            inputs = {pin: whole.netlist.resolve(pins[pin][0]) for pin in function[0] if pins.get(pin)}
+            walked.append(gate)
+            if whole.gates[gate].startswith(("BUF", "HB")):
+                net = next(iter(inputs.values()))
+                continue
+            dependent = [pin for pin, source in inputs.items()
+                         if whole.support(source, whole_memo) & new_keys]
+            if len(dependent) != 1 or len(inputs) != len(function[0]):
+                return None
+            pin = dependent[0]
+            product = product_term(function, pin)
+            if product:
+                off = MASK if product[0] else 0
+                order = list(reversed(walked))
+                if forced(whole, compiled, order, whole_nets, gate, pin, off, target_net) == frozen[0] and \
+                        forced(whole, compiled, order, whole_spare, gate, pin, off, target_net) == frozen[1]:
+                    sign = 1
+                    for other, other_pin in chain:
+                        sign *= polarity(compiled[whole.gates[other]][whole.output_pin(other)], other_pin)
+                    if sign:
+                        return gate, pin, product, list(reversed(chain)), "or" if sign > 0 else "and"
+            chain.append((gate, pin))
+            net = inputs[pin]
+
+    def push_term(net, operation, inverted, limit):
+        """Pin edits that turn the frozen NET into NET OPERATION T (NOT T if INVERTED)"""
+        driver = first.driver.get(net)
+        if not driver or driver[0] not in first.gates or driver[0] not in base.netlist.cells \
+                or net in first.cuts or len(first.loads.get(net, [])) != 1:
+            return None
+        gate, output = driver
+        function = compiled[first.gates[gate]][output]
+        pins = first.netlist.cells[gate][1]
+        if any(not pins.get(name) for name in function[0]):
+            return None
+        inputs = {name: first.netlist.resolve(pins[name][0]) for name in function[0]}
+        latest = max(inputs, key=lambda name: levels.get(inputs[name], 0))
+        options = sorted(term_edits(function, operation),
+                         key=lambda edits: (latest in edits, len(edits), sum(levels.get(inputs[name], 0) for name in edits)))
+        for edits in options:
+            result = []
+            for name, (pin_operation, pin_inverted) in sorted(edits.items()):
+                if name == latest:
+                    deeper = push_term(inputs[name], pin_operation, inverted ^ pin_inverted, limit - 1) if limit else None
+                    if deeper is None:
+                        result = None
+                        break
+                    result += deeper
+                else:
+                    result.append((gate, name, inputs[name], pin_operation, inverted ^ pin_inverted))
+            if result is not None:
+                return result
+        return None
+
+    and_cells = {2: "AND2x2_ASAP7_75t_R", 3: "AND3x1_ASAP7_75t_R", 4: "AND4x1_ASAP7_75t_R", 5: "AND5x1_ASAP7_75t_R"}
+
+    def build_split(plan, first_net, key):
+        """The rewires of a split: the term's gates, and T into the frozen cone"""
+        gate, pin, (off, group), chain, operation = plan
+        pins = whole.netlist.cells[gate][1]
+        source = whole.netlist.resolve(pins[pin][0])
+        driver = whole.driver.get(source)
+        if not off:
+            literal = builder.build(source)
+        elif driver and driver[0] in whole.gates and whole.gates[driver[0]].startswith("INV"):
+            literal = builder.build(whole.inputs_of(driver[0])[0])
+        else:
+            literal = builder.add("INVx1_ASAP7_75t_R", "Y", {"A": builder.build(source)})
+        term = literal
+        if group:
+            connections = {"A": literal}
+            for letter, other in zip("BCDE", group):
+                connections[letter] = builder.build(whole.netlist.resolve(pins[other][0]))
+            term = builder.add(and_cells[len(group) + 1], "Y", connections)
+        for other, other_pin in chain:
+            master, other_pins = whole.netlist.cells[other]
+            output = whole.output_pin(other)
+            connections = {}
+            for name in compiled[whole.gates[other]][output][0]:
+                connections[name] = term if name == other_pin else \
+                    builder.build(whole.netlist.resolve(other_pins[name][0]))
+            term = builder.add(master, output, connections)
+        edits = push_term(first_net, operation, False, 3)
+        if edits is None:
+            cell = "AND2x2_ASAP7_75t_R" if operation == "and" else "OR2x2_ASAP7_75t_R"
+            return {key: builder.add(cell, "Y", {"A": first_reference(first_net), "B": term})}
+        rewires = {}
+        inverse = None
+        for cell, cell_pin, net, pin_operation, inverted in edits:
+            source = term
+            if inverted:
+                inverse = inverse or builder.add("INVx1_ASAP7_75t_R", "Y", {"A": term})
+                source = inverse
+            master = "AND2x2_ASAP7_75t_R" if pin_operation == "and" else "OR2x2_ASAP7_75t_R"
+            rewires[(cell, cell_pin)] = builder.add(master, "Y", {"A": first_reference(net), "B": source})
+        return rewires
+
+    def trial(action):
+        count = len(cells)
+        kept_made = dict(made)
+        try:
+            action()
+            added = len(cells) - count
+        except SystemExit:
+            added = None
+        del cells[count:]
+        made.clear()
+        made.update(kept_made)
+        return added
+
+    # Each changed input takes the cheapest of a copy of the revision's cone, one input pin of
+    # its frozen cone moved onto a revision net, and the split above where random values don't
+    # show the change. A pin qualifies when the gate feeds this input alone and the revision
+    # net gives the input's new value wherever the pin matters, on two sets of random values.
+    # Removed gates count as much as added ones.
     def patch_endpoints(barred):
         rewires = {}
         moved = {}
@@ -887,6 +1103,17 @@ def main(base_path, revision_path, liberty_dir, patch_path, *kept_wires, verify=
                         cost = builder.cost(candidate) + inverted + removed
                         if cost < best[0]:
                             best = (cost, (gate, pin), candidate, inverted)
+            plan = None
+            if not shown and first_net is not None and (kind, cell) not in barred:
+                plan = split_plan(target_net, first_net)
+            if plan:
+                cost = trial(lambda: build_split(plan, first_net, (name, kind)))
+                if cost is not None and cost <= best[0] + freed(first, first_net):
+                    edits = build_split(plan, first_net, (name, kind))
+                    rewires.update(edits)
+                    moved[(kind, cell)] = f"frozen input {plan[4].upper()} the term of {plan[0]} pin {plan[1]}, " \
+                        f"{len(edits)} frozen pins reconnected"
+                    continue
             cost, key, source, inverted = best
             reference = builder.build(source)
             if inverted:
@@ -943,7 +1170,7 @@ def main(base_path, revision_path, liberty_dir, patch_path, *kept_wires, verify=
         made.update(start[1])
     for (kind, cell), text in sorted(moved.items()):
         print(f"{kind} of {cell}: {text}")
-    print(f"changed endpoints patched by one pin of their frozen cone: {len(moved)} of {len(changed)}, "
+    print(f"changed endpoints patched in their frozen cone: {len(moved)} of {len(changed)}, "
           f"{len(barred)} taken back after the check")
 
     # neighbours of each new register: paired registers on the same clock net, those that
