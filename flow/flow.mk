@@ -109,12 +109,11 @@ $(PD)/%/5_route.spef: export FLOW_STAGE := 5_route
 $(PD)/%/5_route.spef: $(PD)/%/5_route.odb flow/lib/eco_extract.tcl
 	$(call flow_run,$*,flow/lib/eco_extract.tcl,5_extract,ss ff)
 
-# XTA's first round repaired setup to +10 ps on its estimate, and the nets that its router
-# markers sent back to the router came out 53 ps short on their extraction (u_dtc.u_sram_a
-# write data, leaf gate enables). On pass 6 the second round left -29 ps, the third -2 ps
-# with one hold and one slew miss. XTA therefore takes up to three more rounds, each on the
-# previous one's parasitics, and a round whose starting extraction is clean changes nothing.
-ECO_ROUNDS_xta := 2 3 4
+# XTA's rounds route every signal net in detail, about 45 minutes each. On pass 7 the first
+# round read -75.7 ps after extraction and the second, repaired on those parasitics, -59.2 ps
+# (TNS -1.46 and -0.27 ns). XTA takes these two; a round whose starting extraction is clean
+# changes nothing.
+ECO_ROUNDS_xta := 2
 # The top's round routes every signal net again, and on pass 7 its reroute took 37 pins over the
 # slew limit (north slice response nets, 546 ps at worst) that its repair had read within it. A
 # second round repairs on the rerouted parasitics, from the routing database (pass 8's first
