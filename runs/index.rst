@@ -100,6 +100,14 @@ Global ECO on pass 7 sign-off    rqs   sign-off   -0.036   -0.04    --   0      
 pass 7 global route, 793fbe4     xta   global rt  -0.015   -0.11    +1   0        --     --        pass7.rst
 pass 7 routed and extracted      xta   final      -0.052   -1.87    +4   0        0      9,404     pass7.rst
 pass 7 first round (stopped)     xta   ECO        --       --       --   --       6,762  --        pass7.rst
+Global ECO on pass 7, split      rqs   sign-off   +0.001   --       +5   0        0      6,707     pass7.rst
+pass 7 first round, every net    xta   final      -0.076   -1.46    +0   0        0      9,420     pass7.rst
+pass 7 second round              xta   final      -0.059   -0.27    +4   0        0      9,443     pass7.rst
+pass 7 sign-off: FAIL            xta   sign-off   -0.059   -0.26    +4   0        0      9,443     pass7.rst
+pass 10 global route, 793fbe4    rbp   global rt  -0.022   -0.07    +13  14       --     --        pass7.rst
+pass 10 routed and extracted     rbp   final      -0.034   -0.17    +2   14       0      --        pass7.rst
+pass 10 routed round             rbp   final      -0.032   -0.07    -40  59       0      --        pass7.rst
+pass 10 fix stage                rbp   final      -0.005   -0.01    -4   --       0      3,138     pass7.rst
 ================================ ===== ========== ======== ======== ==== ======== ====== ========= =======================
 
 Hold (ps, worst of SS and FF) is not judged before the clock trees are

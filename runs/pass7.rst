@@ -94,11 +94,101 @@ with before. XTA's global route picture (``xta_pass7_congestion.png``) shows
 usage near capacity over the block's centre, between about 60 and 240 um
 from its west edge, which is where the 6,762 markers lie (all but 44 of them
 at x 60 to 240 um), so the round's reroute meets the most crowded region.
-XTA's pass 7 ends at its routed database.
+XTA's rounds were then run again from the same routed database, as below.
+
+XTA's routed rounds, second attempt
+-----------------------------------
+
+The router keeps its state through a stop at a pin without access point: in
+the first attempt's log, the second detailed route began at the 2,830
+markers where the first had stopped, and the third at the 6,762 of the
+second. So the stop now ends the route's session, and the detailed route of
+a round runs in a session of its own (``flow/lib/eco_route.tcl``), which
+takes the route lock alone and, at such a stop, strips that net's wires too
+and hands the database to a fresh session. XTA's rounds also route every
+signal net again: the first from a fresh global route, the later ones on the
+guides that the nets kept and those of the changed nets.
+
+=============================== ================ ====== ===== =============
+database                        setup WNS / TNS  hold   util  route
+=============================== ================ ====== ===== =============
+routed (pass 7, above)          -52.4 / -1.87    +4.2   --    --
+first round, extracted          -75.7 / -1.46    +0.5   54.01 42 min 36 s
+second round, extracted         -59.2 / -0.27    +4.5   54.11 41 min 35 s
+=============================== ================ ====== ===== =============
+
+Setup and hold in ps at SS and FF on the flow's extraction, TNS in ns, route
+time of the detailed route on 8 threads. The first round (241 cells, 9 slow
+wire buffers) routed every one of its 62,769 signal nets clean in 7
+iterations (24,301, 4,733, 3,626, 120, 3, 3, 0) at 26.8 GB. Its repair had
+read +5 ps on the estimate, and the reroute left read data nets of the DTC's
+SRAMs at 337 um with 138 vias, from the macro's pin to loads 140 to 180 um
+away (``dtc_rdata_a[142]``, 328 ps of wire on a path 76 ps short).
+``split_late_wires`` now gives such wires a buffer half way when the wire
+alone is over 50 ps on a missing path. The second round (347 cells, 14 slow
+wire and 13 late wire buffers, 57 delay cells for hold) first routed its 775
+changed nets alone and stopped at a pin without access on a flop it had not
+touched (``u_inv.u_intake.entry[1945]`` data), so it was run again with every
+wire taken off and routed clean in 8 iterations at 24.7 GB.
+
+A third round was not run, since each takes about 50 minutes and the top
+waited for XTA's views. XTA's sign-off on the second round
+(``signoff run -j 4 signoff/xta.toml --record``) gives ``SIGNOFF FAIL xta``
+on three checks:
+
+* slack: setup -59.2 ps at SS on 16 of 24,981 endpoints (TNS -0.26 ns), from
+  ``probe_index[1]`` into ``u_lookup.l2_port_frame[54]`` through 17 cells and
+  a late wire buffer at the end; output setup -8.1 ps at ``fill_l1_index[0]``;
+* electrical: the output ``inv_cpl_data[32]`` at 195.1 ps against its 160 ps
+  limit, and ``_65321_/B`` at 331.7 ps against 320 ps;
+* clocks: port skew 50.1 ps against 50 ps at SS (``fill_l1_data[97]``, one of
+  982 port registers).
+
+The misses lie in the crowded centre of the block, where the reroute takes
+long detours, and the rounds repair setup by sizing only (buffering in a
+routed round stopped the slice's and XTA's earlier rounds). They stay open.
+The scan shift simulation of XTA's final netlist passes through both chains
+(11,749 shift cycles).
+
+Top (pass 10)
+-------------
+
+The top's tenth pass was laid out from its netlist of the mended RTL (13,841 logic cells,
+4,141 flops), first with views of the slice's final database and XTA's
+routed one (``ABSTRACT_STAGE=5_route``, so that it could start while XTA's
+rounds ran), then, from its fix stage on, with the final views of both. The
+two XTA abstracts are the same file. The stages ran by hand with the
+commands of ``flow/flow.mk``, 4 threads up to global route and 8 for the
+routes.
+
+=============================== ================ ======= ======== =============
+stage                           setup WNS / TNS  hold    overflow time
+=============================== ================ ======= ======== =============
+global route                    -22.2 / -0.07    +13.4   14       13 min 9 s
+routed, extracted               -33.7 / -0.17    +1.9    --       DRT 36 min 59 s
+routed round, extracted         -31.8 / -0.07    -39.8   59       DRT 49 min 6 s
+fix stage, extracted            -5.0 / -0.01     -4.3    --       27 min 40 s
+=============================== ================ ======= ======== =============
+
+Setup and hold in ps at SS and FF on the flow's extraction (scan enable
+free, so hold includes shift paths), TNS in ns. The first detailed route
+took 21 iterations at 15.4 GB. Its extraction left 69 pins over the slew
+limit, up to 558 ps at ``fill_data[123]``. The routed round (885 cells: 542
+long wire and 4 slow wire buffers among them) routed all 22,372 signal nets
+again from a fresh global route, clean after 21 iterations at 24.4 GB, and
+left setup at -31.8 ps (``u_consume_spine.head_qid[0][6]``) and hold at
+-39.8 ps on a shift path into ``fill_data[18]``. The fix stage, on the final
+views, gave one partition output a buffer beside its pin and 14 slow wires a
+buffer half way, put 74 delay cells on hold paths and 88 on paths out of a
+partition (18 ps margin), sized on the setup paths, and routed the nets it
+touched with the 19 root clock nets' rule lifted: 764 markers, clean after 7
+iterations (21 min 14 s, 15.4 GB).
 
 The pictures of pass 7 are ``rqs_pass7_density.png``,
 ``rqs_pass7_congestion.png`` and ``rqs_pass7_clock.png`` for the slice, and
-the same three with ``xta_`` for XTA (``make pictures-rqs``, ``-xta``).
+the same three with ``xta_`` for XTA, and ``rbp_pass10_density.png``,
+``rbp_pass10_congestion.png`` and ``rbp_pass10_clock.png`` for the top
+(``make pictures-rqs``, ``-xta``, ``-rbp``).
 
 Slice: own scripts, scan shift and the Global ECO
 -------------------------------------------------
@@ -133,3 +223,37 @@ design check, because ``make eco-pd`` had not written the revision's bench
 copy (``build/eco/tb``); the revision's sign-off targets now make
 ``eco-rtl`` first.
 
+
+The patch generator compares the frozen and revision netlists on random
+values, and for ``u_regs.rsp_rdata[9]`` the change shows only on a control
+read of ``SLICE_CTRL`` with ``global_enable`` set, which no random value hit
+(0 of 6,144 lanes). With no visible change it could not judge a pin move and
+copied the revision's whole cone, putting the late queue read data behind
+three new gates. The generator now splits such an input at the gate that the
+new flops enter in the revision's cone: the input becomes the frozen one OR
+(or AND) a product term of early signals, and that term enters the frozen
+gates on their earliest pins, down the single-load chain from the register.
+Each step is exact on the cells' truth tables; that the revision with the new
+flops off equals the frozen netlist is checked on random values only, and
+sign-off's equivalence check proves the whole.
+
+=============================== ============ ============
+Global ECO on pass 7            first patch  split patch
+=============================== ============ ============
+patch gates, flops              111, 9       113, 9
+frozen gates removed            17           15
+instances changed               141          142
+rsp_rdata[9] setup, routed      -36.4 ps     +18.0 ps
+sign-off                        FAIL         PASS
+=============================== ============ ============
+
+The split form applies to ``rsp_rdata[9]`` alone; the other 41 changed
+inputs get the same patch as before. The ECO stage, its route (clean in
+about 20 minutes, 4 threads) and ``signoff run -j 4 signoff/rqs_eco.toml
+--record`` ran in a copy of the repository on the same pass 7 database:
+``SIGNOFF PASS rqs_eco`` with 28 checks passed, worst setup +1.0 ps at SS on
+``u_consume.check_pasid_q[10]`` into ``build_status[0]`` (+2.3 ps with the
+first patch, a path the split does not touch), hold +5.2 ps at FF. The
+[frozen] except list no longer names ``_70434_`` and ``_70435_``, which the
+patch now keeps. A first run of that sign-off failed only its record check,
+since ``runs/signoff.csv`` still held the first patch's figures.

@@ -91,45 +91,45 @@ rqs_eco,timed_endpoints,32192
 rqs_eco,wire_length_um,395157
 xta,bench_burst_buffers_per_cycle,2
 xta,bench_consume_latency_cycles,10
-xta,bench_cycles,9214
+xta,bench_cycles,9206
 xta,bench_refill_descriptors_per_cycle,1.327
-xta,bench_sustained_buffers_per_cycle,1.106
+xta,bench_sustained_buffers_per_cycle,1.131
 xta,bench_sustained_end_ns,5032.5
-xta,bench_sustained_miss_share,0.317
+xta,bench_sustained_miss_share,0.254
 xta,bench_sustained_start_ns,3032.5
-xta,bench_sustained_translation_latency_cycles,200.1
-xta,cell_area_um2,9481.62
+xta,bench_sustained_translation_latency_cycles,200.9
+xta,cell_area_um2,9443.35
 xta,core_area_um2,25703.8
 xta,die_area_um2,25850.7
 xta,excepted_endpoints,328
 xta,exceptions,12
-xta,hold_slack_ns,0.003851
+xta,hold_slack_ns,0.00447
 xta,max_delays_ns,1
 xta,period_ns,1
-xta,power_mw,41.4377
-xta,setup_slack_ns,0.005502
-xta,synth_cells,54934
-xta,timed_endpoints,50972
-xta,wire_length_um,594883
+xta,power_mw,41.3796
+xta,setup_slack_ns,-0.059225
+xta,synth_cells,55311
+xta,timed_endpoints,51002
+xta,wire_length_um,588462
 xta_eco,bench_burst_buffers_per_cycle,2
 xta_eco,bench_consume_latency_cycles,10
-xta_eco,bench_cycles,9214
+xta_eco,bench_cycles,9206
 xta_eco,bench_refill_descriptors_per_cycle,1.327
-xta_eco,bench_sustained_buffers_per_cycle,1.106
+xta_eco,bench_sustained_buffers_per_cycle,1.131
 xta_eco,bench_sustained_end_ns,5032.5
-xta_eco,bench_sustained_miss_share,0.317
+xta_eco,bench_sustained_miss_share,0.254
 xta_eco,bench_sustained_start_ns,3032.5
-xta_eco,bench_sustained_translation_latency_cycles,200.1
-xta_eco,cell_area_um2,9481.62
+xta_eco,bench_sustained_translation_latency_cycles,200.9
+xta_eco,cell_area_um2,9443.35
 xta_eco,core_area_um2,25703.8
 xta_eco,die_area_um2,25850.7
 xta_eco,excepted_endpoints,328
 xta_eco,exceptions,12
-xta_eco,hold_slack_ns,0.003851
+xta_eco,hold_slack_ns,0.00447
 xta_eco,max_delays_ns,1
 xta_eco,period_ns,1
-xta_eco,power_mw,41.4377
-xta_eco,setup_slack_ns,0.005502
-xta_eco,synth_cells,54934
-xta_eco,timed_endpoints,50972
-xta_eco,wire_length_um,594883
+xta_eco,power_mw,41.3796
+xta_eco,setup_slack_ns,-0.059225
+xta_eco,synth_cells,55311
+xta_eco,timed_endpoints,51002
+xta_eco,wire_length_um,588462
