@@ -108,6 +108,7 @@ pass 10 global route, 793fbe4    rbp   global rt  -0.022   -0.07    +13  14     
 pass 10 routed and extracted     rbp   final      -0.034   -0.17    +2   14       0      --        pass7.rst
 pass 10 routed round             rbp   final      -0.032   -0.07    -40  59       0      --        pass7.rst
 pass 10 fix stage                rbp   final      -0.005   -0.01    -4   --       0      3,138     pass7.rst
+pass 10 sign-off (stopped)       rbp   sign-off   +0.016   --       -51  --       --     3,138     pass7.rst
 ================================ ===== ========== ======== ======== ==== ======== ====== ========= =======================
 
 Hold (ps, worst of SS and FF) is not judged before the clock trees are

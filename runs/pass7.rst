@@ -184,6 +184,35 @@ partition (18 ps margin), sized on the setup paths, and routed the nets it
 touched with the 19 root clock nets' rule lifted: 764 markers, clean after 7
 iterations (21 min 14 s, 15.4 GB).
 
+The top's sign-off (``signoff run -j 4 signoff/rbp.toml --record``) and the
+revision's (``signoff/rbp_eco.toml``, the same top database with the
+revision slice's views and GDS) were stopped before their DRC checks ended,
+the revision's after 25 checks, to land this work; neither gave its final
+line or recorded its figures. Both failed two checks that had reported:
+
+* slack: func setup +16.4 ps at SS and hold +28.0 ps at SS, but hold
+  -4.3 ps at FF on the scan hop from ``fill_data[10]`` into
+  ``fill_data[18]`` SI, which the fix stage's own summary had left at
+  -7.5 ps; in shift mode the removal of ``ring_rst_n`` at
+  ``u_ring_reset_sync.sync_stage1`` misses by 26.8, 44.5 and 50.7 ps at SS,
+  TT and FF, and its hold into ``u_sync_status.sync_stage1[6]`` by 22.2 ps at
+  FF. ``scan_mode`` passes the reset port to the flops, the shift
+  constraints time it as an input with no delay against the port budget's
+  reference register (clocked 104 ps before the synchronizer's first stage),
+  and the flow reads the functional constraints, which take the reset's
+  release as asynchronous, so no stage repairs that path;
+* clocks: 75.3 ps of slew at TT on the clock pin of ``link_data[181]``
+  against 60 ps.
+
+The other checks that reported passed, electrical, routing, LVS, IR drop
+(VDD 1.45%, VSS 1.54%), bench, coverage, gatesim and equivalence among them.
+The own scripts read channels 9.98 to 12.0 um (pass) and SLVT 4.8% (pass).
+Flat timing fails: func setup -59 ps at SS inside XTA (as its own sign-off),
+func hold -4 ps at FF, a boundary hold of -0.000 ps at FF from the top's
+``link_data`` registers into XTA's ``ring_in_data``, and shift hold -15 ps at
+SS and -22 ps at FF from ``ring_rst_n``. The scan shift simulation through
+all 12 chains of the three final netlists passes.
+
 The pictures of pass 7 are ``rqs_pass7_density.png``,
 ``rqs_pass7_congestion.png`` and ``rqs_pass7_clock.png`` for the slice, and
 the same three with ``xta_`` for XTA, and ``rbp_pass10_density.png``,
