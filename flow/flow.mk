@@ -56,12 +56,12 @@ endef
 # The detailed route of a round's edits, under the route lock. A session that stops at a pin
 # without access point exits with status 3 after taking that net's wires too, and a new
 # session routes again, up to three. A round that found its start clean wrote no edits.
-# $(call eco_route_run,BLOCK,LOG)
+# $(call eco_route_run,BLOCK,LOG[,ENV])
 define eco_route_run
 	@if [ ! -f $(PD)/$(1)/6_eco_edits.odb ]; then echo "eco route ($(1)): no edits, the round left the database as it was"; fi
 	@if [ -f $(PD)/$(1)/6_eco_edits.odb ]; then for session in 1 2 3; do \
 	  echo "openroad flow/lib/eco_route.tcl ($(1), session $$session)"; \
-	  $(ROUTE_LOCK) env $(call flow_env,$(1),ss ff) $(OPENROAD) -no_init -no_splash -threads $(FLOW_RUN_THREADS) -exit flow/lib/eco_route.tcl \
+	  $(ROUTE_LOCK) env $(call flow_env,$(1),ss ff) $(3) $(OPENROAD) -no_init -no_splash -threads $(FLOW_RUN_THREADS) -exit flow/lib/eco_route.tcl \
 	    > $(PD)/$(1)/logs/$(2)_$$session.log 2>&1; status=$$?; \
 	  if [ $$status = 0 ]; then exit 0; fi; \
 	  if [ $$status != 3 ]; then break; fi; \
@@ -127,19 +127,27 @@ define eco_round
 	$(call flow_run,$(1),flow/lib/eco_extract.tcl,6_extract_$(2),ss ff)
 
 endef
-# The top's last violations are mended on the routed round's database by a stage that routes
-# only the nets that it touches (eco_fix.tcl): on pass 9 the round's full reroute left sign-off
-# with setup, hold, slew and load misses that the round had read as met.
-ECO_FIX_LEVELS := rbp
+# The last violations of XTA and the top are mended on the routed round's database by a stage
+# that routes only the nets that it touches (eco_fix.tcl): on pass 9 the top's full reroute
+# left sign-off with setup, hold, slew and load misses that the round had read as met, and on
+# pass 7 XTA's second round left long wires on 16 late paths. At the top a session in shift
+# mode first lists the reset pins that miss hold or removal there, for the stage to delay,
+# and a second one after it reads them again.
+ECO_FIX_LEVELS := xta rbp
+ECO_FIX_SHIFT_LEVELS := rbp
 define eco_fix
-	$(call flow_run,$(1),flow/lib/eco_fix.tcl,6_fix,ss ff,,$(ROUTE_LOCK))
+	$(if $(filter $(1),$(ECO_FIX_SHIFT_LEVELS)),$(call flow_run,$(1),flow/lib/fix_shift_plan.tcl,6_fix_shift,ss ff))
+	$(call flow_run,$(1),flow/lib/eco_fix.tcl,6_fix,ss ff)
+	$(call eco_route_run,$(1),6_fix_route,FLOW_ROUTE_LIFT_RULES=1)
 	$(call flow_run,$(1),flow/lib/eco_extract.tcl,6_extract_fix,ss ff)
+	$(if $(filter $(1),$(ECO_FIX_SHIFT_LEVELS)),$(call flow_run,$(1),flow/lib/fix_shift_plan.tcl,6_fix_shift_after,ss ff,FLOW_SHIFT_PLAN=6_fix_shift_after.txt))
 
 endef
 
 $(PD)/%/6_final.odb: export FLOW_STAGE := 6_final
 $(PD)/%/6_final.odb: $(PD)/%/5_route.odb $(PD)/%/5_route.spef flow/lib/finish.tcl flow/lib/eco_route.tcl flow/lib/eco_round.tcl \
-    flow/lib/eco_clock.tcl flow/lib/eco_hold.tcl flow/lib/eco_extract.tcl flow/lib/eco_fix.tcl flow/%/eco.tcl
+    flow/lib/eco_clock.tcl flow/lib/eco_hold.tcl flow/lib/hold.tcl flow/lib/eco_extract.tcl flow/lib/eco_fix.tcl flow/lib/fix_shift_plan.tcl \
+    flow/%/eco.tcl
 	$(call flow_run,$*,flow/lib/finish.tcl,6_final,ss ff)
 	$(call eco_route_run,$*,6_route)
 	$(call flow_run,$*,flow/lib/eco_extract.tcl,6_extract,ss ff)

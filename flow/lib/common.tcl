@@ -377,12 +377,12 @@ proc place_fixed {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
-proc load_stage {odb} {
+proc load_stage {odb {mode func}} {
   read_timing_views
   read_db $odb
   set_parasitic_estimates
   set_derates
-  read_constraints func
+  read_constraints $mode
 }
 
 proc write_stage {name} {

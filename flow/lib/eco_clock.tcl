@@ -324,6 +324,43 @@ proc speed_late_port_leaves {clock window_ps cell} {
   return $resized
 }
 
+# A leaf whose port registers come later than window_ps after the mean takes its driver and
+# the gate or buffer ahead of it in the fastest threshold flavour. The swap keeps each cell's
+# layout and pins, so no wire changes. Returns the number of cells swapped.
+proc swap_late_port_leaves {clock window_ps} {
+  set block [ord::get_db_block]
+  set swapped 0
+  dict for {name corners} [port_offsets $clock leaf] {
+    set late -1e9
+    dict for {corner range} $corners {
+      set late [expr {max($late, [lindex $range 1])}]
+    }
+    if {$late <= $window_ps} {
+      continue
+    }
+    set driver [net_driver [$block findNet $name]]
+    set cells [list [$driver getInst]]
+    set input [[$driver getInst] findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL" && [net_driver [$input getNet]] ne "NULL"} {
+      lappend cells [[net_driver [$input getNet]] getInst]
+    }
+    foreach inst $cells {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|ICG)\S*_ASAP7_75t_(L|R)$} $master]} {
+        continue
+      }
+      set fast [[ord::get_db] findMaster [regsub {_(L|R)$} $master _SL]]
+      if {$fast eq "NULL"} {
+        continue
+      }
+      replace_cell [sta::find_instance [$inst getName]] [$fast getName]
+      incr swapped
+    }
+    puts [format "port registers on %s: up to %.1f ps after the mean, leaf cells in SLVT" $name $late]
+  }
+  return $swapped
+}
+
 # Port registers later than window_ps after the mean move to a new leaf buffer one level up
 # the tree, a copy of their leaf's driver on the net that feeds the leaf's own parent buffer.
 # That takes one buffer stage out of their latency. Leaves hanging straight off a clock gate
@@ -357,6 +394,7 @@ proc tap_late_port_registers {clock window_ps} {
   }
 
   set count 0
+  set index [next_index clock_early_tap_]
   set edited {}
   dict for {name iterms} $late {
     set net [$block findNet $name]
@@ -377,10 +415,10 @@ proc tap_late_port_registers {clock window_ps} {
     set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
     set master [[$driver getInst] getMaster]
-    set tap [odb::dbInst_create $block $master clock_early_tap_$count]
+    set tap [odb::dbInst_create $block $master clock_early_tap_$index]
     $tap setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $tap setPlacementStatus PLACED
-    set leaf [odb::dbNet_create $block clock_early_tap_net_$count]
+    set leaf [odb::dbNet_create $block clock_early_tap_net_$index]
     $leaf setSigType CLOCK
     [$tap findITerm A] connect $grandparent
     [$tap findITerm Y] connect $leaf
@@ -390,8 +428,54 @@ proc tap_late_port_registers {clock window_ps} {
     }
     lappend edited $net $grandparent $leaf
     incr count
+    incr index
     puts "late port registers on $name: [llength $iterms] moved to a tap one level up"
   }
   puts "late port registers: $count taps added"
   return $edited
+}
+
+# A register clock pin over limit_ps of slew on a net that also drives clock buffers moves to
+# the output net of the nearest of those buffers. Returns the number of pins moved.
+proc move_slow_register_clocks {limit_ps} {
+  set moved 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew] || $slew <= $limit_ps} {
+      continue
+    }
+    set iterm [db_iterm $pin]
+    if {$iterm eq "NULL" || ![regexp {DFF|^SDF} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    lassign [inst_centre [$iterm getInst]] x y
+    set nearest ""
+    foreach load [$net getITerms] {
+      set master [[$load getInst] getMaster]
+      if {![$load isInputSignal] || ![string match BUF* [$master getName]]} {
+        continue
+      }
+      set output [[$load getInst] findITerm Y]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      lassign [inst_centre [$load getInst]] bx by
+      set distance [expr {abs($bx - $x) + abs($by - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance [$output getNet] [[$load getInst] getName]]
+      }
+    }
+    if {$nearest eq ""} {
+      puts [format "clock pin %s: %.1f ps on a leaf, left" [get_full_name $pin] $slew]
+      continue
+    }
+    lassign $nearest distance leaf buffer
+    $iterm disconnect
+    $iterm connect $leaf
+    puts [format "clock pin %s: %.1f ps on %s, moved to %s (%.1f um away)" [get_full_name $pin] $slew \
+      [$net getName] $buffer [ord::dbu_to_microns $distance]]
+    incr moved
+  }
+  return $moved
 }

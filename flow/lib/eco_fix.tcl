@@ -13,10 +13,10 @@
 # on them), mends hold by delay cells in front of the missing pins, gives a pin near or over
 # its slew limit a buffer half way along its wire and a partition output near its capacitance
 # budget a buffer beside its pin. Only the nets that it touches lose their wires; the
-# incremental global router gives them guides and the detailed router routes them, so that
-# every other net keeps the wires (and the parasitics) that the edits were judged on.
-# Where every check is met with the stage's margins, the edits find nothing and no net is
-# routed again.
+# incremental global router gives them guides, and the detailed router (eco_route.tcl, in a
+# session of its own) routes them, so that every other net keeps the wires (and the
+# parasitics) that the edits were judged on. Where every check is met with the stage's
+# margins, the edits find nothing and the database stays as it was.
 
 source flow/lib/common.tcl
 source flow/lib/report.tcl
@@ -41,7 +41,12 @@ unset_dont_use [get_lib_cells HB*]
 # 320 ps; the flow's constraints make ps the unit, and a limit given as 0.29 gave 46,642 pins
 # a buffer in a first trial) and the share of a partition output's capacitance budget at
 # which it gets a buffer beside its pin.
-foreach {name value} {fix_setup_margin 10.0 fix_hold_margin 8.0 fix_partition_hold_margin 18.0 fix_slew_limit 290.0 fix_output_share 0.90} {
+# A level can also set fix_late_wire_ps (split wires that alone make a late path this slow),
+# fix_repair_design (repair slew and load on the extracted nets) and fix_port_window (speed
+# the leaves of port registers whose clock comes later than this after the mean).
+foreach {name value} {fix_setup_margin 10.0 fix_hold_margin 8.0 fix_partition_hold_margin 18.0
+    fix_partition_input_hold_margin 14.0 fix_slew_limit 290.0
+    fix_output_share 0.90 fix_late_wire_ps 0 fix_repair_design 0 fix_port_window 0} {
   if {![info exists $name]} {
     set $name $value
   }
@@ -94,9 +99,10 @@ report_stage 6_fix_start
 # the edits (a trial, to spare the resizer a router run after each inserted buffer), it left
 # the 39 nets that the edits had made without guides, and the detailed router left them open:
 # sign-off's routing check found them. Buffer removal under it stopped XTA's round at
-# GRT-0703, so the setup repair and the buffer chains (below) go first, the router starts
-# after them with the nets that they changed reconnected at one pin, which marks them for it,
-# and the edits that add cells run under it.
+# GRT-0703, so the buffer chains (below) go first, and the router starts after them with the
+# nets that they changed reconnected at one pin, which marks them for it. Sizing runs under
+# it: ahead of it, XTA's first trial of this stage crashed in the resizer's first threshold
+# swap (in the router's callback for the swapped cell).
 set before [eco_snapshot]
 
 # setup: sizing, threshold and pin swaps only, so that no new net crosses a routed region.
@@ -110,14 +116,12 @@ proc repair_fix_setup {margin} {
   repair_timing -setup -setup_margin $margin -skip_buffer_removal -skip_gate_cloning -skip_buffering
   unset_case_analysis [get_ports scan_en]
 }
-repair_fix_setup $fix_setup_margin
-fix_time "setup repair"
 
 # Buffer chains that sizing cannot mend. On pass 9 the one path left after sizing (-7.1 ps)
 # ran from the scan input scan_in[4] through seven BUFx16f to u_rqs2/scan_in[0], four of them
 # within 32 um of the port, each about 20 ps. A buffer on a path under the margin, driven by
-# another buffer within max_um and driving one load, comes out (partition output buffers and
-# clock nets stay).
+# another buffer within max_um and driving one load, comes out (partition output buffers,
+# hold buffers and clock nets stay).
 proc thin_buffer_chains {margin max_um} {
   set_case_analysis 0 [get_ports scan_en]
   set block [ord::get_db_block]
@@ -132,9 +136,9 @@ proc thin_buffer_chains {margin max_um} {
         continue
       }
       set cell [get_cells -of_objects $pin]
-      set inst [$block findInst [get_full_name $cell]]
+      set inst [sta::sta_to_db_inst $cell]
       set master [[$inst getMaster] getName]
-      if {![string match BUF* $master] || [string match partition_out_* [$inst getName]] || [$inst isDoNotTouch]
+      if {![string match BUF* $master] || [regexp {^(partition_out_|mend_|hold)} [$inst getName]] || [$inst isDoNotTouch]
           || [sta::is_clock $pin]} {
         set previous ""
         continue
@@ -162,7 +166,6 @@ proc thin_buffer_chains {margin max_um} {
 }
 if {[thin_buffer_chains $fix_setup_margin 20.0] > 0} {
   read_extraction
-  repair_fix_setup $fix_setup_margin
 }
 fix_time "buffer chains"
 
@@ -179,35 +182,171 @@ foreach net $early {
     $bterm connect $net
   }
 }
+# The reconnected nets' parasitics are invalid, which stops the resizer (EST-0104).
+read_extraction
+repair_fix_setup $fix_setup_margin
+fix_time "setup repair"
+
+# An output port over its slew limit whose driver is a buffer takes cell instead. XTA's
+# constant completion bits come from a tie cell through a BUFx2, and repair_design left one
+# of them at 195 ps against 160 ps.
+proc size_slow_outputs {cell} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set block [ord::get_db_block]
+  set sized 0
+  foreach line [split $report \n] {
+    if {![regexp {^\s*([^/\s]+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set port [$block findBTerm $name]
+    if {$port eq "NULL" || [$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} {
+      continue
+    }
+    set driver [net_driver [$port getNet]]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match BUF* $master] && $master ne $cell} {
+      replace_cell [sta::find_instance [[$driver getInst] getName]] $cell
+      puts "slow output $name: $master replaced by $cell"
+      incr sized
+    }
+  }
+  puts "slow outputs: $sized drivers replaced"
+  return $sized
+}
+
+# late wires
+# XTA's second round left its worst paths behind long routed wires: an SRAM read data net of
+# 360 um with 109 vias gave 276 ps of wire, and a three-pin net 96 ps with 176 vias, where the
+# round had judged its buffers on the estimate before it routed every net again. Here the
+# split nets alone are routed, so the rest keep the wires that the split was judged on. A
+# second pass takes the wires that the first one left late on the new nets' estimate.
+if {$fix_late_wire_ps > 0} {
+  read_extraction
+  set_case_analysis 0 [get_ports scan_en]
+  foreach pass {1 2} {
+    if {[split_late_wires BUFx4f_ASAP7_75t_L $fix_setup_margin $fix_late_wire_ps] == 0} {
+      break
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  fix_time "late wires"
+}
 
 # electrical: a partition output near its budget gets a buffer beside its pin, and every load
 # pin whose slew passes fix_slew_limit a buffer half way along its wire. The limit is set on
 # the design for the search alone; the kit's own limit applies again afterwards.
 read_extraction
-buffer_partition_outputs $fix_output_share
+if {[llength $block_views] > 0} {
+  buffer_partition_outputs $fix_output_share
+}
+# XTA's response ports have a slew limit of their own (160 ps), which only a stronger or
+# nearer driver meets, and which the load pins' wire split does not see.
+if {$fix_repair_design} {
+  repair_design -slew_margin 10 -cap_margin 10 -max_utilization 70
+  size_slow_outputs BUFx6f_ASAP7_75t_L
+}
 set_max_transition $fix_slew_limit [current_design]
 set split [split_slow_wires BUFx4f_ASAP7_75t_L]
 set_max_transition 320.0 [current_design]
 fix_time "electrical"
 
-# hold: delay cells in front of the pins under the margin where their setup slack covers them.
-# mend_hold leaves every net on its estimate, so the extraction goes back in after it.
+# register clocks on the tree's upper nets
+# The tree builder left link_data[181] on a net of the top's ring tree that drives five leaf
+# buffers 60 um away, where its clock pin read 75.3 ps of slew at TT against 60 ps. Such a
+# pin moves to the nearest leaf of that net, which also puts it on the leaves' arrival.
+if {[info exists fix_clock_pin_slew]} {
+  read_extraction
+  move_slow_register_clocks $fix_clock_pin_slew
+  fix_time "register clocks"
+}
+
+# port register clocks
+# Sign-off bounds each port register's clock arrival to 50 ps from the clock's mean. One of
+# XTA's read 50.1 ps late after its second round, on a gated leaf whose ICGx1 gives 94 ps of
+# slew, and the same leaf launches the output that missed setup (fill_l1_index[0]). Such a
+# leaf's gate and buffer go to SLVT in place.
+if {$fix_port_window > 0} {
+  read_extraction
+  foreach clock [all_clocks] {
+    swap_late_port_leaves [get_property $clock name] $fix_port_window
+  }
+  fix_time "port register clocks"
+}
+
+# hold: delay cells in front of the pins under the margin where their setup slack covers them,
+# judged again on the extraction after each round
+set ::mend_hold_refresh read_extraction
 read_extraction
-mend_hold $fix_hold_margin 2
-read_extraction
+mend_hold $fix_hold_margin 3
 
 # Flat timing of pass 9 after this stage read hold 9 ps worse at FF than the views did on
 # paths that leave XTA (fill_l1_data into the fill_data registers, -4 ps flat against +5.3 ps),
 # so the ends of paths out of a partition take a larger margin.
-set partition_outputs [get_pins -of_objects [get_cells {u_xta u_rqs*}] -filter "direction == output"]
-set partition_ends {}
-foreach path [find_timing_paths -through $partition_outputs -path_delay min \
-    -slack_max $fix_partition_hold_margin -group_path_count 5000 -endpoint_path_count 1] {
-  lappend partition_ends [get_full_name [get_property $path endpoint]]
+if {[llength $block_views] > 0} {
+  set partition_outputs [get_pins -of_objects [get_cells {u_xta u_rqs*}] -filter "direction == output"]
+  set partition_ends {}
+  foreach path [find_timing_paths -through $partition_outputs -path_delay min \
+      -slack_max $fix_partition_hold_margin -group_path_count 5000 -endpoint_path_count 1] {
+    lappend partition_ends [get_full_name [get_property $path endpoint]]
+  }
+  puts "[llength $partition_ends] ends of paths out of a partition under $fix_partition_hold_margin ps of hold"
+  mend_hold $fix_partition_hold_margin 3 $partition_ends
+
+  # Flat timing of pass 10 read the ring link into XTA at -0.000 ps of hold at FF
+  # (link_data[163] to u_regs.ring_in_data[3]), where the view's check passed, so the
+  # partitions' inputs keep a margin of their own too.
+  set partition_inputs [get_pins -of_objects [get_cells {u_xta u_rqs*}] -filter "direction == input"]
+  set input_ends {}
+  foreach path [find_timing_paths -to $partition_inputs -path_delay min \
+      -slack_max $fix_partition_input_hold_margin -group_path_count 5000 -endpoint_path_count 1] {
+    lappend input_ends [get_full_name [get_property $path endpoint]]
+  }
+  puts "[llength $input_ends] partition inputs under $fix_partition_input_hold_margin ps of hold"
+  mend_hold $fix_partition_input_hold_margin 3 $input_ends
 }
-puts "[llength $partition_ends] ends of paths out of a partition under $fix_partition_hold_margin ps of hold"
-mend_hold $fix_partition_hold_margin 2 $partition_ends
-read_extraction
+
+# Reset pins that the shift constraints read under the margin (fix_shift_plan.tcl) get delay
+# cells in a chain, sized from the mending's steps at FF, where this mode's setup allows.
+if {[file exists $build_dir/6_fix_shift.txt]} {
+  set in [open $build_dir/6_fix_shift.txt]
+  set delayed 0
+  while {[gets $in line] >= 0} {
+    lassign $line name need
+    set pin [get_pins $name]
+    set setup [get_property $pin slack_max]
+    if {![string is double -strict $setup] || $setup < 1.5 * $need + 10} {
+      puts "shift: $name lacks $need ps, but has $setup ps of setup here, left"
+      continue
+    }
+    set cells {}
+    for {set left $need} {$left > 0} {set left [expr {$left - 40}]} {
+      if {$left <= 12} {
+        lappend cells HB1xp67_ASAP7_75t_L
+      } elseif {$left <= 25} {
+        lappend cells HB2xp67_ASAP7_75t_L
+      } elseif {$left <= 40} {
+        lappend cells HB3xp67_ASAP7_75t_L
+      } else {
+        lappend cells HB4xp67_ASAP7_75t_L
+      }
+    }
+    foreach cell $cells {
+      set index [next_index shift_hold_]
+      insert_buffer -buffer_cell $cell -load_pins [list $pin] -buffer_name shift_hold_$index \
+        -net_name shift_hold_net_$index
+    }
+    puts "shift: $name lacks $need ps, [llength $cells] delay cells ($cells)"
+    incr delayed
+  }
+  close $in
+  puts "shift: $delayed reset pins delayed"
+  read_extraction
+}
 fix_time "hold"
 repair_fix_setup $fix_setup_margin
 fix_time "setup repair"
@@ -224,47 +363,11 @@ destroy_wires $nets
 global_route -end_incremental -allow_congestion
 report_stage 6_fix_eco
 
-# The root clock nets carry the tree builder's non-default rule, and the router, loading the
-# round's final database, reads their pin vias against the cell rails at that rule's spacing:
-# 55 markers on pass 9's database with nothing routed (sign-off's DRC reads none). Working on
-# them it took up the nets around them, and at a spine flop beside the south-west slice's
-# clock tap it found a pin without access (DRT-1231) in each of two trials. The nets that the
-# stage does not route keep their wires, so they lose their rule for the router's run and get
-# it back after it.
-set ndr_nets {}
-foreach net [[ord::get_db_block] getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL" && [lsearch -exact $nets $net] < 0} {
-    lappend ndr_nets [list $net $rule]
-    $net setNonDefaultRule NULL
-  }
+# The detailed route runs in a session of its own (eco_route.tcl), which a stop at a pin
+# without access point can end, so that a clean session starts again.
+file delete $build_dir/6_eco_edits.odb
+if {[llength $nets] == 0} {
+  puts "fix: no net to route, the database stays as it was"
+  exit
 }
-puts "non-default rules lifted for the router's run: [llength $ndr_nets] nets"
-if {[llength $nets] > 0} {
-  eco_detailed_route $build_dir/reports/fix_drc.rpt 5
-}
-foreach item $ndr_nets {
-  lassign $item net rule
-  $net setNonDefaultRule $rule
-}
-# Every touched net with two pins or more has wires again.
-set open {}
-foreach net $nets {
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-    lappend open [$net getName]
-  }
-}
-if {[llength $open] > 0} {
-  error "[llength $open] touched nets have no wires after routing: [lrange $open 0 9]"
-}
-
-place_fill
-global_connect
-check_placement -verbose
-
-if {[llength $block_views] > 0} {
-  write_db $build_dir/6_final_routing.odb
-  restore_block_obstructions
-}
-write_stage 6_final
-write_sdc $build_dir/6_final.sdc
+write_db $build_dir/6_eco_edits.odb

@@ -43,7 +43,14 @@ proc mend_hold {margin_ps rounds {only {}}} {
       incr mended
       incr count
     }
-    estimate_parasitics -placement
+    # A stage on extracted parasitics gives its own refresh (mend_hold_refresh), so that a later
+    # round reads the routed wires again: on the estimate, the top's fix stage of pass 10 read
+    # the second round clean where one delay cell had left a scan input at -7.5 ps.
+    if {[info exists ::mend_hold_refresh]} {
+      eval $::mend_hold_refresh
+    } else {
+      estimate_parasitics -placement
+    }
     puts "hold mend round $round: $count delay cells, [llength $misses] endpoints under $margin_ps ps"
     if {$count == 0} {
       break

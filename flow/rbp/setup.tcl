@@ -51,3 +51,9 @@ set scan_pair_levels 8
 
 # placement
 set place_density 0.55
+
+# fix stage
+# Resets that the tester drives in shift mode, past the bypassed synchronizers, and the clock
+# pin slew (at SS here) above which a register on an upper tree net moves to a leaf.
+set reset_ports {core_rst_n ring_rst_n}
+set fix_clock_pin_slew 60.0

@@ -61,3 +61,11 @@ set place_density 0.65
 # access (DRT-1231) on flops that they had not touched.
 set eco_route_all first
 set eco_wires_all 1
+
+# fix stage on the routed database
+# Late paths behind long wires get their wires split, the response ports' own slew limit is
+# repaired on the extraction, and a leaf whose port registers come over 40 ps after the mean
+# goes to SLVT (sign-off allows 50).
+set fix_late_wire_ps 40
+set fix_repair_design 1
+set fix_port_window 40
