@@ -133,14 +133,21 @@ endef
 # pass 7 XTA's second round left long wires on 16 late paths. At the top a session in shift
 # mode first lists the reset pins that miss hold or removal there, for the stage to delay,
 # and a second one after it reads them again.
+# XTA takes two such stages: the first one's sizing gave an SRAM read data net a new driver
+# footprint, so that net was routed again, and came out at 363 ps of wire (-26.9 ps after
+# the route, from -59.2 ps); the second splits the wires that are late on that extraction.
 ECO_FIX_LEVELS := xta rbp
+ECO_FIX_ROUNDS_xta := 1 2
+ECO_FIX_ROUNDS_rbp := 1
 ECO_FIX_SHIFT_LEVELS := rbp
+fix_suffix = $(if $(filter-out 1,$(1)),_$(1))
+# $(call eco_fix,BLOCK,ROUND)
 define eco_fix
-	$(if $(filter $(1),$(ECO_FIX_SHIFT_LEVELS)),$(call flow_run,$(1),flow/lib/fix_shift_plan.tcl,6_fix_shift,ss ff))
-	$(call flow_run,$(1),flow/lib/eco_fix.tcl,6_fix,ss ff)
-	$(call eco_route_run,$(1),6_fix_route,FLOW_ROUTE_LIFT_RULES=1)
-	$(call flow_run,$(1),flow/lib/eco_extract.tcl,6_extract_fix,ss ff)
-	$(if $(filter $(1),$(ECO_FIX_SHIFT_LEVELS)),$(call flow_run,$(1),flow/lib/fix_shift_plan.tcl,6_fix_shift_after,ss ff,FLOW_SHIFT_PLAN=6_fix_shift_after.txt))
+	$(if $(filter $(1),$(ECO_FIX_SHIFT_LEVELS)),$(call flow_run,$(1),flow/lib/fix_shift_plan.tcl,6_fix_shift$(call fix_suffix,$(2)),ss ff))
+	$(call flow_run,$(1),flow/lib/eco_fix.tcl,6_fix$(call fix_suffix,$(2)),ss ff)
+	$(call eco_route_run,$(1),6_fix$(call fix_suffix,$(2))_route,FLOW_ROUTE_LIFT_RULES=1)
+	$(call flow_run,$(1),flow/lib/eco_extract.tcl,6_extract_fix$(call fix_suffix,$(2)),ss ff)
+	$(if $(filter $(1),$(ECO_FIX_SHIFT_LEVELS)),$(call flow_run,$(1),flow/lib/fix_shift_plan.tcl,6_fix_shift_after$(call fix_suffix,$(2)),ss ff,FLOW_SHIFT_PLAN=6_fix_shift_after.txt))
 
 endef
 
@@ -152,7 +159,7 @@ $(PD)/%/6_final.odb: $(PD)/%/5_route.odb $(PD)/%/5_route.spef flow/lib/finish.tc
 	$(call eco_route_run,$*,6_route)
 	$(call flow_run,$*,flow/lib/eco_extract.tcl,6_extract,ss ff)
 	$(foreach round,$(ECO_ROUNDS_$*),$(call eco_round,$*,$(round)))
-	$(if $(filter $*,$(ECO_FIX_LEVELS)),$(call eco_fix,$*))
+	$(if $(filter $*,$(ECO_FIX_LEVELS)),$(foreach round,$(ECO_FIX_ROUNDS_$*),$(call eco_fix,$*,$(round))))
 
 # The final extraction writes the parasitics beside the final database.
 $(PD)/%/6_final.spef: $(PD)/%/6_final.odb
