@@ -138,7 +138,9 @@ endef
 # the route, from -59.2 ps); the second splits the wires that are late on that extraction.
 ECO_FIX_LEVELS := xta rbp
 ECO_FIX_ROUNDS_xta := 1 2
-ECO_FIX_ROUNDS_rbp := 1
+# The top takes two as well: the first put an HB4 and an HB2 ahead of the ring reset
+# synchronizer's first stage for 61.1 ps of shift-mode removal, which they gave 48.2 ps of.
+ECO_FIX_ROUNDS_rbp := 1 2
 ECO_FIX_SHIFT_LEVELS := rbp
 fix_suffix = $(if $(filter-out 1,$(1)),_$(1))
 # $(call eco_fix,BLOCK,ROUND)
