@@ -109,6 +109,12 @@ pass 10 routed and extracted     rbp   final      -0.034   -0.17    +2   14     
 pass 10 routed round             rbp   final      -0.032   -0.07    -40  59       0      --        pass7.rst
 pass 10 fix stage                rbp   final      -0.005   -0.01    -4   --       0      3,138     pass7.rst
 pass 10 sign-off (stopped)       rbp   sign-off   +0.016   --       -51  --       --     3,138     pass7.rst
+pass 7 fix stage 1, 090d9dd      xta   final      -0.027   -0.06    +4   --       0      --        pass7.rst
+pass 7 fix stage 1 sign-off      xta   sign-off   -0.027   --       +4   --       0      9,450     pass7.rst
+pass 7 fix stage 2, c47d1a3      xta   final      +0.005   0.00     +5   --       0      9,451     pass7.rst
+pass 10 fix stage 1, 090d9dd     rbp   final      -0.005   -0.01    +5   --       0      --        pass7.rst
+pass 10 fix stage 2, 0f10243     rbp   final      -0.005   -0.01    +7   --       0      --        pass7.rst
+pass 7 fixed sign-off: PASS      xta   sign-off   +0.005   --       +5   --       0      9,451     pass7.rst
 ================================ ===== ========== ======== ======== ==== ======== ====== ========= =======================
 
 Hold (ps, worst of SS and FF) is not judged before the clock trees are

@@ -98,19 +98,19 @@ xta,bench_sustained_end_ns,5032.5
 xta,bench_sustained_miss_share,0.254
 xta,bench_sustained_start_ns,3032.5
 xta,bench_sustained_translation_latency_cycles,200.9
-xta,cell_area_um2,9443.35
+xta,cell_area_um2,9451.06
 xta,core_area_um2,25703.8
 xta,die_area_um2,25850.7
 xta,excepted_endpoints,328
 xta,exceptions,12
-xta,hold_slack_ns,0.00447
+xta,hold_slack_ns,0.005108
 xta,max_delays_ns,1
 xta,period_ns,1
-xta,power_mw,41.3796
-xta,setup_slack_ns,-0.059225
+xta,power_mw,41.3871
+xta,setup_slack_ns,0.004856
 xta,synth_cells,55311
 xta,timed_endpoints,51002
-xta,wire_length_um,588462
+xta,wire_length_um,588809
 xta_eco,bench_burst_buffers_per_cycle,2
 xta_eco,bench_consume_latency_cycles,10
 xta_eco,bench_cycles,9206
@@ -120,16 +120,16 @@ xta_eco,bench_sustained_end_ns,5032.5
 xta_eco,bench_sustained_miss_share,0.254
 xta_eco,bench_sustained_start_ns,3032.5
 xta_eco,bench_sustained_translation_latency_cycles,200.9
-xta_eco,cell_area_um2,9443.35
+xta_eco,cell_area_um2,9451.06
 xta_eco,core_area_um2,25703.8
 xta_eco,die_area_um2,25850.7
 xta_eco,excepted_endpoints,328
 xta_eco,exceptions,12
-xta_eco,hold_slack_ns,0.00447
+xta_eco,hold_slack_ns,0.005108
 xta_eco,max_delays_ns,1
 xta_eco,period_ns,1
-xta_eco,power_mw,41.3796
-xta_eco,setup_slack_ns,-0.059225
+xta_eco,power_mw,41.3871
+xta_eco,setup_slack_ns,0.004856
 xta_eco,synth_cells,55311
 xta_eco,timed_endpoints,51002
-xta_eco,wire_length_um,588462
+xta_eco,wire_length_um,588809

@@ -242,7 +242,13 @@ foreach {side check} {max setup min hold} {
   set worst [expr {[sta::worst_slack_cmd $side] * 1e9}]
   set total [expr {[sta::total_negative_slack_cmd $side] * 1e9}]
   set count [sta::endpoint_violation_count $side]
-  item $check/$mode/$corner [expr {$worst >= 0}] [format "WNS %.3f ns, TNS %.3f ns, %d endpoints failing" $worst $total $count]
+  set where ""
+  set path [lindex [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+  if {$path ne ""} {
+    set where [format ", worst from %s to %s" [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  item $check/$mode/$corner [expr {$worst >= 0}] [format "WNS %.3f ns, TNS %.3f ns, %d endpoints failing%s" $worst $total $count $where]
 }
 
 # Paths across a partition edge: every path through a data pin of a partition, in or out.
