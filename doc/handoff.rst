@@ -5,10 +5,11 @@ Chip integration receives the RBP engine as one hard block, the top ``rbp``,
 together with the views of its two partitions, the queue slice ``rqs``
 (placed four times) and the translation partition ``xta``. The engine ships
 in two revisions, the base revision and the Global invalidate revision, and
-every level is handed over in both. The top is routed (top pass 9, run
-record *The top in pass 9*), so every folder holds the views of a final
-database. Figures below that name top pass 8 were measured on pass 8's
-database and have not been measured again on pass 9. This document describes what each view holds, how it was
+every level is handed over in both. Every level is routed with the RTL of
+793fbe4 (run record *Pass 7: the mended RTL*), so every folder holds the
+views of a final database. Figures below that name an earlier pass (top
+pass 8 or 9, slice or XTA pass 6) were measured on that pass's database and
+have not been measured again. This document describes what each view holds, how it was
 made and what it assumes of the chip around it. Ports, fields and registers
 are given in *RBP engine interface*, and the design and its budgets in *RBP
 engine specification*.
@@ -37,10 +38,9 @@ rebuilds all of it from the checkout.
        same files as in ``base/xta``, and the frozen top with the ECO slice
        under it
 
-The folders are built from these databases. All of them are of the RTL
-before the mends of 793fbe4 (invalidation match without PASID, PASID change,
-stray completions, ring re-arm), which so far only slice pass 7 has been laid
-out with, so no folder has yet been built from the RTL in ``rtl/``.
+The folders are built from these databases, all of them of the RTL in
+``rtl/`` (the mends of 793fbe4: invalidation match without PASID, PASID
+change, stray completions, ring re-arm).
 
 .. list-table::
    :header-rows: 1
@@ -49,35 +49,34 @@ out with, so no folder has yet been built from the RTL in ``rtl/``.
      - Final database
      - Sign-off run
    * - ``base/rqs``
-     - slice pass 6
+     - slice pass 7 after its routed round
      - ``SIGNOFF PASS rqs``
    * - ``base/xta``, ``global_invalidate/xta``
-     - XTA pass 6 after its fourth ECO round
-     - ``SIGNOFF PASS xta``
+     - XTA pass 7 after its two routed rounds and two fix stages
+     - ``SIGNOFF PASS xta``, ``SIGNOFF PASS xta_eco``
    * - ``base/rbp``
-     - top pass 9 after its routed round and its fix stage, on the views of
-       the two partitions above
+     - top pass 10 after its routed round and two fix stages, on the views
+       of the two partitions above
      - ``SIGNOFF PASS rbp``
    * - ``global_invalidate/rqs``
-     - the Global invalidate slice, its ECO stage on slice pass 6 with the
-       route that keeps out of the abstract's open M6 rows
+     - the Global invalidate slice, its ECO stage on slice pass 7 with the
+       split patch of 3eed2b7
      - ``SIGNOFF PASS rqs_eco``
    * - ``global_invalidate/rbp``
-     - top pass 9 after its routed round and its fix stage, with the
+     - top pass 10 after its routed round and two fix stages, with the
        revision slice's views and GDS under it
-     - ``SIGNOFF PASS rbp_eco``
+     - ``SIGNOFF FAIL rbp_eco``, on its levels check alone (see the run
+       record)
 
 Each final database and partition view in a folder has the checksum that its
 level's sign-off run recorded for it. A full ``make handoff`` runs 18
 openroad sessions, two at a time: both modes' constraints for each level of
 each revision, and the top's abstract and its three timing models for each
-revision. On top pass 9 after its fix stage the top's 12 sessions were run
-again and took 5 min 6 s together with the copies, pin orders and checksums
-of all six folders (each timing model writes five models);
-``handoff-check`` passes on them. The partitions' constraints are those of the
-build on top pass 7, which ran all 18 sessions in 3 min 19 s on the same
-partition databases. The partitions' abstracts and timing models are those
-that the top was built on.
+revision. On the databases above it also wrote the revision slice's three
+timing models again, and took 11 min with one session at a time (beside two
+sign-off runs), together with the copies, pin orders and checksums of all
+six folders; ``handoff-check`` passes on them. The partitions' abstracts
+and timing models are those that the top's sign-off read.
 
 Each folder holds the files below, named after its level (``rqs`` in the
 examples).

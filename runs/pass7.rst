@@ -219,6 +219,99 @@ the same three with ``xta_`` for XTA, and ``rbp_pass10_density.png``,
 ``rbp_pass10_congestion.png`` and ``rbp_pass10_clock.png`` for the top
 (``make pictures-rqs``, ``-xta``, ``-rbp``).
 
+Fix stages on XTA and the top
+-----------------------------
+
+The fix stage (``flow/lib/eco_fix.tcl``) now serves XTA as well as the top.
+It starts from the final database and its extraction, edits only what misses,
+and gives only the nets it touched to the detailed router, which runs in a
+session of its own (``eco_route.tcl``) and starts again clean after a stop
+at a pin without access point. Both levels take two such stages. The runs
+below were made stage by stage with the commands of ``flow/flow.mk`` at
+8 threads, in the order XTA, top, XTA, top, under the route lock.
+
+XTA's first stage read -59.2 ps at SS on its start. Sizing under the
+incremental global router (107 cells resized, 9 pin swaps) brought the
+estimate to -8.8 ps. One SRAM read data net (``dtc_rdata_a[20]``, 193 ps of
+wire) got a buffer half way, the constant ``inv_cpl_data[32]`` got a
+BUFx6f in place of the BUFx2 behind its tie cell (195 ps of slew against
+160 ps), slew repair added 4 buffers and 36 wire splits, and two leaves
+whose port registers came up to 50.1 and 42.9 ps after the clock's mean
+took their gate and buffer in SLVT. Hold took 13 delay cells. The edits
+changed 76 cells and 151 nets. The first route session stopped at a pin
+without access point on an untouched flop (``u_staging.entry[410]``), and
+the second routed clean (3,141, 173, 90, 2, 2, 0 markers; 27 min 7 s,
+24.5 GB). The extraction read -26.9 ps: sizing had given the buffer on
+``dtc_rdata_a[22]`` a new footprint, so that 240 um net was routed again and
+came out at 363 ps of wire. Sign-off of that database failed slack alone
+(-26.9 ps on 4 endpoints); electrical, clocks (port skew) and every other
+check passed.
+
+The second stage split ``dtc_rdata_a[22]`` (338 ps of wire on its start) and
+the write data net behind it (94 ps), resized 15 cells and added one delay
+cell: 10 cells and 37 nets. Its route was clean in one session (372, 22, 11,
+2, 2, 0 markers; 33 min 5 s, 24.3 GB), and the extraction read setup
++4.9 ps and hold +5.1 ps.
+
+The top's first stage ran on XTA's first views. A session in shift mode
+(``fix_shift_plan.tcl``) listed seven reset pins under 8 ps of hold or
+removal, ``u_ring_reset_sync.sync_stage1`` at -53.1 ps of removal at FF
+among them, and the stage put eight delay cells ahead of them. The clock pin
+of ``link_data[181]`` (82.1 ps of slew at SS on an upper ring tree net) moved
+to the leaf beside it, and two partition outputs got a buffer beside the
+pin. The scan hop into ``fill_data[18]`` (-4.3 ps) and 13 other pins under
+8 ps of hold took delay cells, as did 54 ends of paths out of a partition
+under 18 ps and 10 partition inputs under 14 ps, each mending round reading
+the extraction again. 89 cells and 176 nets changed, the route
+was clean after four iterations (125, 24, 27, 0 markers; 30 min 53 s,
+13.1 GB), and the extraction read setup -5.0 ps (an input path;
+sign-off read pass 10's -5.0 ps as +16.4 ps) and hold +5.1 ps. The reset
+synchronizer's removal came to -4.9 ps, the HB4 and HB2 giving 48.2 of the
+61.1 ps asked. The second stage added an HB2 there and four HB1 on pins
+under the margin, and one delay cell on a partition input: 7 cells and
+14 nets, routed clean in two iterations (6, 0 markers; 19 min, 12.9 GB). The
+extraction read setup -5.0 ps and hold +6.7 ps, and the shift-mode session
+after it found no reset pin under 8 ps (worst +8.6 ps at FF).
+
+XTA's sign-offs on the second stage's database (``signoff run -j 3
+signoff/xta.toml --record`` and the same for ``xta_eco``, side by side, 1 h
+9 min and 1 h 10 min, 8.4 GB each) give ``SIGNOFF PASS xta`` and ``SIGNOFF
+PASS xta_eco``, 28 checks passed each: setup +4.9 ps at SS
+(``probe_index[5]`` into ``u_lookup.l2_port_frame[45]``), output setup
++8.4 ps (``fill_l1_index[0]``), hold +5.1 ps at FF on a shift hop, port skew
+35.4 ps, clock pin slew 46.3 ps at TT, IR drop 0.556% and 41.39 mW.
+
+The top's sign-offs ran beside each other: ``signoff run -j 6
+signoff/rbp.toml --record`` and ``-j 4`` for ``rbp_eco`` (the same top
+database with the revision slice's views and GDS). A first start of ``rbp``
+was killed by the kernel's out-of-memory handler after 28 minutes (its
+process at 11.3 GB), while both XTA runs, ``rbp_eco``, the own scripts and a
+flat timing session ran at once; it was started again after XTA's runs.
+``rbp`` gives ``SIGNOFF PASS rbp`` and ``rbp_eco`` gives ``SIGNOFF FAIL
+rbp_eco``. In both, every check that judges the layout passes: func setup
++14.1 ps SS, hold +28.0 ps SS and +8.1 ps FF; shift-mode reset removal +7.3
+ps FF, port skew 24.1 ps, clock pin slew 46.8 ps at TT, IR drop VDD 1.45%,
+VSS 1.53%, DRC, LVS, routing, electrical, mutants and gatesim. ``rbp_eco``
+fails only its levels check, which looks under ``build/signoff`` for the
+partitions' own passing runs on the same GDS and RTL: the revision slice's
+passing run (``rqs_eco``) lay in the folder of the copy that made it. With
+that run copied in, ``signoff run signoff/rbp_eco.toml --only levels``
+passes both items (``SIGNOFF PARTIAL``). The revision's top run must be made
+again.
+
+The own scripts on the final databases read utilization 50.37% (slice) and
+54.14% (XTA) against 50% and 54% (open), SLVT 8.4%, 7.5% and 4.8%, channels
+9.98 to 12.0 um and ECO room 62.7% and 61.3% (pass). Flat timing passes func
+setup (+5 ps at SS) and hold (+15 ps at SS, +5 ps at FF), every boundary
+path (hold +9 ps at FF) and every crossing slew (317.3 ps), and fails one
+shift-mode removal at FF: ``core_rst_n`` at
+``u_core_reset_sync.sync_stage2``, -6 ps, which the top's sign-off reads at
++7.3 ps and the flow's shift session at +8.6 ps. The difference was not
+traced. The scan shift simulation passes through XTA's two chains (11,749
+cycles) and all 12 chains of the three final netlists. ``make handoff``
+rebuilt all six folders on these databases (11 min, one session at a time)
+and ``handoff-check`` passes.
+
 Slice: own scripts, scan shift and the Global ECO
 -------------------------------------------------
 

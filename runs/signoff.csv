@@ -1,48 +1,48 @@
 name,figure,value
 rbp,bench_burst_buffers_per_cycle,2
 rbp,bench_consume_latency_cycles,10
-rbp,bench_cycles,9214
+rbp,bench_cycles,9206
 rbp,bench_refill_descriptors_per_cycle,1.327
-rbp,bench_sustained_buffers_per_cycle,1.106
+rbp,bench_sustained_buffers_per_cycle,1.131
 rbp,bench_sustained_end_ns,5032.5
-rbp,bench_sustained_miss_share,0.317
+rbp,bench_sustained_miss_share,0.254
 rbp,bench_sustained_start_ns,3032.5
-rbp,bench_sustained_translation_latency_cycles,200.1
-rbp,cell_area_um2,3092.97
+rbp,bench_sustained_translation_latency_cycles,200.9
+rbp,cell_area_um2,3143.8
 rbp,core_area_um2,147153
 rbp,die_area_um2,147457
 rbp,excepted_endpoints,48
 rbp,exceptions,11
-rbp,hold_slack_ns,0.005346
-rbp,max_delays_ns,3.90869
+rbp,hold_slack_ns,0.007251
+rbp,max_delays_ns,3.87933
 rbp,period_ns,1
-rbp,power_mw,160.903
-rbp,setup_slack_ns,0.007719
-rbp,synth_cells,14296
-rbp,timed_endpoints,20474
-rbp,wire_length_um,410244
+rbp,power_mw,160.556
+rbp,setup_slack_ns,0.014123
+rbp,synth_cells,14399
+rbp,timed_endpoints,20458
+rbp,wire_length_um,410626
 rbp_eco,bench_burst_buffers_per_cycle,2
 rbp_eco,bench_consume_latency_cycles,10
-rbp_eco,bench_cycles,9214
+rbp_eco,bench_cycles,9206
 rbp_eco,bench_refill_descriptors_per_cycle,1.327
-rbp_eco,bench_sustained_buffers_per_cycle,1.106
+rbp_eco,bench_sustained_buffers_per_cycle,1.131
 rbp_eco,bench_sustained_end_ns,5032.5
-rbp_eco,bench_sustained_miss_share,0.317
+rbp_eco,bench_sustained_miss_share,0.254
 rbp_eco,bench_sustained_start_ns,3032.5
-rbp_eco,bench_sustained_translation_latency_cycles,200.1
-rbp_eco,cell_area_um2,3092.97
+rbp_eco,bench_sustained_translation_latency_cycles,200.9
+rbp_eco,cell_area_um2,3143.8
 rbp_eco,core_area_um2,147153
 rbp_eco,die_area_um2,147457
 rbp_eco,excepted_endpoints,48
 rbp_eco,exceptions,11
-rbp_eco,hold_slack_ns,0.005346
-rbp_eco,max_delays_ns,3.90869
+rbp_eco,hold_slack_ns,0.007251
+rbp_eco,max_delays_ns,3.87933
 rbp_eco,period_ns,1
-rbp_eco,power_mw,160.933
-rbp_eco,setup_slack_ns,0.007719
-rbp_eco,synth_cells,14296
-rbp_eco,timed_endpoints,20482
-rbp_eco,wire_length_um,410244
+rbp_eco,power_mw,4.9462
+rbp_eco,setup_slack_ns,0.014123
+rbp_eco,synth_cells,14399
+rbp_eco,timed_endpoints,20466
+rbp_eco,wire_length_um,410626
 rqs,bench_burst_buffers_per_cycle,2
 rqs,bench_consume_latency_cycles,10
 rqs,bench_cycles,9206
