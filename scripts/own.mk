@@ -26,7 +26,7 @@ define own_levels
 endef
 
 .PHONY: own-all own-flat own-slvt own-util own-channels own-eco
-.PHONY: own-flat-bad own-flat-slew-bad own-flat-parasitics-bad own-slvt-bad own-util-bad own-channels-bad own-eco-bad
+.PHONY: own-flat-bad own-flat-slew-bad own-flat-clocked-bad own-flat-parasitics-bad own-slvt-bad own-util-bad own-channels-bad own-eco-bad
 
 own-flat:
 	@PD=$(PD) OWN_STAGE=$(OWN_STAGE) scripts/own/flat.sh $(OWN_DIR)/flat
@@ -111,6 +111,22 @@ own-flat-slew-bad:
 	net=$$(sed -n 's/^case: weakened \([^ ]*\), .*/\1/p' $(OWN_DIR)/cases/own_flat_weak_link.log); \
 	if [ -n "$$net" ] && grep -F "FAIL crossing_slew/func/SS" $(OWN_DIR)/cases/own_flat_weak_link.log | grep -qF "on $$net ("; then \
 	  echo "$@: the weak link $$net rejected by crossing_slew/func/SS as expected"; \
+	else \
+	  echo "$@: the flat run failed for another reason"; exit 1; \
+	fi
+
+# The clocked case closes one of the top's leaf clock gates in shift mode, so the clocked
+# item must fail on the registers behind it.
+own-flat-clocked-bad:
+	@mkdir -p $(OWN_DIR)/cases
+	@if PD=$(PD) OWN_STAGE=$(OWN_STAGE) OWN_MODE=shift OWN_CORNER=FF OWN_FLAT_CASE=tests/cases/own_flat_gate_closed.tcl \
+	    sta -no_init -no_splash -exit scripts/own/flat_timing.tcl > $(OWN_DIR)/cases/own_flat_gate_closed.log 2>&1; then \
+	  grep -E '^(PASS|FAIL)' $(OWN_DIR)/cases/own_flat_gate_closed.log; echo "$@: the closed gate was not caught"; exit 1; \
+	fi; \
+	grep -E '^(case:|PASS clocked|FAIL)' $(OWN_DIR)/cases/own_flat_gate_closed.log; \
+	if grep -q '^case: closed ' $(OWN_DIR)/cases/own_flat_gate_closed.log \
+	    && grep -q '^FAIL clocked/shift/FF ' $(OWN_DIR)/cases/own_flat_gate_closed.log; then \
+	  echo "$@: the registers behind the closed gate rejected by clocked/shift/FF as expected"; \
 	else \
 	  echo "$@: the flat run failed for another reason"; exit 1; \
 	fi

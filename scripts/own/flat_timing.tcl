@@ -213,6 +213,96 @@ if {!$development} {
 }
 set ::clock_tree_built $tree_built
 
+# Port budgets
+# The top's port delays count from the mean clock arrival at the registers, and its SDC
+# names the register nearest that mean (at_mean_arrival). At the top's sign-off the
+# partitions are timing views, so the mean is over the top's own registers, and the
+# hand-off gives the engine's port budgets against the register chosen there. In this
+# session the helper would see every register of the engine, the partitions' too, and
+# choose another one: on top pass 10 at FF a slice register 13 ps earlier than the
+# top's, which moved every port's budget by that much. So each time the SDC's helper is
+# sourced, at_mean_arrival is replaced by the same choice over the top's registers alone.
+set own_reference [dict create]
+proc own_top_reference {clock} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict size $means]} {
+    return [list -clock $name]
+  }
+  set times {}
+  set top_pins {}
+  dict for {pin corners} $pins {
+    if {[level_of [sta::get_full_name $pin]] eq "top"} {
+      dict set top_pins $pin $corners
+      dict for {corner time} $corners {
+        dict lappend times $corner $time
+      }
+    }
+  }
+  set top_means [dict map {corner values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+  set ranked {}
+  dict for {pin corners} $top_pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} {
+      continue
+    }
+    set off 0
+    dict for {corner time} [dict get $rising $name] {
+      set off [expr {max($off, abs($time - [dict get $top_means $corner]))}]
+    }
+    lappend ranked [list $off [sta::get_full_name $pin] $pin]
+  }
+  if {![llength $ranked]} {
+    dict set ::own_reference $name [list "" [dict size $top_pins] [dict size $pins]]
+    error "no register of the top reaches $name upright, so its port budgets have no reference"
+  }
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] off label pin
+  set ::clock_arrival::chosen($name,$label) $pin
+  set corner [lindex [dict keys $top_means] 0]
+  dict set ::own_reference $name [list $label [dict size $top_pins] [dict size $pins] \
+    [expr {[dict get $top_means $corner] * 1e12}] [expr {[dict get $means $corner] * 1e12}]]
+  return [list -clock $name -reference_pin $pin]
+}
+proc own_replace_reference {args} {
+  if {[info commands ::at_mean_arrival] eq "" || [info body ::at_mean_arrival] eq {return [own_top_reference $clock]}} {
+    return
+  }
+  rename ::at_mean_arrival {}
+  proc ::at_mean_arrival {clock} {return [own_top_reference $clock]}
+}
+trace add execution source leave own_replace_reference
+
+# Clock gates in shift mode
+# The shift constraints hold scan_en at 1, and the timer passes no rising edge through a
+# clock gate whose SE is held at 1: on top pass 10 a flat shift session clocked 4,321 of
+# the engine's 44,411 core registers, the ones behind no leaf gate, and timed no path of
+# the others (sign-off's shift mode times them). So right after scan_en is held, each
+# clock gate's SE is set to 0 here. The gate then follows its ENA, which is data, and the
+# clock passes it as in the functional mode. The timer warns once for each gate that the
+# constant differs from the one propagated from scan_en; those warnings alone are expected.
+set gate_se_pins {}
+if {$mode eq "shift"} {
+  rename ::set_case_analysis ::own_sdc_set_case_analysis
+  proc ::set_case_analysis {value pins} {
+    ::own_sdc_set_case_analysis $value $pins
+    set held 0
+    foreach object [get_ports -quiet $pins] {
+      if {[get_full_name $object] eq "scan_en"} {
+        set held 1
+      }
+    }
+    if {$held && [llength $::gate_se_pins] == 0} {
+      foreach cell [get_cells -hierarchical *] {
+        if {[string match ICG* [get_property $cell ref_name]]} {
+          lappend ::gate_se_pins [get_pins [get_full_name $cell]/SE]
+        }
+      }
+      if {[llength $::gate_se_pins] > 0} {
+        ::own_sdc_set_case_analysis 0 $::gate_se_pins
+      }
+    }
+  }
+}
+
 # constraints
 # The top's file, and what the partitions' own files add inside them: the bound on the
 # ring node crossings in both directions, and the memories' derate.
@@ -224,17 +314,65 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells [lmap master $memories {string cat */ $master}]]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells [lmap master $memories {string cat */ $master}]]
 set log [sta::redirect_string_end]
+if {$mode eq "shift"} {
+  rename ::set_case_analysis {}
+  rename ::own_sdc_set_case_analysis ::set_case_analysis
+}
+set gate_names [dict create]
+foreach pin $gate_se_pins {
+  dict set gate_names [get_full_name $pin] 1
+}
+set gate_warnings 0
+set kept {}
+foreach line [split $log \n] {
+  if {[regexp {^Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin (\S+)\.$} $line -> pin]
+      && [dict exists $gate_names $pin]} {
+    incr gate_warnings
+  } else {
+    lappend kept $line
+  }
+}
+set log [join $kept \n]
 puts -nonewline $log
+if {$mode eq "shift"} {
+  item gates/$mode [expr {[llength $gate_se_pins] > 0 && $gate_warnings == [llength $gate_se_pins]}] \
+    "[llength $gate_se_pins] clock gates with SE set to 0 after scan_en is held at 1, $gate_warnings of them with the expected warning"
+}
 set warnings [regexp -all -inline -line {^.*Warning.*$} $log]
 item constraints [expr {!$failed && [llength $warnings] == 0}] "$sdc read with [llength $warnings] warnings[expr {$failed ? ", $message" : ""}]"
 if {$failed} {
   finish
+}
+if {$tree_built} {
+  foreach clock {core_clk ring_clk} {
+    if {![dict exists $own_reference $clock]} {
+      item reference/$clock 0 "the SDC took no reference register for $clock from at_mean_arrival"
+    } else {
+      lassign [dict get $own_reference $clock] label top_count all_count top_mean all_mean
+      item reference/$clock [expr {$label ne ""}] [format "port budgets count from %s, nearest the mean arrival of the top's %d registers (%.1f ps; the engine's %d registers %.1f ps)" \
+        $label $top_count $top_mean $all_count $all_mean]
+    }
+  }
 }
 if {[info exists ::env(OWN_FLAT_CASE)] && $::env(OWN_FLAT_CASE) ne ""} {
   source $::env(OWN_FLAT_CASE)
 }
 if {$tree_built} {
   set_propagated_clock [all_clocks]
+}
+
+# Every register's clock pin must see a clock, or its paths go untimed without a report.
+if {$tree_built} {
+  set unclocked {}
+  set registers [all_registers -clock_pins]
+  foreach pin $registers {
+    if {[llength [get_property $pin clocks]] == 0} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  item clocked/$mode/$corner [expr {[llength $unclocked] == 0}] [format "%d of %d register clock pins reached by a clock%s" \
+    [expr {[llength $registers] - [llength $unclocked]}] [llength $registers] \
+    [expr {[llength $unclocked] ? ", none at [lrange [lsort $unclocked] 0 2]" : ""}]]
 }
 
 # whole design
