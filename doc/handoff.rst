@@ -65,8 +65,7 @@ change, stray completions, ring re-arm).
    * - ``global_invalidate/rbp``
      - top pass 10 after its routed round and two fix stages, with the
        revision slice's views and GDS under it
-     - ``SIGNOFF FAIL rbp_eco``, on its levels check alone (see the run
-       record)
+     - ``SIGNOFF PASS rbp_eco``
 
 Each final database and partition view in a folder has the checksum that its
 level's sign-off run recorded for it. A full ``make handoff`` runs 18
@@ -585,21 +584,16 @@ In the hand-off the revisions differ as follows.
 Open items
 ----------
 
-Every level of both revisions passes sign-off on the databases above. The
-two rows below stay open in the pending list of sign-off
-(``signoff/pending``); both are the project's own checks.
+Every level of both revisions passes sign-off on the databases above, and
+the project's flat timing of the engine passes in both modes. One row stays
+open in the pending list of sign-off (``signoff/pending``), the project's
+own utilization check.
 
 .. list-table::
    :header-rows: 1
 
    * - Row
      - Figure
-   * - ``flat_timing``
-     - the project's flat timing of top pass 9 after its fix stage: hold
-       -4 ps at FF in functional mode on 6 endpoints (XTA's fill outputs
-       into the top's ``fill_data`` registers), where the top's sign-off
-       through XTA's view reads no hold path under +5.3 ps; every other
-       session and the crossing-net slew pass
    * - ``utilization``
-     - the project's utilization check: XTA pass 6 after its fourth ECO
-       round at 54.25% against the specification's 54%
+     - slice pass 7 at 50.37% against the specification's 50%, XTA pass 7
+       after its fix stages at 54.14% against 54%

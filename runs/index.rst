@@ -116,7 +116,8 @@ pass 10 fix stage 1, 090d9dd     rbp   final      -0.005   -0.01    +5   --     
 pass 10 fix stage 2, 0f10243     rbp   final      -0.005   -0.01    +7   --       0      --        pass7.rst
 pass 7 fixed sign-off: PASS      xta   sign-off   +0.005   --       +5   --       0      9,451     pass7.rst
 pass 10 fixed sign-off: PASS     rbp   sign-off   +0.014   --       +7   --       0      3,144     pass7.rst
-rbp_eco: FAIL on levels alone   rbp   sign-off   +0.014   --       +7   --       0      3,144     pass7.rst
+rbp_eco: FAIL on levels alone    rbp   sign-off   +0.014   --       +7   --       0      3,144     pass7.rst
+rbp_eco in full: PASS            rbp   sign-off   +0.014   --       +7   --       0      3,144     pass7.rst
 ================================ ===== ========== ======== ======== ==== ======== ====== ========= =======================
 
 Hold (ps, worst of SS and FF) is not judged before the clock trees are

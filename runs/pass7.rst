@@ -301,13 +301,13 @@ again.
 
 The own scripts on the final databases read utilization 50.37% (slice) and
 54.14% (XTA) against 50% and 54% (open), SLVT 8.4%, 7.5% and 4.8%, channels
-9.98 to 12.0 um and ECO room 62.7% and 61.3% (pass). Flat timing passes func
-setup (+5 ps at SS) and hold (+15 ps at SS, +5 ps at FF), every boundary
-path (hold +9 ps at FF) and every crossing slew (317.3 ps), and fails one
-shift-mode removal at FF: ``core_rst_n`` at
-``u_core_reset_sync.sync_stage2``, -6 ps, which the top's sign-off reads at
-+7.3 ps and the flow's shift session at +8.6 ps. The difference was not
-traced. The scan shift simulation passes through XTA's two chains (11,749
+9.98 to 12.0 um and ECO room 62.7% and 61.3% (pass). Flat timing, as the
+script stood at e074be7, passed func setup (+5 ps at SS) and hold (+15 ps at
+SS, +5 ps at FF), every boundary path (hold +9 ps at FF) and every crossing
+slew (317.3 ps), and failed one shift-mode removal at FF: ``core_rst_n`` at
+``u_core_reset_sync.sync_stage2``, -6 ps, which the top's sign-off read at
++7.3 ps and the flow's shift session at +8.6 ps. The cause is traced in
+"Flat timing's port reference and the gated registers" below. The scan shift simulation passes through XTA's two chains (11,749
 cycles) and all 12 chains of the three final netlists. ``make handoff``
 rebuilt all six folders on these databases (11 min, one session at a time)
 and ``handoff-check`` passes.
@@ -379,3 +379,59 @@ first patch, a path the split does not touch), hold +5.2 ps at FF. The
 [frozen] except list no longer names ``_70434_`` and ``_70435_``, which the
 patch now keeps. A first run of that sign-off failed only its record check,
 since ``runs/signoff.csv`` still held the first patch's figures.
+
+Flat timing's port reference and the gated registers
+-----------------------------------------------------
+
+A flat session with the failing path reported in full (shift mode, FF,
+``report_checks -format full_clock_expanded``) and the top's sign-off report
+of the same check (``timing/shift/FF/hold.rpt`` of the rbp run) list the same
+cells and the same delays on the data path and on the capture clock path
+(sync_stage2's clock at 408.3 ps, removal 18.6 ps, uncertainty 8 ps). They
+differ only in the register that the input delay counts from. The top's SDC
+takes it from ``at_mean_arrival``, the register nearest the mean clock
+arrival at the registers that the session sees. Sign-off, where the
+partitions are timing views, sees the top's 3,869 core registers and names
+``cons_hdr_rsp_data[119]`` (368.9 ps at FF); the flat session saw all 44,411
+core registers of the engine and named the slice register
+``u_rqs0/u_regs.rsp_rdata[10]`` (355.9 ps). The 13 ps between them are the
+whole difference: -5.8 ps flat against +7.3 ps in sign-off. The engine's
+port budgets are those of the top's SDC as its sign-off reads them (the
+hand-off notes give them against that register), so the flat session now
+makes the same choice over the top's registers alone. On pass 10 it names
+the register that sign-off's effective SDC names in each of the four
+sessions (``u_header_response.return_data[23]`` and
+``u_ring_egress.skid_data[13]`` at SS, ``cons_hdr_rsp_data[119]`` and
+``link_data[219]`` at FF), and the removal reads +7.3 ps, as in sign-off
+(sync_stage1 +16.7 ps, the ring reset synchronizer +13.8 and +17.5 ps).
+
+The same trace showed that the flat shift sessions timed few registers.
+Shift mode holds ``scan_en`` at 1, and the timer passes no rising edge
+through a clock gate whose SE is held at 1, so those sessions clocked 4,321
+of the 44,411 core registers, the ones behind no leaf gate, and timed no
+path of the rest; sign-off's shift mode times them. The flat session now
+sets each clock gate's SE to 0 once ``scan_en`` is held (the gate then
+follows its ENA, a data pin), and a new item requires a clock at every
+register clock pin: 45,321 of 45,321 in each session. ``make
+own-flat-clocked-bad`` holds one of the top's leaf gates closed in shift
+mode at FF and is rejected by that item (15 registers without a clock).
+
+``scripts/own/flat.sh`` on pass 10 after its two fix stages, with the
+script of 1380191: every item of the four sessions passes. Func setup +5 ps
+at SS, hold +15 ps at SS and +5 ps at FF, boundary setup +32 ps and hold
++9 ps (FF), shift hold +5 ps at FF (inside XTA, ``u_staging.entry[767]`` to
+``entry[691]``), crossing slew 317.3 ps at SS.
+
+The Global invalidate top's sign-off in full
+--------------------------------------------
+
+``signoff run -j 8 signoff/rbp_eco.toml --record``, with the passing runs of
+rqs, rqs_eco, xta and xta_eco in ``build/signoff`` and no other sign-off
+running beside it: ``SIGNOFF PASS rbp_eco``, 29 checks pass (frozen,
+antenna, rebuilt, faults and record not applicable), in 67 min. Its figures
+equal the base top's (setup +14.1 ps at SS, worst hold +7.3 ps, the shift-mode
+removal at FF, 160.6 mW with the
+partitions' powers), and its levels check passes both partition items, so
+the failure of the first run came from the folder's state, not from the
+layout.
+
