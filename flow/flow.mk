@@ -153,15 +153,28 @@ define eco_fix
 
 endef
 
+# The partitions then give back area where setup allows (recover_area.tcl): slice pass 7
+# read 50.37% utilization against the specification's 50% and XTA pass 7 54.14% against 54%.
+# Each level's setup names its target. Only the resized cells' nets are routed again.
+RECOVER_LEVELS := rqs xta
+# $(call recover_area,BLOCK)
+define recover_area
+	$(call flow_run,$(1),flow/lib/recover_area.tcl,6_recover,ss ff)
+	$(call eco_route_run,$(1),6_recover_route,FLOW_ROUTE_LIFT_RULES=1)
+	$(call flow_run,$(1),flow/lib/eco_extract.tcl,6_extract_recover,ss ff)
+
+endef
+
 $(PD)/%/6_final.odb: export FLOW_STAGE := 6_final
 $(PD)/%/6_final.odb: $(PD)/%/5_route.odb $(PD)/%/5_route.spef flow/lib/finish.tcl flow/lib/eco_route.tcl flow/lib/eco_round.tcl \
     flow/lib/eco_clock.tcl flow/lib/eco_hold.tcl flow/lib/hold.tcl flow/lib/eco_extract.tcl flow/lib/eco_fix.tcl flow/lib/fix_shift_plan.tcl \
-    flow/%/eco.tcl
+    flow/lib/recover_area.tcl flow/%/eco.tcl
 	$(call flow_run,$*,flow/lib/finish.tcl,6_final,ss ff)
 	$(call eco_route_run,$*,6_route)
 	$(call flow_run,$*,flow/lib/eco_extract.tcl,6_extract,ss ff)
 	$(foreach round,$(ECO_ROUNDS_$*),$(call eco_round,$*,$(round)))
 	$(if $(filter $*,$(ECO_FIX_LEVELS)),$(foreach round,$(ECO_FIX_ROUNDS_$*),$(call eco_fix,$*,$(round))))
+	$(if $(filter $*,$(RECOVER_LEVELS)),$(call recover_area,$*))
 
 # The final extraction writes the parasitics beside the final database.
 $(PD)/%/6_final.spef: $(PD)/%/6_final.odb

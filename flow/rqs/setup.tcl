@@ -74,3 +74,8 @@ set eco_room_cells {{^slot_(page|mask|pasid|loaded)\[} {^u_slots\.} {^u_consume\
   {^u_consume\.build_status} {^u_walk\.update_match} {^u_walk\.u_pasid_match\.}}
 set eco_room_fanin 2
 set eco_room_padding 3
+
+# area recovery on the routed database (recover_area.tcl)
+# Slice pass 7 read 50.37% against the specification's 50% (91 um2 over); 120 um2 leaves
+# the slice at about 49.88%.
+set recover_target_um2 120

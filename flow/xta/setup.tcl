@@ -69,3 +69,8 @@ set eco_wires_all 1
 set fix_late_wire_ps 40
 set fix_repair_design 1
 set fix_port_window 40
+
+# area recovery on the routed database (recover_area.tcl)
+# XTA pass 7 after its fix stages read 54.14% against the specification's 54% (35 um2
+# over); 60 um2 leaves it at about 53.90%.
+set recover_target_um2 60
