@@ -387,9 +387,14 @@ $(ECO_PD)/rqs/6_0_eco.odb: $(ECO_PD)/rqs/patch.txt flow/rqs/eco_global.tcl flow/
 	@echo "patched netlist against the revision: $$(tail -n 1 $(ECO_PD)/rqs/logs/eco_verify.log)"
 
 $(ECO_PD)/rqs/6_final.odb: $(ECO_PD)/rqs/6_0_eco.odb flow/rqs/eco_global_route.tcl
-	@echo "openroad flow/rqs/eco_global_route.tcl (rqs, Global invalidate)"
-	@$(ROUTE_LOCK) env $(ECO_ENV) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/rqs/eco_global_route.tcl \
-	  > $(ECO_PD)/rqs/logs/6_final.log 2>&1 || { tail -n 40 $(ECO_PD)/rqs/logs/6_final.log; exit 1; }
+	@rm -f $(ECO_PD)/rqs/6_0_eco_restart.odb
+	@for session in 1 2 3; do \
+	  echo "openroad flow/rqs/eco_global_route.tcl (rqs, Global invalidate, session $$session)"; \
+	  $(ROUTE_LOCK) env $(ECO_ENV) ECO_ROUTE_SESSION=$$session $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) \
+	    -exit flow/rqs/eco_global_route.tcl > $(ECO_PD)/rqs/logs/6_final_$$session.log 2>&1; status=$$?; \
+	  if [ $$status = 0 ]; then exit 0; fi; \
+	  if [ $$status != 3 ]; then break; fi; \
+	done; tail -n 40 $(ECO_PD)/rqs/logs/6_final_$$session.log; exit 1
 	@$(ECO_ENV) FLOW_STAGE=6_final $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/lib/eco_extract.tcl \
 	  > $(ECO_PD)/rqs/logs/6_extract.log 2>&1 || { tail -n 40 $(ECO_PD)/rqs/logs/6_extract.log; exit 1; }
 

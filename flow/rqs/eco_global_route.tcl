@@ -3,7 +3,12 @@
 source flow/lib/common.tcl
 source flow/lib/report.tcl
 source flow/lib/eco_round.tcl
-load_stage $build_dir/6_0_eco.odb
+# A session that stopped at a pin without access point left its database for the next one.
+set start $build_dir/6_0_eco.odb
+if {[info exists ::env(ECO_ROUTE_SESSION)] && $::env(ECO_ROUTE_SESSION) > 1} {
+  set start $build_dir/6_0_eco_restart.odb
+}
+load_stage $start
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
@@ -55,7 +60,33 @@ foreach {edge_x0 edge_x1} [list $x0 $strip_x0 $strip_x1 $x1] {
 }
 puts "M6 pin edge: [llength $row_obstructions] open rows obstructed"
 
-eco_detailed_route $build_dir/reports/eco_drc.rpt 3
+# The router can stop at a pin without an access point (DRT-1231) on a net that the patch did
+# not touch: on the slice after its area recovery, the scan input of rr_out_data[22]. That
+# net loses its wires too, the database goes to 6_0_eco_restart.odb, and the script exits
+# with status 3, so that make runs it again in a clean session, as eco_route.tcl does.
+if {[catch {eco_detailed_route $build_dir/reports/eco_drc.rpt 3} message]} {
+  set nets {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $message] {
+    set slash [string last / $pin]
+    set inst [$db_block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  if {[llength $nets] == 0} {
+    error $message
+  }
+  puts "eco route: stopped at pins without access, [llength $nets] routed nets lose their wires for a clean session"
+  destroy_wires $nets
+  foreach obstruction $row_obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  write_db $build_dir/6_0_eco_restart.odb
+  exit 3
+}
 foreach obstruction $row_obstructions {
   odb::dbObstruction_destroy $obstruction
 }
