@@ -49,18 +49,19 @@ change, stray completions, ring re-arm).
      - Final database
      - Sign-off run
    * - ``base/rqs``
-     - slice pass 7 after its routed round
+     - slice pass 7 after its routed round and its area recovery
      - ``SIGNOFF PASS rqs``
    * - ``base/xta``, ``global_invalidate/xta``
-     - XTA pass 7 after its two routed rounds and two fix stages
+     - XTA pass 7 after its two routed rounds, two fix stages and its area
+       recovery
      - ``SIGNOFF PASS xta``, ``SIGNOFF PASS xta_eco``
    * - ``base/rbp``
      - top pass 10 after its routed round and two fix stages, on the views
        of the two partitions above
      - ``SIGNOFF PASS rbp``
    * - ``global_invalidate/rqs``
-     - the Global invalidate slice, its ECO stage on slice pass 7 with the
-       split patch of 3eed2b7
+     - the Global invalidate slice, its ECO stage on the recovered slice pass
+       7 with the split patch of 3eed2b7
      - ``SIGNOFF PASS rqs_eco``
    * - ``global_invalidate/rbp``
      - top pass 10 after its routed round and two fix stages, with the
@@ -71,10 +72,12 @@ Each final database and partition view in a folder has the checksum that its
 level's sign-off run recorded for it. A full ``make handoff`` runs 18
 openroad sessions, two at a time: both modes' constraints for each level of
 each revision, and the top's abstract and its three timing models for each
-revision. On the databases above it also wrote the revision slice's three
-timing models again, and took 11 min with one session at a time (beside two
-sign-off runs), together with the copies, pin orders and checksums of all
-six folders; ``handoff-check`` passes on them. The partitions' abstracts
+revision. On the databases above, after the area recovery, it ran the 14
+of them whose inputs had changed (the constraints of every level, the base
+top's abstract and timing models; ``make eco-top`` had written the
+revision's) in 5 min 27 s beside two sign-off runs, together with the
+copies, pin orders and checksums of all six folders; ``handoff-check``
+passes on them. The partitions' abstracts
 and timing models are those that the top's sign-off read.
 
 Each folder holds the files below, named after its level (``rqs`` in the
@@ -585,15 +588,6 @@ Open items
 ----------
 
 Every level of both revisions passes sign-off on the databases above, and
-the project's flat timing of the engine passes in both modes. One row stays
-open in the pending list of sign-off (``signoff/pending``), the project's
-own utilization check.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Row
-     - Figure
-   * - ``utilization``
-     - slice pass 7 at 50.37% against the specification's 50%, XTA pass 7
-       after its fix stages at 54.14% against 54%
+the project's own checks pass on them: flat timing of the engine in both
+modes, utilization (slice 49.88%, XTA 53.90%), SLVT share, channels and ECO
+room. The pending list of sign-off (``signoff/pending``) holds no row.

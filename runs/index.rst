@@ -118,6 +118,11 @@ pass 7 fixed sign-off: PASS      xta   sign-off   +0.005   --       +5   --     
 pass 10 fixed sign-off: PASS     rbp   sign-off   +0.014   --       +7   --       0      3,144     pass7.rst
 rbp_eco: FAIL on levels alone    rbp   sign-off   +0.014   --       +7   --       0      3,144     pass7.rst
 rbp_eco in full: PASS            rbp   sign-off   +0.014   --       +7   --       0      3,144     pass7.rst
+pass 7 area recovery             rqs   final      +0.011   0.00     +2   --       0      6,574     pass7.rst
+pass 7 recovered sign-off: PASS  rqs   sign-off   +0.005   --       +5   --       0      6,574     pass7.rst
+pass 7 area recovery             xta   final      +0.004   0.00     +5   --       0      9,391     pass7.rst
+pass 7 recovered sign-off: PASS  xta   sign-off   +0.004   --       +5   --       0      9,391     pass7.rst
+Global ECO, recovered slice      rqs   sign-off   +0.006   --       +5   --       0      6,587     pass7.rst
 ================================ ===== ========== ======== ======== ==== ======== ====== ========= =======================
 
 Hold (ps, worst of SS and FF) is not judged before the clock trees are

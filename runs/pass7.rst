@@ -435,3 +435,78 @@ partitions' powers), and its levels check passes both partition items, so
 the failure of the first run came from the folder's state, not from the
 layout.
 
+
+Area recovery on the slice and XTA
+----------------------------------
+
+The mended RTL left the slice at 50.37% utilization (limit 50%) and XTA at
+54.14% (limit 54%). The routed databases hold signal buffers far larger than
+their paths need. A first count on slice pass 7 found 1,653 signal cells with
+80 ps or more of setup at SS whose smallest drive of the same cell would give
+157 um2; a second split it by place: of the 161 um2 that cells with 60 ps
+(100 ps in the cones of the ports) would give, 131 um2 lie in the ports'
+cones, nearly all of it the port buses' BUFx16f and BUFx12f.
+
+The new stage (``flow/lib/recover_area.tcl``, after the fix stages) resizes
+on the final database and its extraction, largest savings first, until the
+level's target (slice 120 um2, XTA 60 um2): a cell takes the smallest drive
+at which every path through it keeps 60 ps of setup at SS (100 ps in the
+ports' cones), its output net stays under 200 ps of slew and its input
+drivers keep 10 ps of hold at FF. Only the resized cells' nets are routed
+again. The trials:
+
+=============================== ============ ========= ============ =============================================
+trial                           cells, um2   util      route        outcome
+=============================== ============ ========= ============ =============================================
+slice, ports' cones left alone  722, 21.4    50.28%    stopped      far short of the 91 um2 that the limit asks
+XTA, router during resizing     844, 52.8    53.93%    --           stage stopped: worst slack -175.4 ps where
+                                                                    report_checks read +4.9 ps (not traced)
+slice, cones at 100 ps          575, 120.0   49.88%    clean        10 ports ``rr_out_data`` at 193 ps of slew
+                                                                    against 160 (their buffers went to BUFx2)
+XTA, router after resizing      242, 60.2    53.90%    21 min 8 s   setup +4.4 ps, hold +5.1 ps, no slew miss
+slice, port nets left alone     701, 120.0   49.88%    18 min 2 s   setup +10.8 ps, hold +1.5 ps, no slew miss
+=============================== ============ ========= ============ =============================================
+
+Routes at 8 threads: XTA 444 nets (2,595 markers after the first pass, none
+after the fifth), 24.9 GB; slice 1,140 nets (4,538, none after the fourth),
+19.4 GB. Figures are the flow's extraction. Most of the area came from
+BUFx16f and BUFx12f load and wire buffers taken to BUFx2 (slice 466 cells,
+103 um2; XTA 236 cells, 58.5 um2). XTA's run was made before cells on a
+port's net were left alone and before the stage stopped on new slew or load
+misses; none of its 242 resized cells is on a port's net.
+
+On the recovered databases the own scripts read utilization 49.88% (slice,
+6,574.4 um2 of cells) and 53.90% (XTA, 9,390.9 um2), both passing, SLVT
+8.4% and 7.5% as before, ECO room 61.8% near the slots and 60.8% near the
+compare sites. Sign-off (``signoff run -j 4 signoff/rqs.toml --record``,
+``-j 4 signoff/xta.toml --record`` and ``-j 3 signoff/xta_eco.toml
+--record``): ``SIGNOFF PASS rqs`` (setup +5.2 ps SS, hold +5.1 ps FF, port
+skew 24.2 ps, clock pin slew 42.6 ps TT, IR 0.54%, 28.5 mW), ``SIGNOFF PASS
+xta`` and ``SIGNOFF PASS xta_eco`` (setup +4.4 ps SS, hold +5.1 ps FF, port
+skew 35.4 ps, clock pin slew 46.5 ps TT, IR 0.556%, 41.4 mW). The scan
+shift simulation passes through the slice's two chains (7,313 cycles).
+
+The Global invalidate ECO stage (``make eco-pd``) on the recovered slice
+gives the same patch (113 gates, 9 flops, 15 frozen gates left without
+loads; 142 instances changed). Its detailed route stopped after the second
+optimization iteration at DRT-1231 on the scan input of
+``rr_out_data[22]``, a net that the patch does not touch; a second session
+from the database with that net's wires taken up routed clean in 17 min
+14 s (1,200 markers after the first pass, none after the sixth
+iteration), 20.4 GB, and the route now restarts that way by itself.
+``signoff run -j 6 signoff/rqs_eco.toml --record``: ``SIGNOFF PASS
+rqs_eco``, 29 checks, setup +5.6 ps at SS, hold +5.1 ps at FF, frozen check
+passing.
+
+The top's database is unchanged; its GDS was merged again on the recovered
+partitions, and its sign-off read their new views. ``signoff run -j 6
+signoff/rbp.toml --record`` (1 h 41 min beside the other runs):
+``SIGNOFF PASS rbp``, 29 checks, with the figures of the run before the
+recovery but power (160.53 against 160.56 mW): func setup +14.1 ps at SS,
+hold +8.1 ps at FF, shift-mode removal +7.3 ps, core port skew 24.1 ps, IR
+1.45% and 1.53%. The revision top's run (``signoff run -j 6
+signoff/rbp_eco.toml --record``) had not ended at this commit. Flat timing of the engine on the sign-off
+netlists passes every item of the four sessions (func setup +4 ps at SS,
+hold +5 ps at FF, boundary hold +9 ps, crossing slew 316.6 ps). The scan
+shift simulation passes through XTA's two chains (11,749 cycles) and the
+top's twelve. ``make handoff`` (5 min 27 s) and ``handoff-check`` pass.
