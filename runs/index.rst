@@ -123,6 +123,8 @@ pass 7 recovered sign-off: PASS  rqs   sign-off   +0.005   --       +5   --     
 pass 7 area recovery             xta   final      +0.004   0.00     +5   --       0      9,391     pass7.rst
 pass 7 recovered sign-off: PASS  xta   sign-off   +0.004   --       +5   --       0      9,391     pass7.rst
 Global ECO, recovered slice      rqs   sign-off   +0.006   --       +5   --       0      6,587     pass7.rst
+pass 10 on recovered: PASS       rbp   sign-off   +0.014   --       +7   --       0      3,144     pass7.rst
+rbp_eco on recovered: PASS       rbp   sign-off   +0.014   --       +7   --       0      3,144     pass7.rst
 ================================ ===== ========== ======== ======== ==== ======== ====== ========= =======================
 
 Hold (ps, worst of SS and FF) is not judged before the clock trees are

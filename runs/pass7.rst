@@ -504,8 +504,10 @@ signoff/rbp.toml --record`` (1 h 41 min beside the other runs):
 ``SIGNOFF PASS rbp``, 29 checks, with the figures of the run before the
 recovery but power (160.53 against 160.56 mW): func setup +14.1 ps at SS,
 hold +8.1 ps at FF, shift-mode removal +7.3 ps, core port skew 24.1 ps, IR
-1.45% and 1.53%. The revision top's run (``signoff run -j 6
-signoff/rbp_eco.toml --record``) had not ended at this commit. Flat timing of the engine on the sign-off
+1.45% and 1.53%. ``signoff run -j 6 signoff/rbp_eco.toml --record`` (1 h
+35 min, started once rqs_eco and xta_eco had passed): ``SIGNOFF PASS
+rbp_eco``, 29 checks, the same figures, 160.56 mW; its levels check read
+the rqs_eco and xta_eco runs of the recovered partitions. Flat timing of the engine on the sign-off
 netlists passes every item of the four sessions (func setup +4 ps at SS,
 hold +5 ps at FF, boundary hold +9 ps, crossing slew 316.6 ps). The scan
 shift simulation passes through XTA's two chains (11,749 cycles) and the

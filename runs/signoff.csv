@@ -38,7 +38,7 @@ rbp_eco,exceptions,11
 rbp_eco,hold_slack_ns,0.007251
 rbp_eco,max_delays_ns,3.87933
 rbp_eco,period_ns,1
-rbp_eco,power_mw,160.596
+rbp_eco,power_mw,160.561
 rbp_eco,setup_slack_ns,0.014123
 rbp_eco,synth_cells,14399
 rbp_eco,timed_endpoints,20466
