@@ -316,7 +316,7 @@ Global invalidate revision of the testbench: the reference model's Global match,
          q_changing[q] = 0;
 --- a/tb/rbp_tb.sv
 +++ b/tb/rbp_tb.sv
-@@ -2263,10 +2263,10 @@
+@@ -2289,10 +2289,10 @@
      void'(model.ring_request(0, 7, 12'h123, '0, 0, '0, '0, -1));
      void'(model.ring_request(1, 6, 12'h456, 32'h5A5A_0F0F, 0, '0, '0, -1));
  
@@ -329,7 +329,7 @@ Global invalidate revision of the testbench: the reference model's Global match,
        reg_write(HOP_SLICE + s, REG_SLICE_CTRL, 32'h0000_0000);
        reg_expect(HOP_SLICE + s, REG_SLICE_CTRL, 32'h0000_0000, 32'hFFFF_FF3F);
      end
-@@ -3660,6 +3660,453 @@
+@@ -3686,6 +3686,453 @@
      model.info($sformatf("ring rearm: rr_in_ready first set at ring edge%s after the releases", ready_edges));
    endtask
  
@@ -783,7 +783,7 @@ Global invalidate revision of the testbench: the reference model's Global match,
    task automatic run_more(string name);
      max_cycles = model.cycle + 60000;
      model.info($sformatf("then %s", name));
-@@ -3674,6 +4121,9 @@
+@@ -3700,6 +4147,9 @@
        "pasid_change":     pasid_change();
        "stray_completion": stray_completion();
        "ring_rearm":       ring_rearm();
@@ -793,7 +793,7 @@ Global invalidate revision of the testbench: the reference model's Global match,
        default:            model.error($sformatf("expected a known check name, saw %s", name));
      endcase
    endtask
-@@ -3700,7 +4150,7 @@
+@@ -3726,7 +4176,7 @@
        "murphi":       test_murphi();
        "dr18":         test_dr18();
        "inuse_invalidation", "reset_inflight", "pasid_match", "pasid_change", "stray_completion",

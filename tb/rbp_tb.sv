@@ -287,6 +287,32 @@ module rbp_tb;
     end
   end
 
+  // Intake room. inv_req_ready is 0 only while the 32-entry intake FIFO is
+  // full, and the FIFO holds no more invalidations than have been accepted and
+  // not completed. XTA sees a transfer one cycle late and counts a cycle with
+  // the ready set as a request taken, so a ready cycle without valid reserves
+  // one entry more. The rule holds from the first ready after a core reset,
+  // which ends the DTC clear.
+  bit inv_room_armed = 0;
+  bit inv_ready_unused = 0;
+  int inv_held = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      inv_room_armed = 0;
+      inv_ready_unused = 0;
+      inv_held = 0;
+    end else begin
+      if (inv_room_armed && inv_req_ready !== 1'b1 && inv_held + int'(inv_ready_unused) < 32)
+        model.error($sformatf("inv_req: expected inv_req_ready 1 while the intake FIFO is not full, saw %b with at most %0d of its 32 entries taken",
+                              inv_req_ready, inv_held + int'(inv_ready_unused)));
+      if (inv_req_ready === 1'b1) inv_room_armed = 1;
+      inv_ready_unused = inv_req_ready === 1'b1 && inv_req_valid !== 1'b1;
+      if (inv_req_valid === 1'b1 && inv_req_ready === 1'b1) inv_held++;
+      if (inv_cpl_valid === 1'b1 && inv_cpl_ready === 1'b1) inv_held--;
+    end
+  end
+
   always @(posedge ring_clk) begin
     if (!ring_rst_n) ring_reset_edges++;
     else ring_reset_edges = 0;
