@@ -38,6 +38,11 @@ rebuilds all of it from the checkout.
        same files as in ``base/xta``, and the frozen top with the ECO slice
        under it
 
+The sign-off column gives the runs on the stage-by-stage layouts of pass 7
+and pass 10. A clean ``make signoff`` builds a different XTA and top, which
+miss XTA's setup and the top's shift removal and port skew (run record
+*make signoff from a clean checkout*).
+
 The folders are built from these databases, all of them of the RTL in
 ``rtl/`` (the mends of 793fbe4: invalidation match without PASID, PASID
 change, stray completions, ring re-arm).

@@ -125,6 +125,7 @@ pass 7 recovered sign-off: PASS  xta   sign-off   +0.004   --       +5   --     
 Global ECO, recovered slice      rqs   sign-off   +0.006   --       +5   --       0      6,587     pass7.rst
 pass 10 on recovered: PASS       rbp   sign-off   +0.014   --       +7   --       0      3,144     pass7.rst
 rbp_eco on recovered: PASS       rbp   sign-off   +0.014   --       +7   --       0      3,144     pass7.rst
+clean make signoff, acd37fa      xta   fix stage  -0.012   -0.03    +5   --       0      --        clean_run.rst
 ================================ ===== ========== ======== ======== ==== ======== ====== ========= =======================
 
 Hold (ps, worst of SS and FF) is not judged before the clock trees are
